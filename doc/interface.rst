@@ -238,7 +238,9 @@ and never wraps.
 
 - After a core reset the fill is closed and ``fill_ready`` is low.
 - A ``CONTROL.rearm`` command opens the fill and clears ``FILL_COUNT``.
-  ``fill_ready`` rises within two cycles.
+  ``fill_ready`` rises within two cycles. A word accepted while the rearm
+  takes effect belongs to no window and is dropped. Rearm only a closed fill
+  to avoid that.
 - ``fill_ready`` is registered. It is high only while the window has room
   for every word that can be accepted before it falls, so at most 1,024 words
   are accepted, and a source that keeps ``fill_valid`` high fills all 1,024
@@ -405,6 +407,10 @@ read (operation 3) never crosses to the core. It returns the result register
 (data in words 2 and 3, status in word 4) and is never busy and never core in
 reset. A new access replaces the result register's content when it is taken.
 
+After a ring reset the result register reads done with data 0. When a
+frame finds the core in reset and an access in progress at once, it gets core
+in reset.
+
 Commands are idempotent, so a host that sees busy or core in reset simply
 sends the frame again. A host that sees pending sends result reads until the
 status is no longer pending.
@@ -489,7 +495,8 @@ A refused access changes nothing and returns status refused.
      - RW
      - Bits ``32h+31`` to ``32h`` of capture word ``w``
 
-The ``CONTROL`` commands have these outcomes, all with status done:
+The ``CONTROL`` commands have these outcomes. Each returns status done unless
+the table says refused.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+fault below was shown with a failing case. The plan and the specification
+carry each fix, and the last column names the testbench run (``+test=NAME``)
+or the layout run that covers it. A second review of the plan added the cases
+R1 to R4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A registered ``report_ready`` learns of a taken record one cycle
+       late, so the record is sent twice, or a gap after every record halves
+       the throughput.
+     - High
+     - ``report_ready`` drives the output register's load enable and the
+       FIFO read directly, the one unregistered port. Its budget is 3.75 ns.
+     - ``backpressure`` (ready toggling every cycle and held low), the
+       ``workload`` throughput figure, ``report_ready`` paths in sign-off
+       timing of both revisions
+   * - Back-to-back ring writes during a table load find the bridge busy and
+       are lost, and writes during a core reset vanish without a mark.
+     - High
+     - Every frame for the node returns a status (done, pending, busy, core
+       in reset, refused). One access at a time, its outcome kept in a
+       node-local result register. Commands are idempotent, so a retry is
+       safe.
+     - ``config`` (back-to-back writes with retries), ``reset_core``
+       (writes during core reset)
+   * - A reset of one domain during a bridge transfer returns 0 as a done
+       read, or writes 0 to address 0.
+     - High
+     - The held address, write data and read data have no reset. A reset
+       clears only handshake and frame state, and an access that the other
+       side has seen completes. The minimum reset length covers the
+       handshake's return to idle.
+     - ``reset_core``, ``reset_ring``, ``reset_both`` (assertion swept across
+       every cycle of a transfer, minimum length, random start state, access
+       in the first cycle after reset)
+   * - ``A B{2,3}`` with an accepting counted ``B`` reports a match after one
+       ``B``.
+     - High
+     - A counted position accepts only with its new count within
+       [min, max]. Each counter's in-range flag is registered per lane at S5
+       and qualifies the accept at S6.
+     - ``counters`` (counts below min, at min, at max, above max, accepting
+       counted steps)
+   * - ``B? C`` with an optional first step never matches ``X C``.
+     - Medium
+     - The start vector has a bit for every position and passes through the
+       skip closure like an active predecessor.
+     - ``counters`` (expressions that begin with optional steps), random
+       programs
+   * - A start during a full-rate fill writes accepted words into the banks
+       while the pass reads them, and words 1,025 and 1,026 wrap onto words
+       0 and 1.
+     - High
+     - ``fill_ready`` falls ahead of the window end and as soon as a start
+       is pending. The pass waits for the fill write pipeline. The capture
+       never wraps.
+     - ``fill_pass`` (start during a full-rate fill, fill to the window end)
+   * - A stop after a long stall with a full FIFO either blocks the host,
+       withdraws ``report_valid``, or resumes stale rows under a new program.
+     - Medium
+     - A stop clears S0 to S6, the hit register and the FIFO, keeps the
+       output register until it is taken and counts the dropped records.
+       Configuration writes are refused while a pass is active.
+     - ``fill_pass`` (stop during a long stall, stop mid-pass, start after
+       stop)
+   * - The recurrence misses the period at the slow corner once scan-flop
+       setup, OCV and the wire of a placed cluster are counted.
+     - High
+     - Counter flags from registered distances, pre-decoded configuration,
+       a parallel-prefix closure, and the recurrence placed as one compact
+       cluster. A placed trial comes first.
+     - Placed trial of ``nfa_update`` at the slow corner, then the placed
+       block (run records)
+   * - Utilization was divided by the core less the keep-out, and the flop
+       estimate of 4,100 was low.
+     - Medium
+     - One definition (the flow's, over the whole core), measured on the
+       floorplan database. About 5,500 flops and a core of about
+       2,127 x 1,418 um.
+     - First synthesis cell and flop counts, the floorplan check in CI
+   * - R1. A ring read of a capture bank or class table during a stalled
+       pass replaces the SRAM's held read data, and a capture access during
+       fill collides with an accepted word.
+     - High
+     - Every table and capture read is refused while a pass is active, and
+       capture accesses also while the fill is open or a word is being
+       written.
+     - ``config`` (reads in each pass state), ``fill_pass``
+   * - R2. A start on a partly filled window searches stale rows of the
+       previous window.
+     - High
+     - A pass reads exactly the words accepted since the last rearm
+       (``FILL_COUNT``). The fill stays closed until the next rearm.
+     - ``fill_pass`` (partial window after a full one)
+   * - R3. A core reset cannot clear the class tables, so stale rows enter
+       positions after a new program is loaded.
+     - High
+     - SRAM content is undefined after a core reset, and the host rewrites
+       every class table row and the capture before the next start.
+     - ``reset_core`` (random SRAM content, full rewrite, no stale match)
+   * - R4. A configuration write refused during a pass is reported as done.
+     - High
+     - The bridge returns a refused flag with the acknowledge, and refused
+       is a frame and result status.
+     - ``config`` (a write in each pass state)

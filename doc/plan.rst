@@ -1,0 +1,332 @@
+Pattern search engine plan
+==========================
+
+The pattern search engine (``pse``) searches a stored capture of 4,096
+decoded symbols for up to four expressions at once. Host software compiles
+the expressions into a 64-position NFA and loads it over the configuration
+ring. The engine reads the capture four symbols a cycle, runs them through the
+NFA and sends a 40-bit record for every match. It is one flat level in IHP
+SG13G2 with about 32,000 standard cells and eight 256x64 single-port SRAMs,
+clocked at 137.5 MHz.
+
+This page is the specification of the block's structure: units, pipeline,
+clocks, resets, floorplan, power grid and clock tree, with the budgets that
+follow from the targets. What is seen at the ports and in the registers is in
+the interface specification, *Pattern search engine interface*.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core clock
+     - 137.5 MHz (7.272 ns), slow corner 1.08 V 125 C with 5% OCV
+   * - Ring clock and scan shift
+     - 25 MHz (40 ns)
+   * - Uncertainty
+     - Setup 3% of each period, hold 50 ps
+   * - Throughput
+     - Four symbols a cycle, 550 Msymbol/s; a window of 1,024 rows in 1,024 cycles
+   * - Match latency
+     - At most 8 cycles from the capture row read to the record, FIFO empty
+   * - Fill stream
+     - ``fill_data`` and ``fill_valid`` input delay 2.9 ns, ``fill_ready`` output delay 3.3 ns
+   * - Report stream
+     - ``report_record`` and ``report_valid`` output delay 2.9 ns, ``report_ready`` input delay 3.3 ns
+   * - Ring ports
+     - 16 ns in and out
+   * - Size
+     - About 32,000 cells; 64,000 is the ceiling
+   * - Floorplan
+     - 3:2 rectangle, 46% starting utilization, southeast keep-out
+   * - Routing
+     - Signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2
+   * - Static IR drop
+     - At most 3% on each rail
+
+Units
+-----
+
+The units are listed in the order in which data flows through them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Fill writer
+     - ``fill_writer``
+     - Fill input register, round-robin bank select, capture write port,
+       ``fill_ready`` and ``FILL_COUNT``
+   * - Capture store
+     - ``capture_store``
+     - Four banks ``u_capture_bank0`` to ``u_capture_bank3`` and the S1 column registers
+   * - Pass sequencer
+     - ``pass_sequencer``
+     - Pass state, row counter, read address, pass clear and stop flush
+   * - Class lookup
+     - ``class_lookup``
+     - Four class tables ``u_class_table0`` to ``u_class_table3`` (one per lane),
+       the kind and status qualification, the S2 to S4 registers
+   * - State update
+     - ``nfa_update``
+     - The one-cycle recurrence over four lanes and 64 positions, with
+       ``NUM_COUNTERS`` instances of ``repeat_counter``
+   * - Reporter
+     - ``reporter``
+     - Accept per expression, hit register, serializer, 16-entry FIFO,
+       output register and the pipeline ``advance`` enable
+   * - Configuration
+     - ``config_regs``
+     - Ring registers, refusals, table and capture access
+   * - Register bridge
+     - ``ring_bridge``
+     - Four-phase request and acknowledge between the two clocks
+   * - Ring node
+     - ``ring_node``
+     - Frame decode, 8-cycle forwarding, status insertion, result register
+
+Clock gates, synchronizers, reset synchronizers and SRAMs are instantiated
+only through the wrappers ``clock_gate``, ``sync_cell``, ``reset_sync`` and
+``sram_256x64``.
+
+Pipeline
+--------
+
+A row holds four 16-bit symbols. The SRAMs give read data 5.2 ns after their
+clock at the slow corner, so every SRAM output goes straight into a register
+at the macro edge, with at most a 2:1 mux ahead of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Work
+   * - S0
+     - read
+     - The capture bank samples the row address and read enable
+   * - S1
+     - column
+     - Each macro column registers the read data of its two banks
+   * - S2
+     - lookup
+     - Column mux and lane split; each lane's value addresses its class table;
+       kind and status are registered
+   * - S3
+     - table
+     - Table read data registered at the macro edge; kind qualifier per lane
+   * - S4
+     - gather
+     - ``enter = table AND qualifier`` registered at the recurrence's inputs
+   * - S5
+     - update
+     - The recurrence, four lane steps; state, lane states and counter flags
+       registered
+   * - S6
+     - accept
+     - Sixteen hits (four lanes by four expressions) and the row registered
+   * - S7
+     - report
+     - The lowest pending hit goes to the output register or to the FIFO
+
+From the S0 edge to the S7 edge are seven cycles, which is the match latency
+with the FIFO empty. One cycle of the limit of 8 is held back for fixes found
+in layout.
+
+The stall is a single ``advance`` enable, computed in the reporter from
+registers only. It gates the clocks of S1 to S6 and the SRAM read enables,
+and the SRAMs hold their read data between reads, so a stalled pass resumes
+with the right rows.
+
+Recurrence budget
+~~~~~~~~~~~~~~~~~
+
+S5 is one cycle by architecture. At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Period
+     - 7.272
+   * - Setup uncertainty (3%)
+     - -0.218
+   * - Clock-to-Q of a scan flop, derated
+     - -0.47
+   * - Setup of a scan flop
+     - -0.36
+   * - Left for four lane steps, logic and wire
+     - 6.22
+
+That is about 1.55 ns for each lane step. A step needs at least seven levels
+(six of the parallel prefix over 64 positions, one to combine). Everything
+that does not depend on the state is computed earlier: the skip propagate
+terms, one-hot counter ownership and each counter's flags for the counts that
+a row can reach, kept as distances to min and max so that no add or compare
+sits in the lane chain.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port delay counts from the mean clock arrival at the registers. What is
+left inside the block, before OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Base revision ns
+     - ECO revision ns
+   * - ``fill_data``, ``fill_valid`` to the fill input register
+     - 7.272 - 2.9 - 0.218 = 4.15
+     - 7.272 - 4.0 - 0.218 = 3.05
+   * - ``fill_ready`` register to port
+     - 7.272 - 3.3 - 0.218 = 3.75
+     - 3.75
+   * - Output register to ``report_record``, ``report_valid``
+     - 7.272 - 2.9 - 0.218 = 4.15
+     - 7.272 - 3.6 - 0.218 = 3.45
+   * - ``report_ready`` to the output register enable and FIFO read
+     - 7.272 - 3.3 - 0.218 = 3.75
+     - 3.75
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``core_clk``
+     - 7.272 ns
+     - Everything except the ring node and the ring half of the bridge
+   * - ``ring_clk``
+     - 40 ns, asynchronous to ``core_clk``
+     - Ring node and the ring half of the bridge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``constraints/pse_func.sdc``
+     - core_clk 7.272 ns, ring_clk 40 ns
+     - ``scan_en`` 0, ``scan_mode`` 0
+   * - ``shift``
+     - ``constraints/pse_shift.sdc``
+     - both 40 ns
+     - ``scan_mode`` 1; ``scan_en`` is timed as an input
+
+Each reset is asserted asynchronously and released through a two-stage reset
+synchronizer in its own domain. In scan mode the synchronizer is bypassed.
+Each domain learns of the other's reset through a synchronizer, so a reset of
+one domain leaves the bridge idle on both sides. The minimum lengths and the
+effects are in the interface specification.
+
+Crossings between the clocks are the bridge's request and acknowledge (two-
+stage synchronizers), its held address and data (qualified by the request and
+acknowledge), and the two reset indications. Each is bounded to one core
+period by a maximum delay.
+
+In scan shift each domain shifts on its own clock port. Chain 0 holds the ring
+domain, chains 1 to 7 the core domain, balanced by flop count, so no chain
+crosses a domain and no lockup latch is needed.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east and from the capture
+up to the tables. The SRAM pins lie on one long edge, on Metal2, and the
+macros block Metal1 to Metal4, so vertical traffic uses the spine between the
+macro columns and the ends of the rows.
+
+Utilization has the flow's definition: standard-cell area after scan
+replacement plus macro area, over the whole core area. The plan's estimate is
+5,500 scan flops at 63.5 um2 and 26,500 other cells at about 11 um2, so
+0.64 mm2 of standard cells, and 0.745 mm2 of SRAM (eight macros of
+784.48 x 118.78 um). At 46% that gives a core of 3.01 mm2, or about
+2,127 x 1,418 um at 3:2. The outline is recomputed from the first synthesis
+and fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (from south)
+     - Height um
+     - Contents
+   * - South band
+     - 140
+     - Ring node, reset synchronizers, clock entry, scan ports; keep-out in
+       the southeast corner
+   * - Capture row A
+     - 119
+     - Banks 0 (west) and 1 (east), pins up (MX)
+   * - Capture channel
+     - 140
+     - Fill writer, bank read registers; fill pins on the west edge
+   * - Capture row B
+     - 119
+     - Banks 2 (west) and 3 (east), pins down (R0)
+   * - Back-to-back gap
+     - 20
+     - Power only
+   * - Table row A
+     - 119
+     - Tables 2 and 3, pins up (MX)
+   * - Central channel
+     - 520
+     - Table read registers, kind qualifiers, recurrence beside the spine,
+       configuration, reporter; report pins on the east edge
+   * - Table row B
+     - 119
+     - Tables 0 and 1, pins down (R0)
+   * - North band
+     - 121
+     - Open for the ECO revision's report route
+
+Each row holds a west macro at x 10 to 795 um and an east macro at x 895 to
+1,680 um. The 100 um spine between them runs from the south band to the north
+edge. The keep-out is a fifth of the die width by a quarter of its height in
+the southeast corner, with no cells and no Metal1 to Metal3. It is measured
+from the die outline. The east column with its 20 um halo stays clear of it.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Horizontal Metal5 straps and vertical TopMetal1
+straps form the grid, and the TopMetal1 straps are the block's supply pins,
+which the top joins from TopMetal2. Each SRAM's Metal4 supply pins are crossed
+by Metal5 stripes of a macro grid. Nothing is drawn on TopMetal2. The static
+drop is judged with feed points only where the top's TopMetal2 straps would
+cross, at the pitch given in the integration notes.
+
+Clock tree
+----------
+
+The core tree starts at the ``core_clk`` pin at the bottom of the spine and
+runs up the spine to the central channel, which holds most sinks. The eight
+SRAM clock pins are on the same tree. The ring tree is local to the south
+band. Liberty's fanout limit of 8 binds the tree too.
+
+ECO revision
+------------
+
+The ECO revision is made by a script from the routed base database. The fill
+input delay becomes 4.0 ns and the report output delay 3.6 ns. The 42 report
+pins move to the north edge, west half, above the spine, in the same bit
+order. The RTL, the clock network, the macros, the keep-out and every other
+pin stay as they are, and at most 1,500 standard cells are added, resized or
+moved. The base floorplan keeps the spine and the north band open for that
+route, and the report output registers sit within about 1 mm of both pin
+sites.
