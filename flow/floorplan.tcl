@@ -1,0 +1,167 @@
+# Floorplan of the pattern search engine
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set halo 20.0
+
+# Sum cell and macro area as the floorplan database will hold it. Each flop counts at the area of the scan
+# flop that replaces it, and each tied pin counts a tie cell, since the floorplan step gives it its own.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [$db findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+  set area [expr {[$twin getWidth] * [$twin getHeight] / $dbu / $dbu}]
+  if {[string match sg13g2_tie* [$master getName]]} {
+    set tied 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach reader [[$iterm getNet] getITerms] {
+          if {[$reader isInputSignal]} { incr tied }
+        }
+      }
+    }
+    set area [expr {$area * max(1, $tied)}]
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $macros] != 8} {
+  utl::error FLW 901 "floorplan.tcl: expected 8 SRAM macros, found [llength $macros]"
+}
+set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / $dbu}]
+set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / $dbu}]
+puts "floorplan.tcl: cells after scan replacement [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
+
+# Find the 3:2 die closest to the starting utilization.
+# The die height is a whole number of rows, and the core keeps two rows and twenty sites of margin.
+set row 3.78
+set site 0.48
+set margin_x [expr {20 * $site}]
+set margin_y [expr {2 * $row}]
+set utilization 0.46
+proc core_of {rows} {
+  upvar row row site site margin_x margin_x margin_y margin_y
+  set height [expr {$rows * $row}]
+  set width [expr {1.5 * $height}]
+  set core_width [expr {floor(($width - 2 * $margin_x) / $site) * $site}]
+  set core_height [expr {$height - 2 * $margin_y}]
+  list $width $height $core_width $core_height
+}
+set rows 100
+while {1} {
+  lassign [core_of $rows] width height core_width core_height
+  if {($cell_area + $macro_area) / ($core_width * $core_height) <= $utilization} break
+  incr rows
+}
+lassign [core_of [expr {$rows - 1}]] - - smaller_width smaller_height
+set above [expr {($cell_area + $macro_area) / ($smaller_width * $smaller_height) - $utilization}]
+set below [expr {$utilization - ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$above < $below} {
+  incr rows -1
+}
+
+# Widen the die where the east column and its halo would reach the keep-out
+set west_x 10.0
+set spine 100.0
+set east_x [expr {$west_x + $macro_width + $spine}]
+while {1} {
+  lassign [core_of $rows] width height core_width core_height
+  if {$east_x + $macro_width + $halo <= 0.8 * $width} break
+  incr rows
+  set widened 1
+}
+set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {[info exists widened]} {
+  utl::warn FLW 902 "floorplan.tcl: die widened until the east column clears the keep-out, so utilization is [format %.1f [expr {100 * $used}]]%"
+}
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "floorplan.tcl: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%" $width $height $core_width $core_height [expr {100 * $used}]]
+
+# Bands from the south, each macro row on a row boundary
+proc on_row {y direction} {
+  upvar row row margin_y margin_y
+  set rows [expr {($y - $margin_y) / $row}]
+  set rows [expr {$direction eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+  expr {$margin_y + $rows * $row}
+}
+# The north band holds no cells, only the report route of the later pin revision and the halo of the
+# tables, so its height goes to the central channel, where nearly all logic sits.
+set south_band 100.0
+set capture_channel 140.0
+set back_to_back 20.0
+set north_band 60.0
+set capture_a [on_row $south_band up]
+set capture_b [on_row [expr {$capture_a + $macro_height + $capture_channel}] up]
+set table_a [on_row [expr {$capture_b + $macro_height + $back_to_back}] up]
+set table_b [on_row [expr {$height - $north_band - $macro_height}] down]
+puts "floorplan.tcl: central channel [format %.1f [expr {$table_b - $table_a - $macro_height}]] um high"
+
+# Place the macros by name, capture rows with pins facing the capture channel and table rows facing the central channel
+foreach inst $macros {
+  set name [$inst getName]
+  if {[regexp {u_capture_bank(\d)} $name -> index]} {
+    set y [expr {$index < 2 ? $capture_a : $capture_b}]
+    set orient [expr {$index < 2 ? "MX" : "R0"}]
+  } elseif {[regexp {u_class_table(\d)} $name -> index]} {
+    set y [expr {$index >= 2 ? $table_a : $table_b}]
+    set orient [expr {$index >= 2 ? "MX" : "R0"}]
+  } else {
+    utl::error FLW 903 "floorplan.tcl: no band for macro $name"
+  }
+  set x [expr {$index % 2 ? $east_x : $west_x}]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts "floorplan.tcl: $name at ([format %.2f $x], [format %.2f $y]) $orient"
+
+  # Block a halo around the macro for its power connection and pin access
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - round($halo * $dbu), round($margin_x * $dbu))}] \
+    [expr {max([$box yMin] - round($halo * $dbu), round($margin_y * $dbu))}] \
+    [expr {min([$box xMax] + round($halo * $dbu), round(($margin_x + $core_width) * $dbu))}] \
+    [expr {min([$box yMax] + round($halo * $dbu), round(($margin_y + $core_height) * $dbu))}]
+}
+
+# Keep cells out of the north band above the macro columns. Cells there would reach the central
+# channel only over the tables, which block every vertical layer. The blockage is soft, so that buffers
+# can still be put there later.
+set north_blockage [odb::dbBlockage_create $block \
+  [expr {round($margin_x * $dbu)}] [expr {round(($table_b + $macro_height) * $dbu)}] \
+  [expr {round(($east_x + $macro_width + $halo) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]]
+$north_blockage setSoft
+
+# Keep the spine free of cells where it passes the macro rows, for the wires between the channels.
+# The blockages are soft, so repeaters and clock buffers can still be legalized there.
+set spine_x1 [expr {round(($west_x + $macro_width + $halo) * $dbu)}]
+set spine_x2 [expr {round(($east_x - $halo) * $dbu)}]
+foreach {low high} [list $capture_a [expr {$capture_a + $macro_height}] \
+    $capture_b [expr {$table_a + $macro_height}] $table_b [expr {$table_b + $macro_height}]] {
+  set spine_blockage [odb::dbBlockage_create $block $spine_x1 [expr {round(($low - $halo) * $dbu)}] \
+    $spine_x2 [expr {round(($high + $halo) * $dbu)}]]
+  $spine_blockage setSoft
+}
+
+# Keep the southeast corner free of cells and of Metal1 to Metal3 for the process monitor and its probe route
+set keepout [list [expr {round(0.8 * $width * $dbu)}] 0 [expr {round($width * $dbu)}] [expr {round(0.25 * $height * $dbu)}]]
+lassign $keepout x1 y1 x2 y2
+
+# Rows left between the east column's halo and the keep-out would be too short to meet a supply strap,
+# so the placement blockage starts at the halo where the gap is narrow.
+set blocked_x [expr {round(($east_x + $macro_width + $halo) * $dbu)}]
+if {$x1 - $blocked_x > round(40.0 * $dbu)} {
+  set blocked_x $x1
+}
+odb::dbBlockage_create $block $blocked_x [expr {round($margin_y * $dbu)}] [expr {round(($margin_x + $core_width) * $dbu)}] $y2
+foreach layer {Metal1 Metal2 Metal3} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $x1 $y1 $x2 $y2
+}
+puts "floorplan.tcl: keep-out [format "%.2f %.2f %.2f %.2f" [expr {$x1 / $dbu}] [expr {$y1 / $dbu}] [expr {$x2 / $dbu}] [expr {$y2 / $dbu}]]"
