@@ -148,12 +148,24 @@ module config_regs #(
   assign capture_half = address[0];
   assign capture_write_data = write_data;
 
-  // Answer the bridge
-  assign done = (request && !table_request && !capture_request) || table_done || capture_done;
-  assign refused = request && refuse_access;
-  assign read_data = register_value
-                     | (is_class ? table_read_data : 32'h0)
-                     | (is_capture ? capture_read_data : 32'h0);
+  // Answer the bridge one cycle later
+  // The answer is registered here, so the read mux over every register and the wire back to the
+  // bridge each get a whole cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      refused <= 1'b0;
+    end else begin
+      done <= (request && !table_request && !capture_request) || table_done || capture_done;
+      refused <= request && refuse_access;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_data <= register_value
+                 | (is_class ? table_read_data : 32'h0)
+                 | (is_capture ? capture_read_data : 32'h0);
+  end
 
   // Issue the commands in the order stop, rearm, start
   assign accept_write = request && write && !refuse_access;
