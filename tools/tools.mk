@@ -11,12 +11,18 @@ KIT_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 synthesize = gatesyn tools/synth.tcl top=$(1) sdc=$(2) out=$(3) "rtl=$(4)" "parameters=$(5)" \
   platform=$(KIT_DIR) threads=$(TOOL_THREADS)
 
+# The synthesis log's line with the cell count and the estimated clock: $(call synthesis_summary,LOG)
+synthesis_summary = grep -h "FLOW-040" $(1)
+
 # Place and route: the flow's make, with laypnr in place of openroad
 LAYOUT_EXE := $(shell command -v laypnr)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) OPENROAD_EXE=$(LAYOUT_EXE)
 
 # A Tcl script in the router's shell, settings passed by environment
 layout_script = laypnr -exit -no_init -threads $(TOOL_THREADS) $(1)
+
+# Pictures are drawn by OpenROAD's viewer off screen, from the DEF copies
+picture_script = QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(1)
 
 # Equivalence of a saved design with the RTL, in functional mode without the scan outputs:
 # $(call check_equivalence,DATABASE,FOLDER,SOURCES,SYNTHESIS FOLDER)
