@@ -55,6 +55,12 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 set_input_delay {*}$ring -max 16.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_en]
 
+# Each domain samples scan_en against its own clock, which the two input delays above time.
+# Its arrival against the other domain's clock is no transfer between the domains, so those two
+# pairings are cut, and the functional crossing bound below does not apply to them.
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+
 # With the synchronizers bypassed, each reset pin drives its whole domain asynchronously.
 # Its assertion is bounded to one core period.
 set_max_delay 7.272 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]

@@ -37,8 +37,11 @@ export PDN_TCL = $(FLOW_SOURCE)/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/cluster.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SOURCE)/release_cluster.tcl
-export PLACE_DENSITY = 0.60
+# A density of 0.55 left the fewest overflowing edges and the best slack of the densities tried
+export PLACE_DENSITY = 0.55
 
 # Routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+include $(FLOW_SOURCE)/config_route.mk

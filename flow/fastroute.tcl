@@ -1,6 +1,7 @@
-# Routing layers for placement
+# Routing layers
 
-# A light capacity reduction while the cells are placed. The heavier one for routing is set just
-# before global routing, because the placer reads it too and would swell the cells by it.
+# Keep the capacity reduction light on every layer. The heavier reductions that ease detailed routing
+# elsewhere (0.65 on Metal2, 0.5 on Metal3) left thousands of overflowing edges here, where nearly all
+# logic shares the central channel, and this router then closed the light setting without violations.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05

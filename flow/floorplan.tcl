@@ -93,9 +93,10 @@ proc on_row {y direction} {
   expr {$margin_y + $rows * $row}
 }
 # The north band holds no cells, only the report route of the later pin revision and the halo of the
-# tables, so its height goes to the central channel, where nearly all logic sits.
-set south_band 100.0
-set capture_channel 140.0
+# tables. The south band and the capture channel hold few cells, and logic that spills into them from
+# the central channel crosses the macro rows. Their height goes to the central channel instead.
+set south_band 80.0
+set capture_channel 110.0
 set back_to_back 20.0
 set north_band 60.0
 set capture_a [on_row $south_band up]
@@ -151,7 +152,11 @@ foreach {low high} [list $capture_a [expr {$capture_a + $macro_height}] \
 }
 
 # Keep the southeast corner free of cells and of Metal1 to Metal3 for the process monitor and its probe route
-set keepout [list [expr {round(0.8 * $width * $dbu)}] 0 [expr {round($width * $dbu)}] [expr {round(0.25 * $height * $dbu)}]]
+# Its inner edges go outward to the manufacturing grid, since the rails that pdngen trims short of
+# them would otherwise end off the grid.
+set grid [[$db getTech] getManufacturingGrid]
+set keepout [list [expr {int(floor(0.8 * $width * $dbu / $grid)) * $grid}] 0 [expr {round($width * $dbu)}] \
+  [expr {int(ceil(0.25 * $height * $dbu / $grid)) * $grid}]]
 lassign $keepout x1 y1 x2 y2
 
 # Rows left between the east column's halo and the keep-out would be too short to meet a supply strap,
@@ -160,7 +165,11 @@ set blocked_x [expr {round(($east_x + $macro_width + $halo) * $dbu)}]
 if {$x1 - $blocked_x > round(40.0 * $dbu)} {
   set blocked_x $x1
 }
-odb::dbBlockage_create $block $blocked_x [expr {round($margin_y * $dbu)}] [expr {round(($margin_x + $core_width) * $dbu)}] $y2
+
+# The row that starts on the keep-out's top edge loses its lower rail to the Metal1 obstruction,
+# so the placement blockage takes that row too.
+set blocked_top [expr {round(([on_row [expr {$y2 / $dbu}] up] + $row) * $dbu)}]
+odb::dbBlockage_create $block $blocked_x [expr {round($margin_y * $dbu)}] [expr {round(($margin_x + $core_width) * $dbu)}] $blocked_top
 foreach layer {Metal1 Metal2 Metal3} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $x1 $y1 $x2 $y2
 }

@@ -24,6 +24,11 @@ content_key = $(firstword $(shell (echo '$(1)'; sha256sum $(2)) | sha256sum))
 synth_key := $(call content_key,$(SYNTH_PARAMETERS),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
 floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl)
 place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/scan_stitch.tcl flow/release_cluster.tcl tools/write_def.tcl)
+cts_key := $(call content_key,$(place_key),flow/config_route.mk flow/cts.tcl)
+route_key := $(call content_key,$(cts_key),flow/antennas.tcl tools/route_repair.tcl)
+final_key := $(call content_key,$(route_key),tools/write_def.tcl)
+picture_key := $(call content_key,$(final_key),scripts/layout_picture.tcl)
+views_key := $(call content_key,$(final_key),flow/views.tcl)
 
 # A stage reruns when its stamp holds another key, whatever the dates
 stale = $(if $(filter $(2),$(file <$(FLOW_STAMPS)/$(1))),,flow-force)
@@ -31,18 +36,28 @@ stale = $(if $(filter $(2),$(file <$(FLOW_STAMPS)/$(1))),,flow-force)
 # Log a step into the build folder, and show the end of the log if it fails
 logged = { $(2); } > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
-.PHONY: synth floorplan place early equiv check-floorplan check-floorplan-bad flow-force
+# Final results for sign-off and hand-off
+FINAL_DEF := $(FLOW_DIR)/pse_final.def
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+SYNTH_NETLIST := $(FLOW_DIR)/synth/pse.v
+
+.PHONY: synth floorplan place cts route final picture views early equiv check-floorplan check-floorplan-bad flow-force
 flow-force: ;
 
 synth: $(FLOW_STAMPS)/synth
 floorplan: $(FLOW_STAMPS)/floorplan
 place: $(FLOW_STAMPS)/place
+cts: $(FLOW_STAMPS)/cts
+route: $(FLOW_STAMPS)/route
+final: $(FLOW_STAMPS)/final
+picture: $(FLOW_STAMPS)/picture
+views: $(FLOW_STAMPS)/views
 
 $(FLOW_STAMPS)/synth: $(call stale,synth,$(synth_key))
 	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS)
 	@echo "synthesis of pse into $(FLOW_DIR)/synth"
 	@$(call logged,$(FLOW_LOGS)/synth.log,$(call synthesize,pse,constraints/pse_func.sdc,$(FLOW_DIR)/synth,$(RTL_FILES),$(SYNTH_PARAMETERS)))
-	@grep -h "FLOW-040" $(FLOW_LOGS)/synth.log
+	@$(call synthesis_summary,$(FLOW_LOGS)/synth.log)
 	@echo $(synth_key) > $@
 
 $(FLOW_STAMPS)/floorplan: $(call stale,floorplan,$(floorplan_key)) | $(FLOW_STAMPS)/synth
@@ -63,6 +78,53 @@ $(FLOW_STAMPS)/place: $(call stale,place,$(place_key)) | $(FLOW_STAMPS)/floorpla
 	@$(call logged,$(FLOW_LOGS)/place_def.log,DEF_INPUT=$(FLOW_RESULTS)/3_place.odb DEF_OUTPUT=$(FLOW_WORK)/pse_place.def \
 	  $(call layout_script,tools/write_def.tcl))
 	@echo $(place_key) > $@
+
+$(FLOW_STAMPS)/cts: $(call stale,cts,$(cts_key)) | $(FLOW_STAMPS)/place
+	@echo "clock tree and timing repair"
+	@$(call logged,$(FLOW_LOGS)/cts.log,$(run_flow) do-cts)
+	@grep -h "cts.tcl:" $(FLOW_LOGS)/cts.log
+	@echo $(cts_key) > $@
+
+$(FLOW_STAMPS)/route: $(call stale,route,$(route_key)) | $(FLOW_STAMPS)/cts
+	@echo "global routing, repair, antennas, detailed routing and fill"
+	@$(call logged,$(FLOW_LOGS)/route.log,$(run_flow) do-route)
+	@grep -h "GRT-0096" -A9 $(FLOW_LOGS)/route.log | grep "^Total" | tail -1
+	@grep -h "Total number of violations\|DRT-0199" $(FLOW_LOGS)/route.log | tail -1
+	@grep -h "route_repair.tcl:" $(FLOW_LOGS)/route.log
+	@echo $(route_key) > $@
+
+# Final database, netlist and parasitics, the DEF for sign-off and the merged GDS
+$(FLOW_STAMPS)/final: $(call stale,final,$(final_key)) | $(FLOW_STAMPS)/route
+	@echo "final database, DEF and GDS"
+	@$(call logged,$(FLOW_LOGS)/final.log,$(run_flow) do-finish)
+	@$(call logged,$(FLOW_LOGS)/final_def.log,DEF_INPUT=$(FLOW_RESULTS)/6_final.odb DEF_OUTPUT=$(abspath $(FINAL_DEF)) \
+	  $(call layout_script,tools/write_def.tcl))
+	@$(call logged,$(FLOW_LOGS)/gds.log,$(run_flow) do-gds)
+	@echo "final: netlist $(SYNTH_NETLIST), DEF $(FINAL_DEF), GDS $(FINAL_GDS)"
+	@echo $(final_key) > $@
+
+# Picture of the routed layout
+$(FLOW_STAMPS)/picture: $(call stale,picture,$(picture_key)) | $(FLOW_STAMPS)/final
+	@echo "picture of the routed layout"
+	@$(call logged,$(FLOW_LOGS)/picture.log,PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_PNG=$(FLOW_WORK)/pse.png \
+	  KIT_DIR=$(KIT_DIR) $(call picture_script,scripts/layout_picture.tcl))
+	@echo "picture: $(FLOW_DIR)/pse.png"
+	@echo $(picture_key) > $@
+
+# Hand-off views, each timing view in a session of its own
+$(FLOW_STAMPS)/views: $(call stale,views,$(views_key)) | $(FLOW_STAMPS)/final
+	@echo "hand-off views into $(FLOW_DIR)/views/handoff"
+	@mkdir -p $(FLOW_DIR)/views/handoff
+	@sed -e '/set_driving_cell/d' constraints/pse_func.sdc > $(FLOW_DIR)/views/handoff/pse_views.sdc
+	@for corner in slow fast; do \
+	  $(call logged,$(FLOW_LOGS)/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+	    VIEWS_SDC=$(FLOW_WORK)/views/handoff/pse_views.sdc VIEWS_OUT=$(FLOW_WORK)/views/handoff KIT_DIR=$(KIT_DIR) \
+	    VIEWS_SRAM=$(FLOW_WORK)/views $(call layout_script,flow/views.tcl)); \
+	done
+	@cp $(FINAL_GDS) $(FLOW_DIR)/views/handoff/pse.gds
+	@cp constraints/pse_func.sdc constraints/pse_shift.sdc $(FLOW_DIR)/views/handoff/
+	@ls $(FLOW_DIR)/views/handoff
+	@echo $(views_key) > $@
 
 # Constraints and taps of the placed design, before routing
 early: place

@@ -1,15 +1,15 @@
-# Recurrence cluster release
+# Fence release
 
-# Lift the fence once global placement has packed the cluster, so that repair and clock buffers
-# can be legalized among its members instead of being pushed out of the region.
+# Lift the fences once global placement has packed the cells, so that repair and clock buffers can be
+# legalized among the members instead of being pushed out of the regions.
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
-  if {[$group getName] ne "recurrence"} continue
   set region [$group getRegion]
+  if {$region eq "NULL"} continue
   foreach inst [$group getInsts] {
     $group removeInst $inst
   }
+  puts "release_cluster.tcl: fence [$group getName] lifted"
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
-  puts "release_cluster.tcl: recurrence fence lifted"
 }

@@ -14,7 +14,7 @@ trial-nfa:
 	@mkdir -p $(TRIAL_DIR)/logs
 	@echo "trial-nfa: synthesis"
 	@$(call logged,$(TRIAL_DIR)/logs/synth.log,$(call synthesize,nfa_update,flow/trial_nfa.sdc,$(TRIAL_DIR)/synth,$(TRIAL_RTL),$(SYNTH_PARAMETERS)))
-	@grep -h "FLOW-040" $(TRIAL_DIR)/logs/synth.log
+	@$(call synthesis_summary,$(TRIAL_DIR)/logs/synth.log)
 	@echo "trial-nfa: floorplan, placement and clock tree"
 	@$(call logged,$(TRIAL_DIR)/logs/layout.log,$(run_trial) do-yosys-canonicalize do-yosys do-1_synth do-floorplan do-place do-cts)
 	@echo "trial-nfa: timing at the slow corner"

@@ -90,8 +90,8 @@ if {[dict size $bands] == 4} {
   set gap [expr {([lindex [dict get $bands table_a] 0] - [lindex [dict get $bands capture_b] 1]) / $dbu}]
   set central [expr {([lindex [dict get $bands table_b] 0] - [lindex [dict get $bands table_a] 1]) / $dbu}]
   set north [expr {$height - [lindex [dict get $bands table_b] 1] / $dbu}]
-  verdict "south band" [expr {$south >= 100.0}] "[format %.2f $south] um"
-  verdict "capture channel" [expr {$capture_channel >= 140.0}] "[format %.2f $capture_channel] um"
+  verdict "south band" [expr {$south >= 80.0}] "[format %.2f $south] um"
+  verdict "capture channel" [expr {$capture_channel >= 110.0}] "[format %.2f $capture_channel] um"
   verdict "back-to-back gap" [expr {$gap >= 20.0}] "[format %.2f $gap] um"
   verdict "central channel" [expr {$central >= 400.0}] "[format %.2f $central] um"
   verdict "north band" [expr {$north >= 60.0}] "[format %.2f $north] um"
@@ -288,23 +288,29 @@ proc data_source {net} {
   }
   return NULL
 }
-# Next scan flop, or the chain's scan_out, behind a net and the buffers that repairs put on it
+# Next scan flop, or the chain's scan_out, behind a net and the buffers, delay cells and inverter pairs
+# that repairs put on it. An inverter flips the polarity, and a step counts only at the true one.
 proc chain_step {net port} {
-  set nets [list $net]
+  set nets [list [list $net 0]]
   set seen {}
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     if {[dict exists $seen $net]} continue
     dict set seen $net 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} { return [list end $port] }
+      if {[$bterm getName] eq $port && !$inverted} { return [list end $port] }
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD"} { return [list flop $inst] }
-      if {$pin eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm X] getNet]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD" && !$inverted} { return [list flop $inst] }
+      if {$pin ne "A"} continue
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend nets [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
       }
     }
   }
