@@ -304,8 +304,11 @@ Stop
 ~~~~
 
 ``CONTROL.stop`` ends a pending, running or draining pass at once. It clears
-the pipeline, the pending hits and the FIFO, and adds the records so dropped
-to ``DROPPED``. The output register keeps its record until the sink takes
+the pipeline, the pending hits and the FIFO, and adds to ``DROPPED`` the
+records that were in the hit register and the FIFO. Matches of rows still in
+the earlier pipeline stages are discarded and not counted. The FIFO holds 16
+records, and a pass stalls while a hit is pending and 15 or more records wait
+in the FIFO. The output register keeps its record until the sink takes
 it, so ``report_valid`` is never withdrawn. The pass state is idle from the
 next cycle. A stop while idle has no effect. The fill stays closed.
 
@@ -580,7 +583,8 @@ Requests that meet
      - The word is accepted and searched.
    * - A stop while the pass is stalled by ``report_ready``
      - The pass stops, the output register's record is still delivered,
-       the rest is counted in ``DROPPED``.
+       and the records of the hit register and the FIFO are counted in
+       ``DROPPED``.
    * - A stop and a start in one write
      - The stop acts first, then the start begins a new pass.
    * - A frame while an access is in progress

@@ -37,6 +37,12 @@ module pse_fill_source (
 
   always @(negedge core_rst_n) reset_window = 1'b1;
 
+  // Check fill_ready just after the reset is asserted, not only at the next edge
+  always @(negedge core_rst_n) begin
+    #0.1;
+    if (checking && fill_ready !== 1'b0) fail("fill_ready still high after core_rst_n fell");
+  end
+
   // No transfer while the core is in reset
   always @(negedge core_clk)
     if (checking && !core_rst_n && fill_ready) fail("fill_ready high in core reset");

@@ -53,6 +53,12 @@ module pse_report_sink
 
   always @(negedge core_rst_n) reset_window = 1'b1;
 
+  // Check report_valid just after the reset is asserted, not only at the next edge
+  always @(negedge core_rst_n) begin
+    #0.1;
+    if (checking && report_valid !== 1'b0) fail("report_valid still high after core_rst_n fell");
+  end
+
   always @(negedge core_clk)
     if (checking && !core_rst_n && report_valid) fail("report_valid high in core reset");
 

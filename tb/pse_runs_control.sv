@@ -70,6 +70,87 @@ module pse_runs_control;
     pse_tb.words_of(symbols, words);
   endfunction
 
+  // Send writes back to back and keep those that the engine took
+  task automatic burst(bit [15:0] addresses[$], bit [31:0] values[$]);
+    int statuses[$];
+    pse_tb.host.link.write_burst(addresses, values, statuses);
+    foreach (addresses[i]) begin
+      int allowed = write_outcome(addresses[i], values[i], pse_tb.num_counters, 1'b0, 1'b0);
+      if (statuses[i] != STATUS_PENDING && !(allowed & status_bit(statuses[i])))
+        pse_tb.fail($sformatf("write %08h to %04h: status %s", values[i], addresses[i], status_text(statuses[i])));
+      pse_tb.cfg.write(addresses[i], values[i]);
+    end
+  endtask
+
+  // Read back every POSITION and COUNTER register
+  task automatic read_all(string what);
+    bit [31:0] data;
+    int status;
+    int errors_before = pse_tb.regs.errors;
+    for (int p = 0; p < POSITIONS; p++) pse_tb.read_register(position_address(p), data, status);
+    for (int c = 0; c < pse_tb.num_counters; c++) pse_tb.read_register(counter_address(c), data, status);
+    pse_tb.read_register(REG_WINDOW_BASE, data, status);
+    pse_tb.read_register(REG_STATUS_MASK, data, status);
+    if (pse_tb.regs.errors > errors_before) pse_tb.fail($sformatf("register readback after %s", what));
+  endtask
+
+  // A write to one register must change no other
+  task automatic register_isolation();
+    bit [15:0] addresses[$];
+    bit [31:0] values[$];
+
+    // Positions in rising order, then position 0 again
+    for (int p = 0; p < POSITIONS; p++) begin
+      addresses.push_back(position_address(p));
+      values.push_back({16'(p * 977 + 1), 9'd0, 7'(p)});
+    end
+    addresses.push_back(position_address(0));
+    values.push_back(32'h5A5A_007F);
+    burst(addresses, values);
+    read_all("rising position writes");
+
+    // Every other register and unmapped address, with each value of the low address bits
+    addresses.delete();
+    values.delete();
+    for (int low = 0; low < POSITIONS; low++) begin
+      addresses.push_back(16'(low));
+      values.push_back(low == REG_CONTROL ? 32'h0 : $urandom);
+      addresses.push_back(16'h0140 + 16'(low));
+      values.push_back($urandom);
+      addresses.push_back(counter_address(low));
+      values.push_back(low < pse_tb.num_counters ? {1'b1, 9'd0, 6'(63 - low), 8'(low + 100), 8'(low)} : $urandom);
+      addresses.push_back(class_address(low % 4, 192 + low / 2, low % 2));
+      values.push_back($urandom);
+      addresses.push_back(capture_address(512 + low / 2, low % 2));
+      values.push_back($urandom);
+    end
+    burst(addresses, values);
+    read_all("writes to every other register");
+
+    // Positions in falling order, then position 63 again
+    addresses.delete();
+    values.delete();
+    for (int p = POSITIONS - 1; p >= 0; p--) begin
+      addresses.push_back(position_address(p));
+      values.push_back({16'(p * 531 + 7), 9'd0, 7'(127 - p)});
+    end
+    addresses.push_back(position_address(POSITIONS - 1));
+    values.push_back(32'hA5A5_0000);
+    burst(addresses, values);
+    read_all("falling position writes");
+
+    // Counters in falling order
+    addresses.delete();
+    values.delete();
+    for (int c = pse_tb.num_counters - 1; c >= 0; c--) begin
+      addresses.push_back(counter_address(c));
+      values.push_back({c[0], 9'd0, 6'(c * 5), 8'(255 - c), 8'(c * 17)});
+    end
+    burst(addresses, values);
+    read_all("counter writes");
+    pse_tb.note("every POSITION and COUNTER register read back after writes to the others");
+  endtask
+
   task automatic configuration();
     bit [31:0] data;
     bit [31:0] stalls;
@@ -113,6 +194,7 @@ module pse_runs_control;
     pse_tb.write_register(REG_STATUS_MASK, 32'h3, status);
     check_result(STATUS_DONE, 32'h0, 1'b0, "after a write");
     pse_tb.note("registers, unmapped and read-only addresses checked");
+    register_isolation();
 
     // Table load as back-to-back writes, then read back from every lane
     pse_tb.scramble_tables(256);

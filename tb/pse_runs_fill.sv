@@ -27,7 +27,7 @@ module pse_runs_fill;
   endtask
 
   // Stop a pass and check what it may still deliver and what it counted
-  task automatic stop_and_count(input string what, input bit exactly_one, output int dropped);
+  task automatic stop_and_count(input string what, input bit exactly_one, input bit exact, output int dropped);
     bit [31:0] dropped_before;
     bit [31:0] dropped_after;
     bit [31:0] rows;
@@ -49,7 +49,7 @@ module pse_runs_fill;
     pse_tb.sink.check_settled(what);
     counter_value(REG_DROPPED, dropped_after);
     dropped = int'(dropped_after - dropped_before);
-    if (dropped > remaining || (exactly_one && dropped == 0))
+    if (dropped > remaining || (exactly_one && !exact && dropped == 0) || (exact && dropped != remaining))
       pse_tb.fail($sformatf("%s: DROPPED rose by %0d with %0d records left", what, dropped, remaining));
     pse_tb.cfg.dropped += dropped;
     pse_tb.expect_register(REG_STATUS, pse_tb.cfg.status_register(), $sformatf("STATUS after %s", what));
@@ -60,6 +60,58 @@ module pse_runs_fill;
       pse_tb.fail($sformatf("%s: ROWS_DONE %0d with row %0d delivered", what, rows, last_row));
     pse_tb.note($sformatf("%s: %0d records delivered, %0d dropped, %0d rows read", what, pse_tb.sink.taken.size(),
                           dropped, rows));
+  endtask
+
+  // Poll STATUS until the pass reaches a state
+  task automatic wait_state(int state, string what);
+    bit [31:0] data;
+    int status;
+    for (int polls = 0; polls < 200; polls++) begin
+      pse_tb.host.link.read(REG_STATUS, data, status);
+      if (status == STATUS_DONE && data[1:0] == state) return;
+    end
+    pse_tb.fail($sformatf("%s: pass never reached state %0d", what, state));
+  endtask
+
+  // Records only in the first rows and ready low, so that every record has left the pipeline at the stop
+  task automatic stop_exact(string what, string head, int tail_rows, int state);
+    bit [15:0] symbols[$];
+    bit [63:0] words[$];
+    match_t records[$];
+    bit [31:0] rows;
+    int dropped;
+    text_symbols(head, symbols);
+    while (symbols.size() % 4 != 0) symbols.push_back(make_symbol(".", 4'd0, 4'd0));
+    repeat (4 * tail_rows) symbols.push_back(make_symbol(8'h60 + 8'($urandom_range(0, 31)), 4'd0, 4'd0));
+    pse_tb.words_of(symbols, words);
+    pse_tb.fill_window(words, 100);
+    pse_tb.sink.set_ready(READY_LOW);
+    pse_tb.start_pass(records);
+    if (state == PASS_DRAINING) wait_state(PASS_DRAINING, what);
+    else
+      for (int polls = 0; polls < 200; polls++) begin
+        counter_value(REG_ROWS_DONE, rows);
+        if (rows >= head.len() / 4 + 24) break;
+      end
+    stop_and_count($sformatf("%s with %0d records", what, records.size()), 1'b1, 1'b1, dropped);
+  endtask
+
+  // Long stall as the FIFO fills with one record a row, with a row of sixteen records next
+  task automatic stop_after_full_row(int single_rows);
+    bit [15:0] symbols[$];
+    bit [63:0] words[$];
+    match_t records[$];
+    int dropped;
+    repeat (single_rows) pse_tb.functions.hit_row(symbols, 16'h0001);
+    pse_tb.functions.hit_row(symbols, 16'hFFFF);
+    repeat (40) pse_tb.functions.hit_row(symbols, 16'h0000);
+    pse_tb.words_of(symbols, words);
+    pse_tb.fill_window(words, 100);
+    pse_tb.sink.set_ready(READY_LOW);
+    pse_tb.start_pass(records);
+    repeat (400) @(posedge pse_tb.core_clk);
+    stop_and_count($sformatf("stop in a stall with %0d records, sixteen in one row", records.size()), 1'b1, 1'b0,
+                   dropped);
   endtask
 
   task automatic fill_and_passes();
@@ -124,14 +176,14 @@ module pse_runs_fill;
     pse_tb.sink.set_ready(READY_HIGH);
     pse_tb.start_pass(records);
     wait_taken($urandom_range(100, 600));
-    stop_and_count("stop mid-pass", 1'b0, dropped);
+    stop_and_count("stop mid-pass", 1'b0, 1'b0, dropped);
 
     // Start after the stop, then stop during a long stall
     pse_tb.start_pass(records);
     wait_taken(50);
     pse_tb.sink.set_ready(READY_LOW);
     repeat (2000) @(posedge pse_tb.core_clk);
-    stop_and_count("stop during a long stall", 1'b1, dropped);
+    stop_and_count("stop during a long stall", 1'b1, 1'b0, dropped);
 
     // Start after stop runs the whole window again
     pse_tb.sink.set_ready(READY_RANDOM, 70);
@@ -179,6 +231,16 @@ module pse_runs_fill;
     pse_tb.command(CONTROL_START);
     pse_tb.finish_pass(40000, stalls);
     pse_tb.note("start while running had no effect");
+
+    // Stops with DROPPED known exactly
+    stop_exact("stop while draining", "xxxK", 40, PASS_DRAINING);
+    stop_exact("stop while draining", "ABxKxxCDExxxxFGGHAB.K", 40, PASS_DRAINING);
+    stop_exact("stop while draining", "ABCDEKFGGHABCDDEABFGGGH.K.xKABAB", 60, PASS_DRAINING);
+    stop_exact("stop while running", "ABxKCDDExxxK", 400, PASS_RUNNING);
+
+    // Stops in a stall just as a row of sixteen records arrives
+    pse_tb.load_program(pse_tb.functions.hit_program(), '1);
+    for (int single_rows = 15; single_rows <= 18; single_rows++) stop_after_full_row(single_rows);
 
     // A stop while idle changes nothing
     pse_tb.command(CONTROL_STOP);

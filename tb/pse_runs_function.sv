@@ -153,6 +153,91 @@ module pse_runs_function;
     pack_words(symbols, words);
   endfunction
 
+  // Four one-step expressions, where value 80h + m enters the expressions in mask m
+  function automatic nfa_program hit_program();
+    nfa_program nfa = new();
+    for (int x = 0; x < EXPRESSIONS; x++) begin
+      value_set_t set = '0;
+      for (int mask = 1; mask < 16; mask++) set[8'h80 + mask] = mask[x];
+      void'(nfa.add_step(x, set, 1'b0, 1'b0, 1'b0, 1'b1, 1'b1));
+    end
+    nfa.window_base = 26'($urandom);
+    return nfa;
+  endfunction
+
+  function automatic bit [15:0] hit_symbol(int mask);
+    return make_symbol(mask == 0 ? 8'h2E : 8'h80 + 8'(mask), 4'($urandom), 4'd0);
+  endfunction
+
+  function automatic void hit_row(ref bit [15:0] symbols[$], input bit [15:0] hits);
+    for (int lane = 0; lane < LANES; lane++) symbols.push_back(hit_symbol(int'(hits[4*lane+:4])));
+  endfunction
+
+  // Rows whose only two hits are each pair of the sixteen, rows of three to sixteen hits, then a quiet tail
+  // and a last row of sixteen hits, whose stalls come after the last row is read
+  function automatic void hit_rows(ref bit [15:0] symbols[$]);
+    symbols.delete();
+    for (int first = 0; first < 16; first++)
+      for (int second = first + 1; second < 16; second++) begin
+        hit_row(symbols, 16'(1 << first) | 16'(1 << second));
+        repeat ($urandom_range(0, 2)) hit_row(symbols, $urandom_range(0, 1) ? 16'(1 << $urandom_range(0, 15)) : 16'h0);
+      end
+    for (int count = 3; count <= 16; count++)
+      repeat (3) begin
+        bit [15:0] hits = '0;
+        while ($countones(hits) < count) hits[$urandom_range(0, 15)] = 1'b1;
+        hit_row(symbols, hits);
+      end
+    repeat (16) hit_row(symbols, $urandom_range(0, 1) ? 16'(1 << $urandom_range(0, 15)) : 16'h0);
+    hit_row(symbols, 16'hFFFF);
+  endfunction
+
+  // Bound the stall cycles with ready high. Every record beyond the first of a row stalls the pass for
+  // one cycle, which counts for certain in a row 16 or more rows before the last and never in the last.
+  function automatic void stall_bounds(match_t records[$], int rows, output int low, output int high);
+    int count[$];
+    low = 0;
+    high = 0;
+    repeat (rows) count.push_back(0);
+    foreach (records[i]) count[records[i].row]++;
+    foreach (count[r]) begin
+      int extra = count[r] > 1 ? count[r] - 1 : 0;
+      if (r <= rows - 17) low += extra;
+      if (r <= rows - 2) high += extra;
+    end
+  endfunction
+
+  task automatic hit_pairs();
+    bit [15:0] symbols[$];
+    bit [63:0] words[$];
+    match_t records[$];
+    bit [31:0] stalls;
+    int low;
+    int high;
+    pse_tb.load_program(hit_program(), '1);
+    hit_rows(symbols);
+    pse_tb.words_of(symbols, words);
+
+    // Check the stall count with ready high
+    pse_tb.fill_window(words, 100);
+    pse_tb.sink.set_ready(READY_HIGH);
+    pse_tb.start_pass(records);
+    pse_tb.finish_pass(40000, stalls);
+    stall_bounds(records, pse_tb.cfg.fill_count, low, high);
+    if (low != high || stalls != low)
+      pse_tb.fail($sformatf("STALL_CYCLES %0d with ready high, expected %0d", stalls, low));
+    pse_tb.note($sformatf("hit pairs: %0d rows, %0d records, %0d stall cycles", pse_tb.cfg.fill_count, records.size(),
+                          stalls));
+
+    // The same rows with the FIFO in use
+    pse_tb.fill_window(words, 100);
+    pse_tb.sink.set_ready(READY_TOGGLE);
+    pse_tb.run_pass("hit pairs, ready toggling", stalls);
+    pse_tb.fill_window(words, 100);
+    pse_tb.sink.set_ready(READY_BURSTS, 0, 3, 9);
+    pse_tb.run_pass("hit pairs, ready in bursts", stalls);
+  endtask
+
   // Ready pattern changes while a pass runs
   task automatic ready_schedule();
     pse_tb.sink.set_ready(READY_LOW);
@@ -175,7 +260,6 @@ module pse_runs_function;
     bit [63:0] words[$];
     match_t records[$];
     bit [31:0] stalls;
-    int extra = 0;
     int edges_late = 0;
 
     pse_tb.startup();
@@ -210,19 +294,18 @@ module pse_runs_function;
     for (int i = 1; i < pse_tb.sink.taken_edge.size(); i++)
       if (pse_tb.sink.taken_edge[i] != pse_tb.sink.taken_edge[i-1] + 1) edges_late++;
     if (edges_late > 0) pse_tb.fail($sformatf("%0d gaps between records with report_ready high", edges_late));
-    for (int r = 0, i = 0; r < pse_tb.cfg.fill_count; r++) begin
-      int count = 0;
-      while (i < records.size() && records[i].row == r) begin
-        count++;
-        i++;
-      end
-      extra += count - 1;
+    begin
+      int low;
+      int high;
+      stall_bounds(records, pse_tb.cfg.fill_count, low, high);
+      if (stalls < low || stalls > high)
+        pse_tb.fail($sformatf("STALL_CYCLES %0d with ready high, expected %0d to %0d", stalls, low, high));
     end
-    if (stalls > extra || stalls == 0)
-      pse_tb.fail($sformatf("STALL_CYCLES %0d with %0d records beyond one a row", stalls, extra));
     pse_tb.note($sformatf("ready high: %0d records in %0d cycles, %0d stall cycles", records.size(),
                           pse_tb.sink.taken_edge.size() > 0 ? pse_tb.sink.taken_edge[$] - pse_tb.sink.taken_edge[0] + 1 : 0,
                           stalls));
+
+    hit_pairs();
   endtask
 
   // Random programs and data, with random ready and fill patterns

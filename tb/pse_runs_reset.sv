@@ -204,15 +204,49 @@ module pse_runs_reset;
     while (!read_done) @(posedge pse_tb.ring_clk);
     pse_tb.fill.withdraw();
     if (core) begin
+      value_set_t used = '0;
       pse_tb.sink.abandon();
       repeat (300) @(posedge pse_tb.core_clk);
       pse_tb.sink.check_settled("after a core reset in a pass");
       check_cleared("core reset in a pass");
+
+      // Rewrite what the reset cleared, then a whole new pass
+      foreach (symbols[i]) used[symbols[i][7:0]] = 1'b1;
+      pse_tb.load_program(nfa, used);
+      pse_tb.fill_window(words, 100);
+      pse_tb.sink.set_ready(READY_HIGH);
+      pse_tb.run_pass("new pass after a core reset in a pass", stalls);
     end else begin
       pse_tb.finish_pass(40000, stalls);
     end
     pse_tb.note($sformatf("reset (core %0b, ring %0b) of %0.1f ns during a pass: %0d records before it", core, ring,
                           length, before_reset));
+  endtask
+
+  // Core reset while the fill streams with fill_ready high, a given time after a core edge
+  task automatic reset_during_fill(bit ring, realtime phase);
+    bit [63:0] words[$];
+    realtime when;
+    for (int i = 0; i < 300; i++) words.push_back({$urandom, $urandom});
+    pse_tb.fill.withdraw();
+    pse_tb.fill.rate_percent = 70;
+    pse_tb.rearm();
+    pse_tb.fill.offer(words);
+    pse_tb.fill.wait_accepted(40, 2000);
+    @(posedge pse_tb.core_clk);
+    when = clear_of_edges($realtime + phase);
+    wait_until(when);
+    if (pse_tb.fill_ready !== 1'b1) pse_tb.fail("fill_ready low in the middle of a fill");
+    assert_resets(1'b1, ring);
+    wait_until(clear_of_edges(when + RESET_MIN));
+    release_resets();
+    repeat (20) @(posedge pse_tb.core_clk);
+    if (pse_tb.fill_ready !== 1'b0) pse_tb.fail("fill open after a core reset during the fill");
+    pse_tb.fill.withdraw();
+    pse_tb.host.link.idle(2);
+    check_cleared("core reset during the fill");
+    pse_tb.note($sformatf("core reset %0.1f ns after a core edge during a fill: fill closed, %0d words before it",
+                          phase, pse_tb.fill.accepted.size()));
   endtask
 
   // Stale class rows after a core reset cause no match once every row is rewritten
@@ -237,6 +271,8 @@ module pse_runs_reset;
 
   task automatic core_reset();
     pse_tb.startup(1'b1);
+    reset_during_fill(1'b0, 1.0);
+    reset_during_fill(1'b0, 5.0);
     traffic(1'b1, 1'b0, RESET_MIN);
     first_cycle(1'b1, 1'b0, 0, 32'h0000_0A5A);
     first_cycle(1'b1, 1'b0, 1, 32'h0000_0B5B);
@@ -257,6 +293,7 @@ module pse_runs_reset;
 
   task automatic both_resets();
     pse_tb.startup(1'b1);
+    reset_during_fill(1'b1, 2.0);
     traffic(1'b1, 1'b1, RESET_MIN);
     first_cycle(1'b1, 1'b1, 0, 32'h0000_2A5A);
     first_cycle(1'b1, 1'b1, 1, 32'h0000_2B5B);

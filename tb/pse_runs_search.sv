@@ -6,6 +6,21 @@ module pse_runs_search;
   import pse_model::*;
   import pse_stimulus::*;
 
+  localparam bit [7:0] SEPARATOR = ".";
+  localparam bit [7:0] POSITION_VALUE = 8'h80;
+  localparam int SWEEP_PROGRAMS = 16;
+  localparam int LONG_RUN = 270;
+
+  // Counter bounds, one set for each half of the sweep
+  localparam int SWEEP_MIN[16] = '{1, 2, 3, 4, 0, 6, 9, 33, 1, 2, 5, 4, 0, 7, 12, 250};
+  localparam int SWEEP_MAX[16] = '{2, 3, 5, 7, 5, 9, 13, 40, 1, 2, 6, 4, 2, 8, 15, 255};
+
+  typedef struct {
+    int chain;
+    int length;
+    int lane;
+  } sweep_case_t;
+
   case_list cases;
 
   // Load, fill and search; the model must agree with the hand-worked records first
@@ -159,6 +174,151 @@ module pse_runs_search;
     cases.add_symbol("J", 3, 4'd5, 4'b0001);
     cases.add_symbol(".");
     run_cases("kind and status masks, accepts inside and on a self-loop", nfa);
+
+    accept_sweep();
+    counter_sweep();
+  endtask
+
+  // Value that enters position p alone
+  function automatic value_set_t position_values(int p);
+    return single(POSITION_VALUE + p);
+  endfunction
+
+  function automatic value_set_t sweep_rows();
+    value_set_t rows = single(SEPARATOR);
+    for (int p = 0; p < POSITIONS; p++) rows[POSITION_VALUE+p] = 1'b1;
+    return rows;
+  endfunction
+
+  // Pad so that the next symbol lands in a lane and no case straddles two windows
+  function automatic void align(ref bit [15:0] symbols[$], input int lane, input int length);
+    if (symbols.size() % (4 * WINDOW_WORDS) + length + 8 > 4 * WINDOW_WORDS)
+      while (symbols.size() % (4 * WINDOW_WORDS) != 0) symbols.push_back(make_symbol(SEPARATOR, 4'd0, 4'd0));
+    while (symbols.size() % 4 != lane) symbols.push_back(make_symbol(SEPARATOR, 4'd0, 4'd0));
+  endfunction
+
+  // Search the symbols one window at a time
+  task automatic run_windows(string what, bit [15:0] symbols[$]);
+    bit [31:0] stalls;
+    for (int first = 0; first < symbols.size(); first += 4 * WINDOW_WORDS) begin
+      bit [15:0] window[$];
+      bit [63:0] words[$];
+      for (int i = first; i < symbols.size() && i < first + 4 * WINDOW_WORDS; i++) window.push_back(symbols[i]);
+      pse_tb.words_of(window, words);
+      pse_tb.fill_window(words, 100);
+      pse_tb.run_pass(what, stalls);
+    end
+  endtask
+
+  // Every position accepts alone, in every lane and under every expression number
+  task automatic accept_sweep();
+    for (int rotation = 0; rotation < EXPRESSIONS; rotation++) begin
+      nfa_program nfa = new();
+      bit [15:0] symbols[$];
+      nfa.window_base = 26'($urandom);
+      for (int p = 0; p < POSITIONS; p++)
+        nfa.set_step(p, (p / 16 + rotation) % EXPRESSIONS, position_values(p), 1'b0, 1'b0, 1'b0, 1'b1, 1'b1);
+      pse_tb.load_program(nfa, sweep_rows());
+      for (int row = 0; row < POSITIONS; row++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          symbols.push_back(make_symbol(POSITION_VALUE + 8'((row + 16 * lane) % POSITIONS), 4'd0, 4'd0));
+        if (row % 8 == 7)
+          for (int lane = 0; lane < LANES; lane++) symbols.push_back(make_symbol(SEPARATOR, 4'd0, 4'd0));
+      end
+      run_windows($sformatf("accepts on all positions, expression rotation %0d", rotation), symbols);
+    end
+  endtask
+
+  // Eight counted steps A B{min,max} C at chosen positions, one for each counter
+  function automatic nfa_program sweep_program(int index, int num_counters, ref int counted[$], ref int owner[$]);
+    nfa_program nfa = new();
+    int set = index % 8;
+    int expression = 0;
+    int chain = 0;
+    counted.delete();
+    owner.delete();
+    nfa.window_base = 26'($urandom);
+    if (set < 7) for (int s = 0; s < 8; s++) counted.push_back(1 + set + 8 * s);
+    else begin
+      for (int s = 1; s < 8; s++) counted.push_back(8 * s);
+      counted.push_back(POSITIONS - 1);
+    end
+
+    // Idle positions take the expression of the range they sit in
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (chain < counted.size() && p == counted[chain] - 1) expression = chain / 2;
+      if (chain < counted.size() && p == counted[chain] + 1) chain++;
+      nfa.position[p] = {16'h0000, 9'd0, 2'(expression), 5'd0};
+    end
+    nfa.used = POSITIONS;
+
+    foreach (counted[i]) begin
+      int p = counted[i];
+      int c = (i + index + 4 * (index / 8)) % num_counters;
+      int bounds = (c + index) % 8 + 8 * (index / 8);
+      bit last = p == POSITIONS - 1;
+      nfa.set_step(p - 1, i / 2, position_values(p - 1), 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+      nfa.set_step(p, i / 2, position_values(p), 1'b1, 1'b1, 1'b0, 1'b0, last || (i + index) % 3 == 0);
+      if (!last) nfa.set_step(p + 1, i / 2, position_values(p + 1), 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+      nfa.set_counter(c, p, SWEEP_MIN[bounds], SWEEP_MAX[bounds]);
+      owner.push_back(c);
+    end
+    return nfa;
+  endfunction
+
+  // Runs of every length around the bounds from every lane, then one long run and a re-entry
+  function automatic void sweep_symbols(nfa_program nfa, int counted[$], int owner[$], ref bit [15:0] symbols[$]);
+    sweep_case_t list[$];
+    foreach (counted[i]) begin
+      int low = int'(nfa.counter[owner[i]][7:0]);
+      int high = int'(nfa.counter[owner[i]][15:8]);
+      int lengths[$];
+      if (high <= 15) for (int length = 0; length <= high + 2; length++) lengths.push_back(length);
+      else lengths = '{0, 1, 2, low - 2, low - 1, low, low + 1, high - 1, high, high + 1, high + 2};
+      foreach (lengths[k])
+        for (int lane = 0; lane < LANES; lane++)
+          if (high <= 15 || lane == lengths[k] % LANES) list.push_back('{chain: i, length: lengths[k], lane: lane});
+      if (high <= 40) list.push_back('{chain: i, length: high + LONG_RUN, lane: $urandom_range(0, 3)});
+    end
+
+    // Shuffle so that each entry finds the counter in another state
+    for (int i = list.size() - 1; i > 0; i--) begin
+      int j = $urandom_range(0, i);
+      sweep_case_t swap = list[i];
+      list[i] = list[j];
+      list[j] = swap;
+    end
+
+    foreach (list[k]) begin
+      int p = counted[list[k].chain];
+      int low = int'(nfa.counter[owner[list[k].chain]][7:0]);
+      int reentry = list[k].length >= LONG_RUN ? (low > 0 ? low : 1) + 2 : 0;
+      align(symbols, list[k].lane, list[k].length + reentry + 4);
+      symbols.push_back(make_symbol(POSITION_VALUE + 8'(p - 1), 4'd0, 4'd0));
+      repeat (list[k].length) symbols.push_back(make_symbol(POSITION_VALUE + 8'(p), 4'd0, 4'd0));
+      if (p < POSITIONS - 1) symbols.push_back(make_symbol(POSITION_VALUE + 8'(p + 1), 4'd0, 4'd0));
+      if (reentry > 0) begin
+        symbols.push_back(make_symbol(POSITION_VALUE + 8'(p - 1), 4'd0, 4'd0));
+        repeat (reentry - 2) symbols.push_back(make_symbol(POSITION_VALUE + 8'(p), 4'd0, 4'd0));
+        if (p < POSITIONS - 1) symbols.push_back(make_symbol(POSITION_VALUE + 8'(p + 1), 4'd0, 4'd0));
+      end
+      symbols.push_back(make_symbol(SEPARATOR, 4'd0, 4'd0));
+    end
+  endfunction
+
+  task automatic counter_sweep();
+    for (int index = 0; index < SWEEP_PROGRAMS; index++) begin
+      int counted[$];
+      int owner[$];
+      bit [15:0] symbols[$];
+      nfa_program nfa = sweep_program(index, pse_tb.num_counters, counted, owner);
+      string placed = "";
+      foreach (counted[i]) placed = {placed, $sformatf(" %0d:%0d", owner[i], counted[i])};
+      pse_tb.load_program(nfa, sweep_rows());
+      sweep_symbols(nfa, counted, owner, symbols);
+      pse_tb.note($sformatf("counter sweep %0d, counter:position%s, %0d symbols", index, placed, symbols.size()));
+      run_windows($sformatf("counter sweep %0d", index), symbols);
+    end
   endtask
 
   // Runs of this group, each in its own process and selected by +test

@@ -84,6 +84,20 @@ package pse_stimulus;
       counters_used++;
     endfunction
 
+    // Place a step or a counter at a chosen number
+    function void set_step(int p, int expression, value_set_t step_values, bit advance, bit self_loop, bit skip,
+                           bit start, bit accept, bit [15:0] kinds = 16'hFFFF);
+      position[p] = {kinds, 9'd0, 2'(expression), accept, start, skip, self_loop, advance};
+      values[p] = step_values;
+      alphabet |= step_values;
+      if (p >= used) used = p + 1;
+    endfunction
+
+    function void set_counter(int c, int p, int min_count, int max_count);
+      counter[c] = {1'b1, 9'd0, 6'(p), 8'(max_count), 8'(min_count)};
+      if (c >= counters_used) counters_used = c + 1;
+    endfunction
+
     function string describe();
       string text = "";
       for (int p = 0; p < used; p++)
