@@ -171,6 +171,12 @@ terms, one-hot counter ownership and each counter's flags for the counts that
 a row can reach, kept as distances to min and max so that no add or compare
 sits in the lane chain.
 
+A placed trial of the state update alone, with scan flops, clock gates, OCV
+and uncertainty at the slow corner, met the period with eight counters
+(40 cells on the worst path, 6.23 ns of cell delay). A miss of more than 5%
+would have bounded the length of a skip chain. It did not, so skip chains
+are unbounded.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -236,8 +242,13 @@ effects are in the interface specification.
 
 Crossings between the clocks are the bridge's request and acknowledge (two-
 stage synchronizers), its held address and data (qualified by the request and
-acknowledge), and the two reset indications. Each is bounded to one core
-period by a maximum delay.
+acknowledge), and the synchronized core reset, which tells the ring half that
+the core is in reset. The ring half learns of nothing else: a ring reset
+drops the request, and the core half returns to idle when it sees the request
+low. Each crossing is bounded to one core period by a maximum delay. The core
+half copies the held address and data into core flops one cycle before it
+decodes them, and the configuration registers answer from flops, so the read
+mux and the wire back each get a whole cycle.
 
 In scan shift each domain shifts on its own clock port. Chain 0 holds the ring
 domain, chains 1 to 7 the core domain, balanced by flop count, so no chain
@@ -252,64 +263,95 @@ macros block Metal1 to Metal4, so vertical traffic uses the spine between the
 macro columns and the ends of the rows.
 
 Utilization has the flow's definition: standard-cell area after scan
-replacement plus macro area, over the whole core area. The plan's estimate is
-5,500 scan flops at 63.5 um2 and 26,500 other cells at about 11 um2, so
-0.64 mm2 of standard cells, and 0.745 mm2 of SRAM (eight macros of
-784.48 x 118.78 um). At 46% that gives a core of 3.01 mm2, or about
-2,127 x 1,418 um at 3:2. The outline is recomputed from the first synthesis
-and fixed at RTL freeze.
+replacement plus macro area, over the whole core area. The plan's first
+estimate was 5,500 scan flops and 26,500 other cells. The first synthesis at
+eight counters gave 33,063 cells and 4,963 flops, which is 625,805 um2 of
+standard cells once every flop counts at its scan twin's area, and the eight
+macros of 784.48 x 118.78 um add 745,444 um2. The floorplan script derives
+the outline from these figures: the 3:2 die whose whole core comes nearest to
+46%, on whole rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,137.59 x 1,425.06 um (3.046 mm2), 3:2
+   * - Core
+     - 2,118.24 x 1,409.94 um, 9.6 um and 7.56 um inside the die
+   * - Starting utilization
+     - 45.91%
+   * - Keep-out
+     - x 1,710.07 to 2,137.59 um, y 0 to 356.26 um (a fifth of the die
+       width by a quarter of its height)
 
 .. list-table::
    :header-rows: 1
 
    * - Band (from south)
-     - Height um
+     - y um
      - Contents
    * - South band
-     - 140
+     - 0 to 83
      - Ring node, reset synchronizers, clock entry, scan ports; keep-out in
        the southeast corner
    * - Capture row A
-     - 119
+     - 83 to 202
      - Banks 0 (west) and 1 (east), pins up (MX)
    * - Capture channel
-     - 140
+     - 202 to 314
      - Fill writer, bank read registers; fill pins on the west edge
    * - Capture row B
-     - 119
+     - 314 to 433
      - Banks 2 (west) and 3 (east), pins down (R0)
    * - Back-to-back gap
-     - 20
+     - 433 to 454
      - Power only
    * - Table row A
-     - 119
+     - 454 to 572
      - Tables 2 and 3, pins up (MX)
    * - Central channel
-     - 520
-     - Table read registers, kind qualifiers, recurrence beside the spine,
-       configuration, reporter; report pins on the east edge
+     - 572 to 1,244
+     - Table read registers, kind qualifiers, the recurrence in a fence
+       beside the spine, configuration, reporter; report pins on the east
+       edge
    * - Table row B
-     - 119
+     - 1,244 to 1,362
      - Tables 0 and 1, pins down (R0)
    * - North band
-     - 121
-     - Open for the ECO revision's report route
+     - 1,362 to 1,425
+     - No cells (a soft blockage); open for the ECO revision's report route
 
-Each row holds a west macro at x 10 to 795 um and an east macro at x 895 to
-1,680 um. The 100 um spine between them runs from the south band to the north
-edge. The keep-out is a fifth of the die width by a quarter of its height in
-the southeast corner, with no cells and no Metal1 to Metal3. It is measured
-from the die outline. The east column with its 20 um halo stays clear of it.
+The first floorplan used the estimated band heights (south 140, capture
+channel 140, central channel 520, north 121 um). Global routing then
+overflowed where cells of the north band and the capture channel reached the
+central channel across the macro rows, which block every vertical layer. The
+south band, the capture channel and the north band hold little logic, so
+their height went to the central channel, which now holds nearly all the
+standard cells.
+
+Each row holds a west macro at x 10 to 794 um and an east macro at x 894 to
+1,679 um. The 100 um spine between them runs from the south band to the north
+edge and carries the row data, the core clock trunk and, in the ECO revision,
+the report stream. The east column with its 20 um halo ends at x 1,699 um,
+clear of the keep-out, which has no cells and no Metal1 to Metal3.
 
 Power grid
 ----------
 
-Metal1 rails follow the rows. Horizontal Metal5 straps and vertical TopMetal1
-straps form the grid, and the TopMetal1 straps are the block's supply pins,
-which the top joins from TopMetal2. Each SRAM's Metal4 supply pins are crossed
-by Metal5 stripes of a macro grid. Nothing is drawn on TopMetal2. The static
-drop is judged with feed points only where the top's TopMetal2 straps would
-cross, at the pitch given in the integration notes.
+Metal1 rails follow the rows. Vertical TopMetal1 straps, 4 um wide at a
+75.6 um pitch, are the block's supply pins, which the top joins from
+TopMetal2. Each SRAM's Metal4 supply pins are crossed by Metal5 stripes of a
+macro grid, which connect up to TopMetal1. The core has no Metal5 straps:
+Metal5 is the only horizontal layer that crosses the macros, so it is kept
+for signals, and straps there would block the rails' via stacks to
+TopMetal1. Nothing is drawn on TopMetal2, and no strap is 5 um wide or more.
+
+The static drop is judged with feed points only where the top's TopMetal2
+straps would cross the TopMetal1 pins: a strap every 100 um for each supply,
+as the integration notes require of the top. The feed points are generated
+from the final DEF by ``scripts/feed_points.tcl``.
 
 Clock tree
 ----------
