@@ -1,13 +1,16 @@
 # Sign-off of the pattern search engine
 
-include = "signoff/pse.limits.toml"
+include = ["signoff/pse.limits.toml", "signoff/pse.feeds.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/synth/pse.v"
-def = "build/flow/final/pse.def"
-gds = "build/flow/final/pse.gds"
+synth = "build/$flow/synth/pse.v"
+def = "build/$flow/pse_final.def"
+gds = "build/$flow/results/ihp-sg13g2/pse/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -37,8 +40,8 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Crossings of the register bridge
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_bridge.request", "u_ring_bridge.acknowledge", "core_reset_n"]
-reason = "four-phase request and acknowledge, and the core reset seen by the ring half"
+from = ["u_ring_bridge.request", "u_ring_bridge.acknowledge", "u_core_reset_sync.second_stage"]
+reason = "four-phase request and acknowledge, and the synchronized core reset that tells the ring half the core is in reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -47,6 +50,12 @@ gated_by = ["u_ring_bridge.u_request_sync", "u_ring_bridge.u_acknowledge_sync"]
 reason = "held stable by the handshake while the other half reads them"
 
 # Resets
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester holds both reset pins inactive while it shifts"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
