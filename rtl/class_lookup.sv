@@ -36,6 +36,7 @@ module class_lookup #(parameter int NUM_COUNTERS = 16) (
   logic [9:0]              lookup_row;
   logic                    lookup_valid;
   logic [3:0][63:0]        class_bits;
+  logic                    access_ready;
   logic [3:0][63:0]        qualifier;
   logic [9:0]              class_row;
   logic                    class_valid;
@@ -169,15 +170,18 @@ module class_lookup #(parameter int NUM_COUNTERS = 16) (
 
   // Time a table access
   // The table answers one edge after the request, and its word is in the
-  // table read registers one edge later.
+  // table read registers one edge later. The chosen half is registered once
+  // more, because the four tables lie far apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_pending <= 1'b0;
+      access_ready <= 1'b0;
       access_done <= 1'b0;
     end
     else begin
       access_pending <= table_request;
-      access_done <= access_pending;
+      access_ready <= access_pending;
+      access_done <= access_ready;
     end
   end
 
@@ -188,7 +192,12 @@ module class_lookup #(parameter int NUM_COUNTERS = 16) (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (access_ready) begin
+      table_read_data <= class_bits[access_lane][32 * access_half +: 32];
+    end
+  end
+
   assign table_done = access_done;
-  assign table_read_data = class_bits[access_lane][32 * access_half +: 32];
 
 endmodule

@@ -8,10 +8,10 @@ module config_regs #(
   input  logic        scan_en,
 
   // Bridge core half
-  input  logic        request,
-  input  logic [15:0] address,
-  input  logic        write,
-  input  logic [31:0] write_data,
+  input  logic        bridge_request,
+  input  logic [15:0] bridge_address,
+  input  logic        bridge_write,
+  input  logic [31:0] bridge_write_data,
   output logic        done,
   output logic        refused,
   output logic [31:0] read_data,
@@ -80,6 +80,10 @@ module config_regs #(
 
   localparam logic [31:0] IDENTITY = {16'h5053, 8'(NUM_COUNTERS), 8'h01};
 
+  logic        request;
+  logic [15:0] address;
+  logic        write;
+  logic [31:0] write_data;
   logic [5:0]  position_index;
   logic [7:0]  counter_index;
   logic        active;
@@ -108,6 +112,25 @@ module config_regs #(
   logic [31:0] register_value;
 
   // Decode the access
+  // Take the access into local flops
+  // The bridge lies in the south band and the registers spread over the central channel, so the
+  // access is registered here before it is decoded, at the cost of one cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= bridge_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bridge_request) begin
+      address <= bridge_address;
+      write <= bridge_write;
+      write_data <= bridge_write_data;
+    end
+  end
+
   assign position_index = address[5:0];
   assign counter_index = address[7:0];
   assign active = pass_state != 2'd0;
