@@ -377,4 +377,11 @@ module config_regs #(
     end
   end
 
+  // Check the two-cycle paths from the configuration registers
+  // The constraints give every path that starts at a configuration register two cycles. That
+  // holds because these registers are written only while no pass is active, and no access
+  // follows another in the next cycle.
+  assert property (@(posedge clk) disable iff (!rst_n) request |=> !request);
+  assert property (@(posedge clk) disable iff (!rst_n) (|position_strobe || |counter_strobe || window_base_strobe || status_mask_strobe) |-> !active);
+
 endmodule

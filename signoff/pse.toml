@@ -61,3 +61,8 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the reset synchronizers"
+
+# Faults special to this design
+[[fault]]
+patch = "tests/faults/write_during_pass.patch"
+fails = "bench"
