@@ -52,6 +52,16 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data[*] ring_in_valid ring
 set_output_delay {*}$ring -max 16.0 [get_ports {ring_out_data[*] ring_out_valid ring_out_first}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_valid ring_out_first}]
 
+# Configuration registers
+# They are written only while no pass is active, and no ring access follows another in the next
+# cycle, so every path that starts at them has two cycles. Assertions in the configuration unit
+# check both conditions in every testbench run.
+set configuration [get_cells {u_config_regs.g_position*.position_bits* u_config_regs.g_position*.position_kinds*
+  u_config_regs.g_counter*.stored_* u_config_regs.window_base* u_config_regs.status_mask*}]
+set_multicycle_path -setup 2 -from $configuration
+# The hold check stays at the launching edge.
+set_multicycle_path -hold 1 -from $configuration
+
 # Resets are asserted asynchronously and reach only the reset synchronizers here.
 # Their assertion is bounded to one core period, and removal is left to the synchronizers.
 set_max_delay 7.272 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
@@ -68,12 +78,10 @@ set_max_delay 7.272 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_c
 # Hold is meaningless between the two asynchronous clocks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
-# Scan outputs, with their shift budgets against the clock of each chain
+# Scan outputs, with their shift budgets against the clock of each chain. Outside test scan_mode
+# gates every scan output to 0, so no functional path reaches them.
 set_output_delay {*}$ring -max 16.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[0]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core -max 16.0 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-
-# Nothing reads the scan outputs in functional mode, and their shift budget exceeds the core period.
-set_false_path -to [get_ports {scan_out[*]}]

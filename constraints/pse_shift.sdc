@@ -55,23 +55,16 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 set_input_delay {*}$ring -max 16.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring -min 0.0 -add_delay [get_ports scan_en]
 
-# Each domain samples scan_en against its own clock, which the two input delays above time.
-# Its arrival against the other domain's clock is no transfer between the domains, so those two
-# pairings are cut, and the functional crossing bound below does not apply to them.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-
 # With the synchronizers bypassed, each reset pin drives its whole domain asynchronously.
 # Its assertion is bounded to one core period.
 set_max_delay 7.272 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Removal needs no hold check on an asynchronous assertion.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
-# Chains never cross a domain, and the functional crossings keep their bound from functional mode.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Hold is meaningless between the two asynchronous clocks.
+# In shift both clocks run at the tester's shift rate and no chain crosses a domain, so paths between
+# the two clocks are timed over the shift period. A bound of one core period would fail scan_en, whose
+# input delay alone is 16 ns.
+# Hold is not checked from core to ring, since the tester never gives the two clocks a common edge.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# Ring-to-core transfers are bounded like the core-to-ring ones.
-set_max_delay 7.272 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Hold is meaningless between the two asynchronous clocks.
+# Nor is it checked from ring to core.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

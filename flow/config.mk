@@ -25,6 +25,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(FLOW_WORK)/views/$(SRAM)_fast_1p32V_m55C.lib
 
+# Layer parasitics, with the vias at the technology LEF's resistance
+export LAYER_PARASITICS_FILE = $(FLOW_SOURCE)/parasitics.tcl
+
 # Floorplan, scan replacement, pins and power grid
 export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_SOURCE)/tracks.tcl

@@ -22,9 +22,9 @@ sram_limit = s/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/
 # Key each stage by the content of its inputs and the key of the stage before
 content_key = $(firstword $(shell (echo '$(1)'; sha256sum $(2)) | sha256sum))
 synth_key := $(call content_key,$(SYNTH_PARAMETERS),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
-floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl)
+floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl)
 place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/scan_stitch.tcl flow/release_cluster.tcl tools/write_def.tcl)
-cts_key := $(call content_key,$(place_key),flow/config_route.mk flow/cts.tcl)
+cts_key := $(call content_key,$(place_key),flow/config_route.mk flow/cts.tcl constraints/pse_shift.sdc)
 route_key := $(call content_key,$(cts_key),flow/antennas.tcl tools/route_repair.tcl)
 final_key := $(call content_key,$(route_key),tools/write_def.tcl)
 picture_key := $(call content_key,$(final_key),scripts/layout_picture.tcl)

@@ -101,33 +101,32 @@ foreach group $core {
 }
 lappend chains $strip
 
-# Buffer a test port beside its pin, which the flow's port buffering leaves out for tied and held ports.
-# An input then feeds its readers through the buffer; an output is driven by it from the given net.
-proc port_buffer {bterm {source NULL}} {
+# Buffer a test port beside its pin, which the flow's port buffering leaves out for ports under case
+# analysis. The buffer drives every reader of the port's net, or the port itself for an output.
+# Repairs remove or resize buffers put in by hand, so each one is kept by dont_touch.
+proc port_buffer {bterm} {
   set block [ord::get_db_block]
-  set name [regsub -all {[][]} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "${name}buffer"]
-  set inner [odb::dbNet_create $block "${name}buffered"]
-  set net [$bterm getNet]
-  if {$source eq "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $inner }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $inner
-  }
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set name [regsub {\[(\d+)\]$} [$bterm getName] {_\1}]
   set pin [$bterm getBBox]
   set core [$block getCoreArea]
-  $buffer setLocation \
-    [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
-    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setPlacementStatus PLACED
-  return $inner
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - round(5 * $dbu)) / $dbu}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - round(5 * $dbu)) / $dbu}]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name "${name}_buffer" -net_name "${name}_buffered"]
+  set_dont_touch $buffer
+}
+
+# Place a new cell beside a port's pin, inside the core
+proc place_near {inst bterm} {
+  set block [ord::get_db_block]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  $inst setLocation \
+    [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setPlacementStatus PLACED
 }
 
 # Remove a tie-off and the buffers behind it once nothing reads them
@@ -155,6 +154,11 @@ proc sweep {net} {
   }
 }
 
+# Scan mode net, which gates the scan outputs
+set mode [[$block findBTerm scan_mode] getNet]
+set buffered {}
+set gates {}
+
 # Order each chain up its west half and back down its east half, so both ends lie near the south edge
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lsort -integer -index 0 [lindex $chains $chain]]
@@ -163,12 +167,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
 
-  # Stitch from the buffered scan_in through each scan data pin
+  # Stitch from scan_in through each scan data pin
   set input [$block findBTerm "scan_in\[$chain\]"]
   if {[$input getNet] eq "NULL"} {
     $input connect [odb::dbNet_create $block "scan_in\[$chain\]"]
   }
-  set net [port_buffer $input]
+  set net [$input getNet]
   set length 0
   foreach group $order {
     foreach inst [lindex $group 2] {
@@ -184,18 +188,40 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # Drive scan_out from the end of the chain in place of its tie-off
+  # Drive scan_out from the end of the chain through an AND gate with scan_mode, in place of its tie-off.
+  # The chains end on registers without reset, and the port must read 0 outside test as the RTL's does.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
-  port_buffer $port $net
+  $port disconnect
+  set name [regsub {\[(\d+)\]$} [$port getName] {_\1}]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "${name}_gate"]
+  set gated [odb::dbNet_create $block "${name}_gated"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $mode
+  [$gate findITerm X] connect $gated
+  $port connect $gated
+  place_near $gate $port
+  lappend gates [$gate getName]
   sweep $tied
+  lappend buffered $port
   puts "scan_stitch.tcl: chain $chain holds $length flops of [dict get $domain $last]"
 }
 
-# Buffer the scan controls as well
-foreach name {scan_en scan_mode} {
-  port_buffer [$block findBTerm $name]
+# Buffer the test ports, the scan inputs ahead of their first flop and the gated scan outputs.
+# The scan controls come last, so that their buffers also drive the new gates.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend buffered [$block findBTerm "scan_in\[$chain\]"]
 }
+foreach name {scan_en scan_mode} {
+  lappend buffered [$block findBTerm $name]
+}
+foreach bterm $buffered {
+  port_buffer $bterm
+}
+foreach gate $gates {
+  set_dont_touch $gate
+}
+puts "scan_stitch.tcl: [llength $buffered] test ports buffered, $chain_count scan outputs gated by scan_mode"
 
-# Join the new buffers to the supplies
+# Join the new cells to the supplies
 global_connect

@@ -289,7 +289,8 @@ proc data_source {net} {
   return NULL
 }
 # Next scan flop, or the chain's scan_out, behind a net and the buffers, delay cells and inverter pairs
-# that repairs put on it. An inverter flips the polarity, and a step counts only at the true one.
+# that repairs put on it, and the AND gate with scan_mode ahead of the scan_out. An inverter flips the
+# polarity, and a step counts only at the true one.
 proc chain_step {net port} {
   set nets [list [list $net 0]]
   set seen {}
@@ -306,6 +307,13 @@ proc chain_step {net port} {
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
       if {$pin eq "SCD" && !$inverted} { return [list flop $inst] }
+      if {[string match sg13g2_and2_* $master] && $pin in {A B}} {
+        set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+        if {[clock_port [$other getNet]] eq "scan_mode"} {
+          lappend nets [list [[$inst findITerm X] getNet] $inverted]
+        }
+        continue
+      }
       if {$pin ne "A"} continue
       if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         lappend nets [list [[$inst findITerm X] getNet] $inverted]
