@@ -56,9 +56,10 @@ foreach statement [split $text ";"] {
 }
 puts "scan chains: read [array size cell] cells and [llength $flops] scan flops in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 
-# Follow a net forward through buffers and inverters to scan data pins and output ports
+# Follow a net forward through buffers, inverters and the scan_mode gates to scan data pins and output ports
 proc scan_sinks {net} {
   global readers alias cell pins port_direction
+  array set other_input {A B B A}
   set found {}
   set queue [list $net 0]
   while {[llength $queue]} {
@@ -78,6 +79,12 @@ proc scan_sinks {net} {
         lappend queue $pins($inst,X) $inverted
       } elseif {[string match sg13g2_inv_* $master]} {
         lappend queue $pins($inst,Y) [expr {!$inverted}]
+      } elseif {[string match sg13g2_and2_* $master] && [info exists other_input($pin)]} {
+        # Pass an AND gate only where its other input is scan_mode itself, as before each scan output
+        set other $pins($inst,$other_input($pin))
+        if {[source_port $other] eq [list scan_mode 0]} {
+          lappend queue $pins($inst,X) $inverted
+        }
       }
     }
   }
