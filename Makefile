@@ -8,6 +8,7 @@ JOBS ?= 8
 all: final
 
 include flow/flow.mk
+include eco/eco.mk
 include tests/checks.mk
 
 # Testbench, coverage, lock and mutants, without a layout
@@ -26,9 +27,10 @@ feeds: final
 own-checks: final
 	$(MAKE) check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
 
-# Whole sign-off of the routed block, then the project's own checks
-signoff: final
+# Whole sign-off of the routed block and of its ECO revision, then the project's own checks
+signoff: final eco
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+	signoff run signoff/pse-eco.toml -j $(JOBS)
 	$(MAKE) own-checks
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and constraints
@@ -36,4 +38,4 @@ handoff: views
 	@ls build/flow/views/handoff
 
 clean:
-	rm -rf build/flow build/signoff build/trial build/checks
+	rm -rf build/flow build/eco build/signoff build/trial build/checks
