@@ -331,6 +331,11 @@ south band, the capture channel and the north band hold little logic, so
 their height went to the central channel, which now holds nearly all the
 standard cells.
 
+The outline was fixed at RTL freeze (commit e569c93): a die of 2,137.59 x
+1,425.06 um, 3.046 mm2 at 3:2, from a starting utilization of 45.91%.
+``doc/placed.png`` shows the placed block and ``doc/layout.png`` the routed
+one.
+
 Each row holds a west macro at x 10 to 794 um and an east macro at x 894 to
 1,679 um. The 100 um spine between them runs from the south band to the north
 edge and carries the row data, the core clock trunk and, in the ECO revision,
@@ -356,10 +361,18 @@ from the final DEF by ``scripts/feed_points.tcl``.
 Clock tree
 ----------
 
+The block is one flat level, so there is no hierarchy to time flat, and
+its sign-off timing is its whole timing.
+
 The core tree starts at the ``core_clk`` pin at the bottom of the spine and
 runs up the spine to the central channel, which holds most sinks. The eight
 SRAM clock pins are on the same tree. The ring tree is local to the south
 band. Liberty's fanout limit of 8 binds the tree too.
+
+As built, the core tree has 1.8 to 2.0 ns of insertion delay at the slow
+corner, and its SRAM clock pins arrive about 0.5 ns ahead of the latest
+flops, which helps the SRAM read paths. The ring tree has 22 ps of skew.
+``scan_en`` has a buffer tree of its own with a fanout of 8 at most.
 
 ECO revision
 ------------

@@ -41,7 +41,7 @@ FINAL_DEF := $(FLOW_DIR)/pse_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 SYNTH_NETLIST := $(FLOW_DIR)/synth/pse.v
 
-.PHONY: synth floorplan place cts route final picture views early equiv check-floorplan check-floorplan-bad flow-force
+.PHONY: synth floorplan place cts route final picture picture-placed views early equiv check-floorplan check-floorplan-bad flow-force
 flow-force: ;
 
 synth: $(FLOW_STAMPS)/synth
@@ -110,6 +110,12 @@ $(FLOW_STAMPS)/picture: $(call stale,picture,$(picture_key)) | $(FLOW_STAMPS)/fi
 	  KIT_DIR=$(KIT_DIR) $(call picture_script,scripts/layout_picture.tcl))
 	@echo "picture: $(FLOW_DIR)/pse.png"
 	@echo $(picture_key) > $@
+
+# Picture of the placed layout, before the clock tree and routing
+picture-placed: place
+	@$(call logged,$(FLOW_LOGS)/picture_placed.log,PICTURE_DEF=$(abspath $(FLOW_DIR)/pse_place.def) \
+	  PICTURE_PNG=$(FLOW_WORK)/pse_placed.png KIT_DIR=$(KIT_DIR) $(call picture_script,scripts/layout_picture.tcl))
+	@echo "picture: $(FLOW_DIR)/pse_placed.png"
 
 # Hand-off views, each timing view in a session of its own
 $(FLOW_STAMPS)/views: $(call stale,views,$(views_key)) | $(FLOW_STAMPS)/final

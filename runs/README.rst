@@ -136,3 +136,21 @@ table give the failing paths, the cause and the fix.
      - 0
      - 731,526
      - First route and sign-off
+   * - e, rebuilt from synthesis
+     - detailed route
+     - -0.043
+     - -0.22
+     - +0.126
+     - 36
+     - 0
+     - 752,546
+     - Final setup
+   * - j, routed repair in both modes
+     - sign-off
+     - -0.167
+     - -1.43
+     - +0.100
+     - 36
+     - 0
+     - 755,034
+     - Final setup

@@ -18,9 +18,9 @@ if {![info exists ::picture_layout]} {
   gui::set_display_controls "Misc/Instances/Pin Names" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
 
-  # Write it at a width of about 1,200 pixels
+  # Write it at a width of about 800 pixels
   set die [[ord::get_db_block] getDieArea]
-  set resolution [expr {[$die dx] / [[ord::get_db_block] getDbUnitsPerMicron] / 1200.0}]
+  set resolution [expr {[$die dx] / [[ord::get_db_block] getDbUnitsPerMicron] / 800.0}]
   gui::fit
   save_image -resolution $resolution $::env(PICTURE_PNG)
   puts "layout_picture.tcl: wrote $::env(PICTURE_PNG)"

@@ -1,0 +1,18 @@
+name,figure,value
+pse,bench_match_latency_cycles,7
+pse,bench_msymbols_per_s,550.1
+pse,bench_window_cycles,1024
+pse,cell_area_um2,755034
+pse,core_area_um2,2.98659e+06
+pse,die_area_um2,3.04619e+06
+pse,excepted_endpoints,16695
+pse,exceptions,15
+pse,hold_slack_ns,0.099649
+pse,max_delays_ns,7.272
+pse,multicycles,3
+pse,period_ns,7.272
+pse,power_mw,13.0952
+pse,setup_slack_ns,-0.166935
+pse,synth_cells,33126
+pse,timed_endpoints,32405
+pse,wire_length_um,5.2686e+06
