@@ -154,3 +154,12 @@ table give the failing paths, the cause and the fix.
      - 0
      - 755,034
      - Final setup
+   * - ECO round on j
+     - sign-off
+     - -0.167 (base)
+     - -1.43
+     - +0.100
+     -
+     - 0
+     - 760,250
+     - ECO revision
