@@ -35,7 +35,7 @@ verdict lines are in `runs/signoff-base.txt`; the ECO revision's are in
 | Static IR drop | <= 3% per rail | 0.04% (VDD), 0.03% (VSS) at 13.1 mW | yes |
 | DRC, LVS, antennas | clean | clean | yes |
 | Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and 99.5% branches, 28/30 and 19/20 | yes |
-| ECO: fill input 4.0 ns, report output 3.6 ns | met | report paths +1.60 ns, fill +1.76 ns at the slow corner | yes |
+| ECO: fill input 4.0 ns, report output 3.6 ns | met | report paths +1.60 ns (ECO sign-off on run j), fill paths +1.76 ns (ECO round on run e), slow corner | yes |
 | ECO: cells added, resized or moved | <= 1,500 | 221 added, none resized, moved or removed | yes |
 
 
