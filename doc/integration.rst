@@ -55,8 +55,9 @@ west and east edges and from west to east on the south edge.
      - At the foot of the spine, x about 824 and 844 um
 
 The final pin coordinates are in the LEF view. In the ECO revision the 42
-report pins move to the north edge, west half, above the spine, in the same
-bit order. Every other pin stays where it is.
+report pins move to the north edge on Metal2, 1.92 um apart between x 805 and
+884 um, above the spine, in the same bit order from west to east
+(``eco/pins.tcl``). Every other pin stays where it is.
 
 Clocks and resets
 -----------------
@@ -106,7 +107,7 @@ Scan
 Outside test the top must hold ``scan_en``, ``scan_mode`` and every
 ``scan_in`` low. In scan mode each domain shifts on its own clock pin at
 25 MHz. Chain 0 holds the ring domain (268 flops), chains 1 to 7 the core
-domain (677 or 678 flops each). ``scan_out`` is 0 outside scan mode.
+domain (694 or 695 flops each, 5,129 scan flops in all, in the layout of run j). ``scan_out`` is 0 outside scan mode.
 
 Power
 -----
