@@ -96,3 +96,9 @@ max = 1024
 [[goal]]
 figure = "bench_max_match_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: a 3:2 die of 2,137.59 x 1,425.06 um from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3046000
+max = 3046400
