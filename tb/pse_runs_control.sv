@@ -94,6 +94,23 @@ module pse_runs_control;
     if (pse_tb.regs.errors > errors_before) pse_tb.fail($sformatf("register readback after %s", what));
   endtask
 
+  // First and last register of each array, written and read back
+  task automatic array_ends();
+    bit [31:0] data;
+    int status;
+    bit [15:0] ends[$] = '{position_address(0), position_address(POSITIONS - 1), counter_address(0),
+                           counter_address(pse_tb.num_counters - 1), class_address(0, 0, 0), class_address(3, 255, 1),
+                           capture_address(0, 0), capture_address(0, 1), capture_address(WINDOW_WORDS - 1, 0),
+                           capture_address(WINDOW_WORDS - 1, 1)};
+    foreach (ends[i]) pse_tb.write_register(ends[i], $urandom, status);
+    foreach (ends[i]) pse_tb.read_register(ends[i], data, status);
+    for (int lane = 0; lane < LANES; lane++) begin
+      pse_tb.read_register(class_address(lane, 0, 0), data, status);
+      pse_tb.read_register(class_address(lane, 255, 1), data, status);
+    end
+    pse_tb.note("first and last POSITION, COUNTER, CLASS and CAPTURE registers written and read back");
+  endtask
+
   // A write to one register must change no other
   task automatic register_isolation();
     bit [15:0] addresses[$];
@@ -194,6 +211,7 @@ module pse_runs_control;
     pse_tb.write_register(REG_STATUS_MASK, 32'h3, status);
     check_result(STATUS_DONE, 32'h0, 1'b0, "after a write");
     pse_tb.note("registers, unmapped and read-only addresses checked");
+    array_ends();
     register_isolation();
 
     // Table load as back-to-back writes, then read back from every lane

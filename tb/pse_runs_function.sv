@@ -238,6 +238,36 @@ module pse_runs_function;
     pse_tb.run_pass("hit pairs, ready in bursts", stalls);
   endtask
 
+  // Every symbol of a full window matches all four expressions, which gives the largest pass: 16 records a
+  // row and 16,384 in all, so MATCHES_SENT reaches bit 14 and no higher bit can be set
+  task automatic full_rows();
+    bit [15:0] symbols[$];
+    bit [63:0] words[$];
+    match_t records[$];
+    bit [31:0] stalls;
+    int low;
+    int high;
+    int gaps = 0;
+    pse_tb.load_program(hit_program(), single(8'h8F));
+    repeat (WINDOW_WORDS) hit_row(symbols, 16'hFFFF);
+    pse_tb.words_of(symbols, words);
+    pse_tb.fill_window(words, 100);
+    pse_tb.sink.set_ready(READY_HIGH);
+    pse_tb.start_pass(records);
+    if (records.size() != 16 * WINDOW_WORDS) pse_tb.fail($sformatf("full rows: model gives %0d records", records.size()));
+    pse_tb.finish_pass(20 * WINDOW_WORDS + records.size() * 2, stalls);
+    pse_tb.expect_register(REG_MATCHES_SENT, 32'(16 * WINDOW_WORDS), "MATCHES_SENT after sixteen records in every row");
+
+    // One record every cycle, and one stall cycle for every record beyond the first of a row
+    for (int i = 1; i < pse_tb.sink.taken_edge.size(); i++)
+      if (pse_tb.sink.taken_edge[i] != pse_tb.sink.taken_edge[i-1] + 1) gaps++;
+    if (gaps > 0) pse_tb.fail($sformatf("full rows: %0d gaps between records with report_ready high", gaps));
+    stall_bounds(records, pse_tb.cfg.fill_count, low, high);
+    if (stalls < low || stalls > high)
+      pse_tb.fail($sformatf("full rows: STALL_CYCLES %0d, expected %0d to %0d", stalls, low, high));
+    pse_tb.note($sformatf("full rows: %0d records on consecutive edges, %0d stall cycles", records.size(), stalls));
+  endtask
+
   // Ready pattern changes while a pass runs
   task automatic ready_schedule();
     pse_tb.sink.set_ready(READY_LOW);
@@ -306,6 +336,7 @@ module pse_runs_function;
                           stalls));
 
     hit_pairs();
+    full_rows();
   endtask
 
   // Random programs and data, with random ready and fill patterns
