@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set fill 0.50
+set fill $::env(CLUSTER_FILL)
 
 # Collect the recurrence's registers and the S4 enter registers
 set members {}

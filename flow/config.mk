@@ -38,6 +38,7 @@ export PDN_TCL = $(FLOW_SOURCE)/pdn.tcl
 
 # Placement, with the recurrence fenced during global placement and the chains stitched after it
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/cluster.tcl
+export CLUSTER_FILL = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SOURCE)/release_cluster.tcl
 # A density of 0.55 left the fewest overflowing edges and the best slack of the densities tried

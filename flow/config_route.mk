@@ -8,18 +8,27 @@ export SHIFT_SDC = $(PROJECT_ROOT)/constraints/pse_shift.sdc
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SOURCE)/cts.tcl
-# Margins over the router's extraction. Sign-off reads 12% more capacitance at the slow corner, which
-# cost up to 0.4 ns of setup, and its hold came out within 10 ps of the router's.
-export SETUP_SLACK_MARGIN = 0.3
+
+# Slow corner's wire estimates behind the tree, at the capacitance that sign-off reads on the routed
+# design: 1.27 times the platform's estimate on the placement of run k1 (runs, Correlation)
+export ESTIMATE_SCALE_SLOW = 1.27
+
+# Margins behind the tree. The slow corner's wire estimates are scaled there to what sign-off reads
+# once the design is routed, and the setup margin makes the repair work on every path within 0.5 ns
+# of the clock, while cells can still move. With 0.3 the state update missed sign-off by 0.08 ns.
+export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.08
 
 # Global routing, with antennas repaired on the guides
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/antennas.tcl
 
-# Detailed routing, then repair on the extracted routes with the same margins, under names of their own
-# since the flow passes its margin variables to the earlier stages only
-export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# Detailed routing, then repair on the extracted routes, with margins under names of their own since
+# the flow passes its margin variables to the earlier stages only. The repair extracts with the kit's
+# rules scaled to what sign-off reads at the slow corner (flow.mk writes them), so the setup margin
+# is only for what the two extractors differ net by net.
+export ROUTED_RULES = $(FLOW_WORK)/rules/pse_slow.rules
+export ROUTED_SETUP_MARGIN = 0.05
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
 

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 set_mode func
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] late_estimates.tcl]
 estimate_parasitics -placement
 
 # Report the tree before repair
@@ -14,9 +15,12 @@ report_clock_skew -setup
 report_clock_skew -hold
 puts "cts.tcl: before repair, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
-# Keep loads 15% under their limits to the end of the flow, since sign-off reads 12% more
-# capacitance at the slow corner than the router's extraction does
+# Keep loads 15% under their limits to the end of the flow, since sign-off reads 1.106 times the
+# router's extracted capacitance at the slow corner. Keep data slews under
+# 0.5 ns, where the slow library's tables are still finely stepped, so that no weak cell drives
+# a long net.
 set_max_capacitance 0.255 [current_design]
+set_max_transition 0.5 [current_design]
 repair_design
 
 # Repair setup, then hold at both corners
@@ -42,6 +46,28 @@ puts "cts.tcl: both modes after shift repair, setup [format %.3f $setup] ns, hol
 if {$setup < 0} {
   repair_timing_helper -setup
 }
+
+# Put an antenna diode beside the port buffer of each input. The abstract that the top reads has no
+# antenna figures, so the top's router can't judge the wire that it brings to an input pin, and the
+# diode keeps that wire's ratio within the rule.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set readers [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {![llength $readers]} continue
+  set diode [odb::dbInst_create $block $diode_master "[regsub {\[(\d+)\]$} [$bterm getName] {_\1}]_diode"]
+  lassign [[[lindex $readers 0] getInst] getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  set_dont_touch [get_cells [$diode getName]]
+  incr diodes
+}
+global_connect
+puts "cts.tcl: $diodes input diodes placed beside their port buffers"
 
 # Legalize the new cells, and leave the functional constraints for the later stages
 set_mode func

@@ -39,47 +39,26 @@ set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / $dbu}]
 set macro_height [expr {[[[lindex $macros 0] getMaster] getHeight] / $dbu}]
 puts "floorplan.tcl: cells after scan replacement [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
 
-# Find the 3:2 die closest to the starting utilization.
-# The die height is a whole number of rows, and the core keeps two rows and twenty sites of margin.
+# Take the outline frozen at RTL freeze: a 3:2 die of 377 rows, which gave the starting utilization
+# of 46% then. The core keeps two rows and twenty sites of margin. Utilization is only reported here,
+# and the floorplan check holds it to its target.
 set row 3.78
 set site 0.48
 set margin_x [expr {20 * $site}]
 set margin_y [expr {2 * $row}]
-set utilization 0.46
-proc core_of {rows} {
-  upvar row row site site margin_x margin_x margin_y margin_y
-  set height [expr {$rows * $row}]
-  set width [expr {1.5 * $height}]
-  set core_width [expr {floor(($width - 2 * $margin_x) / $site) * $site}]
-  set core_height [expr {$height - 2 * $margin_y}]
-  list $width $height $core_width $core_height
-}
-set rows 100
-while {1} {
-  lassign [core_of $rows] width height core_width core_height
-  if {($cell_area + $macro_area) / ($core_width * $core_height) <= $utilization} break
-  incr rows
-}
-lassign [core_of [expr {$rows - 1}]] - - smaller_width smaller_height
-set above [expr {($cell_area + $macro_area) / ($smaller_width * $smaller_height) - $utilization}]
-set below [expr {$utilization - ($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {$above < $below} {
-  incr rows -1
-}
+set rows 377
+set height [expr {$rows * $row}]
+set width [expr {1.5 * $height}]
+set core_width [expr {floor(($width - 2 * $margin_x) / $site) * $site}]
+set core_height [expr {$height - 2 * $margin_y}]
+set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
-# Widen the die where the east column and its halo would reach the keep-out
+# The east macro column and its halo must clear the keep-out
 set west_x 10.0
 set spine 100.0
 set east_x [expr {$west_x + $macro_width + $spine}]
-while {1} {
-  lassign [core_of $rows] width height core_width core_height
-  if {$east_x + $macro_width + $halo <= 0.8 * $width} break
-  incr rows
-  set widened 1
-}
-set used [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-if {[info exists widened]} {
-  utl::warn FLW 902 "floorplan.tcl: die widened until the east column clears the keep-out, so utilization is [format %.1f [expr {100 * $used}]]%"
+if {$east_x + $macro_width + $halo > 0.8 * $width} {
+  utl::error FLW 902 "floorplan.tcl: the east macro column reaches the keep-out"
 }
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

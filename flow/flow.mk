@@ -19,16 +19,26 @@ run_flow = $(call orfs,$(FLOW_CONFIG)) FLOW_WORK=$(FLOW_WORK)
 sram_views = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib)
 sram_limit = s/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/
 
+# Sign-off's extractor reads 0.9875 times the router's capacitance on the same nets (runs,
+# Correlation of the extractions). The timing ECO and the hand-off views time the design with it.
+EXTRACTION_GAP := 0.9875
+CLOSURE_SETTINGS := CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGIN=0.03 CLOSURE_HOLD_MARGIN=0.05
+
+# Extraction rules for the routed repair, scaled to the capacitance that sign-off reads at the slow
+# corner: its own factor of 1.12, times 0.9875 for its extractor over the router's on the same nets
+SIGNOFF_CAPACITANCE_SCALE := 1.106
+
 # Key each stage by the content of its inputs and the key of the stage before
 content_key = $(firstword $(shell (echo '$(1)'; sha256sum $(2)) | sha256sum))
 synth_key := $(call content_key,$(SYNTH_PARAMETERS),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
 floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl)
 place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/scan_stitch.tcl flow/release_cluster.tcl tools/write_def.tcl)
 cts_key := $(call content_key,$(place_key),flow/config_route.mk flow/cts.tcl constraints/pse_shift.sdc)
-route_key := $(call content_key,$(cts_key),flow/antennas.tcl tools/route_repair.tcl)
-final_key := $(call content_key,$(route_key),tools/write_def.tcl)
+route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/antennas.tcl tools/route_repair.tcl scripts/scale_rules.tcl)
+closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/signoff_parasitics.tcl)
+final_key := $(call content_key,$(closure_key),tools/write_def.tcl)
 picture_key := $(call content_key,$(final_key),scripts/layout_picture.tcl)
-views_key := $(call content_key,$(final_key),flow/views.tcl)
+views_key := $(call content_key,$(final_key) $(EXTRACTION_GAP),flow/views.tcl flow/signoff_parasitics.tcl)
 
 # A stage reruns when its stamp holds another key, whatever the dates
 stale = $(if $(filter $(2),$(file <$(FLOW_STAMPS)/$(1))),,flow-force)
@@ -41,7 +51,7 @@ FINAL_DEF := $(FLOW_DIR)/pse_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 SYNTH_NETLIST := $(FLOW_DIR)/synth/pse.v
 
-.PHONY: synth floorplan place cts route final picture picture-placed views early equiv check-floorplan check-floorplan-bad flow-force
+.PHONY: synth floorplan place cts route closure final picture picture-placed views early equiv check-floorplan check-floorplan-bad flow-force
 flow-force: ;
 
 synth: $(FLOW_STAMPS)/synth
@@ -49,6 +59,7 @@ floorplan: $(FLOW_STAMPS)/floorplan
 place: $(FLOW_STAMPS)/place
 cts: $(FLOW_STAMPS)/cts
 route: $(FLOW_STAMPS)/route
+closure: $(FLOW_STAMPS)/closure
 final: $(FLOW_STAMPS)/final
 picture: $(FLOW_STAMPS)/picture
 views: $(FLOW_STAMPS)/views
@@ -87,14 +98,28 @@ $(FLOW_STAMPS)/cts: $(call stale,cts,$(cts_key)) | $(FLOW_STAMPS)/place
 
 $(FLOW_STAMPS)/route: $(call stale,route,$(route_key)) | $(FLOW_STAMPS)/cts
 	@echo "global routing, repair, antennas, detailed routing and fill"
+	@tclsh scripts/scale_rules.tcl $(KIT_DIR)/rcx_patterns.rules $(FLOW_WORK)/rules/pse_slow.rules $(SIGNOFF_CAPACITANCE_SCALE)
 	@$(call logged,$(FLOW_LOGS)/route.log,$(run_flow) do-route)
 	@grep -h "GRT-0096" -A9 $(FLOW_LOGS)/route.log | grep "^Total" | tail -1
 	@grep -h "Total number of violations\|DRT-0199" $(FLOW_LOGS)/route.log | tail -1
 	@grep -h "route_repair.tcl:" $(FLOW_LOGS)/route.log
+	@cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_repaired.odb
 	@echo $(route_key) > $@
 
+# Timing ECO on the repaired routes, which the final stage then takes as the routed design
+$(FLOW_STAMPS)/closure: $(call stale,closure,$(closure_key)) | $(FLOW_STAMPS)/route
+	@echo "timing ECO on the routed design"
+	@rm -rf $(FLOW_DIR)/closure && mkdir -p $(FLOW_DIR)/closure
+	@$(call logged,$(FLOW_LOGS)/closure.log,$(CLOSURE_SETTINGS) CLOSURE_INPUT=$(FLOW_RESULTS)/5_route_repaired.odb \
+	  CLOSURE_OUTPUT=$(FLOW_RESULTS)/5_route.odb CLOSURE_REPORTS=$(FLOW_WORK)/closure CLOSURE_SRAM_VIEWS=$(FLOW_WORK)/views \
+	  BLOCK_SDC=constraints/pse_func.sdc SHIFT_SDC=constraints/pse_shift.sdc KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(KIT_DIR) \
+	  TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef $(call layout_script,flow/closure.tcl))
+	@grep -h "closure.tcl:" $(FLOW_LOGS)/closure.log
+	@grep -h "Total number of violations\|DRT-0199" $(FLOW_LOGS)/closure.log | tail -1
+	@echo $(closure_key) > $@
+
 # Final database, netlist and parasitics, the DEF for sign-off and the merged GDS
-$(FLOW_STAMPS)/final: $(call stale,final,$(final_key)) | $(FLOW_STAMPS)/route
+$(FLOW_STAMPS)/final: $(call stale,final,$(final_key)) | $(FLOW_STAMPS)/closure
 	@echo "final database, DEF and GDS"
 	@$(call logged,$(FLOW_LOGS)/final.log,$(run_flow) do-finish)
 	@$(call logged,$(FLOW_LOGS)/final_def.log,DEF_INPUT=$(FLOW_RESULTS)/6_final.odb DEF_OUTPUT=$(abspath $(FINAL_DEF)) \
@@ -125,7 +150,8 @@ $(FLOW_STAMPS)/views: $(call stale,views,$(views_key)) | $(FLOW_STAMPS)/final
 	@for corner in slow fast; do \
 	  $(call logged,$(FLOW_LOGS)/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
 	    VIEWS_SDC=$(FLOW_WORK)/views/handoff/pse_views.sdc VIEWS_OUT=$(FLOW_WORK)/views/handoff KIT_DIR=$(KIT_DIR) \
-	    VIEWS_SRAM=$(FLOW_WORK)/views $(call layout_script,flow/views.tcl)); \
+	    VIEWS_SRAM=$(FLOW_WORK)/views VIEWS_WORK=$(FLOW_WORK)/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) \
+	    $(call layout_script,flow/views.tcl)); \
 	done
 	@cp $(FINAL_GDS) $(FLOW_DIR)/views/handoff/pse.gds
 	@cp constraints/pse_func.sdc constraints/pse_shift.sdc $(FLOW_DIR)/views/handoff/

@@ -20,12 +20,12 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# Extract and keep the parasitics of this corner.
-# The kit's extraction rules hold a single model, so both corners read the same wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/pse_$corner.spef
-read_spef $out/pse_$corner.spef
+# Extract the wires with the kit's rules and keep them at this corner's scale, as sign-off reads
+# them. The SPEF carries the scale in its capacitance unit.
+source [file join [file dirname [info script]] signoff_parasitics.tcl]
+read_signoff_parasitics $::env(VIEWS_WORK) $kit/rcx_patterns.rules $::env(VIEWS_EXTRACTION_GAP) \
+  [dict create $corner [dict get {slow 1.12 fast 0.88} $corner]] single
+file copy -force $::env(VIEWS_WORK)/$corner.spef $out/pse_$corner.spef
 puts "views.tcl: $corner setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # Write the timing model without the clock's source latency, which the top gives

@@ -1,0 +1,168 @@
+# Timing ECO on the routed design
+
+set kit $::env(KIT_DIR)
+set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+set reports $::env(CLOSURE_REPORTS)
+set setup_margin $::env(CLOSURE_SETUP_MARGIN)
+set hold_margin $::env(CLOSURE_HOLD_MARGIN)
+source [file join [file dirname [info script]] signoff_parasitics.tcl]
+
+# Read both corners and the routed design
+define_corners slow fast
+read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(CLOSURE_SRAM_VIEWS)/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $::env(CLOSURE_SRAM_VIEWS)/${sram}_fast_1p32V_m55C.lib
+read_db $::env(CLOSURE_INPUT)
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Read both modes behind the built tree, with the limits of the flow's repairs
+set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+set_max_capacitance 0.255 [current_design]
+set_max_transition 0.5 [current_design]
+set_mode shift
+foreach corner {slow fast} {
+  define_scene ${corner}_shift -mode shift -liberty [lmap library [get_libs *_${corner}_*] {get_name $library}]
+}
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_max_capacitance 0.255 [current_design]
+set_max_transition 0.5 [current_design]
+source [file join [file dirname [info script]] parasitics.tcl]
+
+# Report both modes on the parasitics that sign-off reads: 1.12 and 0.88 times the capacitance at the
+# slow and fast corner, over an extraction that reads 0.9875 times the router's own
+proc report_slack {stage} {
+  set worst {}
+  foreach mode {func shift} suffix {{} _shift} {
+    set setup [tcl::mathfunc::min {*}[lmap corner {slow fast} {worst_slack -max -scene $corner$suffix}]]
+    set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {worst_slack -min -scene $corner$suffix}]]
+    puts [format "closure.tcl: %s, %s setup %.3f ns, total %.3f ns at the slow corner, hold %.3f ns" $stage $mode \
+      $setup [total_negative_slack -max -scene slow$suffix] $hold]
+    lappend worst $setup $hold
+  }
+  return $worst
+}
+set gap $::env(CLOSURE_EXTRACTION_GAP)
+set scales {slow 1.12 fast 0.88}
+read_signoff_parasitics $reports/before $kit/rcx_patterns.rules $gap $scales
+set before [report_slack "before"]
+set_mode func
+report_failing_paths -format tsv -slack_max $setup_margin -file $reports/failing_before.tsv
+
+# Note every cell's place and status and every net's pins as the routed design has them
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  lsort $pins
+}
+set base_cells {}
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
+}
+set base_pins {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set base_pins [$net getName] [net_pins $net]
+}
+
+# Size and buffer the late paths and pad the early ones, on the sign-off parasitics, and leave the
+# clock tree as it is. Cells don't move, so that only the nets of changed cells need new wires.
+remove_fillers
+global_route -start_incremental
+foreach mode {func shift} {
+  set_mode $mode
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+}
+set_mode func
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+set_mode shift
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+set_mode func
+
+# Legalize the new and resized cells with every other cell locked in place
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name] && [$inst getPlacementStatus] eq "PLACED" \
+      && [lindex [dict get $base_cells $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_cells $name]} {
+    $inst setPlacementStatus [lindex [dict get $base_cells $name] 0]
+  }
+}
+check_placement -verbose
+
+# Count the changes, and drop the wires of each net whose pins changed or moved
+set added 0
+set resized 0
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $base_cells $name] status location master
+  if {$master ne [[$inst getMaster] getName]} { incr resized }
+  if {$location ne [$inst getLocation] || $master ne [[$inst getMaster] getName]} { lappend moved $inst }
+}
+set touched {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "closure.tcl: $added cells added, $resized resized, [expr {[llength $moved] - $resized}] moved, [dict size $touched] nets to route again"
+
+# Route the changes, then fill and connect the supplies
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_route -output_drc $reports/closure_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
+check_antennas -report_file $reports/closure_antennas.log
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_placement -verbose
+
+# Report both modes on the new wires
+read_signoff_parasitics $reports/after $kit/rcx_patterns.rules $gap $scales
+set after [report_slack "after"]
+set_mode func
+report_failing_paths -format tsv -slack_max $setup_margin -file $reports/failing_after.tsv
+
+# Keep the routed design as it came if the new wires cost setup. Rerouting the changed nets can
+# move the wires of late paths beside them, which once cost 0.2 ns.
+lassign $before func_setup - shift_setup -
+lassign $after new_func_setup - new_shift_setup -
+if {$new_func_setup < min($func_setup, $setup_margin) - 0.01 || $new_shift_setup < min($shift_setup, $setup_margin) - 0.01} {
+  file copy -force $::env(CLOSURE_INPUT) $::env(CLOSURE_OUTPUT)
+  puts "closure.tcl: setup worse after the ECO, so the routed design is kept as it came in $::env(CLOSURE_OUTPUT)"
+} else {
+  write_db $::env(CLOSURE_OUTPUT)
+  puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT)"
+}
