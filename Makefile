@@ -9,6 +9,7 @@ all: final
 
 include flow/flow.mk
 include eco/eco.mk
+include flow/handoff.mk
 include tests/checks.mk
 
 # Testbench, coverage, lock and mutants, without a layout
@@ -27,15 +28,39 @@ feeds: final
 own-checks: final
 	$(MAKE) check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
 
-# Whole sign-off of the routed block and of its ECO revision, then the project's own checks
+# Whole sign-off of the routed block and of its ECO revision, then the project's own checks on both.
+# Every step runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_LOGS := build/signoff/logs
+ECO_NETLIST = FINAL_NETLIST=$(abspath $(ECO_RESULTS))/6_final.v CHECKS_DIR=build/checks-eco
+OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
+ECO_CHECKS := check-scan check-reset-x
 signoff: final eco
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
-	signoff run signoff/pse-eco.toml -j $(JOBS)
-	$(MAKE) own-checks
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	for config in pse pse-eco; do \
+	  echo "signoff: sign-off of $$config, log in $(SIGNOFF_LOGS)/$$config.log"; \
+	  signoff run signoff/$$config.toml -j $(JOBS) > $(SIGNOFF_LOGS)/$$config.log 2>&1; \
+	  verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$$config.log | tail -n 1); \
+	  case "$$verdict" in "SIGNOFF PASS") ;; *) failed=1;; esac; \
+	  printf '%-32s %s\n' "$$config" "$${verdict:-no verdict}" >> $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check, log in $(SIGNOFF_LOGS)/$$check.log"; \
+	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
+	  printf '%-32s %s\n' "$$check" "$$result" >> $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	for check in $(ECO_CHECKS); do \
+	  echo "signoff: $$check of the ECO revision, log in $(SIGNOFF_LOGS)/$$check-eco.log"; \
+	  if $(MAKE) --no-print-directory $$check $(ECO_NETLIST) > $(SIGNOFF_LOGS)/$$check-eco.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
+	  printf '%-32s %s\n' "$$check (ECO revision)" "$$result" >> $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	cat $(SIGNOFF_LOGS)/summary.txt; \
+	if [ $$failed -eq 0 ]; then echo "signoff: every level and own check passed"; else echo "signoff: FAIL"; exit 1; fi
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and constraints
-handoff: views
-	@ls build/flow/views/handoff
+# Hand-off of both revisions: GDS, LEF, Liberty for each corner, netlist, SPEF and constraints, the pin
+# tables, and the timing and IR reports of the last sign-off runs
+handoff: views views-eco pin-tables reports
+	@echo "handoff: base views in build/flow/views/handoff, ECO views in $(ECO_VIEWS), reports in $(REPORTS_DIR)"
 
 clean:
-	rm -rf build/flow build/eco build/signoff build/trial build/checks
+	rm -rf build/flow build/eco build/signoff build/trial build/checks build/checks-eco build/reports

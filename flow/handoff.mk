@@ -1,0 +1,192 @@
+# Hand-off reports, pin tables and the ECO revision's views
+
+HANDOFF_THREADS ?= 4
+REPORTS_DIR ?= build/reports
+REPORTS_VIEWS := $(REPORTS_DIR)/views
+SIGNOFF_RUN_BASE ?= build/signoff/pse
+SIGNOFF_RUN_ECO ?= build/signoff/pse-eco
+ECO_VIEWS := $(ECO_DIR)/views/handoff
+ECO_VIEWS_STAGE := $(ECO_DIR)/views/stage
+ECO_VIEWS_LOGS := $(ECO_DIR)/views/logs
+ECO_VIEWS_STAMP := $(ECO_DIR)/views/handoff.stamp
+
+# Modes and corners of the reports: every one of sign-off's in the summaries, setup and hold
+# corners for the port groups and the ECO pins, and all three for the clocks
+report_modes := func shift
+report_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+port_corners := slow_1p08V_125C fast_1p32V_m40C
+clock_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: reports reports-base reports-eco reports-bad pin-tables pin-tables-bad views-eco
+
+reports-base reports-eco reports-bad views-eco $(ECO_VIEWS_STAMP): TOOL_THREADS = $(HANDOFF_THREADS)
+
+# SRAM views for the report sessions, with the load limit that the flow's copies carry
+report_srams := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
+  $(REPORTS_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(corner).lib)
+$(REPORTS_VIEWS)/%.lib: $(KIT_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	@sed -e '$(sram_limit)' $< > $@
+
+# One report session in the router's shell:
+# $(call report_session,SCRIPT,LOG,RUN,MODE,CORNER,SDC,OTHER SETTINGS)
+report_session = $(call logged,$(2),REPORT_RUN=$(3) REPORT_MODE=$(4) REPORT_CORNER=$(5) REPORT_SDC=$(6) \
+  REPORT_SRAM=$(REPORTS_VIEWS) KIT_DIR=$(KIT_DIR) $(7) $(call layout_script,scripts/$(1)))
+
+# Copy a script's result lines from its log, and fail on fewer than expected: $(call report_lines,SCRIPT,LOG,LEAST,FILE)
+report_lines = found=$$(grep -c "^$(1): " $(2)); \
+  test $$found -ge $(3) || { echo "reports: FAIL, $(2) holds $$found result lines of $(1), fewer than $(3)"; exit 1; }; \
+  grep -h "^$(1): " $(2) | sed -e 's/^$(1): /  /' >> $(4)
+
+# Reports of one revision: $(call revision_reports,REVISION,RUN,SDC PREFIX)
+define revision_reports
+	@echo "reports: $(1) revision from the sign-off run in $(2)"
+	@test -d $(2) || { echo "reports: FAIL, no sign-off run in $(2)"; exit 1; }
+	@rm -rf $(REPORTS_DIR)/$(1) && mkdir -p $(REPORTS_DIR)/$(1)/logs
+	@tclsh scripts/signoff_summary.tcl timing $(2) $(REPORTS_DIR)/$(1)/timing.txt
+	@for mode in $(report_modes); do for corner in $(report_corners); do \
+	  grep -q "^Mode $$mode, corner $$corner$$" $(REPORTS_DIR)/$(1)/timing.txt || \
+	    { echo "reports: FAIL, the sign-off run in $(2) has no timing of $$mode at $$corner"; exit 1; }; \
+	done; done
+	@printf '%s\n' "" "Port groups, timed again in the router's shell on the run's layout and parasitics" \
+	  "Output ports count from the clock arrival at a reference register. The router takes that arrival early" \
+	  "for setup and late for hold, less the common clock path, and the sign-off's timer the other way round," \
+	  "so output figures here are lower than the sign-off items above." >> $(REPORTS_DIR)/$(1)/timing.txt
+	@for mode in $(report_modes); do for corner in $(port_corners); do \
+	  log=$(REPORTS_DIR)/$(1)/logs/port_groups_$${mode}_$$corner.log; \
+	  echo "reports: port groups of $(1), $$mode at $$corner"; \
+	  $(call report_session,port_groups.tcl,$$log,$(2),$$mode,$$corner,$(3)$$mode.sdc); \
+	  $(call report_lines,port_groups.tcl,$$log,3,$(REPORTS_DIR)/$(1)/timing.txt); \
+	done; done
+	@tclsh scripts/signoff_summary.tcl ir $(2) signoff/pse.feeds.toml $(REPORTS_DIR)/$(1)/ir.txt
+	@printf '%s\n' "Clock insertion delay and skew of $(1), functional mode, from the clock port to every register" \
+	  "and macro clock pin, each at the midpoint of its early and late arrival" > $(REPORTS_DIR)/$(1)/clocks.txt
+	@for corner in $(clock_corners); do \
+	  log=$(REPORTS_DIR)/$(1)/logs/clocks_$$corner.log; \
+	  echo "reports: clocks of $(1) at $$corner"; \
+	  $(call report_session,clock_report.tcl,$$log,$(2),func,$$corner,$(3)func.sdc); \
+	  $(call report_lines,clock_report.tcl,$$log,1,$(REPORTS_DIR)/$(1)/clocks.txt); \
+	done
+endef
+
+reports: reports-base reports-eco
+	@ls $(REPORTS_DIR)/base $(REPORTS_DIR)/eco
+
+reports-base: $(report_srams)
+	$(call revision_reports,base,$(SIGNOFF_RUN_BASE),constraints/pse_)
+
+# The ECO revision adds the wires of its moved report pins
+reports-eco: $(report_srams)
+	$(call revision_reports,eco,$(SIGNOFF_RUN_ECO),eco/pse_eco_)
+	@for corner in $(port_corners); do \
+	  log=$(REPORTS_DIR)/eco/logs/port_wires_$$corner.log; \
+	  echo "reports: report pin wires of eco at $$corner"; \
+	  table=$(REPORTS_DIR)/eco/port_wires_$$corner.txt; \
+	  $(call report_session,port_wires.tcl,$$log,$(SIGNOFF_RUN_ECO),func,$$corner,eco/pse_eco_func.sdc,REPORT_TABLE=$$table); \
+	  grep -h "^port_wires.tcl: " $$log; \
+	  test -s $$table || { echo "reports: FAIL, no pin wire table at $$corner"; exit 1; }; \
+	done
+
+# Every report script on a damaged run, where each must fail: the three sessions without parasitics,
+# the port groups with the other revision's parasitics, the timing summary on a cut report and the
+# IR summary without one rail's log
+bad_runs := $(REPORTS_DIR)/bad
+reports-bad: $(report_srams)
+	@rm -rf $(bad_runs) && mkdir -p $(bad_runs)/no_spef $(bad_runs)/other_spef $(bad_runs)/no_log/ir \
+	  $(bad_runs)/cut_report/timing/func/slow_1p08V_125C
+	@ln -s $(abspath $(SIGNOFF_RUN_ECO))/layout $(bad_runs)/no_spef/layout
+	@ln -s $(abspath $(SIGNOFF_RUN_ECO))/layout $(bad_runs)/other_spef/layout
+	@ln -s $(abspath $(SIGNOFF_RUN_BASE))/parasitics $(bad_runs)/other_spef/parasitics
+	@for run in no_log cut_report; do \
+	  for file in report.json layout; do ln -s $(abspath $(SIGNOFF_RUN_ECO))/$$file $(bad_runs)/$$run/$$file; done; \
+	done
+	@for file in VDD.log VDD.tcl VSS.tcl; do ln -s $(abspath $(SIGNOFF_RUN_ECO))/ir/$$file $(bad_runs)/no_log/ir/$$file; done
+	@head -n 40 $(SIGNOFF_RUN_ECO)/timing/func/slow_1p08V_125C/setup.rpt > $(bad_runs)/cut_report/timing/func/slow_1p08V_125C/setup.rpt
+	@for case in clock_report.tcl:no_spef port_groups.tcl:no_spef port_wires.tcl:no_spef port_groups.tcl:other_spef; do \
+	  script=$${case%:*}; run=$${case#*:}; log=$(bad_runs)/$${script%.tcl}_$$run.log; \
+	  if REPORT_RUN=$(bad_runs)/$$run REPORT_MODE=func REPORT_CORNER=slow_1p08V_125C REPORT_SDC=eco/pse_eco_func.sdc \
+	      REPORT_SRAM=$(REPORTS_VIEWS) REPORT_TABLE=$(bad_runs)/port_wires.txt KIT_DIR=$(KIT_DIR) \
+	      $(call layout_script,scripts/$$script) > $$log 2>&1; then \
+	    echo "reports-bad: FAIL, $$script passed on the $$run run"; exit 1; \
+	  fi; \
+	  echo "reports-bad: $$script on $$run: $$(grep -h -m1 '^Error' $$log)"; \
+	done
+	@for log in clock_report_no_spef port_groups_no_spef port_wires_no_spef; do \
+	  grep -q "no slow_1p08V_125C.spef" $(bad_runs)/$$log.log || \
+	    { echo "reports-bad: FAIL, $$log did not stop at the missing SPEF"; exit 1; }; \
+	done
+	@grep -q "drivers unannotated" $(bad_runs)/port_groups_other_spef.log || \
+	  { echo "reports-bad: FAIL, the port groups took the other revision's SPEF"; exit 1; }
+	@for case in "timing cut_report:has no slack" "ir no_log:no VSS.log"; do \
+	  kind=$${case%% *}; rest=$${case#* }; run=$${rest%%:*}; message=$${rest#*:}; \
+	  if tclsh scripts/signoff_summary.tcl $$kind $(bad_runs)/$$run $$([ $$kind = ir ] && echo signoff/pse.feeds.toml) \
+	      $(bad_runs)/$$kind.txt 2> $(bad_runs)/$${kind}_summary.log; then \
+	    echo "reports-bad: FAIL, the $$kind summary passed on the $$run run"; exit 1; \
+	  fi; \
+	  grep -q "$$message" $(bad_runs)/$${kind}_summary.log || \
+	    { echo "reports-bad: FAIL, the $$kind summary did not say '$$message'"; exit 1; }; \
+	  echo "reports-bad: $$kind summary on $$run: $$(cat $(bad_runs)/$${kind}_summary.log)"; \
+	done
+	@echo "reports-bad: PASS, every damaged run was refused, as it must be"
+
+# Pin tables of both revisions
+pin-tables: final eco
+	tclsh scripts/pin_table.tcl $(FINAL_DEF) doc/pins_base.rst "Pins of the base revision"
+	tclsh scripts/pin_table.tcl $(ECO_DEF) doc/pins_eco.rst "Pins of the ECO revision"
+
+# The same on a DEF with one pin moved off its edge and on one with a damaged line, which must fail
+pin-tables-bad:
+	@test -f $(FINAL_DEF) || { echo "pin-tables-bad: FAIL, no DEF at $(FINAL_DEF)"; exit 1; }
+	@rm -rf $(REPORTS_DIR)/bad_pins && mkdir -p $(REPORTS_DIR)/bad_pins
+	@sed -e '/^    - fill_data\[5\] /,/FIXED/ s/FIXED ( 360 /FIXED ( 50000 /' $(FINAL_DEF) > $(REPORTS_DIR)/bad_pins/off_edge.def
+	@sed -e '0,/^        + LAYER Metal2 ( -100 -360 ) ( 100 360 )$$/ s//        + LAYER Metal2 ( -100 -360 ) ( 100 360/' \
+	  $(FINAL_DEF) > $(REPORTS_DIR)/bad_pins/bad_line.def
+	@for case in off_edge bad_line; do \
+	  if cmp -s $(FINAL_DEF) $(REPORTS_DIR)/bad_pins/$$case.def; then \
+	    echo "pin-tables-bad: FAIL, the $$case damage changed nothing"; exit 1; \
+	  fi; \
+	  if tclsh scripts/pin_table.tcl $(REPORTS_DIR)/bad_pins/$$case.def $(REPORTS_DIR)/bad_pins/$$case.rst "Damaged pins" \
+	      2> $(REPORTS_DIR)/bad_pins/$$case.log; then \
+	    echo "pin-tables-bad: FAIL, the table was written from the $$case DEF"; exit 1; \
+	  fi; \
+	  echo "pin-tables-bad: $$case: $$(cat $(REPORTS_DIR)/bad_pins/$$case.log)"; \
+	done
+	@grep -q "fill_data\[5\].*touches no edge" $(REPORTS_DIR)/bad_pins/off_edge.log || \
+	  { echo "pin-tables-bad: FAIL, the pin off its edge was not named"; exit 1; }
+	@grep -q "cannot parse" $(REPORTS_DIR)/bad_pins/bad_line.log || \
+	  { echo "pin-tables-bad: FAIL, the damaged line was not reported"; exit 1; }
+	@echo "pin-tables-bad: PASS, both damaged DEFs were refused, as they must be"
+
+# Hand-off views of the ECO revision, named by revision, each timing view in a session of its own.
+# The ECO constraints source the base ones by a path in this tree, so the hand-off copies carry
+# the base lines in place of that source line.
+eco_views_key := $(call content_key,$(eco_key) $(EXTRACTION_GAP),flow/views.tcl flow/signoff_parasitics.tcl flow/handoff.mk eco/pse_eco_shift.sdc constraints/pse_shift.sdc)
+
+views-eco: $(ECO_VIEWS_STAMP)
+
+$(ECO_VIEWS_STAMP): $(if $(filter $(eco_views_key),$(file <$(ECO_VIEWS_STAMP))),,flow-force) | $(ECO_STAMPS)/eco
+	@echo "hand-off views of the ECO revision into $(ECO_VIEWS)"
+	@rm -rf $(ECO_VIEWS) $(ECO_VIEWS_STAGE) $(ECO_VIEWS_LOGS) && mkdir -p $(ECO_VIEWS) $(ECO_VIEWS_STAGE) $(ECO_VIEWS_LOGS)
+	@for mode in func shift; do \
+	  sed -e '\#^source constraints/pse_'$$mode'.sdc$$#{' -e "r constraints/pse_$$mode.sdc" -e 'd' -e '}' \
+	    eco/pse_eco_$$mode.sdc > $(ECO_VIEWS)/pse_eco_$$mode.sdc; \
+	  if grep -q "^source constraints/" $(ECO_VIEWS)/pse_eco_$$mode.sdc; then \
+	    echo "views-eco: FAIL, pse_eco_$$mode.sdc still sources a file of the tree"; exit 1; \
+	  fi; \
+	done
+	@sed -e '/set_driving_cell/d' $(ECO_VIEWS)/pse_eco_func.sdc > $(ECO_VIEWS)/pse_eco_views.sdc
+	@for corner in slow fast; do \
+	  $(call logged,$(ECO_VIEWS_LOGS)/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(ECO_RESULTS)/6_final.odb \
+	    VIEWS_SDC=$(abspath $(ECO_VIEWS))/pse_eco_views.sdc VIEWS_OUT=$(abspath $(ECO_VIEWS_STAGE)) KIT_DIR=$(KIT_DIR) \
+	    VIEWS_SRAM=$(ECO_WORK)/views VIEWS_WORK=$(ECO_WORK)/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) \
+	    $(call layout_script,flow/views.tcl)); \
+	  grep -h "views.tcl: $$corner" $(ECO_VIEWS_LOGS)/views_$$corner.log; \
+	  mv $(ECO_VIEWS_STAGE)/pse_$$corner.lib $(ECO_VIEWS)/pse_eco_$$corner.lib; \
+	  mv $(ECO_VIEWS_STAGE)/pse_$$corner.spef $(ECO_VIEWS)/pse_eco_$$corner.spef; \
+	done
+	@mv $(ECO_VIEWS_STAGE)/pse.lef $(ECO_VIEWS)/pse_eco.lef
+	@mv $(ECO_VIEWS_STAGE)/pse.v $(ECO_VIEWS)/pse_eco.v
+	@rmdir $(ECO_VIEWS_STAGE)
+	@cp $(ECO_GDS) $(ECO_VIEWS)/pse_eco.gds
+	@ls $(ECO_VIEWS)
+	@echo $(eco_views_key) > $@
