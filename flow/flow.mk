@@ -28,12 +28,13 @@ CLOSURE_SETTINGS := CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGI
 # corner: its own factor of 1.12, times 0.9875 for its extractor over the router's on the same nets
 SIGNOFF_CAPACITANCE_SCALE := 1.106
 
-# Key each stage by the content of its inputs and the key of the stage before
+# Key each stage by the content of its inputs and the key of the stage before. The flow reads all of
+# its settings at every stage, so both settings files key the floorplan and everything after it.
 content_key = $(firstword $(shell (echo '$(1)'; sha256sum $(2)) | sha256sum))
 synth_key := $(call content_key,$(SYNTH_PARAMETERS),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
-floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl)
+floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/config_route.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl)
 place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/scan_stitch.tcl flow/release_cluster.tcl tools/write_def.tcl)
-cts_key := $(call content_key,$(place_key),flow/config_route.mk flow/cts.tcl constraints/pse_shift.sdc)
+cts_key := $(call content_key,$(place_key),flow/cts.tcl flow/late_estimates.tcl constraints/pse_shift.sdc)
 route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/antennas.tcl tools/route_repair.tcl scripts/scale_rules.tcl)
 closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/signoff_parasitics.tcl)
 final_key := $(call content_key,$(closure_key),tools/write_def.tcl)
