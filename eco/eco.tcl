@@ -125,6 +125,21 @@ foreach port [get_ports {report_record[*] report_valid report_ready}] {
 }
 puts "eco.tcl: [llength $report_buffers] repeaters on the report wires, band at y [format %.2f $band] um from x [format %.2f $strip] um"
 
+# Put an antenna diode beside the first repeater of each moved input, as the base has one beside
+# each input's port buffer. The base's diode now stands on the wire behind that repeater.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+foreach port [get_ports -filter "direction == input" {report_record[*] report_valid report_ready}] {
+  set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+  set reader [lindex [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+  set diode [odb::dbInst_create $block $diode_master "[get_full_name $port]_eco_diode"]
+  lassign [[$reader getInst] getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  puts "eco.tcl: antenna diode [$diode getName] beside [[$reader getInst] getName]"
+}
+global_connect
+
 # Freeze every other cell and net, so that repair can only size and add buffers on the report wires.
 # The clock nets are among the frozen ones. So are the wires across the band, which has no row for
 # another repeater.
