@@ -24,6 +24,10 @@ layout_script = laypnr -exit -no_init -threads $(TOOL_THREADS) $(1)
 # Pictures are drawn by OpenROAD's viewer off screen, from the DEF copies
 picture_script = QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(1)
 
+# OpenROAD extracts the final DEF as sign-off does, for a quick timing check. The router's own
+# extraction of the same layout reads the late paths up to 0.06 ns slower.
+extraction_script = openroad -exit -no_init $(1)
+
 # Equivalence of a saved design with the RTL, in functional mode without the scan outputs:
 # $(call check_equivalence,DATABASE,FOLDER,SOURCES,SYNTHESIS FOLDER)
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with them below.
