@@ -52,7 +52,7 @@ FINAL_DEF := $(FLOW_DIR)/pse_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 SYNTH_NETLIST := $(FLOW_DIR)/synth/pse.v
 
-.PHONY: synth floorplan place cts route closure final picture picture-placed views early equiv check-floorplan check-floorplan-bad flow-force
+.PHONY: synth floorplan place cts route closure final picture picture-placed views timing-check early equiv check-floorplan check-floorplan-bad flow-force
 flow-force: ;
 
 synth: $(FLOW_STAMPS)/synth
@@ -158,6 +158,19 @@ $(FLOW_STAMPS)/views: $(call stale,views,$(views_key)) | $(FLOW_STAMPS)/final
 	@cp constraints/pse_func.sdc constraints/pse_shift.sdc $(FLOW_DIR)/views/handoff/
 	@ls $(FLOW_DIR)/views/handoff
 	@echo $(views_key) > $@
+
+# Functional timing of the final layout on sign-off's extraction and scales, in about a minute
+timing-check: final
+	@rm -rf $(FLOW_DIR)/timing && mkdir -p $(FLOW_DIR)/timing
+	@$(call logged,$(FLOW_LOGS)/timing_extraction.log,KIT_DIR=$(KIT_DIR) EXTRACTION_DEF=$(abspath $(FINAL_DEF)) \
+	  EXTRACTION_SPEF=$(FLOW_WORK)/timing/extracted.spef $(call extraction_script,scripts/signoff_extraction.tcl))
+	@sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(FLOW_DIR)/timing/extracted.spef > $(FLOW_DIR)/timing/slow.spef
+	@sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(FLOW_DIR)/timing/extracted.spef > $(FLOW_DIR)/timing/fast.spef
+	@grep -q "^\*C_UNIT 1.12 PF$$" $(FLOW_DIR)/timing/slow.spef || { echo "timing-check: FAIL, no capacitance unit to scale"; exit 1; }
+	@$(call logged,$(FLOW_LOGS)/timing_check.log,KIT_DIR=$(KIT_DIR) TIMING_SRAM_VIEWS=$(FLOW_WORK)/views \
+	  TIMING_DB=$(FLOW_RESULTS)/6_final.odb TIMING_SDC=constraints/pse_func.sdc TIMING_FOLDER=$(FLOW_WORK)/timing \
+	  $(call layout_script,tools/signoff_timing.tcl))
+	@grep -h "signoff_timing.tcl:" $(FLOW_LOGS)/timing_check.log
 
 # Constraints and taps of the placed design, before routing
 early: place
