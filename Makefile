@@ -29,7 +29,8 @@ own-checks: final
 	$(MAKE) check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
 
 # Whole sign-off of the routed block and of its ECO revision, then the project's own checks on both.
-# Every step runs even when an earlier one fails, and the target fails at the end if any did.
+# Every step runs even when an earlier one fails, and the target fails at the end if any did. Each
+# sign-off writes its figures to runs/signoff.csv, which the README's figures must match.
 SIGNOFF_LOGS := build/signoff/logs
 ECO_NETLIST = FINAL_NETLIST=$(abspath $(ECO_RESULTS))/6_final.v CHECKS_DIR=build/checks-eco
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
@@ -39,7 +40,7 @@ signoff: final eco
 	@failed=0; \
 	for config in pse pse-eco; do \
 	  echo "signoff: sign-off of $$config, log in $(SIGNOFF_LOGS)/$$config.log"; \
-	  signoff run signoff/$$config.toml -j $(JOBS) > $(SIGNOFF_LOGS)/$$config.log 2>&1; \
+	  signoff run signoff/$$config.toml -j $(JOBS) --record > $(SIGNOFF_LOGS)/$$config.log 2>&1; \
 	  verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$$config.log | tail -n 1); \
 	  case "$$verdict" in "SIGNOFF PASS") ;; *) failed=1;; esac; \
 	  printf '%-32s %s\n' "$$config" "$${verdict:-no verdict}" >> $(SIGNOFF_LOGS)/summary.txt; \

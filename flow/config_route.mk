@@ -14,10 +14,10 @@ export POST_CTS_TCL = $(FLOW_SOURCE)/cts.tcl
 export ESTIMATE_SCALE_SLOW = 1.27
 
 # Margins behind the tree. The slow corner's wire estimates are scaled there to what sign-off reads
-# once the design is routed, and the setup margin makes the repair work on every path within 0.7 ns
-# of the clock, while cells can still move. With 0.3 the state update missed sign-off by 0.08 ns, and
-# with 0.5 it met it by 0.01 ns.
-export SETUP_SLACK_MARGIN = 0.7
+# once the design is routed, and the setup margin makes the repair work on every path within 0.6 ns
+# of the clock, while cells can still move. With 0.3 the state update missed sign-off by 0.08 ns;
+# 0.6 met it by the most of the margins tried (runs, Closure of functional setup).
+export SETUP_SLACK_MARGIN = 0.6
 export HOLD_SLACK_MARGIN = 0.08
 
 # Global routing, with antennas repaired on the guides

@@ -159,13 +159,36 @@ set mode [[$block findBTerm scan_mode] getNet]
 set buffered {}
 set gates {}
 
-# Order each chain up its west half and back down its east half, so both ends lie near the south edge
+# A flop that takes its data from a tie or from a flop of the other clock is the first stage of a
+# crossing, and no chain may end on it: the scan output would then start a path across the clocks.
+proc crossing_stage {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  set source NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+  }
+  if {$source eq "NULL"} { return 0 }
+  if {[string match sg13g2_tie* [[$source getMaster] getName]]} { return 1 }
+  expr {[dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]}
+}
+
+# Order each chain up its west half and back down its east half, so both ends lie near the south edge.
+# Where the last group would end the chain on a crossing stage, the nearest group that doesn't goes last.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lsort -integer -index 0 [lindex $chains $chain]]
   set half [expr {[llength $members] / 2}]
   set order [concat \
     [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 1 [lrange $members $half end]]]
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![crossing_stage [lindex [lindex $order $index 2] end] $domain]} break
+  }
+  if {$index < 0} {
+    utl::error FLW 932 "scan_stitch.tcl: every group of chain $chain ends on a crossing stage"
+  }
+  if {$index < [llength $order] - 1} {
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  }
 
   # Stitch from scan_in through each scan data pin
   set input [$block findBTerm "scan_in\[$chain\]"]
