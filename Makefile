@@ -42,7 +42,7 @@ signoff: final eco
 	  echo "signoff: sign-off of $$config, log in $(SIGNOFF_LOGS)/$$config.log"; \
 	  signoff run signoff/$$config.toml -j $(JOBS) --record > $(SIGNOFF_LOGS)/$$config.log 2>&1; \
 	  verdict=$$(grep "^SIGNOFF " $(SIGNOFF_LOGS)/$$config.log | tail -n 1); \
-	  case "$$verdict" in "SIGNOFF PASS") ;; *) failed=1;; esac; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1;; esac; \
 	  printf '%-32s %s\n' "$$config" "$${verdict:-no verdict}" >> $(SIGNOFF_LOGS)/summary.txt; \
 	done; \
 	for check in $(OWN_CHECKS); do \
