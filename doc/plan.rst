@@ -177,6 +177,52 @@ and uncertainty at the slow corner, met the period with eight counters
 would have bounded the length of a skip chain. It did not, so skip chains
 are unbounded.
 
+Parasitics and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off extracts the routed design with the kit's rules and reads the
+capacitance at 1.12 times its value at the slow corner and 0.88 times at the
+fast corner. On the same nets its extractor reads 0.9875 times the router's
+capacitance in total, and the router's own reading of the late paths is up
+to 0.06 ns slower than sign-off's. The flow times the design at the slow
+corner as sign-off will read it, at every stage after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics at the slow corner
+     - Setup margin ns
+   * - Repair behind the clock tree
+     - placement estimates at 1.27 times the platform's capacitance, the
+       ratio of sign-off's routed reading to the estimate on the same nets
+     - 0.6
+   * - Repair on the extracted routes
+     - the kit's rules with every capacitance at 1.12 x 0.9875 = 1.106
+     - 0.05
+   * - Timing ECO on the routed design
+     - the router's extraction at 1.106 (slow) and 0.869 (fast)
+     - 0.03
+
+Placement itself keeps the platform's estimates, since scaled estimates
+there moved the timing-driven placement and made it worse. The 0.6 ns margin
+behind the tree is for what routing adds to the state update's paths. It
+makes the repair work on every path within 0.6 ns of the clock while cells
+can still move.
+
+The single extraction model of the routed repair serves both corners, so
+the fast corner reads more capacitance there than sign-off does, and hold
+looks about 0.04 ns better than it is. The hold margin of 0.08 ns covers
+that, and the timing ECO repairs hold on the fast corner's own scale.
+
+Data slews are held under 0.5 ns from the clock tree on. The slow
+library's delay tables have input slew points no more than 0.31 ns apart up
+to 0.64 ns, and 0.62 and 1.24 ns apart above it, where a delay is
+interpolated over a wide step. The limit keeps every arc below the 0.64 ns
+point with a fifth in hand, since the repair's own reading of a slew can be
+that much under sign-off's. Without the limit, a ``nand4_1`` on a 53 fF net
+of the recurrence had a slew of 0.99 ns at sign-off.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -267,9 +313,12 @@ replacement plus macro area, over the whole core area. The plan's first
 estimate was 5,500 scan flops and 26,500 other cells. The first synthesis at
 eight counters gave 33,063 cells and 4,963 flops, which is 625,805 um2 of
 standard cells once every flop counts at its scan twin's area, and the eight
-macros of 784.48 x 118.78 um add 745,444 um2. The floorplan script derives
-the outline from these figures: the 3:2 die whose whole core comes nearest to
-46%, on whole rows.
+macros of 784.48 x 118.78 um add 745,444 um2. From these figures the outline
+was chosen as the 3:2 die whose whole core comes nearest to 46%, on whole
+rows: 377 rows. The floorplan script now states that outline as fixed, and
+the floorplan check measures the utilization and holds it to 46% within half
+a point. At the frozen RTL, synthesis gives 628,323 um2 of standard cells,
+which is 46.00%.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +330,7 @@ the outline from these figures: the 3:2 die whose whole core comes nearest to
    * - Core
      - 2,118.24 x 1,409.94 um, 9.6 um and 7.56 um inside the die
    * - Starting utilization
-     - 45.91%
+     - 46.00% (45.91% at the first synthesis)
    * - Keep-out
      - x 1,710.07 to 2,137.59 um, y 0 to 356.26 um (a fifth of the die
        width by a quarter of its height)
@@ -369,10 +418,10 @@ runs up the spine to the central channel, which holds most sinks. The eight
 SRAM clock pins are on the same tree. The ring tree is local to the south
 band. Liberty's fanout limit of 8 binds the tree too.
 
-As built, the core tree has 1.8 to 2.0 ns of insertion delay at the slow
-corner, and its SRAM clock pins arrive about 0.5 ns ahead of the latest
-flops, which helps the SRAM read paths. The ring tree has 22 ps of skew.
-``scan_en`` has a buffer tree of its own with a fanout of 8 at most.
+The SRAM clock pins arrive ahead of the latest flops, which helps the SRAM
+read paths. The integration notes give each tree's insertion delay and skew
+as measured on the final layout. ``scan_en`` has a buffer tree of its own
+with a fanout of 8 at most.
 
 ECO revision
 ------------

@@ -38,7 +38,7 @@ west half of the die.
 
 The RTL, the clock network, the macros, the keep-out and every other pin are
 frozen. No base cell is resized, moved or removed. The round only adds
-buffers, and at most 1,500 of them.
+buffers and one antenna diode, and at most 1,500 cells.
 
 The round
 ---------
@@ -56,6 +56,8 @@ The round
    alone, about 830 um, to its pin. Repair leaves these band wires as they
    are. The east strip and the north band hold few cells and wires, so these
    routes disturb almost none of the base routing.
+#. ``report_ready`` gets a new antenna diode beside the first repeater behind
+   its north pin, since the base's diode now stands behind that repeater.
 #. Every other cell and net is marked as not to be touched, the clock nets
    among them, so repair can only size and add buffers on the report wires.
    Setup repair runs only if a report path misses 0.3 ns on the estimates.

@@ -1,0 +1,150 @@
+Verification
+============
+
+The testbench (``tb/``) drives the block at its ports only and checks every
+record, status and register read against the reference model
+(``tb/pse_model.sv``), which is written from the specification in
+``doc/interface.rst``. Each run is selected by ``+test=NAME`` and ends with
+``BENCH PASS`` or ``BENCH FAIL``. All twelve runs take about 13 s in the
+sign-off's Verilator build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained passes over full windows: 550.1 Msymbol/s, a window in
+       1,024 cycles, match latency 7 cycles, and the activity for power
+   * - ``backpressure``
+     - ``report_ready`` held low, toggling and in bursts, hit pairs, and the
+       largest pass (16 records in every row, 16,384 in all)
+   * - ``counters``
+     - Hand-worked searches, every step flag, and repeat counts around each
+       counter's bounds, entered from every lane
+   * - ``config``
+     - Every register of the map, unmapped addresses, refusals in each pass
+       state, register isolation, table and capture access
+   * - ``ring``
+     - Ring framing: other nodes' frames, cut and stray words, busy frames
+   * - ``fill_pass``
+     - Fill at full rate, partial windows, stop and start in every state
+   * - ``reset_core``, ``reset_ring``, ``reset_both``
+     - Each reset alone and both together at the minimum length, in
+       mid-traffic and in each cycle of a transfer between the clocks, with
+       an access in the first cycle after the reset ends
+   * - ``random`` (seeds 1 to 3)
+     - Random programs, data, ready and fill patterns
+
+Register map coverage
+---------------------
+
+Every register that the map names is read or written, and each value is
+checked against the specification. "Every pass run" is every run but
+``ring``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Access
+     - Runs
+   * - ID
+     - 0x0000
+     - Read, write ignored
+     - Every run at start-up, ``config`` after writes
+   * - CONTROL
+     - 0x0001
+     - Write, reads 0
+     - Every pass run (start, rearm), ``fill_pass`` (stop, stop with
+       start), ``config`` (refused rearm, start during a pass, read)
+   * - STATUS
+     - 0x0002
+     - Read
+     - Every pass run after every pass, the reset runs after reset
+   * - FILL_COUNT
+     - 0x0003
+     - Read
+     - ``workload``, ``fill_pass``, ``config``, the reset runs
+   * - ROWS_DONE
+     - 0x0004
+     - Read
+     - Every pass run, ``fill_pass`` after stops, the reset runs
+   * - MATCHES_SENT
+     - 0x0005
+     - Read
+     - Every pass run, 16,384 in ``backpressure``, the reset runs
+   * - STALL_CYCLES
+     - 0x0006
+     - Read
+     - ``workload`` (0), ``backpressure`` (exact and bounded), the reset
+       runs
+   * - DROPPED
+     - 0x0007
+     - Read
+     - ``fill_pass`` after stops, ``config``, the reset runs
+   * - WINDOW_BASE
+     - 0x0008
+     - Read and write
+     - ``config``, ``ring``, the reset runs, and in every record
+   * - STATUS_MASK
+     - 0x0009
+     - Read and write
+     - ``config``, ``ring``, the reset runs, used by ``workload``,
+       ``counters`` and ``random``
+   * - POSITION[p]
+     - 0x0100 to 0x013F
+     - Read and write
+     - ``config`` (all 64), the reset runs, every pass run
+   * - COUNTER[c]
+     - 0x0200 to 0x0207
+     - Read and write
+     - ``config`` (all 8), ``reset_core``, ``reset_both``
+   * - CLASS[l][v]
+     - 0x1000 to 0x17FF
+     - Read and write
+     - ``config`` (all values, reads in every lane), every pass run
+   * - CAPTURE[w]
+     - 0x4000 to 0x47FF
+     - Read and write
+     - Every pass run, ``fill_pass`` (reads), ``config`` (words 0, 3 and
+       1,023 in both halves)
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The
+testbench catches 28 of the first and 19 of the second. The three that
+survive change nothing that the ports can show under any stimulus that the
+specification allows. A comparison of every change of every output, over all
+twelve runs and five more random start states, was the same with and without
+each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test at the ports can see it
+   * - The clock of the POSITION[31] clock gate inverted
+     - The register then loads at the falling edge inside the decode cycle
+       of its ring write, half a cycle before the rising edge, with the same
+       data. At that rising edge only three groups of registers read
+       POSITION[31]: the register read data, which a write never returns;
+       the class lookup's qualifiers, which reload on every idle cycle; and
+       the state update's span registers, which load only at a pass clear
+       or on a valid row. A write is refused unless the pass is idle, so no
+       row is in the pipeline, and from the next edge on both designs hold
+       the same state.
+   * - Bit 17 of MATCHES_SENT's increment stuck at 0
+     - A start or a core reset clears MATCHES_SENT, and one pass sends at
+       most 16 records a row over 1,024 rows, which is 16,384 (2^14). Bits 15
+       to 31 are never set. ``backpressure`` checks the count of the largest
+       pass.
+   * - ``row_valid`` of the capture store without its reset
+     - While the core is in reset, the pipeline advance is held high and the
+       stop flush low, so the first core clock edge of a reset clears
+       ``row_valid``, and both clocks must run for at least 8 ring cycles of
+       every reset. Before that edge, ``row_valid`` reaches only a register
+       that is held in reset and a table read whose data the next read
+       replaces.
