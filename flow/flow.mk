@@ -151,7 +151,7 @@ $(FLOW_STAMPS)/views: $(call stale,views,$(views_key)) | $(FLOW_STAMPS)/final
 	@for corner in slow fast; do \
 	  $(call logged,$(FLOW_LOGS)/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
 	    VIEWS_SDC=$(FLOW_WORK)/views/handoff/pse_views.sdc VIEWS_OUT=$(FLOW_WORK)/views/handoff KIT_DIR=$(KIT_DIR) \
-	    VIEWS_SRAM=$(FLOW_WORK)/views VIEWS_WORK=$(FLOW_WORK)/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) \
+	    VIEWS_SRAM=$(FLOW_WORK)/views VIEWS_WORK=$(FLOW_WORK)/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) VIEWS_LIBRARY=pse \
 	    $(call layout_script,flow/views.tcl)); \
 	done
 	@cp $(FINAL_GDS) $(FLOW_DIR)/views/handoff/pse.gds

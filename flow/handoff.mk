@@ -17,7 +17,7 @@ report_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 port_corners := slow_1p08V_125C fast_1p32V_m40C
 clock_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: reports reports-base reports-eco reports-bad pin-tables pin-tables-bad views-eco
+.PHONY: reports reports-base reports-eco reports-bad pin-tables pin-tables-bad views-eco views-check views-check-bad
 
 reports-base reports-eco reports-bad views-eco $(ECO_VIEWS_STAMP): TOOL_THREADS = $(HANDOFF_THREADS)
 
@@ -178,7 +178,7 @@ $(ECO_VIEWS_STAMP): $(if $(filter $(eco_views_key),$(file <$(ECO_VIEWS_STAMP))),
 	@for corner in slow fast; do \
 	  $(call logged,$(ECO_VIEWS_LOGS)/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(ECO_RESULTS)/6_final.odb \
 	    VIEWS_SDC=$(abspath $(ECO_VIEWS))/pse_eco_views.sdc VIEWS_OUT=$(abspath $(ECO_VIEWS_STAGE)) KIT_DIR=$(KIT_DIR) \
-	    VIEWS_SRAM=$(ECO_WORK)/views VIEWS_WORK=$(ECO_WORK)/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) \
+	    VIEWS_SRAM=$(ECO_WORK)/views VIEWS_WORK=$(ECO_WORK)/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) VIEWS_LIBRARY=pse_eco \
 	    $(call layout_script,flow/views.tcl)); \
 	  grep -h "views.tcl: $$corner" $(ECO_VIEWS_LOGS)/views_$$corner.log; \
 	  mv $(ECO_VIEWS_STAGE)/pse_$$corner.lib $(ECO_VIEWS)/pse_eco_$$corner.lib; \
@@ -190,3 +190,25 @@ $(ECO_VIEWS_STAMP): $(if $(filter $(eco_views_key),$(file <$(ECO_VIEWS_STAMP))),
 	@cp $(ECO_GDS) $(ECO_VIEWS)/pse_eco.gds
 	@ls $(ECO_VIEWS)
 	@echo $(eco_views_key) > $@
+
+# Read each revision's abstract and timing models back, as the top will, and compare their pins
+views-check: views views-eco
+	@for case in base:$(FLOW_DIR)/views/handoff:pse eco:$(ECO_VIEWS):pse_eco; do \
+	  revision=$${case%%:*}; rest=$${case#*:}; folder=$${rest%:*}; prefix=$${rest#*:}; \
+	  $(call logged,$(REPORTS_DIR)/views_$$revision.log,KIT_DIR=$(KIT_DIR) VIEWS_FOLDER=$$folder VIEWS_PREFIX=$$prefix \
+	    $(call layout_script,scripts/views_readback.tcl)); \
+	  grep -h "views_readback.tcl:" $(REPORTS_DIR)/views_$$revision.log; \
+	done
+
+# The same on a copy of the base views whose abstract lost one pin, which must fail
+views-check-bad: views
+	@rm -rf $(REPORTS_DIR)/bad_views && mkdir -p $(REPORTS_DIR)/bad_views
+	@cp $(FLOW_DIR)/views/handoff/pse_slow.lib $(FLOW_DIR)/views/handoff/pse_fast.lib $(REPORTS_DIR)/bad_views/
+	@sed -e '/^  PIN fill_valid$$/,/^  END fill_valid$$/d' $(FLOW_DIR)/views/handoff/pse.lef > $(REPORTS_DIR)/bad_views/pse.lef
+	@if cmp -s $(FLOW_DIR)/views/handoff/pse.lef $(REPORTS_DIR)/bad_views/pse.lef; then \
+	  echo "views-check-bad: FAIL, the damage changed nothing"; exit 1; fi
+	@if KIT_DIR=$(KIT_DIR) VIEWS_FOLDER=$(REPORTS_DIR)/bad_views VIEWS_PREFIX=pse \
+	    $(call layout_script,scripts/views_readback.tcl) > $(REPORTS_DIR)/bad_views/readback.log 2>&1; then \
+	  echo "views-check-bad: FAIL, the views passed with a pin missing from the abstract"; exit 1; fi
+	@grep -h "views_readback.tcl: FAIL" $(REPORTS_DIR)/bad_views/readback.log
+	@echo "views-check-bad: PASS, the damaged views were refused, as they must be"

@@ -30,7 +30,7 @@ puts "views.tcl: $corner setup [format %.3f [worst_slack -max]] ns, hold [format
 
 # Write the timing model without the clock's source latency, which the top gives
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pse_$corner $out/pse_$corner.lib
+write_timing_model -library_name $::env(VIEWS_LIBRARY)_$corner $out/pse_$corner.lib
 puts "views.tcl: wrote $out/pse_$corner.lib and $out/pse_$corner.spef"
 
 # Write the abstract and the netlist once
