@@ -1,11 +1,42 @@
 Integration notes
 =================
 
-The pattern search engine is delivered as one hardened block, ``pse``, with
-its GDS, LEF, Liberty views at the slow and fast corners, the final netlist,
-SPEF and the constraints of both modes. ``make views`` builds them into
-``build/flow/views/handoff/``. This page lists what the chip top must provide
-and what it can rely on.
+The pattern search engine is delivered as one hardened block, ``pse``, in two
+revisions. The base revision has the report stream on the east edge. The ECO
+revision moves the report stream to the north edge and meets the longer fill
+and report budgets of the top's revised floorplan. Both revisions have the
+same outline, supply pins, clock entry, resets and scan chains, and both are
+built by ``make handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base revision (``build/flow/views/handoff/``)
+     - ECO revision (``build/eco/views/handoff/``)
+   * - Layout
+     - ``pse.gds``
+     - ``pse_eco.gds``
+   * - Abstract
+     - ``pse.lef``
+     - ``pse_eco.lef``
+   * - Timing models
+     - ``pse_slow.lib``, ``pse_fast.lib``
+     - ``pse_eco_slow.lib``, ``pse_eco_fast.lib``
+   * - Netlist
+     - ``pse.v``
+     - ``pse_eco.v``
+   * - Parasitics
+     - ``pse_slow.spef``, ``pse_fast.spef``
+     - ``pse_eco_slow.spef``, ``pse_eco_fast.spef``
+   * - Constraints
+     - ``pse_func.sdc``, ``pse_shift.sdc``
+     - ``pse_eco_func.sdc``, ``pse_eco_shift.sdc``
+
+The macro in each LEF and the cell in each Liberty file is ``pse``, so you
+choose a revision by the files that you read. The timing and IR reports of
+each revision's sign-off run are written to ``build/reports/base/`` and
+``build/reports/eco/``.
 
 Outline and keep-out
 --------------------
@@ -19,55 +50,110 @@ nothing on TopMetal2, which is the top's.
 Pins
 ----
 
-Pins are placed in bit order, lowest bit first, from south to north on the
-west and east edges and from west to east on the south edge.
+Signal pins are on Metal2 on the north and south edges and on Metal3 on the
+west and east edges. Every bus is in bit order, lowest bit first, from west
+to east and from south to north.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
-     - Edge
-     - Layer
-     - Position
+     - Base revision
+     - ECO revision
    * - ``fill_data[0..63]``, ``fill_valid``, ``fill_ready``
-     - West
-     - Metal3
-     - Spread over the capture channel, y 227 to 289 um
+     - West, y 227 to 289 um
+     - West, unchanged
    * - ``report_record[0..39]``, ``report_valid``, ``report_ready``
-     - East
-     - Metal3
-     - 4 um apart, centred on the central channel (y about 826 to 990 um)
-   * - ``ring_in_*``, ``ring_out_*``
+     - East, y 826 to 990 um
+     - North, x 805 to 884 um, above the spine
+   * - ``ring_*``, ``scan_*``, ``core_clk``, ``core_rst_n``
      - South
-     - Metal2
-     - 4 um apart from x 40 um
-   * - ``ring_clk``, ``ring_rst_n``
-     - South
-     - Metal2
-     - x 200 and 210 um
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
-     - South
-     - Metal2
-     - 4 um apart from x 250 um
-   * - ``core_rst_n``, ``core_clk``
-     - South
-     - Metal2
-     - At the foot of the spine, x about 824 and 844 um
+     - South, unchanged
 
-The final pin coordinates are in the LEF view. In the ECO revision the 42
-report pins move to the north edge on Metal2, 1.92 um apart between x 805 and
-884 um, above the spine, in the same bit order from west to east
-(``eco/pins.tcl``). Every other pin stays where it is.
+The tables below give every pin. They are generated from each revision's
+final DEF by ``scripts/pin_table.tcl``, which ``make pin-tables`` runs.
+
+.. include:: pins_base.rst
+
+.. include:: pins_eco.rst
+
+Antenna diodes at the inputs
+----------------------------
+
+Every data and control input of the block, 96 in all, has an antenna diode
+(``sg13g2_antennanp``) on the net between the pin and its port buffer,
+placed beside that buffer by the clock tree stage's repair script
+(``flow/cts.tcl``). In the ECO revision, ``report_ready`` has a diode beside
+the first repeater behind its new north pin (``eco/eco.tcl``). The abstract
+LEF gives each of these pins the diode's diffusion area with the gate area
+and the partial metal areas behind it, so your router can judge the wire
+that it brings to the pin and will find it protected.
+
+The two clock inputs have no diode. ``core_clk`` and ``ring_clk`` each drive
+the input of a clock root buffer, and the LEF gives them that gate area
+alone (1.93 um2 at ``core_clk``). Your router must keep the clock wires that
+it brings to these pins within the antenna rule on that figure, or put a
+diode on them at the top.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 137.5 MHz and ``ring_clk`` at 25 MHz, asynchronous to each
-other. Both must run while either reset is asserted. Each reset must stay low
-for at least 8 ``ring_clk`` cycles (320 ns). The block releases each reset
-through its own synchronizer, so the top may release the pins at any time.
-The core clock tree has about 1.8 to 2.0 ns of insertion delay at the slow
-corner, which the Liberty views include.
+``core_clk`` runs at 137.5 MHz and ``ring_clk`` at 25 MHz, asynchronous to
+each other. Both enter on the south edge. Both clocks must run while either
+reset is asserted, and each reset must stay low for at least 8 ``ring_clk``
+cycles (320 ns). The block releases each reset through its own synchronizer,
+so the top may release the pins at any time.
+
+The insertion delay of each tree, from the clock pin to the clock pins of the
+registers and SRAMs, was measured on the final layout of run n by
+``scripts/clock_report.tcl`` (``make reports``), at the midpoint of each
+sink's early and late arrival, in the functional mode. The ECO revision has
+the same trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Insertion min / mean / max ns
+     - Skew ns
+   * - ``core_clk``
+     - slow
+     - 4,861 registers, 8 SRAMs
+     - 1.474 / 1.579 / 1.786
+     - 0.312
+   * - ``core_clk``
+     - typical
+     - 4,861 registers, 8 SRAMs
+     - 0.953 / 1.025 / 1.190
+     - 0.237
+   * - ``core_clk``
+     - fast
+     - 4,861 registers, 8 SRAMs
+     - 0.655 / 0.708 / 0.846
+     - 0.192
+   * - ``ring_clk``
+     - slow
+     - 268 registers
+     - 1.074 / 1.118 / 1.229
+     - 0.155
+   * - ``ring_clk``
+     - typical
+     - 268 registers
+     - 0.699 / 0.724 / 0.778
+     - 0.079
+   * - ``ring_clk``
+     - fast
+     - 268 registers
+     - 0.490 / 0.503 / 0.523
+     - 0.033
+
+The port registers arrive within the bounds that sign-off's clocks check
+holds them to.
+
+The Liberty views include this insertion delay, so your clock tree should
+balance to the block's clock pins with the views' latency.
 
 Port budgets
 ------------
@@ -80,23 +166,23 @@ on each output.
    :header-rows: 1
 
    * - Ports
-     - Base revision
-     - ECO revision
+     - Base revision ns
+     - ECO revision ns
    * - ``fill_data``, ``fill_valid`` in
-     - 2.9 ns
-     - 4.0 ns
+     - 2.9
+     - 4.0
    * - ``fill_ready`` out
-     - 3.3 ns
-     - 3.3 ns
+     - 3.3
+     - 3.3
    * - ``report_record``, ``report_valid`` out
-     - 2.9 ns
-     - 3.6 ns
+     - 2.9
+     - 3.6
    * - ``report_ready`` in
-     - 3.3 ns
-     - 3.3 ns
+     - 3.3
+     - 3.3
    * - Ring ports
-     - 16 ns
-     - 16 ns
+     - 16
+     - 16
 
 ``report_ready`` is the one unregistered input: it reaches the output
 register's load enable and the FIFO read through two gates.
@@ -107,18 +193,57 @@ Scan
 Outside test the top must hold ``scan_en``, ``scan_mode`` and every
 ``scan_in`` low. In scan mode each domain shifts on its own clock pin at
 25 MHz. Chain 0 holds the ring domain (268 flops), chains 1 to 7 the core
-domain (694 or 695 flops each, 5,129 scan flops in all, in the layout of run j). ``scan_out`` is 0 outside scan mode.
+domain (694 or 695 flops each, 5,129 scan flops in all). The chains are
+stitched by location after placement: the core domain is cut into seven
+strips from west to east, and each chain runs north through the west half
+of its strip and back south through the east half, so both of its ends lie
+near the south edge. No chain ends on a flop that takes its data from the
+other clock. ``scan_out`` is 0 outside scan mode.
 
 Power
 -----
 
 The supply pins are vertical TopMetal1 straps, 4 um wide at a 75.6 um pitch
-for each of VDD and VSS. The top must run TopMetal2 straps east to west across
-the block, VDD and VSS alternating, each supply at a pitch of 100 um or less,
-the first VDD strap within 50 um of the south edge and the first VSS strap
-within 100 um, with a via stack at every crossing of a TopMetal1 pin. The
-block's static drop is judged with its supply fed only at those crossings.
+for each of VDD and VSS. The top must run TopMetal2 straps east to west
+across the block, VDD and VSS alternating, each supply at a pitch of 100 um
+or less, the first VDD strap within 50 um of the south edge and the first
+VSS strap within 100 um, with a via stack down to TopMetal1 at every crossing
+of a supply pin. The block's static drop was judged with its supply fed only
+at those crossings: 392 feed points for each rail (``signoff/pse.feeds.toml``,
+generated from the final DEF by ``scripts/feed_points.tcl``).
 
 The specification allows 3% of static drop on each rail. The block's own drop
-is measured at its feed points, so the top's grid down to those points must
-keep within what is left of the 3%.
+at its feed points is 0.371 mV (0.03%) on VDD and 0.442 mV (0.04%) on
+VSS at 13.1 mW in the base revision, and the same in the ECO revision at 13.1 mW, so the top's grid
+down to those points must keep within what is left of the 3%.
+
+Fill and density
+----------------
+
+The block carries filler cells in every free site but no metal or active
+fill, so the kit's density rules are not met on the block alone (for
+example Metal2 at 14.4% against a minimum of 35%). Your fill step must cover
+the block's area with the rest of the die, on every layer from Activ to
+TopMetal1, outside the southeast keep-out.
+
+Parasitics and timing views
+---------------------------
+
+Each SPEF holds the router's extraction of the final layout with the kit's
+rules, with the capacitance scaled in its unit to what sign-off reads at that
+corner: 1.12 x 0.9875 = 1.106 at the slow corner and 0.88 x 0.9875 = 0.869 at
+the fast corner, where 0.9875 is the measured ratio of sign-off's extractor
+over the router's (``runs/``, Closure of functional setup). Resistance and
+vias are at the technology LEF's values. Each Liberty view was written from
+that SPEF in a session with its own corner's cell and SRAM libraries only, in
+the functional mode, without the clock's source latency. The figures of the
+block itself are those of the sign-off reports, which come from sign-off's
+own extraction at the same scales.
+
+The views were not checked for the following: agreement of the Liberty models
+with flat timing of the block, the shift mode (the models cover the
+functional mode only), agreement of the LEF abstract with the GDS at the top,
+and simulation or equivalence of the netlist written with the views. Sign-off
+checked its own export of the same layouts. The constraints count the port
+budgets from the mean clock arrival through the sign-off command's helper
+(``/opt/signoff/sdc.tcl``), which your flow must also load.

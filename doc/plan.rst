@@ -381,7 +381,8 @@ their height went to the central channel, which now holds nearly all the
 standard cells.
 
 The outline was fixed at RTL freeze (commit e569c93): a die of 2,137.59 x
-1,425.06 um, 3.046 mm2 at 3:2, from a starting utilization of 45.91%.
+1,425.06 um, 3.046 mm2 at 3:2, which gives a starting utilization of 46.00%
+at the frozen RTL.
 ``doc/placed.png`` shows the placed block and ``doc/layout.png`` the routed
 one.
 
@@ -418,9 +419,8 @@ runs up the spine to the central channel, which holds most sinks. The eight
 SRAM clock pins are on the same tree. The ring tree is local to the south
 band. Liberty's fanout limit of 8 binds the tree too.
 
-The SRAM clock pins arrive ahead of the latest flops, which helps the SRAM
-read paths. The integration notes give each tree's insertion delay and skew
-as measured on the final layout. ``scan_en`` has a buffer tree of its own
+The integration notes give each tree's insertion delay and skew as measured
+on the final layout. ``scan_en`` has a buffer tree of its own
 with a fanout of 8 at most.
 
 ECO revision

@@ -3,7 +3,9 @@ Runs
 
 Each row is a run that decided something. Slack is at the slow corner
 (setup) and the fast corner (hold), from the flow's own timing unless the
-stage is sign-off. Overflow is the global router's count of overflowing
+stage is sign-off. "Sign-off timing" is the reading of ``make
+timing-check``: sign-off's extraction and scales on the final DEF, timed by
+the router, which matched sign-off's own report on run j to 1 ps. Overflow is the global router's count of overflowing
 edges. Area is standard-cell area without fill. The records beside this
 table give the failing paths, the cause and the fix.
 
@@ -163,3 +165,111 @@ table give the failing paths, the cause and the fix.
      - 0
      - 760,250
      - ECO revision
+   * - k1, slew limit, routed repair on scaled rules
+     - sign-off timing
+     - -0.168
+     - -2.71
+     - +0.041
+     - 86
+     - 0
+     -
+     - Closure
+   * - k2, k1 with the fence at 0.6
+     - sign-off timing
+     - -0.151
+     - -2.00
+     - +0.046
+     - 517
+     - 0
+     -
+     - Closure
+   * - k3, k1 with the timing ECO stage
+     - detailed route
+     - -0.239 (router)
+     - -6.9
+     - +0.107
+     - 86
+     - 0
+     -
+     - Closure
+   * - k4, estimates at 1.27 behind the tree
+     - sign-off timing
+     - -0.077
+     - -0.43
+     - +0.102
+     - 58
+     - 0
+     -
+     - Closure
+   * - k5, k4 with a 0.5 ns margin behind the tree
+     - sign-off slack
+     - +0.009
+     - 0
+     - +0.105
+     - 101
+     - 0
+     -
+     - Closure
+   * - k6, k5 with faster synthesis
+     - sign-off timing
+     - -0.014
+     - -0.01
+     - +0.104
+     - 213
+     - 0
+     -
+     - Closure
+   * - k7, k5 with a 0.7 ns margin behind the tree
+     - sign-off timing
+     - +0.081
+     - 0
+     - +0.103
+     - 70
+     - 0
+     -
+     - Closure
+   * - k8, k5 with a 0.9 ns margin behind the tree
+     - detailed route
+     - -0.204 (router)
+     - -1.66
+     - +0.092
+     - 236
+     - 0
+     -
+     - Closure
+   * - m, k7 settings on eight threads
+     - sign-off
+     - +0.088
+     - 0
+     - +0.108
+     - 70
+     - 0
+     - 832,895
+     - Closure
+   * - n1, chain ends mended, margin 0.7 ns
+     - sign-off timing
+     - +0.014
+     - 0
+     - +0.099
+     - 111
+     - 0
+     -
+     - Closure
+   * - n, margin 0.6 ns, release 1.0
+     - sign-off
+     - +0.063
+     - 0
+     - +0.111
+     - 14
+     - 0
+     - 832,742
+     - Closure
+   * - n2, margin 0.8 ns
+     - global route
+     - -0.236 (tree)
+     - -15.8
+     -
+     - 1,742
+     -
+     -
+     - Closure

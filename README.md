@@ -7,69 +7,90 @@ and loads it over a 25 MHz configuration ring. The engine then reads the
 capture four symbols a cycle at 137.5 MHz, runs them through the NFA with
 eight repeat counters, and sends a 40-bit match record for every match. It is
 one flat block in IHP SG13G2: about 33,000 standard cells and eight 256x64
-SRAMs on a 2.14 x 1.43 mm die.
+SRAMs on a 2.14 x 1.43 mm die, delivered in two revisions. The ECO revision
+moves the report stream to the north edge for the top's revised floorplan.
 
-![Routed layout](doc/layout.png)
+![Routed layout of the base revision](doc/layout.png)
 
 ## Targets and results
 
-The figures below come from the whole sign-off of the base revision
-(`signoff run signoff/pse.toml`, run j in `runs/`) on the RTL and scripts
-of commit e76e0df, and from the testbench's workload run. The sign-off's
-verdict lines are in `runs/signoff-base.txt`; the ECO revision's are in
-`runs/signoff-eco.txt`.
+Every figure below comes from the release runs of release 1.0
+(`signoff run signoff/pse.toml --release` and `signoff/pse-eco.toml
+--release` at commit a9754af, on the layouts of run n in `runs/` that one
+`make signoff` built from a clean checkout of commit e2db8e5), and from the
+testbench's workload run.
+Their verdict lines are in `runs/signoff-base.txt` and `runs/signoff-eco.txt`.
+Port group slacks are the worst of each group over both modes at the slow
+corner (setup) and the fast corner (hold), timed by `make reports` on each
+run's layout and parasitics.
 
-| Target | Limit | Measured | Met |
+| Target | Limit | Base revision | ECO revision |
 |---|---|---|---|
-| Setup, functional, slow corner with 5% OCV | slack >= 0 at 7.272 ns | -0.167 ns on 15 of 11,472 endpoints | no |
-| Hold, every mode and corner | slack >= 0 | +0.100 ns | yes |
-| Scan shift timing at 25 MHz | slack >= 0 | met at every corner | yes |
-| Fill, report and ring port budgets | 2.9, 3.3, 2.9, 3.3, 16 ns | met (part of the timing checks) | yes |
-| Throughput | >= 550 Msymbol/s | 550.1 Msymbol/s | yes |
-| Window | <= 1,024 cycles | 1,024 cycles | yes |
-| Match latency, FIFO empty | <= 8 cycles | 7 cycles | yes |
-| Size | about 32,000 cells, at most 64,000 | 33,126 cells after synthesis | yes |
-| Starting utilization | 46% | 45.91% | yes |
-| Outline | 3:2 | 2,137.59 x 1,425.06 um | yes |
-| Keep-out, pin sides, layers | as specified | floorplan check passes | yes |
-| Static IR drop | <= 3% per rail | 0.04% (VDD), 0.03% (VSS) at 13.1 mW | yes |
-| DRC, LVS, antennas | clean | clean | yes |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and 99.5% branches, 28/30 and 19/20 | yes |
-| ECO: fill input 4.0 ns, report output 3.6 ns | met | report paths +1.60 ns (ECO sign-off on run j), fill paths +1.76 ns (ECO round on run e), slow corner | yes |
-| ECO: cells added, resized or moved | <= 1,500 | 221 added, none resized, moved or removed | yes |
-
+| Setup, functional, slow corner with 5% OCV | slack >= 0 at 7.272 ns | +0.063 ns | +0.063 ns |
+| Hold, every mode and corner | slack >= 0 | +0.111 ns | +0.111 ns |
+| Scan shift timing at 25 MHz | slack >= 0 | +1.970 ns setup, +0.111 ns hold | +1.970 ns setup, +0.111 ns hold |
+| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.323 ns, hold +0.316 ns | setup +0.223 ns, hold +0.316 ns |
+| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.639 ns, hold +0.131 ns | setup +0.957 ns, hold +0.415 ns |
+| Ring port group | 16 ns | setup +21.125 ns, hold +0.125 ns | setup +21.125 ns, hold +0.125 ns |
+| Throughput | >= 550 Msymbol/s | 550.1 Msymbol/s | same RTL |
+| Window | <= 1,024 cycles | 1,024 cycles | same RTL |
+| Match latency, FIFO empty | <= 8 cycles | 7 cycles | same RTL |
+| Size | about 32,000 cells | 33,126 cells after synthesis | same netlist |
+| Starting utilization | 46% | 46.00% | same floorplan |
+| Outline | 3:2, fixed at RTL freeze | 2,137.59 x 1,425.06 um | the same |
+| Keep-out, pin sides, layers | as specified | floorplan check passes | report pins on the north edge, west half |
+| Static IR drop | <= 3% per rail | 0.03% (VDD), 0.04% (VSS) at 13.1 mW | 0.03% (VDD), 0.04% (VSS) at 13.1 mW |
+| DRC, LVS, antennas | clean | clean | clean |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and 99.5% branches, 28/30 and 19/20 | the same |
+| ECO cells added, resized or moved | <= 1,500 | | 210 added (209 repeaters, 1 antenna diode), none resized, moved or removed |
 
 ## Status
 
-The block is **not signed off**. The whole sign-off of the base revision
-passes every check except functional setup at the slow corner, which misses
-by 0.167 ns (2.3% of the period) on 15 endpoints. They are the counter flags
-of the one-cycle state update, and the routed repair stalls on them. The miss
-stands in `signoff/pending` with its cause, so the sign-off command gives
-SIGNOFF OPEN, not PASS, until it is closed. The ECO revision (report pins on the north
-edge, fill input 4.0 ns, report output 3.6 ns) passes every check of its own
-configuration, the frozen comparison with the base included, and carries the
-same setup miss of the frozen base, so it is SIGNOFF OPEN too. Both routed
-revisions, with GDS, timing and IR reports, the pin placements
-(`flow/pins.tcl`, `eco/pins.tcl`) and the ring register map
-(`doc/interface.rst`), are handed off from this best routed database.
+Both revisions are **signed off**. One `make signoff` on a clean checkout
+of commit e2db8e5 built the base and the ECO revision to GDS, printed
+SIGNOFF PASS for `signoff/pse.toml` and `signoff/pse-eco.toml`, and passed
+every own check on both (floorplan targets, scan shift through all eight
+chains, four-state reset, each with its failing case). The release runs of
+both configurations printed SIGNOFF PASS again, and `signoff/pending` is
+empty. The closure of functional setup is described in `runs/`
+(Closure of functional setup), the ECO round on the closed base in
+`runs/` (ECO revision on the closed base), and the hand-off in `runs/`
+(Hand-off of release 1.0).
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
-design review table, the RTL of every unit, the reference model and the
-testbench with its twelve runs, coverage and mutants in CI, constraints of
-both modes, the flow to GDS with its own floorplan, pin, power grid, scan,
-clock tree and routing scripts, the project's own checks (floorplan, scan
-shift through all eight chains, four-state reset), the hand-off views and
-the ECO revision's script and configuration.
+Open, and not part of the sign-off:
+
+- The kit's density rules fail on the block alone, which has no metal or
+  active fill (Metal2 at 14.4% against 35%, for example). The chip top's
+  fill covers the block (`doc/integration.rst`).
+- The two clock inputs have no antenna diode. The LEF gives the top their
+  gate area.
+- Magic's full rules were not run, and no top was built from the views, so
+  the Liberty models were not compared with flat timing.
+- Three mutants survive, and none can be seen at the ports
+  (`doc/verification.rst`).
+- Sign-off's timer reads output ports about 0.1 ns more optimistically
+  than the router's, which counts the reference register's clock the other
+  way round. The README's port group figures are the router's, the lower
+  ones.
 
 RTL freeze is at commit e569c93. The fixed outline is a die of 2,137.59 x
-1,425.06 um (3.046 mm2, 3:2) from a starting utilization of 45.91%. Any later
-RTL change needs a reason from a report, a review or a failing test.
+1,425.06 um (3.046 mm2, 3:2), which gave a starting utilization of 46.00% at
+the frozen RTL. Any later RTL change needs a reason from a report, a review
+or a failing test.
 
-Not run: `make signoff` from a clean checkout in one go (each stage was
-rebuilt from committed files, and CI was run in a fresh clone); Magic's full
-rules and the density rules; a timing view check at the chip top.
+## Release 1.0
 
+Release 1.0 is the commit that adds this section. Its layouts were built by
+one `make signoff` from a clean checkout of commit e2db8e5, and its release
+runs and hand-off (`make handoff`) ran at commit a9754af, which changes no
+input of the layouts. The figures in this README, `runs/` and `doc/` are
+those of these runs. `make ci` passed in a fresh clone with an empty HOME in
+243 s.
+
+Closed: the closure of functional setup at the slow corner (from -0.167 to
++0.063 ns), the ECO revision on the closed base (210 cells added), antenna
+diodes at the inputs, the views, reports and pin tables of both revisions,
+and the integration notes. Open: the items listed under Status.
 
 ## Building and testing
 
@@ -80,18 +101,22 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through placement, the early sign-off of the placed design,
 an equivalence proof of the placed netlist against the RTL, and the
-floorplan check with its failing case. `make signoff` rebuilds the block
-from a clean checkout to GDS, runs the whole sign-off and then the project's
-own checks (floorplan, scan shift through every chain, four-state reset).
-`make handoff` builds the views for chip integration: GDS, LEF, Liberty for
-each corner, netlist, SPEF and constraints.
+floorplan check with its failing case. `make signoff` rebuilds both
+revisions from a clean checkout to GDS, runs both sign-off configurations
+and the project's own checks (floorplan, scan shift through every chain and
+four-state reset, on both revisions' netlists), prints one line for each and
+fails at the end if any failed. `make handoff` builds each revision's views
+(GDS, LEF, Liberty for each corner, netlist, SPEF and constraints), the pin
+tables in `doc/` and the timing, IR and clock reports of the last sign-off
+runs. `make timing-check` times the final layout on sign-off's extraction in
+about a minute.
 
 Required tools: the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
-Verilator, KLayout and Tcl. The synthesis, place-and-route, simulation and
-equivalence tools, their versions and which step each runs are listed in
-`tools/README.rst`. `build/` holds every generated file and can be a link to
-a cache folder.
+OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
+`$PDK_ROOT`, Verilator, KLayout, and Tcl with tcllib. The synthesis,
+place-and-route, simulation and equivalence tools, their versions and which
+step each runs are listed in `tools/README.rst`. `build/` holds every
+generated file and can be a link to a cache folder.
 
 ## Layout of the repository
 
@@ -100,10 +125,11 @@ a cache folder.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Reference model and self-checking testbench |
 | `constraints/` | Constraints of the functional and scan shift modes |
-| `flow/` | Floorplan, pins, power grid, scan, clock tree and routing hooks, and the flow's make targets |
+| `flow/` | Floorplan, pins, power grid, scan, clock tree, routing and timing ECO hooks, and the flow's make targets |
+| `eco/` | The ECO revision's script, pins and constraints |
 | `tools/` | Everything that names a tool: synthesis script, make include, versions |
-| `scripts/` | Floorplan check, layout picture, supply feed points |
+| `scripts/` | Floorplan check, layout picture, feed points, extraction rules, hand-off reports and pin tables |
 | `tests/` | Scan shift and reset checks of the final netlist, and their damaged cases |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
-| `doc/` | Plan, interface specification, design review, integration notes |
-| `runs/` | Table and records of the runs that decided something |
+| `signoff/` | Sign-off configurations, the locked limits and the pending list |
+| `doc/` | Plan, interface specification, design review, verification, integration notes and pin tables |
+| `runs/` | Table and records of the runs that decided something, and sign-off excerpts |
