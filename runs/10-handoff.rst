@@ -123,5 +123,7 @@ block with the rest of the die. The integration notes say so.
 CI
 --
 
-``make ci`` ran through ``.ci/run`` in a fresh clone with an empty HOME on
-commit 5dac632 and passed in 243 s, package installation included.
+``make ci`` ran through ``.ci/run`` in a fresh clone with an empty HOME and
+passed on commit 5dac632 in 243 s and on commit e5d94d0, the release's
+code, in 347 s, package installation included, well within the 20 minutes
+that CI aims at.

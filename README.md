@@ -85,7 +85,7 @@ one `make signoff` from a clean checkout of commit e2db8e5, and its release
 runs and hand-off (`make handoff`) ran at commit a9754af, which changes no
 input of the layouts. The figures in this README, `runs/` and `doc/` are
 those of these runs. `make ci` passed in a fresh clone with an empty HOME in
-243 s.
+347 s at commit e5d94d0.
 
 Closed: the closure of functional setup at the slow corner (from -0.167 to
 +0.063 ns), the ECO revision on the closed base (210 cells added), antenna
