@@ -34,7 +34,7 @@ own-checks: final
 SIGNOFF_LOGS := build/signoff/logs
 ECO_NETLIST = FINAL_NETLIST=$(abspath $(ECO_RESULTS))/6_final.v CHECKS_DIR=build/checks-eco
 OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad
-ECO_CHECKS := check-scan check-reset-x
+ECO_CHECKS := check-scan check-reset-x check-floorplan-eco check-floorplan-eco-bad
 signoff: final eco
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \

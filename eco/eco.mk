@@ -35,3 +35,32 @@ $(ECO_STAMPS)/eco: $(if $(filter $(eco_key),$(file <$(ECO_STAMPS)/eco)),,flow-fo
 	@$(call logged,$(ECO_LOGS)/gds.log,$(run_eco_flow) do-gds)
 	@echo "eco: DEF $(ECO_DEF), GDS $(ECO_GDS)"
 	@echo $(eco_key) > $@
+
+.PHONY: check-floorplan-eco check-floorplan-eco-bad
+
+# Floorplan and scan targets on the routed ECO revision, with the report stream on the north edge
+check-floorplan-eco: eco
+	CHECK_STAGE=routed CHECK_REVISION=eco CHECK_DB=$(ECO_RESULTS)/6_final.odb $(call layout_script,scripts/check_floorplan.tcl)
+
+# The same check on copies with one fault each: a report pin on the east edge, one in the east half of the
+# north edge, two record bits swapped and a wire through the keep-out. Each must fail on its own verdict.
+check-floorplan-eco-bad: eco
+	@mkdir -p $(ECO_DIR)/bad $(ECO_LOGS)
+	@for fault in pin_off_north pin_east_half bits_swapped keepout_wire; do \
+	  case $$fault in \
+	    pin_*) wanted="pins report";; \
+	    bits_swapped) wanted="bit order report";; \
+	    keepout_wire) wanted="keep-out metal";; \
+	  esac; \
+	  echo "check-floorplan-eco-bad: copy with $$fault, log in $(ECO_LOGS)/floorplan_bad_$$fault.log"; \
+	  $(call logged,$(ECO_LOGS)/floorplan_bad_$$fault.log,CASE_FAULT=$$fault CASE_INPUT=$(ECO_RESULTS)/6_final.odb \
+	    CASE_OUTPUT=$(ECO_WORK)/bad/$$fault.odb $(call layout_script,tests/cases/floorplan_eco_bad.tcl)); \
+	  if CHECK_STAGE=routed CHECK_REVISION=eco CHECK_DB=$(ECO_WORK)/bad/$$fault.odb \
+	    $(call layout_script,scripts/check_floorplan.tcl) > $(ECO_LOGS)/check_floorplan_$$fault.log 2>&1; then \
+	    echo "check-floorplan-eco-bad: FAIL, the check passed the copy with $$fault"; exit 1; \
+	  fi; \
+	  grep "MISS" $(ECO_LOGS)/check_floorplan_$$fault.log; \
+	  grep -q "^check_floorplan: $$wanted MISS" $(ECO_LOGS)/check_floorplan_$$fault.log || \
+	    { echo "check-floorplan-eco-bad: FAIL, the check did not miss $$wanted on the copy with $$fault"; exit 1; }; \
+	done; \
+	echo "check-floorplan-eco-bad: PASS, the check failed on every damaged copy, as it must"

@@ -1,14 +1,20 @@
 # Floorplan and scan check
 
 # The database comes by CHECK_DB. CHECK_STAGE is floorplan (utilization as the flow defines it, before any
-# repair) or placed (cells out of the keep-out, and the scan chains).
+# repair), placed (cells out of the keep-out, and the scan chains) or routed (the same on a routed database).
+# CHECK_REVISION is base, the default, or eco, whose report stream lies on the north edge.
 set stage $::env(CHECK_STAGE)
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+if {$stage ni {floorplan placed routed} || $revision ni {base eco}} {
+  puts "check_floorplan: FAIL, no such stage $stage or revision $revision"
+  exit 1
+}
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set misses 0
-puts "check_floorplan: $stage database $::env(CHECK_DB)"
+puts "check_floorplan: $stage database of the $revision revision, $::env(CHECK_DB)"
 
 # Print one result and count the misses
 proc verdict {item ok detail} {
@@ -148,6 +154,28 @@ foreach net [$block getNets] {
     }
   }
 }
+# Signal wires, on a routed database
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ![overlaps [$wire getBBox] $keepout]} continue
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      set layers [list [$via getBottomLayer] [$via getTopLayer]]
+    } else {
+      set layers [list [$shape getTechLayer]]
+    }
+    foreach layer $layers {
+      if {$layer ne "NULL" && [$layer getName] in {Metal1 Metal2 Metal3} && [overlaps $shape $keepout]} {
+        lappend metal "[$net getName] on [$layer getName]"
+      }
+    }
+  }
+}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -199,6 +227,9 @@ set sides {
   report {east {report_record* report_valid report_ready} y}
   south {south {ring_in* ring_out* core_clk ring_clk core_rst_n ring_rst_n scan_en scan_mode scan_in* scan_out*} x}
 }
+if {$revision eq "eco"} {
+  dict set sides report {north {report_record* report_valid report_ready} x}
+}
 foreach {group entry} $sides {
   lassign $entry edge patterns axis
   set wrong {}
@@ -214,22 +245,47 @@ foreach {group entry} $sides {
       set low [lindex [dict get $bands capture_a] 1]
       set high [lindex [dict get $bands capture_b] 0]
       if {[$box yMin] < $low || [$box yMax] > $high} { lappend wrong "[$bterm getName] outside the capture channel" }
-    } elseif {$group eq "report" && [info exists central]} {
+    } elseif {$group eq "report" && $edge eq "east" && [info exists central]} {
       set low [lindex [dict get $bands table_a] 1]
       set high [lindex [dict get $bands table_b] 0]
       if {[$box yMin] < $low || [$box yMax] > $high} { lappend wrong "[$bterm getName] outside the central channel" }
-    } elseif {$group eq "south" && [$box xMax] > [$die xMax] / 2} {
+    } elseif {$edge in {south north} && [$box xMax] > [$die xMax] / 2} {
       lappend wrong "[$bterm getName] in the east half"
     }
   }
   verdict "pins $group" [expr {$count && ![llength $wrong]}] "$count pins on the $edge edge[expr {[llength $wrong] ? ", but [lindex $wrong 0]" : ""}]"
   verdict "bit order $group" [in_order $patterns $axis] "buses rise along $axis"
 }
+
+# Check the whole report stream in the ECO revision, record bits, then valid, then ready, from west to east
+if {$revision eq "eco"} {
+  set last -1
+  set ordered 1
+  foreach pattern {report_record* report_valid report_ready} {
+    set bits {}
+    foreach bterm [pins_of [list $pattern]] {
+      set index 0
+      regexp {\[(\d+)\]$} [$bterm getName] -> index
+      lappend bits [list $index [[$bterm getBBox] xMin]]
+    }
+    foreach bit [lsort -integer -index 0 $bits] {
+      if {[lindex $bit 1] <= $last} { set ordered 0 }
+      set last [lindex $bit 1]
+    }
+  }
+  verdict "stream order report" $ordered "record bits, report_valid and report_ready rise along x"
+}
+
+# Keep every other pin off the north edge
+set allowed {}
+foreach {group entry} $sides {
+  if {[lindex $entry 0] eq "north"} { lappend allowed {*}[pins_of [lindex $entry 1]] }
+}
 set north {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] ni {POWER GROUND} && [edge_of $bterm] eq "north"} { lappend north [$bterm getName] }
+  if {[$bterm getSigType] ni {POWER GROUND} && [edge_of $bterm] eq "north" && $bterm ni $allowed} { lappend north [$bterm getName] }
 }
-verdict "north edge" [expr {![llength $north]}] "[llength $north] pins"
+verdict "north edge" [expr {![llength $north]}] "[llength $north] pins[expr {[llength $allowed] ? " besides the report stream" : ""}]"
 
 # Routing layers of the flow's settings and of the supply against the specification's limits
 set limits [read [open signoff/pse.limits.toml]]
@@ -324,7 +380,7 @@ proc chain_step {net port} {
   }
   return {none {}}
 }
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
   set scan_flops 0
   foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -393,7 +449,7 @@ set grid_options [expr {$stage eq "floorplan" ? "-floorplanning" : ""}]
 foreach net {VDD VSS} {
   verdict "grid $net" [expr {![catch {check_power_grid -net $net {*}$grid_options} result]}] [expr {[string is integer $result] ? "connected" : $result}]
 }
-if {$stage eq "placed"} {
+if {$stage in {placed routed}} {
   verdict "legal placement" [expr {![catch {check_placement} result]}] [expr {$result eq "" ? "no faults" : $result}]
 }
 

@@ -11,17 +11,39 @@ if {![info exists ::picture_layout]} {
   read_def $::env(PICTURE_DEF)
   gui::show "source [info script]" false
 } else {
-  # Show cells, macros and signal wires, without the grid and fill
+  # Hide the wires, the grid, fill cells and the shapes inside the cells
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Misc/Instances/Pin Names" visible false
-  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Blockages/Placement" visible false
 
-  # Write it at a width of about 800 pixels
-  set die [[ord::get_db_block] getDieArea]
-  set resolution [expr {[$die dx] / [[ord::get_db_block] getDbUnitsPerMicron] / 800.0}]
+  # Draw the port pins in white, because red marks the keep-out
+  foreach layer {Metal2 Metal3} {
+    gui::set_display_controls "Layers/$layer" color white
+  }
+
+  # Mark the keep-out by its routing obstructions, which no other area has
+  select -type Obstruction -highlight 4
+
+  # Colour the macros, and the cells that keep the name of a main unit, which are mostly its registers
+  set groups {u_capture_store 0 u_class_lookup 1 u_nfa_update 3 u_config_regs 5 u_reporter 7}
+  set macros 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      gui::highlight_inst [$inst getName] 2
+      incr macros
+    } elseif {[regexp {^([^.]+)\.} [$inst getName] -> unit] && [dict exists $groups $unit]} {
+      gui::highlight_inst [$inst getName] [dict get $groups $unit]
+      incr cells
+    }
+  }
+  puts "layout_picture.tcl: $macros macros and $cells unit cells marked"
+
+  # Write it 640 pixels wide
   gui::fit
-  save_image -resolution $resolution $::env(PICTURE_PNG)
+  save_image -width 640 $::env(PICTURE_PNG)
   puts "layout_picture.tcl: wrote $::env(PICTURE_PNG)"
 }
