@@ -30,8 +30,10 @@ built by ``make handoff``:
      - ``pse_slow.spef``, ``pse_fast.spef``
      - ``pse_eco_slow.spef``, ``pse_eco_fast.spef``
    * - Constraints
-     - ``pse_func.sdc``, ``pse_shift.sdc``
-     - ``pse_eco_func.sdc``, ``pse_eco_shift.sdc``
+     - ``pse_func_slow.sdc``, ``pse_func_fast.sdc``, ``pse_shift_slow.sdc``,
+       ``pse_shift_fast.sdc``
+     - ``pse_eco_func_slow.sdc``, ``pse_eco_func_fast.sdc``,
+       ``pse_eco_shift_slow.sdc``, ``pse_eco_shift_fast.sdc``
 
 The macro in each LEF and the cell in each Liberty file is ``pse``, so you
 choose a revision by the files that you read. The timing and IR reports of
@@ -187,6 +189,54 @@ on each output.
 ``report_ready`` is the one unregistered input: it reaches the output
 register's load enable and the FIFO read through two gates.
 
+Constraints
+-----------
+
+The hand-off constraints carry the reference pins of the final layout. Each
+port budget counts from the clock pin of one register, the one whose clock
+arrival is nearest the mean of its clock's registers at the file's corner. It
+was chosen on the final layout with the views' parasitics, by the procedures
+that the block's own constraints call at sign-off. That register is not the
+same at the two corners, so each mode has one file for each corner, and you
+must read the file of the corner that you time. The ECO revision's files
+contain the base lines that its own constraints build on. Every register is
+named in full (``-reference_pin [get_pins {...}]``), so your flow reads the
+files with ``read_sdc`` alone and needs none of the sign-off command's
+procedures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision and corner
+     - ``core_clk`` reference pin
+     - ``ring_clk`` reference pin
+   * - Base, slow
+     - ``u_config_regs.g_position[46].position_bits[5]$_DFF_PP0_/CLK``
+     - ``u_ring_bridge.held_write_data[18]$_DFF_P_/CLK``
+   * - Base, fast
+     - ``u_capture_store.east_word[39]$_DFF_P_/CLK``
+     - ``u_ring_node.answer_low[11]$_DFF_P_/CLK``
+   * - ECO, slow
+     - ``u_config_regs.g_position[46].position_bits[2]$_DFF_PP0_/CLK``
+     - ``u_ring_bridge.held_write_data[18]$_DFF_P_/CLK``
+   * - ECO, fast
+     - ``u_capture_store.east_word[39]$_DFF_P_/CLK``
+     - ``u_ring_node.answer_low[11]$_DFF_P_/CLK``
+
+Another register near the mean shares a different part of the tree with the
+port registers, so it moves the port slacks. Sign-off's own extraction of the
+base revision chose ``u_class_lookup.class_bits[39]$_DFF_P_/CLK`` at the slow
+corner, and that register moves the input setup slack by 5.7 ps on the views'
+SPEF.
+
+``make views-check`` reads every file in a timing session without the
+sign-off command's procedures, on the views' netlist and the SPEF of the
+file's corner. It fails if a line gives an error or a warning, if a reference
+pin is missing from the netlist, or if a file sources another one. It also
+fails if the worst setup slack, or the worst setup or hold slack at the inputs
+or at the outputs, differs by more than 1 ps from what the block's own
+constraints give on the same netlist and SPEF.
+
 Scan
 ----
 
@@ -236,14 +286,15 @@ the fast corner, where 0.9875 is the measured ratio of sign-off's extractor
 over the router's (``runs/``, Closure of functional setup). Resistance and
 vias are at the technology LEF's values. Each Liberty view was written from
 that SPEF in a session with its own corner's cell and SRAM libraries only, in
-the functional mode, without the clock's source latency. The figures of the
-block itself are those of the sign-off reports, which come from sign-off's
-own extraction at the same scales.
+the functional mode, without the clock's source latency. Its constraints were
+the functional file of its corner without the driving cells, which name the
+slow library (``pse_views_slow.sdc`` and ``pse_views_fast.sdc``, in the ECO
+revision ``pse_eco_views_slow.sdc`` and ``pse_eco_views_fast.sdc``). The
+figures of the block itself are those of the sign-off reports, which come from
+sign-off's own extraction at the same scales.
 
 The views were not checked for the following: agreement of the Liberty models
 with flat timing of the block, the shift mode (the models cover the
 functional mode only), agreement of the LEF abstract with the GDS at the top,
 and simulation or equivalence of the netlist written with the views. Sign-off
-checked its own export of the same layouts. The constraints count the port
-budgets from the mean clock arrival through the sign-off command's helper
-(``/opt/signoff/sdc.tcl``), which your flow must also load.
+checked its own export of the same layouts.

@@ -39,7 +39,7 @@ route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/ant
 closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/signoff_parasitics.tcl)
 final_key := $(call content_key,$(closure_key),tools/write_def.tcl)
 picture_key := $(call content_key,$(final_key),scripts/layout_picture.tcl)
-views_key := $(call content_key,$(final_key) $(EXTRACTION_GAP),flow/views.tcl flow/signoff_parasitics.tcl)
+views_key := $(call content_key,$(final_key) $(EXTRACTION_GAP),flow/views.tcl flow/signoff_parasitics.tcl scripts/views_constraints.tcl constraints/pse_func.sdc constraints/pse_shift.sdc)
 
 # A stage reruns when its stamp holds another key, whatever the dates
 stale = $(if $(filter $(2),$(file <$(FLOW_STAMPS)/$(1))),,flow-force)
@@ -143,19 +143,28 @@ picture-placed: place
 	  PICTURE_PNG=$(FLOW_WORK)/pse_placed.png KIT_DIR=$(KIT_DIR) $(call picture_script,scripts/layout_picture.tcl))
 	@echo "picture: $(FLOW_DIR)/pse_placed.png"
 
-# Hand-off views, each timing view in a session of its own
+# Hand-off views, each timing view in a session of its own. The constraints of each mode are written
+# for each corner with the reference pins that sign-off's procedures choose there on the final layout,
+# since the register nearest the mean clock arrival is not the same at both corners.
 $(FLOW_STAMPS)/views: $(call stale,views,$(views_key)) | $(FLOW_STAMPS)/final
 	@echo "hand-off views into $(FLOW_DIR)/views/handoff"
 	@mkdir -p $(FLOW_DIR)/views/handoff
-	@sed -e '/set_driving_cell/d' constraints/pse_func.sdc > $(FLOW_DIR)/views/handoff/pse_views.sdc
+	@rm -f $(FLOW_DIR)/views/handoff/*.sdc
 	@for corner in slow fast; do \
+	  for mode in func shift; do \
+	    $(call logged,$(FLOW_LOGS)/views_$${mode}_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+	      VIEWS_CONSTRAINTS=constraints/pse_$$mode.sdc VIEWS_RESOLVED=$(FLOW_WORK)/views/handoff/pse_$${mode}_$$corner.sdc \
+	      KIT_DIR=$(KIT_DIR) VIEWS_SRAM=$(FLOW_WORK)/views VIEWS_WORK=$(FLOW_WORK)/views/extraction_$$corner \
+	      VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) $(call layout_script,scripts/views_constraints.tcl)); \
+	    grep -h "views_constraints.tcl: .* is -clock\|views_constraints.tcl: wrote" $(FLOW_LOGS)/views_$${mode}_$$corner.log; \
+	  done; \
+	  sed -e '/set_driving_cell/d' $(FLOW_DIR)/views/handoff/pse_func_$$corner.sdc > $(FLOW_DIR)/views/handoff/pse_views_$$corner.sdc; \
 	  $(call logged,$(FLOW_LOGS)/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
-	    VIEWS_SDC=$(FLOW_WORK)/views/handoff/pse_views.sdc VIEWS_OUT=$(FLOW_WORK)/views/handoff KIT_DIR=$(KIT_DIR) \
+	    VIEWS_SDC=$(FLOW_WORK)/views/handoff/pse_views_$$corner.sdc VIEWS_OUT=$(FLOW_WORK)/views/handoff KIT_DIR=$(KIT_DIR) \
 	    VIEWS_SRAM=$(FLOW_WORK)/views VIEWS_WORK=$(FLOW_WORK)/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) VIEWS_LIBRARY=pse \
 	    $(call layout_script,flow/views.tcl)); \
 	done
 	@cp $(FINAL_GDS) $(FLOW_DIR)/views/handoff/pse.gds
-	@cp constraints/pse_func.sdc constraints/pse_shift.sdc $(FLOW_DIR)/views/handoff/
 	@ls $(FLOW_DIR)/views/handoff
 	@echo $(views_key) > $@
 

@@ -158,26 +158,26 @@ pin-tables-bad:
 	@echo "pin-tables-bad: PASS, both damaged DEFs were refused, as they must be"
 
 # Hand-off views of the ECO revision, named by revision, each timing view in a session of its own.
-# The ECO constraints source the base ones by a path in this tree, so the hand-off copies carry
-# the base lines in place of that source line.
-eco_views_key := $(call content_key,$(eco_key) $(EXTRACTION_GAP),flow/views.tcl flow/signoff_parasitics.tcl flow/handoff.mk eco/pse_eco_shift.sdc constraints/pse_shift.sdc)
+# The ECO constraints source the base ones by a path in this tree, so their hand-off copies carry the
+# base lines in place of that source line, with the reference pins of the ECO layout at each corner.
+eco_views_key := $(call content_key,$(eco_key) $(EXTRACTION_GAP),flow/views.tcl flow/signoff_parasitics.tcl flow/handoff.mk scripts/views_constraints.tcl eco/pse_eco_func.sdc eco/pse_eco_shift.sdc constraints/pse_func.sdc constraints/pse_shift.sdc)
 
 views-eco: $(ECO_VIEWS_STAMP)
 
 $(ECO_VIEWS_STAMP): $(if $(filter $(eco_views_key),$(file <$(ECO_VIEWS_STAMP))),,flow-force) | $(ECO_STAMPS)/eco
 	@echo "hand-off views of the ECO revision into $(ECO_VIEWS)"
 	@rm -rf $(ECO_VIEWS) $(ECO_VIEWS_STAGE) $(ECO_VIEWS_LOGS) && mkdir -p $(ECO_VIEWS) $(ECO_VIEWS_STAGE) $(ECO_VIEWS_LOGS)
-	@for mode in func shift; do \
-	  sed -e '\#^source constraints/pse_'$$mode'.sdc$$#{' -e "r constraints/pse_$$mode.sdc" -e 'd' -e '}' \
-	    eco/pse_eco_$$mode.sdc > $(ECO_VIEWS)/pse_eco_$$mode.sdc; \
-	  if grep -q "^source constraints/" $(ECO_VIEWS)/pse_eco_$$mode.sdc; then \
-	    echo "views-eco: FAIL, pse_eco_$$mode.sdc still sources a file of the tree"; exit 1; \
-	  fi; \
-	done
-	@sed -e '/set_driving_cell/d' $(ECO_VIEWS)/pse_eco_func.sdc > $(ECO_VIEWS)/pse_eco_views.sdc
 	@for corner in slow fast; do \
+	  for mode in func shift; do \
+	    $(call logged,$(ECO_VIEWS_LOGS)/constraints_$${mode}_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(ECO_RESULTS)/6_final.odb \
+	      VIEWS_CONSTRAINTS=eco/pse_eco_$$mode.sdc VIEWS_RESOLVED=$(abspath $(ECO_VIEWS))/pse_eco_$${mode}_$$corner.sdc \
+	      KIT_DIR=$(KIT_DIR) VIEWS_SRAM=$(ECO_WORK)/views VIEWS_WORK=$(ECO_WORK)/views/extraction_$$corner \
+	      VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) $(call layout_script,scripts/views_constraints.tcl)); \
+	    grep -h "views_constraints.tcl: .* is -clock\|views_constraints.tcl: wrote" $(ECO_VIEWS_LOGS)/constraints_$${mode}_$$corner.log; \
+	  done; \
+	  sed -e '/set_driving_cell/d' $(ECO_VIEWS)/pse_eco_func_$$corner.sdc > $(ECO_VIEWS)/pse_eco_views_$$corner.sdc; \
 	  $(call logged,$(ECO_VIEWS_LOGS)/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(ECO_RESULTS)/6_final.odb \
-	    VIEWS_SDC=$(abspath $(ECO_VIEWS))/pse_eco_views.sdc VIEWS_OUT=$(abspath $(ECO_VIEWS_STAGE)) KIT_DIR=$(KIT_DIR) \
+	    VIEWS_SDC=$(abspath $(ECO_VIEWS))/pse_eco_views_$$corner.sdc VIEWS_OUT=$(abspath $(ECO_VIEWS_STAGE)) KIT_DIR=$(KIT_DIR) \
 	    VIEWS_SRAM=$(ECO_WORK)/views VIEWS_WORK=$(ECO_WORK)/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) VIEWS_LIBRARY=pse_eco \
 	    $(call layout_script,flow/views.tcl)); \
 	  grep -h "views.tcl: $$corner" $(ECO_VIEWS_LOGS)/views_$$corner.log; \
@@ -191,24 +191,69 @@ $(ECO_VIEWS_STAMP): $(if $(filter $(eco_views_key),$(file <$(ECO_VIEWS_STAMP))),
 	@ls $(ECO_VIEWS)
 	@echo $(eco_views_key) > $@
 
-# Read each revision's abstract and timing models back, as the top will, and compare their pins
+# One read-back of hand-off constraints in a plain timing session:
+# $(call constraints_readback,LOG,FOLDER,PREFIX,SRAM FOLDER,CORNER,SDC,ROLE,FIGURES,DRIVING CELLS)
+constraints_readback = $(call logged,$(1),KIT_DIR=$(KIT_DIR) VIEWS_FOLDER=$(2) VIEWS_PREFIX=$(3) VIEWS_SRAM=$(4) \
+  VIEWS_CORNER=$(5) VIEWS_SDC=$(6) VIEWS_ROLE=$(7) VIEWS_SLACK=$(8) VIEWS_DRIVING_CELLS=$(9) \
+  $(call layout_script,scripts/views_constraints_readback.tcl))
+CONSTRAINTS_CHECKS := $(REPORTS_DIR)/views_constraints
+
+# Read each revision's abstract and timing models back, as the top will, and compare their pins. Then
+# read every hand-off SDC in a plain timing session on the views' netlist and SPEF of its corner, and
+# hold its slacks to those that the full constraints give on the same netlist and SPEF. The views'
+# SDC is held to the functional constraints read without their driving cells.
 views-check: views views-eco
-	@for case in base:$(FLOW_DIR)/views/handoff:pse eco:$(ECO_VIEWS):pse_eco; do \
-	  revision=$${case%%:*}; rest=$${case#*:}; folder=$${rest%:*}; prefix=$${rest#*:}; \
+	@mkdir -p $(CONSTRAINTS_CHECKS)
+	@for case in base:$(FLOW_DIR)/views/handoff:pse:constraints/pse_:$(FLOW_DIR)/views \
+	    eco:$(ECO_VIEWS):pse_eco:eco/pse_eco_:$(ECO_DIR)/views; do \
+	  revision=$${case%%:*}; rest=$${case#*:}; folder=$${rest%%:*}; rest=$${rest#*:}; prefix=$${rest%%:*}; \
+	  rest=$${rest#*:}; source=$${rest%%:*}; sram=$${rest#*:}; \
 	  $(call logged,$(REPORTS_DIR)/views_$$revision.log,KIT_DIR=$(KIT_DIR) VIEWS_FOLDER=$$folder VIEWS_PREFIX=$$prefix \
 	    $(call layout_script,scripts/views_readback.tcl)); \
 	  grep -h "views_readback.tcl:" $(REPORTS_DIR)/views_$$revision.log; \
+	  for corner in slow fast; do for mode in func shift views; do \
+	    full=$$source$$mode.sdc; drivers=1; \
+	    if [ $$mode = views ]; then full=$${source}func.sdc; drivers=0; fi; \
+	    log=$(CONSTRAINTS_CHECKS)/$${revision}_$${mode}_$$corner; \
+	    rm -f $$log.figures; \
+	    $(call constraints_readback,$$log.full.log,$$folder,$$prefix,$$sram,$$corner,$$full,full,$$log.figures,$$drivers); \
+	    $(call constraints_readback,$$log.log,$$folder,$$prefix,$$sram,$$corner,$$folder/$${prefix}_$${mode}_$$corner.sdc,handoff,$$log.figures,1); \
+	    grep -h "views_constraints_readback.tcl: .* on its own" $$log.log; \
+	  done; done; \
 	done
+	@echo "views-check: PASS, both revisions' views and constraints read back"
 
-# The same on a copy of the base views whose abstract lost one pin, which must fail
+# The same on a copy of the base views whose abstract lost one pin, and on hand-off constraints with a
+# reference pin that the netlist lacks, with another register as reference, with a misspelt command or
+# with the sign-off command's source line, which must all fail
+BAD_VIEWS := $(REPORTS_DIR)/bad_views
 views-check-bad: views
-	@rm -rf $(REPORTS_DIR)/bad_views && mkdir -p $(REPORTS_DIR)/bad_views
-	@cp $(FLOW_DIR)/views/handoff/pse_slow.lib $(FLOW_DIR)/views/handoff/pse_fast.lib $(REPORTS_DIR)/bad_views/
-	@sed -e '/^  PIN fill_valid$$/,/^  END fill_valid$$/d' $(FLOW_DIR)/views/handoff/pse.lef > $(REPORTS_DIR)/bad_views/pse.lef
-	@if cmp -s $(FLOW_DIR)/views/handoff/pse.lef $(REPORTS_DIR)/bad_views/pse.lef; then \
+	@rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
+	@cp $(FLOW_DIR)/views/handoff/pse_slow.lib $(FLOW_DIR)/views/handoff/pse_fast.lib $(BAD_VIEWS)/
+	@sed -e '/^  PIN fill_valid$$/,/^  END fill_valid$$/d' $(FLOW_DIR)/views/handoff/pse.lef > $(BAD_VIEWS)/pse.lef
+	@if cmp -s $(FLOW_DIR)/views/handoff/pse.lef $(BAD_VIEWS)/pse.lef; then \
 	  echo "views-check-bad: FAIL, the damage changed nothing"; exit 1; fi
-	@if KIT_DIR=$(KIT_DIR) VIEWS_FOLDER=$(REPORTS_DIR)/bad_views VIEWS_PREFIX=pse \
-	    $(call layout_script,scripts/views_readback.tcl) > $(REPORTS_DIR)/bad_views/readback.log 2>&1; then \
+	@if KIT_DIR=$(KIT_DIR) VIEWS_FOLDER=$(BAD_VIEWS) VIEWS_PREFIX=pse \
+	    $(call layout_script,scripts/views_readback.tcl) > $(BAD_VIEWS)/readback.log 2>&1; then \
 	  echo "views-check-bad: FAIL, the views passed with a pin missing from the abstract"; exit 1; fi
-	@grep -h "views_readback.tcl: FAIL" $(REPORTS_DIR)/bad_views/readback.log
-	@echo "views-check-bad: PASS, the damaged views were refused, as they must be"
+	@grep -h "views_readback.tcl: FAIL" $(BAD_VIEWS)/readback.log
+	@handoff=$(FLOW_DIR)/views/handoff/pse_func_slow.sdc; \
+	test -f $$handoff || { echo "views-check-bad: FAIL, no hand-off constraints at $$handoff"; exit 1; }; \
+	for case in missing_pin other_register misspelt_command sourced; do \
+	  tclsh tests/cases/constraints_damage.tcl $$case $$handoff $(BAD_VIEWS)/$$case.sdc || exit 1; \
+	  if cmp -s $$handoff $(BAD_VIEWS)/$$case.sdc; then echo "views-check-bad: FAIL, the $$case damage changed nothing"; exit 1; fi; \
+	done; \
+	$(call constraints_readback,$(BAD_VIEWS)/full.log,$(FLOW_DIR)/views/handoff,pse,$(FLOW_DIR)/views,slow,constraints/pse_func.sdc,full,$(BAD_VIEWS)/full.figures,1); \
+	for case in "missing_pin:names the reference pin u_missing_register/CLK" "other_register:ps apart" \
+	    "misspelt_command:stops at an error" "sourced:sources another file"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if KIT_DIR=$(KIT_DIR) VIEWS_FOLDER=$(FLOW_DIR)/views/handoff VIEWS_PREFIX=pse VIEWS_SRAM=$(FLOW_DIR)/views VIEWS_CORNER=slow \
+	      VIEWS_SDC=$(BAD_VIEWS)/$$name.sdc VIEWS_ROLE=handoff VIEWS_SLACK=$(BAD_VIEWS)/full.figures VIEWS_DRIVING_CELLS=1 \
+	      $(call layout_script,scripts/views_constraints_readback.tcl) > $(BAD_VIEWS)/$$name.log 2>&1; then \
+	    echo "views-check-bad: FAIL, the constraints with $$name damage read back"; exit 1; \
+	  fi; \
+	  grep -q "views_constraints_readback.tcl: FAIL.*$$message" $(BAD_VIEWS)/$$name.log || \
+	    { echo "views-check-bad: FAIL, the $$name constraints were not refused for '$$message'"; tail -5 $(BAD_VIEWS)/$$name.log; exit 1; }; \
+	  grep -h "views_constraints_readback.tcl: FAIL" $(BAD_VIEWS)/$$name.log; \
+	done
+	@echo "views-check-bad: PASS, the damaged views and constraints were refused, as they must be"
