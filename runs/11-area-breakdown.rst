@@ -178,7 +178,7 @@ were not needed, than in it.
 Estimates against sign-off
 --------------------------
 
-``scripts/estimate_gap.tcl`` timed run n's final layout twice at the slow
+``tools/estimate_gap.tcl`` timed run n's final layout twice at the slow
 corner: on the placement estimates that the repair behind the tree reads
 (1.27 times the platform's capacitance) and on sign-off's parasitics.
 Over the 1,790 ends within 2 ns of the period on both, sign-off read the

@@ -7,7 +7,7 @@ set_mode func
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 set_max_capacitance 0.255 [current_design]
-set_max_transition 0.5 [current_design]
+set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 
 # Add the shift mode at both corners, as behind the tree. Its reset paths run from the ports straight
 # to the reset pins and are bound to one core period, which the functional mode never times.
@@ -18,7 +18,7 @@ foreach corner $::env(CORNERS) {
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set_max_capacitance 0.255 [current_design]
-set_max_transition 0.5 [current_design]
+set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 
 # Let the repair spend more area on each gain in slack. At its default price it stopped on the routed
 # design with most of the die free, where sign-off still read the state update late.

@@ -18,6 +18,9 @@ synthesis_summary = grep -h "FLOW-040" $(1)
 LAYOUT_EXE := $(shell command -v laypnr)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) OPENROAD_EXE=$(LAYOUT_EXE)
 
+# The router's own commands, as procs that the layout scripts source
+export ROUTER_COMMANDS := $(abspath tools/router_commands.tcl)
+
 # A Tcl script in the router's shell, settings passed by environment
 layout_script = laypnr -exit -no_init -threads $(TOOL_THREADS) $(1)
 

@@ -1,5 +1,6 @@
 # Setup slack of each end on placement estimates and on sign-off's parasitics
 
+source $::env(ROUTER_COMMANDS)
 set kit $::env(KIT_DIR)
 set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 define_corners slow
@@ -17,9 +18,9 @@ source $::env(GAP_FLOW)/parasitics.tcl
 source $::env(GAP_FLOW)/late_estimates.tcl
 estimate_parasitics -placement
 puts "estimate_gap.tcl: estimates, setup [format %.3f [worst_slack -max]] ns"
-report_failing_paths -format tsv -bits -slack_max 2.0 -file $::env(GAP_OUT)/estimate.tsv
+write_late_paths $::env(GAP_OUT)/estimate.tsv -bits -slack_max 2.0
 
 # Time them again on the sign-off parasitics of the same layout
 read_spef $::env(GAP_SPEF)
 puts "estimate_gap.tcl: sign-off parasitics, setup [format %.3f [worst_slack -max]] ns"
-report_failing_paths -format tsv -bits -slack_max 2.5 -file $::env(GAP_OUT)/signoff.tsv
+write_late_paths $::env(GAP_OUT)/signoff.tsv -bits -slack_max 2.5
