@@ -82,20 +82,15 @@ final DEF by ``scripts/pin_table.tcl``, which ``make pin-tables`` runs.
 Antenna diodes at the inputs
 ----------------------------
 
-Every data and control input of the block, 96 in all, has an antenna diode
-(``sg13g2_antennanp``) on the net between the pin and its port buffer,
-placed beside that buffer by the clock tree stage's repair script
-(``flow/cts.tcl``). In the ECO revision, ``report_ready`` has a diode beside
-the first repeater behind its new north pin (``eco/eco.tcl``). The abstract
-LEF gives each of these pins the diode's diffusion area with the gate area
-and the partial metal areas behind it, so your router can judge the wire
-that it brings to the pin and will find it protected.
-
-The two clock inputs have no diode. ``core_clk`` and ``ring_clk`` each drive
-the input of a clock root buffer, and the LEF gives them that gate area
-alone (1.93 um2 at ``core_clk``). Your router must keep the clock wires that
-it brings to these pins within the antenna rule on that figure, or put a
-diode on them at the top.
+Every input of the block, 98 in all, has an antenna diode
+(``sg13g2_antennanp``) on the net between the pin and its port buffer, or
+for ``core_clk`` and ``ring_clk`` the clock root buffer, placed beside that
+buffer by the clock tree stage's repair script (``flow/cts.tcl``). In the
+ECO revision, ``report_ready`` has a diode beside the first repeater behind
+its new north pin (``eco/eco.tcl``). The abstract LEF gives each of these
+pins the diode's diffusion area with the gate area and the partial metal
+areas behind it, so your router can judge the wire that it brings to the
+pin and will find it protected.
 
 Clocks and resets
 -----------------

@@ -183,9 +183,8 @@ Parasitics and margins
 Sign-off extracts the routed design with the kit's rules and reads the
 capacitance at 1.12 times its value at the slow corner and 0.88 times at the
 fast corner. On the same nets its extractor reads 0.9875 times the router's
-capacitance in total, and the router's own reading of the late paths is up
-to 0.06 ns slower than sign-off's. The flow times the design at the slow
-corner as sign-off will read it, at every stage after placement:
+capacitance in total. The flow times the design at the slow corner as
+sign-off will read it, at every stage after placement:
 
 .. list-table::
    :header-rows: 1
@@ -193,35 +192,47 @@ corner as sign-off will read it, at every stage after placement:
    * - Stage
      - Parasitics at the slow corner
      - Setup margin ns
-   * - Repair behind the clock tree
+   * - Repair behind the clock tree and on the global routes
      - placement estimates at 1.27 times the platform's capacitance, the
        ratio of sign-off's routed reading to the estimate on the same nets
-     - 0.6
+     - 0.1, with 0.5 more at the state update's registers and 0.4 more at
+       the capture banks
    * - Repair on the extracted routes
      - the kit's rules with every capacitance at 1.12 x 0.9875 = 1.106
      - 0.05
    * - Timing ECO on the routed design
      - the router's extraction at 1.106 (slow) and 0.869 (fast)
-     - 0.03
+     - 0.08
 
-Placement itself keeps the platform's estimates, since scaled estimates
-there moved the timing-driven placement and made it worse. The 0.6 ns margin
-behind the tree is for what routing adds to the state update's paths. It
-makes the repair work on every path within 0.6 ns of the clock while cells
-can still move.
+The margins behind the tree come from timing one layout both ways. On the
+final layout of release 1.0, sign-off read every end outside the state
+update at most 0.09 ns later than the scaled estimates, and the state
+update's ends up to 0.17 ns later. The rest of the 0.6 ns that the state
+update keeps is for what routing and the later repairs change on its long
+paths: with 0.3 ns there it missed sign-off by 0.08 ns. The capture banks'
+inputs, whose paths are padded for the banks' hold time of up to 0.5 ns at
+the fast corner, read up to 0.47 ns later at sign-off than on the estimates.
+The extra margins are setup uncertainties on those registers' and macros'
+clock pins, which only the repairs read; sign-off and the views read the
+specification's uncertainty. The repairs also read the ECO revision's port
+budgets (fill 4.0 ns, report 3.6 ns), since the ECO round adds only
+repeaters to the report wires and leaves the logic behind every port as the
+base has it. Placement keeps the platform's estimates, since scaled
+estimates there moved the timing-driven placement and made it worse.
 
 The single extraction model of the routed repair serves both corners, so
 the fast corner reads more capacitance there than sign-off does, and hold
 looks about 0.04 ns better than it is. The hold margin of 0.08 ns covers
 that, and the timing ECO repairs hold on the fast corner's own scale.
 
-Data slews are held under 0.5 ns from the clock tree on. The slow
-library's delay tables have input slew points no more than 0.31 ns apart up
-to 0.64 ns, and 0.62 and 1.24 ns apart above it, where a delay is
-interpolated over a wide step. The limit keeps every arc below the 0.64 ns
-point with a fifth in hand, since the repair's own reading of a slew can be
-that much under sign-off's. Without the limit, a ``nand4_1`` on a 53 fF net
-of the recurrence had a slew of 0.99 ns at sign-off.
+Sign-off holds data slews to the slow library's limit of 2.507 ns and loads
+to 0.3 pF. The repairs keep data slews under 1.0 ns: the library's delay and
+constraint tables step from 1.263 ns straight to 2.507 ns, and the limit
+keeps every arc below that step with a fifth in hand, since the repair's
+reading of a slew can be that much under sign-off's. Loads are kept 15%
+under 0.3 pF, since sign-off reads 1.106 times the router's capacitance. A
+limit of 0.5 ns, which release 1.0 used, put 5,156 buffers into 4,468 nets
+behind the tree and changed nothing at sign-off.
 
 Port budgets
 ~~~~~~~~~~~~

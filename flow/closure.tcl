@@ -6,6 +6,7 @@ set reports $::env(CLOSURE_REPORTS)
 set setup_margin $::env(CLOSURE_SETUP_MARGIN)
 set hold_margin $::env(CLOSURE_HOLD_MARGIN)
 source [file join [file dirname [info script]] signoff_parasitics.tcl]
+source $::env(ROUTER_COMMANDS)
 
 # Read both corners and the routed design
 define_corners slow fast
@@ -23,7 +24,7 @@ set_mode func
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 set_max_capacitance 0.255 [current_design]
-set_max_transition 0.5 [current_design]
+set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 set_mode shift
 foreach corner {slow fast} {
   define_scene ${corner}_shift -mode shift -liberty [lmap library [get_libs *_${corner}_*] {get_name $library}]
@@ -31,28 +32,47 @@ foreach corner {slow fast} {
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set_max_capacitance 0.255 [current_design]
-set_max_transition 0.5 [current_design]
+set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 source [file join [file dirname [info script]] parasitics.tcl]
+
+# Count broken limits at the library's own, which sign-off holds the design to
+set library_slew_limit 2.5074
+set library_load_limit 0.3
 
 # Report both modes on the parasitics that sign-off reads: 1.12 and 0.88 times the capacitance at the
 # slow and fast corner, over an extraction that reads 0.9875 times the router's own
 proc report_slack {stage} {
   set worst {}
   foreach mode {func shift} suffix {{} _shift} {
+    set_mode $mode
     set setup [tcl::mathfunc::min {*}[lmap corner {slow fast} {worst_slack -max -scene $corner$suffix}]]
     set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {worst_slack -min -scene $corner$suffix}]]
-    puts [format "closure.tcl: %s, %s setup %.3f ns, total %.3f ns at the slow corner, hold %.3f ns" $stage $mode \
-      $setup [total_negative_slack -max -scene slow$suffix] $hold]
-    lappend worst $setup $hold
+    set_max_transition $::library_slew_limit [current_design]
+    set_max_capacitance $::library_load_limit [current_design]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
+    set_max_capacitance 0.255 [current_design]
+    puts [format "closure.tcl: %s, %s setup %.3f ns, total %.3f ns at the slow corner, hold %.3f ns, %d limits broken" $stage $mode \
+      $setup [total_negative_slack -max -scene slow$suffix] $hold $limits]
+    lappend worst $setup $hold $limits
   }
+  puts [format "closure.tcl: %s, standard-cell area %.0f um2" $stage [expr {[rsz::design_area] * 1e12 - $::macro_area}]]
   return $worst
+}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
 }
 set gap $::env(CLOSURE_EXTRACTION_GAP)
 set scales {slow 1.12 fast 0.88}
 read_signoff_parasitics $reports/before $kit/rcx_patterns.rules $gap $scales
 set before [report_slack "before"]
 set_mode func
-report_failing_paths -format tsv -slack_max $setup_margin -file $reports/failing_before.tsv
+write_late_paths $reports/failing_before.tsv -slack_max $setup_margin
 
 # Note every cell's place and status and every net's pins as the routed design has them
 proc net_pins {net} {
@@ -153,15 +173,22 @@ check_placement -verbose
 read_signoff_parasitics $reports/after $kit/rcx_patterns.rules $gap $scales
 set after [report_slack "after"]
 set_mode func
-report_failing_paths -format tsv -slack_max $setup_margin -file $reports/failing_after.tsv
+write_late_paths $reports/failing_after.tsv -slack_max $setup_margin
 
-# Keep the routed design as it came if the new wires cost setup. Rerouting the changed nets can
-# move the wires of late paths beside them, which once cost 0.2 ns.
-lassign $before func_setup - shift_setup -
-lassign $after new_func_setup - new_shift_setup -
-if {$new_func_setup < min($func_setup, $setup_margin) - 0.01 || $new_shift_setup < min($shift_setup, $setup_margin) - 0.01} {
+# Keep the routed design as it came if any figure got worse: setup or hold in either mode beyond 0.01 ns
+# and 0.005 ns, or more broken limits. Rerouting the changed nets can move the wires of late paths
+# beside them, which once cost 0.2 ns.
+set worse {}
+foreach mode {func shift} first {0 3} {
+  lassign [lrange $before $first [expr {$first + 2}]] old_setup old_hold old_limits
+  lassign [lrange $after $first [expr {$first + 2}]] new_setup new_hold new_limits
+  if {$new_setup < min($old_setup, $setup_margin) - 0.01} { lappend worse "$mode setup" }
+  if {$new_hold < min($old_hold, $hold_margin) - 0.005} { lappend worse "$mode hold" }
+  if {$new_limits > $old_limits} { lappend worse "$mode limits" }
+}
+if {[llength $worse]} {
   file copy -force $::env(CLOSURE_INPUT) $::env(CLOSURE_OUTPUT)
-  puts "closure.tcl: setup worse after the ECO, so the routed design is kept as it came in $::env(CLOSURE_OUTPUT)"
+  puts "closure.tcl: [join $worse {, }] worse after the ECO, so the routed design is kept as it came in $::env(CLOSURE_OUTPUT)"
 } else {
   write_db $::env(CLOSURE_OUTPUT)
   puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT)"

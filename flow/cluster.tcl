@@ -152,3 +152,6 @@ puts [format "cluster.tcl: %d registers, %d settings and %d gates, %.0f um2, in 
   $registers $settings [expr {[dict size $members] - $registers - $settings}] $area \
   [expr {($x2 - $x1) / $dbu}] [expr {($y2 - $y1) / $dbu}] [expr {$x1 / $dbu}] [expr {$x4 / $dbu}] [expr {($x3 - $x2) / $dbu}]]
 
+
+# Band the SRAM read registers at their pin edges
+source [file join [file dirname [info script]] macro_registers.tcl]

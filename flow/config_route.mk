@@ -1,24 +1,55 @@
 # Clock tree, routing and finishing settings of the pattern search engine
 
-# Constraints read again behind the tree, with the shift mode for its hold repair
-export BLOCK_SDC = $(PROJECT_ROOT)/constraints/pse_func.sdc
+# Constraints read again behind the tree, with the shift mode for its hold repair. The repairs read
+# the ECO revision's port budgets, the longer ones outside the block, since the ECO round adds only
+# repeaters to the report wires and leaves the logic behind every port as the base has it.
+export BLOCK_SDC = $(PROJECT_ROOT)/eco/pse_eco_func.sdc
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/pse_shift.sdc
 
-# Clock tree within the fanout limit of 8, with its skew bounded, and repair behind it
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+# Clock tree within the fanout limit of 8, with its skew bounded, and repair behind it. The tree aims
+# at slews a third longer than the library's default (load ratio 0.8), which cut its power by 16% on
+# run p9's placement; sign-off holds the clock pins' slew to 150 ps at the typical corner, where
+# release 1.0 read 63 ps.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -load_ratio 0.8
 export SKIP_CTS_REPAIR_TIMING = 1
+
 export POST_CTS_TCL = $(FLOW_SOURCE)/cts.tcl
+
+# Data slew limit of every repair: a fifth under the slow library's index point of 1.263 ns, above which
+# its tables take one step to 2.507 ns, for the repair's reading of a slew against sign-off's
+export DATA_SLEW_LIMIT = 1.0
 
 # Slow corner's wire estimates behind the tree, at the capacitance that sign-off reads on the routed
 # design: 1.27 times the platform's estimate on the placement of run k1 (runs, Correlation)
 export ESTIMATE_SCALE_SLOW = 1.27
 
-# Margins behind the tree. The slow corner's wire estimates are scaled there to what sign-off reads
-# once the design is routed, and the setup margin makes the repair work on every path within 0.6 ns
-# of the clock, while cells can still move. With 0.3 the state update missed sign-off by 0.08 ns;
-# 0.6 met it by the most of the margins tried (runs, Closure of functional setup).
-export SETUP_SLACK_MARGIN = 0.6
+# Margins behind the tree. On run n's final layout sign-off read every end outside the state update
+# at most 0.09 ns later than the scaled estimates, so the repairs keep 0.1 ns. The state update's
+# ends read up to 0.17 ns later, and the layout still changes after this repair, so its registers
+# get 0.5 ns more from a setup uncertainty on their clock pins (flow/recurrence_margin.tcl). With a
+# margin of 0.3 ns there it missed sign-off by 0.08 ns; 0.6 met it (runs, Closure of functional setup).
+# The capture banks' inputs read up to 0.47 ns later than their estimates on run p2's layout, so
+# their clock pins get 0.4 ns more.
+export SETUP_SLACK_MARGIN = 0.1
+export RECURRENCE_SETUP_MARGIN = 0.5
+export CAPTURE_SETUP_MARGIN = 0.4
+export CORE_SETUP_UNCERTAINTY = 0.218
 export HOLD_SLACK_MARGIN = 0.08
+
+# Effort and price of time in area of the setup repair behind the tree, where the state update's
+# ends are nearly all that miss
+export TREE_REPAIR_EFFORT = high
+export TREE_AREA_PER_PERIOD = 3
+
+# Setup slack over which a data cell behind the tree takes a smaller size, and how far the worst
+# slack may fall for it
+export RECOVERY_SLACK = 1.0
+export RECOVERY_TOLERANCE = 0.05
+
+# Setup slack over which a data cell behind the tree takes a smaller size, and how far the worst
+# slack may fall for it
+export RECOVERY_SLACK = 1.0
+export RECOVERY_TOLERANCE = 0.05
 
 # Global routing, with antennas repaired on the guides
 export SKIP_ANTENNA_REPAIR = 1

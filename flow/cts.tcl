@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 set_mode func
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] recurrence_margin.tcl]
 source [file join [file dirname [info script]] late_estimates.tcl]
 estimate_parasitics -placement
 
@@ -16,14 +17,18 @@ report_clock_skew -hold
 puts "cts.tcl: before repair, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # Keep loads 15% under their limits to the end of the flow, since sign-off reads 1.106 times the
-# router's extracted capacitance at the slow corner. Keep data slews under
-# 0.5 ns, where the slow library's tables are still finely stepped, so that no weak cell drives
-# a long net.
+# router's extracted capacitance at the slow corner. Keep slews a fifth under the library's limit,
+# since the repair's reading of a slew can be that much under sign-off's.
 set_max_capacitance 0.255 [current_design]
-set_max_transition 0.5 [current_design]
+set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 repair_design
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners. Nearly all ends that miss their target here are the state
+# update's, so the setup repair may take more rounds and pay more area for time than by default: at
+# the default effort and price it stopped 0.5 ns short of the state update's margin. The price goes
+# back to the default for the later stages, which keep it in the database.
+source $::env(ROUTER_COMMANDS)
+set_repair_effort $::env(TREE_REPAIR_EFFORT) $::env(TREE_AREA_PER_PERIOD)
 repair_timing_helper -setup
 repair_timing_helper -hold
 puts "cts.tcl: functional repair, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
@@ -39,23 +44,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts.tcl: both modes before shift repair, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 repair_timing_helper -hold
+puts "cts.tcl: both modes after shift repair, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
-# Check setup with both modes loaded, and mend it where the hold cells took some
-set setup [worst_slack -max]
-puts "cts.tcl: both modes after shift repair, setup [format %.3f $setup] ns, hold [format %.3f [worst_slack -min]] ns"
-if {$setup < 0} {
+# Give back area where paths have slack to spare
+source [file join [file dirname [info script]] recovery.tcl]
+
+# Check setup with both modes loaded, and mend it where the hold cells and the smaller cells took some
+if {[worst_slack -max] < 0} {
   repair_timing_helper -setup
+  repair_timing_helper -hold
 }
+set_repair_effort normal 1.2
 
-# Put an antenna diode beside the port buffer of each input. The abstract that the top reads has no
-# antenna figures, so the top's router can't judge the wire that it brings to an input pin, and the
-# diode keeps that wire's ratio within the rule.
+# Put an antenna diode beside the port buffer or clock root of each input. The abstract then states
+# a diffusion area on every input pin beside its gate area, so the top's router counts each input as
+# protected and can bring a wire of any length and layer to it without a diode of its own.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
   set readers [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   if {![llength $readers]} continue
   set diode [odb::dbInst_create $block $diode_master "[regsub {\[(\d+)\]$} [$bterm getName] {_\1}]_diode"]

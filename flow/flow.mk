@@ -22,7 +22,8 @@ sram_limit = s/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/
 # Sign-off's extractor reads 0.9875 times the router's capacitance on the same nets (runs,
 # Correlation of the extractions). The timing ECO and the hand-off views time the design with it.
 EXTRACTION_GAP := 0.9875
-CLOSURE_SETTINGS := CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGIN=0.03 CLOSURE_HOLD_MARGIN=0.05
+DATA_SLEW_LIMIT := $(shell sed -n 's/^export DATA_SLEW_LIMIT = //p' flow/config_route.mk)
+CLOSURE_SETTINGS := DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGIN=0.08 CLOSURE_HOLD_MARGIN=0.05
 
 # Extraction rules for the routed repair, scaled to the capacitance that sign-off reads at the slow
 # corner: its own factor of 1.12, times 0.9875 for its extractor over the router's on the same nets
@@ -32,11 +33,11 @@ SIGNOFF_CAPACITANCE_SCALE := 1.106
 # its settings at every stage, so both settings files key the floorplan and everything after it.
 content_key = $(firstword $(shell (echo '$(1)'; sha256sum $(2)) | sha256sum))
 synth_key := $(call content_key,$(SYNTH_PARAMETERS),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
-floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/config_route.mk flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl)
-place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/scan_stitch.tcl flow/release_cluster.tcl tools/write_def.tcl)
-cts_key := $(call content_key,$(place_key),flow/cts.tcl flow/late_estimates.tcl constraints/pse_shift.sdc)
+floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/config_route.mk flow/floorplan.tcl flow/scan_replace.tcl flow/ties.tcl flow/recurrence_margin.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl)
+place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/release_cluster.tcl tools/write_def.tcl)
+cts_key := $(call content_key,$(place_key),flow/cts.tcl flow/recovery.tcl tools/router_commands.tcl flow/late_estimates.tcl eco/pse_eco_func.sdc constraints/pse_shift.sdc)
 route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/antennas.tcl tools/route_repair.tcl scripts/scale_rules.tcl)
-closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/signoff_parasitics.tcl)
+closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/signoff_parasitics.tcl tools/router_commands.tcl)
 final_key := $(call content_key,$(closure_key),tools/write_def.tcl)
 picture_key := $(call content_key,$(final_key),scripts/layout_picture.tcl)
 views_key := $(call content_key,$(final_key) $(EXTRACTION_GAP),flow/views.tcl flow/signoff_parasitics.tcl scripts/views_constraints.tcl constraints/pse_func.sdc constraints/pse_shift.sdc)
@@ -113,7 +114,7 @@ $(FLOW_STAMPS)/closure: $(call stale,closure,$(closure_key)) | $(FLOW_STAMPS)/ro
 	@rm -rf $(FLOW_DIR)/closure && mkdir -p $(FLOW_DIR)/closure
 	@$(call logged,$(FLOW_LOGS)/closure.log,$(CLOSURE_SETTINGS) CLOSURE_INPUT=$(FLOW_RESULTS)/5_route_repaired.odb \
 	  CLOSURE_OUTPUT=$(FLOW_RESULTS)/5_route.odb CLOSURE_REPORTS=$(FLOW_WORK)/closure CLOSURE_SRAM_VIEWS=$(FLOW_WORK)/views \
-	  BLOCK_SDC=constraints/pse_func.sdc SHIFT_SDC=constraints/pse_shift.sdc KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(KIT_DIR) \
+	  BLOCK_SDC=eco/pse_eco_func.sdc SHIFT_SDC=constraints/pse_shift.sdc KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(KIT_DIR) \
 	  TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef $(call layout_script,flow/closure.tcl))
 	@grep -h "closure.tcl:" $(FLOW_LOGS)/closure.log
 	@grep -h "Total number of violations\|DRT-0199" $(FLOW_LOGS)/closure.log | tail -1

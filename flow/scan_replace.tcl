@@ -28,3 +28,7 @@ foreach inst [$block getInsts] {
   incr count
 }
 puts "scan_replace.tcl: $count flops replaced by scan flops"
+
+# Share the ties of the SRAM pins, and give the recurrence its margin for the stages that follow
+source [file join [file dirname [info script]] ties.tcl]
+source [file join [file dirname [info script]] recurrence_margin.tcl]

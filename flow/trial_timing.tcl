@@ -1,5 +1,6 @@
 # Timing of the state update trial
 
+source $::env(ROUTER_COMMANDS)
 read_liberty $::env(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_db $::env(TRIAL_DB)
 read_sdc $::env(TRIAL_SDC)
@@ -53,6 +54,6 @@ puts $report "trial: worst path [format %d $levels] cells after the launching re
 puts $report $path
 
 # Where the time goes on each register that misses
-with_output_to_variable failures { report_failing_paths -format tsv -max_count 20 }
+set failures [late_paths -max_count 20]
 puts $report $failures
 close $report

@@ -80,3 +80,16 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the reset synchronizers"
+
+# Targets of release 1.1: standard-cell area, power no higher than release 1.0's, and setup margin
+[[goal]]
+figure = "cell_area_um2"
+max = 785000
+
+[[goal]]
+figure = "power_mw"
+max = 13.124
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050

@@ -66,3 +66,16 @@ reason = "asserted asynchronously, released through the reset synchronizers"
 [[fault]]
 patch = "tests/faults/write_during_pass.patch"
 fails = "bench"
+
+# Targets of release 1.1: standard-cell area, power no higher than release 1.0's, and setup margin
+[[goal]]
+figure = "cell_area_um2"
+max = 780000
+
+[[goal]]
+figure = "power_mw"
+max = 13.114
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050
