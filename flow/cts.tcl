@@ -17,8 +17,8 @@ report_clock_skew -hold
 puts "cts.tcl: before repair, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
 # Keep loads 15% under their limits to the end of the flow, since sign-off reads 1.106 times the
-# router's extracted capacitance at the slow corner. Keep slews a fifth under the library's limit,
-# since the repair's reading of a slew can be that much under sign-off's.
+# router's extracted capacitance at the slow corner. Keep data slews a fifth under the slow library's
+# table point of 1.263 ns, since the repair's reading of a slew can be that much under sign-off's.
 set_max_capacitance 0.255 [current_design]
 set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 repair_design
