@@ -273,3 +273,66 @@ table give the failing paths, the cause and the fix.
      -
      -
      - Closure
+   * - p1, margin where it is needed, slew limit 2.0 ns
+     - sign-off timing
+     - -0.507
+     - -10.2
+     - +0.102
+     - 77
+     - 0
+     - 770,641 (global route)
+     - Area recovery
+   * - p1s, p1 with the 0.5 ns slew limit
+     - global route
+     -
+     -
+     -
+     - 5,042
+     -
+     -
+     - Area recovery
+   * - p2, slew limit 1.0 ns, high effort behind the tree
+     - sign-off timing
+     - +0.041
+     - 0
+     - +0.027
+     - 39
+     - 0
+     - 772,103 (routed repair)
+     - Area recovery
+   * - p4, repairs at the ECO revision's port budgets
+     - sign-off
+     - +0.084
+     - 0
+     - +0.109
+     - 88
+     - 0
+     - 782,177
+     - Area recovery
+   * - p7, recovery behind the tree
+     - sign-off
+     - +0.187
+     - 0
+     - +0.113
+     -
+     - 0
+     - 766,965
+     - Area recovery
+   * - p9, fill input registers at their pins
+     - sign-off timing
+     - +0.153
+     - 0
+     - +0.107
+     -
+     - 0
+     - 769,659
+     - Area recovery
+   * - p11, clock tree at load ratio 0.8, release 1.1
+     - sign-off
+     - +0.116
+     - 0
+     - +0.040
+     - 26
+     - 0
+     - 771,407
+     - Area recovery
