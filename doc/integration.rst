@@ -102,7 +102,8 @@ cycles (320 ns). The block releases each reset through its own synchronizer,
 so the top may release the pins at any time.
 
 The insertion delay of each tree, from the clock pin to the clock pins of the
-registers and SRAMs, was measured on the final layout of run n by
+registers and SRAMs, was measured on the final layout of run p11 (release
+1.1) by
 ``scripts/clock_report.tcl`` (``make reports``), at the midpoint of each
 sink's early and late arrival, in the functional mode. The ECO revision has
 the same trees.
@@ -118,36 +119,39 @@ the same trees.
    * - ``core_clk``
      - slow
      - 4,861 registers, 8 SRAMs
-     - 1.474 / 1.579 / 1.786
-     - 0.312
+     - 1.893 / 2.045 / 2.255
+     - 0.362
    * - ``core_clk``
      - typical
      - 4,861 registers, 8 SRAMs
-     - 0.953 / 1.025 / 1.190
-     - 0.237
+     - 1.192 / 1.297 / 1.416
+     - 0.224
    * - ``core_clk``
      - fast
      - 4,861 registers, 8 SRAMs
-     - 0.655 / 0.708 / 0.846
-     - 0.192
+     - 0.794 / 0.869 / 0.957
+     - 0.163
    * - ``ring_clk``
      - slow
      - 268 registers
-     - 1.074 / 1.118 / 1.229
-     - 0.155
+     - 1.252 / 1.295 / 1.549
+     - 0.297
    * - ``ring_clk``
      - typical
      - 268 registers
-     - 0.699 / 0.724 / 0.778
-     - 0.079
+     - 0.823 / 0.852 / 1.064
+     - 0.242
    * - ``ring_clk``
      - fast
      - 268 registers
-     - 0.490 / 0.503 / 0.523
-     - 0.033
+     - 0.576 / 0.596 / 0.773
+     - 0.197
 
 The port registers arrive within the bounds that sign-off's clocks check
-holds them to.
+holds them to. Nearly all registers stand behind one of the 106 clock gates
+of ``core_clk``, and the skew comes from the spread of those branches (their
+mean insertion runs from 1.908 to 2.231 ns at the slow corner); the SRAM
+clock pins lie at 1.938 to 2.027 ns, inside that spread.
 
 The Liberty views include this insertion delay, so your clock tree should
 balance to the block's clock pins with the views' latency.
@@ -258,8 +262,8 @@ at those crossings: 392 feed points for each rail (``signoff/pse.feeds.toml``,
 generated from the final DEF by ``scripts/feed_points.tcl``).
 
 The specification allows 3% of static drop on each rail. The block's own drop
-at its feed points is 0.371 mV (0.03%) on VDD and 0.442 mV (0.04%) on
-VSS at 13.1 mW in the base revision, and the same in the ECO revision at 13.1 mW, so the top's grid
+at its feed points is 0.441 mV (0.04%) on VDD and 0.544 mV (0.05%) on
+VSS at 12.9 mW in the base revision, and the same in the ECO revision at 12.9 mW, so the top's grid
 down to those points must keep within what is left of the 3%.
 
 Fill and density
@@ -267,7 +271,7 @@ Fill and density
 
 The block carries filler cells in every free site but no metal or active
 fill, so the kit's density rules are not met on the block alone (for
-example Metal2 at 14.4% against a minimum of 35%). Your fill step must cover
+example Metal2 at 14.4% against a minimum of 35% on release 1.0's layout). Your fill step must cover
 the block's area with the rest of the die, on every layer from Activ to
 TopMetal1, outside the southeast keep-out.
 

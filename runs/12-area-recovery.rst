@@ -276,7 +276,9 @@ placement, its power read at the slow corner on the estimates:
      - 3.11
      - 6.76
 
-p11 builds the tree at the load ratio of 0.8. Sign-off read 12.867 mW,
+p11 builds the tree at the load ratio of 0.8. At sign-off its clock tree
+cells took 4.82 mW against p9's 5.04 mW, and the registers 6.90 against 6.92
+mW. Sign-off read 12.867 mW,
 setup +0.116 ns and hold +0.040 ns at 771,407 um2, and its clocks and
 electrical checks passed. Its timing ECO read +0.047 ns after rerouting
 and was taken back, so hold stays at the routed repair's +0.040 ns.
@@ -316,6 +318,31 @@ p11's settings are release 1.1. Against run n:
    * - Setup / hold ns, sign-off
      - +0.063 / +0.111
      - +0.116 / +0.040
+
+The tree is slower and more skewed for it: insertion 2.044 ns and skew
+0.362 ns at the slow corner (run n: 1.578 and 0.312 ns), and a clock slew of
+118 ps at the typical corner against sign-off's 150 ps (run n: 63 ps).
+
+Release runs
+------------
+
+One ``make signoff`` on a clean checkout of commit 81c594b built p11 and its
+ECO round again, to the same figures, printed SIGNOFF PASS for both
+configurations with the goals of release 1.1, and passed every own check, in
+3,400 s. The release runs (``--release``) at commit 298011e passed again:
+
+.. code-block:: text
+
+   SIGNOFF PASS pse: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS pse-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The ECO round on p11 added 211 repeaters and one antenna diode and resized,
+moved or removed nothing (sign-off's frozen check counts 211 cells and 257
+rerouted nets). With the fill input registers beside their pins, the fill
+input paths of the ECO revision at 4.0 ns keep over 1.5 ns (run n: +0.223
+ns). The functional recovery slack of the core reset fell from +1.649 to
++0.220 ns at the slow corner, and the shift mode's reset path, bound to one
+core period, from +1.970 to +0.196 ns.
 
 Not done: the core reset still leaves its synchronizer through about 30
 buffers in series (recovery slack about +1 ns), and the state vector's and
