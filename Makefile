@@ -10,14 +10,16 @@ all: final
 include flow/flow.mk
 include eco/eco.mk
 include flow/handoff.mk
+include eco/metal_fix/metal_fix.mk
 include tests/checks.mk
+include tests/units.mk
 
 # Testbench, coverage, lock and mutants, without a layout
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Continuous integration: the function checks, the flow through placement and its own checks
-ci: function place early equiv check-floorplan check-floorplan-bad
+# Continuous integration: the function checks of both RTL versions, the flow through placement and its own checks
+ci: function metal-fix-bench test-config-regs test-config-regs-bad place early equiv check-floorplan check-floorplan-bad
 	@echo "ci: passed"
 
 # Supply feed points of the static drop, from the final DEF
@@ -64,4 +66,4 @@ handoff: views views-eco views-check pin-tables reports
 	@echo "handoff: base views in build/flow/views/handoff, ECO views in $(ECO_VIEWS), reports in $(REPORTS_DIR)"
 
 clean:
-	rm -rf build/flow build/eco build/signoff build/trial build/checks build/checks-eco build/reports
+	rm -rf build/flow build/eco build/signoff build/trial build/checks build/checks-eco build/reports build/metal-fix build/units

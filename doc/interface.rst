@@ -430,6 +430,9 @@ capture. Capture reads and writes are also refused while the fill is open
 or an accepted word is still being written.
 A refused access changes nothing and returns status refused.
 
+The metal fix of the base or ECO revision differs from it only in ``ID`` and
+``DROPPED``, as the table gives.
+
 .. list-table::
    :header-rows: 1
 
@@ -440,7 +443,8 @@ A refused access changes nothing and returns status refused.
    * - 0x0000
      - ``ID``
      - R
-     - 31:16 ``0x5053``, 15:8 number of counters, 7:0 version 1
+     - 31:16 ``0x5053``, 15:8 number of counters, 7:0 version (1 in the
+       base and ECO revisions, 2 in their metal fixes)
    * - 0x0001
      - ``CONTROL``
      - W
@@ -469,7 +473,9 @@ A refused access changes nothing and returns status refused.
    * - 0x0007
      - ``DROPPED``
      - R
-     - 15:0 records dropped by stops since the core reset
+     - 15:0 records dropped by stops since the core reset. The base and
+       ECO revisions wrap modulo 65,536. Their metal fixes hold at 65,535,
+       so a stop that would carry the count past 65,535 leaves 65,535.
    * - 0x0008
      - ``WINDOW_BASE``
      - RW

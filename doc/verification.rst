@@ -148,3 +148,67 @@ each of them.
        every reset. Before that edge, ``row_valid`` reaches only a register
        that is held in reset and a table read whose data the next read
        replaces.
+
+Metal fix
+---------
+
+The metal fix of both revisions holds ``DROPPED`` at 65,535 and reads
+version 2 in ``ID``. Its RTL and testbench are copies of ``rtl/`` and
+``tb/`` that ``make metal-fix`` patches in ``build/metal-fix/`` from
+``eco/metal_fix/``, and makes again whenever a source or a patch changes.
+The testbench patch changes only the reference model, so the same twelve runs
+check the new ``ID`` at every start-up and in ``config``, and ``DROPPED``
+after every stop in ``fill_pass``, in ``config`` and after the resets. Their
+time is that of the base revisions. You run them on the patched RTL with
+``make metal-fix-bench``, and coverage and mutants with
+``make metal-fix-function``.
+
+No run of the testbench comes near the limit, since a stop drops at most 31
+records and the limit takes over 2,000 stops. The limit is tested at the unit
+level instead. ``tests/config_regs_tb.sv`` drives the ``flush`` and
+``flush_dropped`` ports of ``config_regs`` directly and reads the registers
+through its bridge port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What must be read
+   * - Core reset
+     - ``ID`` is ``0x5053`` with the number of counters and version 2,
+       ``DROPPED`` is 0
+   * - Stops of 31 records up to 65,534, then a stop of none
+     - 65,534
+   * - A stop of one record
+     - 65,535
+   * - Stops of 31 records and of none
+     - 65,535
+   * - Core reset, stops up to 65,534, then a stop of 17 records
+     - 65,535
+   * - A stop of one record
+     - 65,535
+
+``make test-config-regs`` runs the test on the patched RTL and passes when
+it prints ``config regs: PASS``. ``make test-config-regs-bad`` runs it on
+the base RTL, where it must fail with ``DROPPED`` wrapped to 15 after the
+stop past the limit and with version 1 in ``ID``. It then runs it on two
+mutants of the saturation (``tests/cases/``), which must fail too. Both
+targets run in CI and take about a second.
+
+The mutant draw of the metal fix's configuration catches 28 of 30 and 19 of
+20, with the three survivors listed above, and draws nothing in the
+saturation. The two mutants below were made by hand in the draw's form and
+applied to the patched RTL. All twelve runs of the testbench pass with each
+of them, and the unit test fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the unit test reads
+   * - The saturation's condition (``dropped_sum[16]``) stuck at 0
+     - ``DROPPED`` wraps, 30 after one more stop at the limit and 15 after
+       the stop past it
+   * - Bit 0 of the held value (``16'hFFFF``) inverted
+     - ``DROPPED`` holds at 65,534 after every stop that would carry it past
+       65,535

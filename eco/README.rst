@@ -4,7 +4,10 @@ ECO revision
 The ECO revision of the pattern search engine is made by a script from the
 routed base layout. The RTL, the synthesis and the base layout scripts stay
 as they are, so the base database is rebuilt unchanged and the ECO round then
-runs on it. No RTL or test change is needed, so this folder holds no patch.
+runs on it. The ECO revision needs no RTL or test change. The metal fix of
+both revisions changes the RTL and the reference model by the patches in
+``metal_fix/``, which ``make metal-fix`` applies to copies of ``rtl/`` and
+``tb/`` in ``build/metal-fix/``.
 
 What changes
 ------------

@@ -1,0 +1,63 @@
+# Sign-off of the pattern search engine, ECO metal fix
+
+include = ["signoff/pse.limits.toml", "signoff/pse.feeds.toml"]
+design = "design-metal-fix.json"
+patience = 3
+
+# Layout: [vars] and [files] of the ECO metal-fix layout go here
+
+# Modes, with the revised port budgets
+[[mode]]
+name = "func"
+sdc = ["eco/pse_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/pse_eco_shift.sdc"]
+
+# Revised budgets of the fill and report streams: the [[timing.port]] tables of the ECO revision go here
+
+# Frozen base layers: [frozen] against the ECO layout goes here
+
+# SRAMs of the kit
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The SRAM views state the read data's load limit in farads where the library counts in picofarads.
+[[timing.macro_pin]]
+name = ["u_capture_store.u_capture_bank*.u_macro/A_DOUT*", "u_class_lookup.u_class_table*.u_macro/A_DOUT*"]
+reason = "the views give 6.4e-14 pF, which no cell meets; the constraints set the 64 fF at which the load tables end"
+
+# Scan is inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+# Crossings of the register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.request", "u_ring_bridge.acknowledge", "u_core_reset_sync.second_stage"]
+reason = "four-phase request and acknowledge, and the synchronized core reset that tells the ring half the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.held_address", "u_ring_bridge.held_write", "u_ring_bridge.held_write_data", "u_ring_bridge.held_read_data", "u_ring_bridge.held_refused"]
+gated_by = ["u_ring_bridge.u_request_sync", "u_ring_bridge.u_acknowledge_sync"]
+reason = "held stable by the handshake while the other half reads them"
+
+# Resets
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester holds both reset pins inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the reset synchronizers"
+
+# Targets of the ECO metal fix: the [[goal]] tables go here

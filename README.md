@@ -149,7 +149,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through placement, the early sign-off of the placed design,
+checks, the metal fix's testbench on its patched RTL, the unit test of the
+configuration registers on the metal fix with its failing case on the base
+RTL, the flow through placement, the early sign-off of the placed design,
 an equivalence proof of the placed netlist against the RTL, and the
 floorplan check with its failing case. `make signoff` rebuilds both
 revisions from a clean checkout to GDS, runs both sign-off configurations
@@ -177,10 +179,10 @@ generated file and can be a link to a cache folder.
 | `tb/` | Reference model and self-checking testbench |
 | `constraints/` | Constraints of the functional and scan shift modes |
 | `flow/` | Floorplan, pins, power grid, scan, clock tree, routing and timing ECO hooks, and the flow's make targets |
-| `eco/` | The ECO revision's script, pins and constraints |
+| `eco/` | The ECO revision's script, pins and constraints, and the metal fix's RTL and test patches |
 | `tools/` | Everything that names a tool: synthesis script, make include, versions |
 | `scripts/` | Floorplan check, layout picture, feed points, extraction rules, hand-off reports and pin tables |
-| `tests/` | Scan shift and reset checks of the final netlist, and their damaged cases |
+| `tests/` | Scan shift and reset checks of the final netlist, the configuration registers' unit test, and their failing cases |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | Plan, interface specification, design review, verification, integration notes and pin tables |
 | `runs/` | Table and records of the runs that decided something, and sign-off excerpts |
