@@ -62,7 +62,7 @@ signoff: final eco
 
 # Hand-off of both revisions: GDS, LEF, Liberty for each corner, netlist, SPEF and constraints, the pin
 # tables, and the timing and IR reports of the last sign-off runs
-handoff: views views-eco views-check pin-tables reports
+handoff: views views-eco views-check views-compare pin-tables reports
 	@echo "handoff: base views in build/flow/views/handoff, ECO views in $(ECO_VIEWS), reports in $(REPORTS_DIR)"
 
 clean:

@@ -292,8 +292,47 @@ revision ``pse_eco_views_slow.sdc`` and ``pse_eco_views_fast.sdc``). The
 figures of the block itself are those of the sign-off reports, which come from
 sign-off's own extraction at the same scales.
 
-The views were not checked for the following: agreement of the Liberty models
-with flat timing of the block, the shift mode (the models cover the
+Timing views at the top
+-----------------------
+
+``make views-compare`` reads each revision's Liberty view at the slow and
+fast corners in a small top that holds the block as one cell. The top takes
+the block's clocks, uncertainty, derates, drivers, loads and port budgets as
+sign-off read them. Its outside registers are clocked at the mean insertion
+delay of the corner, and the block's clock pins at the clock's edge, as a
+top tree balanced to the views' latency gives them. The worst setup and hold
+slack of each port group is compared with the worst path that sign-off lists
+for the group's ports. The check fails on a missing view, a line that it
+cannot parse, or a difference over 50 ps from the one that
+``scripts/views_compare.causes`` documents.
+
+At setup every port group agrees with sign-off within 34 ps, at both corners
+and in both revisions. At hold the views read the input groups optimistic
+and the output groups pessimistic, by 75 to 100% of the derate spread (10%)
+times the mean insertion delay of the port's clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner ns
+     - Fast corner ns
+   * - ``core_clk``
+     - 0.204
+     - 0.087
+   * - ``ring_clk``
+     - 0.129
+     - 0.060
+
+This is because sign-off counts the hold budgets from the reference
+register's early arrival and times the block's own registers late, while the
+early tables of the views are within 2 ps of their late ones. You must keep
+the figure of the table as margin on the block's input hold, or time the
+ports flat with the hand-off netlist and SPEF. In the ECO revision a worse
+path inside the block hides every hold path from ``report_ready``, so
+sign-off lists no figure for that group.
+
+The views were not checked for the following: the shift mode (the models cover the
 functional mode only), agreement of the LEF abstract with the GDS at the top,
 and simulation or equivalence of the netlist written with the views. Sign-off
 checked its own export of the same layouts.

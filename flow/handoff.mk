@@ -17,7 +17,8 @@ report_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 port_corners := slow_1p08V_125C fast_1p32V_m40C
 clock_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: reports reports-base reports-eco reports-bad pin-tables pin-tables-bad views-eco views-check views-check-bad
+.PHONY: reports reports-base reports-eco reports-bad pin-tables pin-tables-bad views-eco views-check views-check-bad \
+  views-compare views-compare-bad
 
 reports-base reports-eco reports-bad views-eco $(ECO_VIEWS_STAMP): TOOL_THREADS = $(HANDOFF_THREADS)
 
@@ -257,3 +258,60 @@ views-check-bad: views
 	  grep -h "views_constraints_readback.tcl: FAIL" $(BAD_VIEWS)/$$name.log; \
 	done
 	@echo "views-check-bad: PASS, the damaged views and constraints were refused, as they must be"
+
+# Time each revision's Liberty views in a small top and compare its port groups with sign-off's.
+# Each entry is NAME:VIEWS FOLDER:PREFIX:SIGN-OFF RUN, so later revisions add an entry.
+COMPARE_THREADS ?= 2
+COMPARE_DIR := $(REPORTS_DIR)/views_compare
+COMPARE_REVISIONS ?= base:$(FLOW_DIR)/views/handoff:pse:$(SIGNOFF_RUN_BASE) eco:$(ECO_VIEWS):pse_eco:$(SIGNOFF_RUN_ECO)
+COMPARE_CAUSES ?= scripts/views_compare.causes
+
+# One comparison: $(call views_compare,LOG,VIEWS FOLDER,PREFIX,SIGN-OFF RUN,CORNER,WORK FOLDER)
+views_compare = KIT_DIR=$(KIT_DIR) COMPARE_VIEWS=$(2) COMPARE_PREFIX=$(3) COMPARE_RUN=$(4) COMPARE_CORNER=$(5) \
+  COMPARE_WORK=$(6) COMPARE_CAUSES=$(COMPARE_CAUSES) $(call layout_script,scripts/views_compare.tcl) > $(1) 2>&1
+
+views-compare views-compare-bad: TOOL_THREADS = $(COMPARE_THREADS)
+
+views-compare:
+	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)
+	@for case in $(COMPARE_REVISIONS); do \
+	  revision=$${case%%:*}; rest=$${case#*:}; folder=$${rest%%:*}; rest=$${rest#*:}; prefix=$${rest%%:*}; run=$${rest#*:}; \
+	  for corner in slow fast; do \
+	    log=$(COMPARE_DIR)/$${revision}_$$corner.log; \
+	    echo "views-compare: $$revision views against $$run at $$corner"; \
+	    $(call views_compare,$$log,$$folder,$$prefix,$$run,$$corner,$(COMPARE_DIR)/$${revision}_$$corner) || \
+	      { grep -h "views_compare.tcl: FAIL\|^Error" $$log; exit 1; }; \
+	    grep -h "views_compare.tcl: .* ps\|hidden" $$log | sed -e 's/^views_compare.tcl: /  /'; \
+	  done; \
+	done
+	@echo "views-compare: PASS, every port group of every revision is within 50 ps of sign-off, or of the documented difference"
+
+# The same without the fast view, with a damaged line in sign-off's table, and with one sign-off
+# slack moved by 0.3 ns, which must all fail
+COMPARE_BAD := $(REPORTS_DIR)/bad_compare
+compare_table := timing/func/slow_1p08V_125C/sta.tsv
+views-compare-bad:
+	@rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)/no_view $(COMPARE_BAD)/bad_line/timing/func/slow_1p08V_125C \
+	  $(COMPARE_BAD)/moved_slack/timing/func/slow_1p08V_125C
+	@test -f $(SIGNOFF_RUN_BASE)/$(compare_table) || { echo "views-compare-bad: FAIL, no sign-off table in $(SIGNOFF_RUN_BASE)"; exit 1; }
+	@ln -s $(abspath $(FLOW_DIR))/views/handoff/pse_slow.lib $(COMPARE_BAD)/no_view/pse_slow.lib
+	@for run in bad_line moved_slack; do ln -s $(abspath $(SIGNOFF_RUN_BASE))/report.json $(COMPARE_BAD)/$$run/report.json; done
+	@sed -e '0,/^slack\t/ s/^slack\t\(.*\)$$/slack \1/' $(SIGNOFF_RUN_BASE)/$(compare_table) > $(COMPARE_BAD)/bad_line/$(compare_table)
+	@awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "output setup" && $$6 == "fill_ready" { $$5 = sprintf("%.6f", $$5 - 0.3) } { print }' \
+	  $(SIGNOFF_RUN_BASE)/$(compare_table) > $(COMPARE_BAD)/moved_slack/$(compare_table)
+	@for run in bad_line moved_slack; do \
+	  if cmp -s $(SIGNOFF_RUN_BASE)/$(compare_table) $(COMPARE_BAD)/$$run/$(compare_table); then \
+	    echo "views-compare-bad: FAIL, the $$run damage changed nothing"; exit 1; fi; \
+	done
+	@for case in "no_view:$(COMPARE_BAD)/no_view:$(SIGNOFF_RUN_BASE):fast:no pse_fast.lib" \
+	    "bad_line:$(FLOW_DIR)/views/handoff:$(COMPARE_BAD)/bad_line:slow:cannot be parsed" \
+	    "moved_slack:$(FLOW_DIR)/views/handoff:$(COMPARE_BAD)/moved_slack:slow:fill_ready_out setup.*ps off"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; folder=$${rest%%:*}; rest=$${rest#*:}; run=$${rest%%:*}; rest=$${rest#*:}; \
+	  corner=$${rest%%:*}; message=$${rest#*:}; log=$(COMPARE_BAD)/$$name.log; \
+	  if $(call views_compare,$$log,$$folder,pse,$$run,$$corner,$(COMPARE_BAD)/$${name}_work); then \
+	    echo "views-compare-bad: FAIL, the comparison passed with $$name"; exit 1; fi; \
+	  grep -q "views_compare.tcl: FAIL.*$$message" $$log || \
+	    { echo "views-compare-bad: FAIL, $$name was not refused for '$$message'"; tail -5 $$log; exit 1; }; \
+	  echo "views-compare-bad: $$name: $$(grep -h -m1 'views_compare.tcl: FAIL' $$log)"; \
+	done
+	@echo "views-compare-bad: PASS, the missing view, the damaged table and the moved slack were refused, as they must be"
