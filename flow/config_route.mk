@@ -46,11 +46,6 @@ export TREE_AREA_PER_PERIOD = 3
 export RECOVERY_SLACK = 1.0
 export RECOVERY_TOLERANCE = 0.05
 
-# Setup slack over which a data cell behind the tree takes a smaller size, and how far the worst
-# slack may fall for it
-export RECOVERY_SLACK = 1.0
-export RECOVERY_TOLERANCE = 0.05
-
 # Global routing, with antennas repaired on the guides
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/antennas.tcl

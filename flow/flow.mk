@@ -34,7 +34,7 @@ SIGNOFF_CAPACITANCE_SCALE := 1.106
 content_key = $(firstword $(shell (echo '$(1)'; sha256sum $(2)) | sha256sum))
 synth_key := $(call content_key,$(SYNTH_PARAMETERS),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
 floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/config_route.mk flow/floorplan.tcl flow/scan_replace.tcl flow/ties.tcl flow/recurrence_margin.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl)
-place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/release_cluster.tcl tools/write_def.tcl)
+place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/release_cluster.tcl tools/write_def.tcl)
 cts_key := $(call content_key,$(place_key),flow/cts.tcl flow/recovery.tcl tools/router_commands.tcl flow/late_estimates.tcl eco/pse_eco_func.sdc constraints/pse_shift.sdc)
 route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/antennas.tcl tools/route_repair.tcl scripts/scale_rules.tcl)
 closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/signoff_parasitics.tcl tools/router_commands.tcl)
@@ -87,7 +87,7 @@ $(FLOW_STAMPS)/floorplan: $(call stale,floorplan,$(floorplan_key)) | $(FLOW_STAM
 $(FLOW_STAMPS)/place: $(call stale,place,$(place_key)) | $(FLOW_STAMPS)/floorplan
 	@echo "global placement, scan stitching and detailed placement"
 	@$(call logged,$(FLOW_LOGS)/place.log,$(run_flow) do-place)
-	@grep -h "scan_stitch.tcl:" $(FLOW_LOGS)/place.log
+	@grep -h "scan_stitch.tcl:\|reset_tree.tcl:" $(FLOW_LOGS)/place.log
 	@$(call logged,$(FLOW_LOGS)/place_def.log,DEF_INPUT=$(FLOW_RESULTS)/3_place.odb DEF_OUTPUT=$(FLOW_WORK)/pse_place.def \
 	  $(call layout_script,tools/write_def.tcl))
 	@echo $(place_key) > $@

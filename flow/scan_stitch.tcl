@@ -246,5 +246,8 @@ foreach gate $gates {
 }
 puts "scan_stitch.tcl: [llength $buffered] test ports buffered, $chain_count scan outputs gated by scan_mode"
 
+# Rebuild the reset distribution as balanced trees
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # Join the new cells to the supplies
 global_connect
