@@ -10,7 +10,8 @@ all: final
 include flow/flow.mk
 include eco/eco.mk
 include flow/handoff.mk
-include eco/metal_fix/metal_fix.mk
+include eco/metal_fix/sources.mk
+include eco/metal_fix/layout.mk
 include tests/checks.mk
 include tests/units.mk
 

@@ -154,7 +154,7 @@ Metal fix
 
 The metal fix of both revisions holds ``DROPPED`` at 65,535 and reads
 version 2 in ``ID``. Its RTL and testbench are copies of ``rtl/`` and
-``tb/`` that ``make metal-fix`` patches in ``build/metal-fix/`` from
+``tb/`` that ``make metal-fix-sources`` patches in ``build/metal-fix/`` from
 ``eco/metal_fix/``, and makes again whenever a source or a patch changes.
 The testbench patch changes only the reference model, so the same twelve runs
 check the new ``ID`` at every start-up and in ``config``, and ``DROPPED``

@@ -6,7 +6,7 @@ routed base layout. The RTL, the synthesis and the base layout scripts stay
 as they are, so the base database is rebuilt unchanged and the ECO round then
 runs on it. The ECO revision needs no RTL or test change. The metal fix of
 both revisions changes the RTL and the reference model by the patches in
-``metal_fix/``, which ``make metal-fix`` applies to copies of ``rtl/`` and
+``metal_fix/``, which ``make metal-fix-sources`` applies to copies of ``rtl/`` and
 ``tb/`` in ``build/metal-fix/``.
 
 What changes

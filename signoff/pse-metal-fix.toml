@@ -62,7 +62,7 @@ reason = "asserted asynchronously, released through the reset synchronizers"
 # The fault patches rtl/, so the patched copies are made again from it.
 [[fault]]
 patch = "tests/faults/write_during_pass.patch"
-build = "make metal-fix"
+build = "make metal-fix-sources"
 fails = "bench"
 
 # Targets of the metal fix: the [[goal]] tables go here

@@ -17,7 +17,7 @@ config_regs_test = ( \
   test $$status -eq 0 && grep -q "^config regs: PASS" $(2) )
 
 # DROPPED held at its limit and the ID version, on the metal fix's RTL
-test-config-regs: metal-fix
+test-config-regs: metal-fix-sources
 	@start=$$(date +%s); \
 	if $(call config_regs_test,$(METAL_FIX_DIR)/rtl,$(UNITS_DIR)/config_regs.log); then \
 	  echo "test-config-regs: PASS in $$(($$(date +%s) - start)) s"; \
@@ -25,7 +25,7 @@ test-config-regs: metal-fix
 
 # The same test on the base RTL, where DROPPED wraps and ID reads version 1, and on the metal fix with each
 # mutant of its saturation. Each must fail on its own message.
-test-config-regs-bad: metal-fix
+test-config-regs-bad: metal-fix-sources
 	@start=$$(date +%s); \
 	if $(call config_regs_test,rtl,$(UNITS_DIR)/base/config_regs.log); then \
 	  echo "test-config-regs-bad: FAIL, the test passed the base RTL"; exit 1; \

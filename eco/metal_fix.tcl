@@ -1,0 +1,482 @@
+# Metal fix on spare cells
+
+source [file join [file dirname [info script]] metal_fix_wires.tcl]
+read_db $::env(FIX_INPUT)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Tap the delta logic's ports at the registers' pins. An input takes the net on the pin, and an
+# output takes the pin itself.
+set taps {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  dict set taps "dropped_sum\[$bit\]" [list "u_config_regs.dropped\[$bit\]" D]
+  dict set taps "dropped_next\[$bit\]" [list "u_config_regs.dropped\[$bit\]" D]
+  dict set taps "address\[$bit\]" [list "u_config_regs.address\[$bit\]" Q]
+}
+dict set taps dropped_top [list "u_config_regs.dropped\[15\]" Q]
+foreach bit {0 1} {
+  dict set taps "read_next\[$bit\]" [list "u_config_regs.read_data\[$bit\]" D]
+  dict set taps "read_data_next\[$bit\]" [list "u_config_regs.read_data\[$bit\]" D]
+}
+
+# Spare kinds a gate of the delta logic may take, each with the spare's pin for every pin of the
+# gate and the inputs to tie high. Inputs left out stay tied low, so a NAND2 serves as an inverter
+# with one input high, an AOI21 as a NAND2 with B1 low, and so on.
+set forms {
+  sg13g2_inv_2 {
+    {sg13g2_inv_2 {A A Y Y} {}}
+    {sg13g2_nor2_1 {A A Y Y} {}}
+    {sg13g2_nand2_1 {A A Y Y} {B}}
+    {sg13g2_a21oi_1 {A A1 Y Y} {A2}}
+    {sg13g2_a22oi_1 {A A1 Y Y} {A2}}
+    {sg13g2_xor2_1 {A A Y X} {B}}
+  }
+  sg13g2_nand2_1 {
+    {sg13g2_nand2_1 {A A B B Y Y} {}}
+    {sg13g2_a21oi_1 {A A1 B A2 Y Y} {}}
+    {sg13g2_a22oi_1 {A A1 B A2 Y Y} {}}
+  }
+  sg13g2_nor2_1 {
+    {sg13g2_nor2_1 {A A B B Y Y} {}}
+    {sg13g2_a21oi_1 {A A1 B B1 Y Y} {A2}}
+    {sg13g2_a22oi_1 {A A1 B B1 Y Y} {A2 B2}}
+  }
+  sg13g2_a21oi_1 {{sg13g2_a21oi_1 {A1 A1 A2 A2 B1 B1 Y Y} {}}}
+  sg13g2_a22oi_1 {{sg13g2_a22oi_1 {A1 A1 A2 A2 B1 B1 B2 B2 Y Y} {}}}
+  sg13g2_mux2_1 {{sg13g2_mux2_1 {A0 A0 A1 A1 S S X X} {}}}
+  sg13g2_xor2_1 {{sg13g2_xor2_1 {A A B B X X} {}}}
+  sg13g2_buf_4 {{sg13g2_buf_4 {A A X X} {}}}
+}
+
+# A spare of another kind costs as much as this much more distance, in microns
+set substitute_cost 15.0
+
+# Read the delta logic's netlist
+set text [read [open $::env(FIX_DELTA)]]
+if {[regexp {\massign\M} $text]} {
+  error "metal_fix.tcl: the delta netlist holds an assign statement, which this script does not map"
+}
+set ports {}
+foreach {- direction range names} [regexp -all -inline {\m(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);} $text] {
+  foreach name [split [string map {" " ""} $names] ,] {
+    if {[regexp {\[(\d+):(\d+)\]} $range - high low]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        dict set ports "$name\[$bit\]" $direction
+      }
+    } else {
+      dict set ports $name $direction
+    }
+  }
+}
+set gates {}
+foreach {- master name body} [regexp -all -inline {\m(sg13g2_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  set pins {}
+  foreach {- pin net} [regexp -all -inline {\.(\w+)\(\s*([^\s)]+)\s*\)} $body] {
+    dict set pins $pin $net
+  }
+  dict set gates $name [list $master $pins]
+}
+puts "metal_fix.tcl: delta logic of [dict size $gates] gates and [dict size $ports] port bits"
+
+# Find the registers by their RTL names
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    set name [string map {\\ ""} [$inst getName]]
+    regsub {\$.*$} $name "" name
+    dict set registers $name $inst
+  }
+}
+
+# Centre of an instance, in microns
+proc centre {inst} {
+  set box [$inst getBBox]
+  set dbu [expr {double([[$inst getBlock] getDbUnitsPerMicron])}]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Resolve every port to its register pin, and the inputs to the nets they tap now
+set anchors {}
+set tapped {}
+dict for {port direction} $ports {
+  if {![dict exists $taps $port]} {
+    error "metal_fix.tcl: the delta logic's port $port has no tap"
+  }
+  lassign [dict get $taps $port] register pin
+  if {![dict exists $registers $register]} {
+    error "metal_fix.tcl: no register $register in [$block getName]"
+  }
+  set iterm [[dict get $registers $register] findITerm $pin]
+  dict set anchors $port [centre [dict get $registers $register]]
+  if {$direction eq "input"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "metal_fix.tcl: $register/$pin has no net to tap"
+    }
+    dict set tapped $port $net
+  }
+}
+
+# Whether a net's wire reaches above Metal3
+source [file join [file dirname [info script]] metal_fix_trim.tcl]
+proc reaches_up {net} {
+  set block [$net getBlock]
+  set tech [[$block getDataBase] getTech]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  foreach element [wire_elements $wire] {
+    foreach box [element_boxes $element $tech $block] {
+      if {[lsearch $::fix_layers [lindex $box 0]] < 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Find the free spares: every input on a tie-low net and the output open. A cluster whose tie nets
+# reach above Metal3 gives none, since freeing an input there would cut wire that must stay.
+set clusters {}
+set free {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(spare_c\d+)_tie_(low|high)$} $name - cluster level]} {
+    dict set clusters $cluster $level $inst
+  }
+}
+set barred {}
+dict for {cluster ties} $clusters {
+  foreach level {low high} {
+    if {[dict exists $ties $level]} {
+      set net [[dict get $ties $level] findITerm [expr {$level eq "low" ? "L_LO" : "L_HI"}]]
+      set net [$net getNet]
+      if {$net ne "NULL" && [reaches_up $net]} {
+        dict set barred $cluster 1
+        puts "metal_fix.tcl: $cluster gives no spares, its tie-$level net reaches above Metal3"
+      }
+    }
+  }
+}
+set unreachable {}
+if {[info exists ::env(FIX_BARRED)] && [file exists $::env(FIX_BARRED)]} {
+  foreach name [read [open $::env(FIX_BARRED)]] {
+    dict set unreachable $name 1
+  }
+  puts "metal_fix.tcl: [dict size $unreachable] spares barred, whose pins an earlier routing could not reach"
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $unreachable $name]} continue
+  if {![regexp {^(spare_c\d+)_([a-z0-9]+)_\d+$} $name - cluster kind] || $kind eq "flop" || [dict exists $barred $cluster]} continue
+  set open 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} { set open 0 }
+    } else {
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+        }
+      }
+      if {$driver ne "sg13g2_tielo"} { set open 0 }
+    }
+  }
+  if {$open} {
+    dict set free $name [list [[$inst getMaster] getName] $cluster [centre $inst]]
+  }
+}
+puts "metal_fix.tcl: [dict size $free] free spare gates in [dict size $clusters] clusters"
+if {![dict size $free]} {
+  error "metal_fix.tcl: no free spare gates in [$block getName]"
+}
+
+# Connections of the delta logic's nets: gate pins and ports
+set net_pins {}
+dict for {gate entry} $gates {
+  lassign $entry master pins
+  dict for {pin net} $pins {
+    dict lappend net_pins $net [list $gate $pin]
+  }
+}
+
+# Spread the gates between their anchors. Each gate moves to the mean of the nets it joins, each
+# net at the mean of its other ends, for a few rounds.
+set position {}
+set mean_x 0.0
+set mean_y 0.0
+dict for {port anchor} $anchors {
+  set mean_x [expr {$mean_x + [lindex $anchor 0] / [dict size $anchors]}]
+  set mean_y [expr {$mean_y + [lindex $anchor 1] / [dict size $anchors]}]
+}
+dict for {gate entry} $gates {
+  dict set position $gate [list $mean_x $mean_y]
+}
+proc pull {gate} {
+  global gates net_pins position anchors
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  dict for {pin net} [lindex [dict get $gates $gate] 1] {
+    set ends {}
+    if {[dict exists $anchors $net]} {
+      lappend ends [dict get $anchors $net]
+    }
+    foreach end [dict get $net_pins $net] {
+      if {[lindex $end 0] ne $gate} { lappend ends [dict get $position [lindex $end 0]] }
+    }
+    foreach end $ends {
+      set sum_x [expr {$sum_x + [lindex $end 0] / [llength $ends]}]
+      set sum_y [expr {$sum_y + [lindex $end 1] / [llength $ends]}]
+    }
+    if {[llength $ends]} { incr count }
+  }
+  if {$count} {
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  dict get $position $gate
+}
+for {set round 0} {$round < 40} {incr round} {
+  dict for {gate entry} $gates {
+    dict set position $gate [pull $gate]
+  }
+}
+
+# Fold an inverter into the NAND2 that it alone feeds, as one MUX2 with A0 tied high (a | !x). Only
+# as many pairs fold as there are free MUX2 spares within 150 um of them, since each cluster has one.
+dict set forms or_pair {{sg13g2_mux2_1 {A A1 S S X X} {A0}}}
+set reserved {}
+set folded 0
+foreach gate [dict keys $gates] {
+  if {![dict exists $gates $gate]} continue
+  lassign [dict get $gates $gate] master pins
+  if {$master ne "sg13g2_nand2_1"} continue
+  foreach {pin other} {A B B A} {
+    set inner [dict get $pins $pin]
+    if {[dict exists $ports $inner] || [llength [dict get $net_pins $inner]] != 2} continue
+    set inverter [lindex [lsearch -inline -index 1 [dict get $net_pins $inner] Y] 0]
+    if {$inverter eq "" || [lindex [dict get $gates $inverter] 0] ne "sg13g2_inv_2"} continue
+    lassign [dict get $position $gate] x y
+    set mux {}
+    dict for {spare entry} $free {
+      lassign $entry kind cluster location
+      if {$kind ne "sg13g2_mux2_1" || [dict exists $reserved $spare]} continue
+      if {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) <= 150.0} {
+        set mux $spare
+        break
+      }
+    }
+    if {$mux eq ""} continue
+    dict set reserved $mux 1
+    set input [dict get [lindex [dict get $gates $inverter] 1] A]
+    dict set gates $gate [list or_pair [dict create A $input S [dict get $pins $other] X [dict get $pins Y]]]
+    dict unset gates $inverter
+    incr folded
+    break
+  }
+}
+set net_pins {}
+dict for {gate entry} $gates {
+  dict for {pin net} [lindex $entry 1] {
+    dict lappend net_pins $net [list $gate $pin]
+  }
+}
+puts "metal_fix.tcl: $folded inverter and NAND2 pairs folded into MUX2 spares, [dict size $gates] gates to map"
+
+# Take the nearest free spare of a form that the gate allows, then let each gate move to a nearer
+# spare once its neighbours have theirs
+proc best_spare {gate} {
+  global gates forms free position substitute_cost
+  lassign [dict get $position $gate] x y
+  set master [lindex [dict get $gates $gate] 0]
+  if {![dict exists $forms $master]} {
+    error "metal_fix.tcl: the delta logic uses $master, which no spare kind serves"
+  }
+  set best {}
+  set best_cost Inf
+  foreach form [dict get $forms $master] {
+    set penalty [expr {[lindex $form 0] eq $master ? 0.0 : $substitute_cost}]
+    dict for {spare entry} $free {
+      lassign $entry kind cluster location
+      if {$kind ne [lindex $form 0]} continue
+      set cost [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y) + $penalty}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $spare $form]
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "metal_fix.tcl: no free spare left for $gate ($master)"
+  }
+  return $best
+}
+set spares $free
+set choice {}
+dict for {gate entry} $gates {
+  set best [best_spare $gate]
+  dict set choice $gate $best
+  dict set position $gate [lindex [dict get $spares [lindex $best 0]] 2]
+  set free [dict remove $free [lindex $best 0]]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  dict for {gate entry} $gates {
+    set spare [lindex [dict get $choice $gate] 0]
+    dict set free $spare [dict get $spares $spare]
+    dict set position $gate [pull $gate]
+    set best [best_spare $gate]
+    if {[lindex $best 0] ne $spare} {
+      incr moved
+    }
+    dict set choice $gate $best
+    dict set position $gate [lindex [dict get $spares [lindex $best 0]] 2]
+    set free [dict remove $free [lindex $best 0]]
+  }
+  if {!$moved} break
+}
+
+# Refuse a mapping that sends a gate far from the gates and registers it joins. The spares lie within
+# about 150 um of every logic cell, so a longer way means the kinds near the fix ran out.
+set limit [expr {[info exists ::env(FIX_MAX_DISTANCE)] ? $::env(FIX_MAX_DISTANCE) : 300.0}]
+set farthest 0.0
+dict for {gate entry} $gates {
+  lassign [pull $gate] x y
+  lassign [lindex [dict get $spares [lindex [dict get $choice $gate] 0]] 2] spare_x spare_y
+  set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_gate $gate
+  }
+}
+puts "metal_fix.tcl: farthest spare [format %.1f $farthest] um from the mean of its gate's connections ($farthest_gate)"
+if {$farthest > $limit} {
+  error "metal_fix.tcl: FAIL, $farthest_gate lands [format %.1f $farthest] um from its connections, over the limit of $limit um"
+}
+
+# Note each pin that leaves a routed net, with its box, before the edits
+set lost {}
+proc leave {iterm} {
+  global lost
+  set net [$iterm getNet]
+  if {$net eq "NULL"} return
+  set box [$iterm getBBox]
+  dict lappend lost [$net getName] [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  $net setDoNotTouch 0
+  $iterm disconnect
+}
+
+# Nets of the delta logic: a tapped net for an input, a new net for an output or an inner net.
+# The registers' output pins move last, after every input has taken its net.
+set design_nets {}
+set gaining {}
+dict for {net ends} $net_pins {
+  if {[dict exists $tapped $net]} {
+    dict set design_nets $net [dict get $tapped $net]
+  } else {
+    set name "spare_fix_[string map {[ _ ] {} . _} $net]"
+    regsub {_+$} $name "" name
+    set new [odb::dbNet_create $block $name]
+    $new setSigType SIGNAL
+    dict set design_nets $net $new
+  }
+}
+
+# Wire each chosen spare in its gate's place
+set used {}
+set tie_high_nets {}
+dict for {gate entry} $gates {
+  lassign [dict get $choice $gate] spare form
+  lassign $form kind pin_map highs
+  set inst [$block findInst $spare]
+  $inst setDoNotTouch 0
+  set cluster [lindex [dict get $spares $spare] 1]
+  dict for {pin net} [lindex $entry 1] {
+    set iterm [$inst findITerm [dict get $pin_map $pin]]
+    leave $iterm
+    set target [dict get $design_nets $net]
+    $iterm connect $target
+    dict lappend gaining [$target getName] [list $spare [[$iterm getMTerm] getName]]
+  }
+  foreach pin $highs {
+    set tie [dict get $clusters $cluster high]
+    set high_net [[$tie findITerm L_HI] getNet]
+    if {$high_net eq "NULL"} {
+      set high_net [odb::dbNet_create $block ${cluster}_tie_high]
+      $high_net setSigType SIGNAL
+      $tie setDoNotTouch 0
+      [$tie findITerm L_HI] connect $high_net
+      $tie setDoNotTouch 1
+    }
+    set iterm [$inst findITerm $pin]
+    leave $iterm
+    $high_net setDoNotTouch 0
+    $iterm connect $high_net
+    dict lappend gaining [$high_net getName] [list $spare $pin]
+  }
+  $inst setDoNotTouch 1
+  dict lappend used $kind $spare
+  puts "metal_fix.tcl: $gate ([lindex $entry 0]) on $spare ($kind) at [format {%.1f %.1f} {*}[lindex [dict get $spares $spare] 2]] um"
+}
+dict for {port direction} $ports {
+  if {$direction ne "output"} continue
+  lassign [dict get $taps $port] register pin
+  set iterm [[dict get $registers $register] findITerm $pin]
+  leave $iterm
+  $iterm connect [dict get $design_nets $port]
+  dict lappend gaining [[dict get $design_nets $port] getName] [list [[$iterm getInst] getName] $pin]
+}
+
+# Route every changed net anew where its wire lies on Metal1 to Metal3 alone. Where it reaches
+# higher, cut each lost pin's branch and keep the rest, so that new pins join it on a branch of
+# their own.
+set rerouted {}
+set branched {}
+foreach name [lsort -unique [concat [dict keys $gaining] [dict keys $lost]]] {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {![reaches_up $net]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted $name
+    continue
+  }
+  if {[dict exists $lost $name]} {
+    trim_net $net [dict get $lost $name]
+  }
+  if {[dict exists $gaining $name]} {
+    dict set branched $name [dict get $gaining $name]
+  }
+}
+puts "metal_fix.tcl: [llength $rerouted] nets to route anew on Metal1 to Metal3, [dict size $branched] nets above Metal3 that gain a branch"
+
+# Write the edited design and the plan of the routing session
+write_db $::env(FIX_OUTPUT)
+write_def $::env(FIX_DEF)
+set plan [open $::env(FIX_PLAN) w]
+puts $plan [list set rerouted_nets $rerouted]
+puts $plan [list set branched_nets $branched]
+close $plan
+
+# Report the spares used and those left of each kind
+set report [open $::env(FIX_SPARES) w]
+puts $report "kind\tused\tleft\tspares used"
+set left {}
+dict for {spare entry} $free {
+  dict incr left [lindex $entry 0]
+}
+foreach kind [lsort -unique [lmap {spare entry} $spares {lindex $entry 0}]] {
+  set count [expr {[dict exists $used $kind] ? [llength [dict get $used $kind]] : 0}]
+  set remain [expr {[dict exists $left $kind] ? [dict get $left $kind] : 0}]
+  set names [expr {$count ? [join [lsort [dict get $used $kind]] " "] : "-"}]
+  puts $report "$kind\t$count\t$remain\t$names"
+  puts "metal_fix.tcl: $kind used $count, $remain left"
+}
+close $report

@@ -1,0 +1,114 @@
+# Metal fix of both revisions on their spare cells
+
+include tools/metal_fix.mk
+
+METAL_FIX_RTL ?= build/metal-fix/rtl
+METAL_FIX_DIR := build/metal-fix
+METAL_FIX_SYNTH := $(METAL_FIX_DIR)/synth
+METAL_FIX_DELTA := $(METAL_FIX_DIR)/delta
+ECO_METAL_FIX_DIR := build/eco-metal-fix
+SPARE_KINDS := sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_xor2_1
+METAL_FIX_BASE ?= $(FLOW_RESULTS)/6_final.odb
+ECO_METAL_FIX_BASE ?= $(ECO_RESULTS)/6_final.odb
+METAL_FIX_SCRIPTS := eco/metal_fix.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.tcl eco/metal_fix_trim.tcl eco/metal_fix_wires.tcl
+
+# Key the patched RTL's synthesis by its sources, and each round by its database, the delta logic and the scripts
+metal_fix_rtl_files := $(patsubst rtl/%,$(METAL_FIX_RTL)/%,$(RTL_FILES))
+metal_fix_synth_key := $(call content_key,$(metal_fix_sources_key),tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
+metal_fix_delta_key := $(call content_key,$(SPARE_KINDS),eco/metal_fix_delta.sv tools/synth_onto.tcl tools/metal_fix.mk)
+metal_fix_key = $(call content_key,$(1) $(metal_fix_delta_key),$(METAL_FIX_SCRIPTS) $(2) flow/parasitics.tcl tools/write_def.tcl)
+metal_fix_stale = $(if $(filter $(2),$(file <$(1))),,flow-force)
+
+.PHONY: metal-fix-synth metal-fix-delta metal-fix eco-metal-fix metal-fix-timing eco-metal-fix-timing metal-fix-equiv
+
+metal-fix-synth: $(METAL_FIX_DIR)/stamps/synth
+metal-fix-delta: $(METAL_FIX_DIR)/stamps/delta
+metal-fix: $(METAL_FIX_DIR)/stamps/fix
+eco-metal-fix: $(ECO_METAL_FIX_DIR)/stamps/fix
+
+# Synthesize the patched RTL, which sign-off's equivalence takes as the metal fix's netlist
+$(METAL_FIX_DIR)/stamps/synth: $(call metal_fix_stale,$(METAL_FIX_DIR)/stamps/synth,$(metal_fix_synth_key)) | $(METAL_FIX_DIR)/sources.stamp
+	@for file in $(metal_fix_rtl_files); do test -f $$file || { echo "metal-fix-synth: FAIL, no patched RTL at $$file"; exit 1; }; done
+	@mkdir -p $(METAL_FIX_DIR)/stamps $(METAL_FIX_DIR)/logs
+	@echo "synthesis of the patched RTL into $(METAL_FIX_SYNTH)"
+	@$(call logged,$(METAL_FIX_DIR)/logs/synth.log,$(call synthesize,pse,constraints/pse_func.sdc,$(METAL_FIX_SYNTH),$(metal_fix_rtl_files),))
+	@$(call synthesis_summary,$(METAL_FIX_DIR)/logs/synth.log)
+	@echo $(metal_fix_synth_key) > $@
+
+# Synthesize the delta logic onto the spare kinds alone
+$(METAL_FIX_DIR)/stamps/delta: $(call metal_fix_stale,$(METAL_FIX_DIR)/stamps/delta,$(metal_fix_delta_key))
+	@mkdir -p $(METAL_FIX_DIR)/stamps $(METAL_FIX_DIR)/logs
+	@echo "synthesis of the delta logic onto the spare kinds into $(METAL_FIX_DELTA)"
+	@$(call logged,$(METAL_FIX_DIR)/logs/delta.log,$(call synthesize_onto,metal_fix_delta,$(METAL_FIX_DELTA),eco/metal_fix_delta.sv,$(SPARE_KINDS)))
+	@$(call synthesis_summary,$(METAL_FIX_DIR)/logs/delta.log)
+	@echo $(metal_fix_delta_key) > $@
+
+# One round on a revision's routed database: $(call metal_fix_round,FOLDER,VARIANT,DATABASE,FUNCTIONAL SDC,DEF NAME).
+# Mapping and routing repeat up to three times, each barring the spares whose pins the router could
+# not reach before. The splice then fails on any violation left.
+define metal_fix_round
+	@echo "metal fix on $(3) into $(1)"
+	@rm -rf $(1)/results $(1)/logs/ihp-sg13g2 $(1)/objects $(1)/reports/ihp-sg13g2 $(1)/fix
+	@mkdir -p $(1)/stamps $(1)/logs $(1)/fix $(1)/views $(abspath $(1))/results/ihp-sg13g2/pse/$(2)
+	@cp $(FLOW_DIR)/views/RM_IHPSG13_*.lib $(1)/views/
+	@: > $(1)/fix/barred.txt
+	@for attempt in 1 2 3; do \
+	  $(call logged,$(1)/logs/fix_map_$$attempt.log,FIX_INPUT=$(3) FIX_DELTA=$(METAL_FIX_DELTA)/metal_fix_delta.v \
+	    FIX_BARRED=$(1)/fix/barred.txt FIX_OUTPUT=$(1)/fix/edited.odb FIX_DEF=$(1)/fix/edited.def FIX_PLAN=$(1)/fix/plan.tcl \
+	    FIX_SPARES=$(1)/fix/spares.tsv $(call layout_script,eco/metal_fix.tcl)); \
+	  grep -h "metal_fix.tcl: .*\(gates\|route anew\| left\)" $(1)/logs/fix_map_$$attempt.log; \
+	  $(call logged,$(1)/logs/fix_route_$$attempt.log,KIT_DIR=$(KIT_DIR) FIX_DEF=$(1)/fix/edited.def FIX_PLAN=$(1)/fix/plan.tcl \
+	    FIX_REPORTS=$(1)/fix FIX_WIRES=$(1)/fix/wires.tcl FIX_BAR=$(1)/fix/bar.txt $(call layout_script,eco/metal_fix_route.tcl)); \
+	  grep -h "metal_fix_route.tcl: .*\(released\|violations left\)" $(1)/logs/fix_route_$$attempt.log; \
+	  if [ -z "$$(tr -d ' \n' < $(1)/fix/bar.txt)" ]; then break; fi; \
+	  cat $(1)/fix/bar.txt >> $(1)/fix/barred.txt; \
+	done
+	@$(call logged,$(1)/logs/fix_splice.log,KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(KIT_DIR) TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef \
+	  FIX_SRAM_VIEWS=$(1)/views FIX_EDITED=$(1)/fix/edited.odb FIX_PLAN=$(1)/fix/plan.tcl FIX_WIRES=$(1)/fix/wires.tcl \
+	  FIX_REPORTS=$(1)/fix FIX_SDC=$(4) FIX_OUTPUT=$(abspath $(1))/results/ihp-sg13g2/pse/$(2)/6_1_fill.odb \
+	  $(call layout_script,eco/metal_fix_splice.tcl))
+	@grep -h "metal_fix_splice.tcl: .*\(slack\|violations\)" $(1)/logs/fix_splice.log
+	@$(call logged,$(1)/logs/final.log,$(call orfs,$(FLOW_CONFIG)) FLOW_WORK=$(abspath $(1)) FLOW_VARIANT=$(2) do-6_report)
+	@$(call logged,$(1)/logs/final_def.log,DEF_INPUT=$(abspath $(1))/results/ihp-sg13g2/pse/$(2)/6_final.odb \
+	  DEF_OUTPUT=$(abspath $(1))/$(5) $(call layout_script,tools/write_def.tcl))
+	@$(call logged,$(1)/logs/gds.log,$(call orfs,$(FLOW_CONFIG)) FLOW_WORK=$(abspath $(1)) FLOW_VARIANT=$(2) do-gds)
+	@echo "metal fix: DEF $(1)/$(5), GDS $(1)/results/ihp-sg13g2/pse/$(2)/6_final.gds, spares in $(1)/fix/spares.tsv"
+endef
+
+metal_fix_base_key = $(call metal_fix_key,$(final_key),constraints/pse_func.sdc)
+$(METAL_FIX_DIR)/stamps/fix: $(call metal_fix_stale,$(METAL_FIX_DIR)/stamps/fix,$(metal_fix_base_key)) | $(FLOW_STAMPS)/final $(METAL_FIX_DIR)/stamps/delta $(METAL_FIX_DIR)/stamps/synth
+	$(call metal_fix_round,$(METAL_FIX_DIR),metal-fix,$(METAL_FIX_BASE),constraints/pse_func.sdc,pse_metal_fix.def)
+	@echo $(metal_fix_base_key) > $@
+
+metal_fix_eco_key = $(call metal_fix_key,$(eco_key),eco/pse_eco_func.sdc)
+$(ECO_METAL_FIX_DIR)/stamps/fix: $(call metal_fix_stale,$(ECO_METAL_FIX_DIR)/stamps/fix,$(metal_fix_eco_key)) | $(ECO_STAMPS)/eco $(METAL_FIX_DIR)/stamps/delta $(METAL_FIX_DIR)/stamps/synth
+	$(call metal_fix_round,$(ECO_METAL_FIX_DIR),eco-metal-fix,$(ECO_METAL_FIX_BASE),eco/pse_eco_func.sdc,pse_eco_metal_fix.def)
+	@echo $(metal_fix_eco_key) > $@
+
+# Timing of a metal fix on sign-off's extraction and scales, in both modes:
+# $(call metal_fix_timing,FOLDER,VARIANT,DEF NAME,FUNCTIONAL SDC,SHIFT SDC)
+define metal_fix_timing
+	@rm -rf $(1)/timing && mkdir -p $(1)/timing
+	@$(call logged,$(1)/logs/timing_extraction.log,KIT_DIR=$(KIT_DIR) EXTRACTION_DEF=$(abspath $(1))/$(3) \
+	  EXTRACTION_SPEF=$(abspath $(1))/timing/extracted.spef $(call extraction_script,scripts/signoff_extraction.tcl))
+	@sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(1)/timing/extracted.spef > $(1)/timing/slow.spef
+	@sed -e '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(1)/timing/extracted.spef > $(1)/timing/fast.spef
+	@grep -q "^\*C_UNIT 1.12 PF$$" $(1)/timing/slow.spef || { echo "metal-fix-timing: FAIL, no capacitance unit to scale"; exit 1; }
+	@for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(4) || echo $(5)); \
+	  $(call logged,$(1)/logs/timing_$$mode.log,KIT_DIR=$(KIT_DIR) TIMING_SRAM_VIEWS=$(abspath $(1))/views \
+	    TIMING_DB=$(abspath $(1))/results/ihp-sg13g2/pse/$(2)/6_final.odb TIMING_SDC=$$sdc TIMING_FOLDER=$(abspath $(1))/timing \
+	    $(call layout_script,tools/signoff_timing.tcl)); \
+	  echo "$$mode: $$(grep -h "signoff_timing.tcl: setup" $(1)/logs/timing_$$mode.log)"; \
+	done
+endef
+
+metal-fix-timing: metal-fix
+	$(call metal_fix_timing,$(METAL_FIX_DIR),metal-fix,pse_metal_fix.def,constraints/pse_func.sdc,constraints/pse_shift.sdc)
+
+eco-metal-fix-timing: eco-metal-fix
+	$(call metal_fix_timing,$(ECO_METAL_FIX_DIR),eco-metal-fix,pse_eco_metal_fix.def,eco/pse_eco_func.sdc,eco/pse_eco_shift.sdc)
+
+# Equivalence of the fixed base with the patched RTL, as a quick check ahead of sign-off
+metal-fix-equiv: metal-fix
+	$(call check_equivalence,$(METAL_FIX_DIR)/results/ihp-sg13g2/pse/metal-fix/6_final.odb,$(METAL_FIX_DIR)/equiv,$(abspath $(metal_fix_rtl_files)),$(METAL_FIX_SYNTH))

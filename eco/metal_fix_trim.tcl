@@ -1,0 +1,231 @@
+# Branch trimming of the metal fix
+
+# Layers that the fix may change
+set ::fix_layers {Metal1 Via1 Metal2 Via2 Metal3}
+
+# Boxes of a wire element, one a list: LAYER XMIN YMIN XMAX YMAX
+proc element_boxes {element tech block} {
+  switch -- [lindex $element 0] {
+    segment {
+      lassign $element - name type rule x1 y1 x2 y2 extension1 extension2
+      set layer [$tech findLayer $name]
+      set width [expr {$rule ne "NULL" ? [$rule getWidth] : [$layer getWidth]}]
+      set half [expr {$width / 2}]
+      if {$extension1 eq ""} { set extension1 $half }
+      if {$extension2 eq ""} { set extension2 $half }
+      if {$x1 > $x2 || $y1 > $y2} {
+        lassign [list $x2 $y2 $extension2 $x1 $y1 $extension1] x1 y1 extension1 x2 y2 extension2
+      }
+      if {$y1 == $y2} {
+        return [list [list $name [expr {$x1 - $extension1}] [expr {$y1 - $half}] [expr {$x2 + $extension2}] [expr {$y2 + $half}]]]
+      }
+      return [list [list $name [expr {$x1 - $half}] [expr {$y1 - $extension1}] [expr {$x2 + $half}] [expr {$y2 + $extension2}]]]
+    }
+    via - block_via {
+      lassign $element kind name type layer x y
+      set via [expr {$kind eq "via" ? [$tech findVia $name] : [$block findVia $name]}]
+      set boxes {}
+      foreach box [$via getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+      return $boxes
+    }
+    rect {
+      lassign $element - name type x y dx1 dy1 dx2 dy2
+      return [list [list $name [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]]
+    }
+  }
+}
+
+# Whether two box lists touch on a common layer
+proc boxes_touch {first second} {
+  foreach a $first {
+    lassign $a layer ax1 ay1 ax2 ay2
+    foreach b $second {
+      lassign $b other bx1 by1 bx2 by2
+      if {$layer eq $other && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Boxes of a pin: its bounding box on Metal1 for a standard cell, on every layer for a block or port
+proc pin_boxes {box layers} {
+  lassign $box x1 y1 x2 y2
+  lmap layer $layers { list $layer $x1 $y1 $x2 $y2 }
+}
+
+# Remove the wire that led to each lost pin of a net, then every piece that joins fewer than two
+# pins. Wire above Metal3 always stays, and a branch or piece that holds some is kept and reported.
+proc trim_net {net lost_pins} {
+  set block [$net getBlock]
+  set tech [[$block getDataBase] getTech]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    puts "metal_fix_trim.tcl: [$net getName] has no wire"
+    return
+  }
+  set upper [lmap layer [$tech getLayers] {
+    if {[lsearch $::fix_layers [$layer getName]] < 0} { $layer getName } else continue
+  }]
+  set elements [wire_elements $wire]
+  set count [llength $elements]
+  set boxes {}
+  set movable {}
+  foreach element $elements {
+    set element_box [element_boxes $element $tech $block]
+    lappend boxes $element_box
+    set fixed 0
+    foreach box $element_box {
+      if {[lsearch $::fix_layers [lindex $box 0]] < 0} { set fixed 1 }
+    }
+    lappend movable [expr {!$fixed}]
+  }
+
+  # Pins that stay on the net
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set layers [expr {[[[$iterm getInst] getMaster] isBlock] ? $upper : {Metal1}}]
+    lappend pins [pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [concat Metal1 $layers]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend pins [pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [concat Metal1 Metal2 Metal3 $upper]]
+  }
+
+  # Neighbours and pins of each element
+  set neighbours {}
+  set touches {}
+  for {set i 0} {$i < $count} {incr i} {
+    dict set neighbours $i {}
+    set touched {}
+    set pin_index 0
+    foreach pin $pins {
+      if {[boxes_touch [lindex $boxes $i] $pin]} { lappend touched $pin_index }
+      incr pin_index
+    }
+    dict set touches $i $touched
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      if {[boxes_touch [lindex $boxes $i] [lindex $boxes $j]]} {
+        dict lappend neighbours $i $j
+        dict lappend neighbours $j $i
+      }
+    }
+  }
+
+  # Elements on the shortest ways from the first pin that the wire reaches to each other pin form
+  # the trunk. The branch is what the lost pins touch once the trunk is taken away.
+  set alive [lrepeat $count 1]
+  set trunk [lrepeat $count 0]
+  set reached {}
+  for {set i 0} {$i < $count} {incr i} {
+    foreach pin [dict get $touches $i] { dict lappend reached $pin $i }
+  }
+  if {[dict size $reached] >= 2} {
+    set root [lindex [dict keys $reached] 0]
+    set parent {}
+    set queue [dict get $reached $root]
+    foreach i $queue { dict set parent $i -1 }
+    while {[llength $queue]} {
+      set queue [lassign $queue k]
+      foreach j [dict get $neighbours $k] {
+        if {![dict exists $parent $j]} {
+          dict set parent $j $k
+          lappend queue $j
+        }
+      }
+    }
+    dict for {pin contacts} $reached {
+      foreach i $contacts {
+        while {$i >= 0 && ![lindex $trunk $i]} {
+          lset trunk $i 1
+          set i [dict get $parent $i]
+        }
+      }
+    }
+  }
+  set lost_boxes {}
+  foreach pin $lost_pins {
+    lappend lost_boxes {*}[pin_boxes [lrange $pin 2 5] {Metal1}]
+  }
+  set queue {}
+  set seen [lrepeat $count 0]
+  for {set i 0} {$i < $count} {incr i} {
+    if {![lindex $trunk $i] && [boxes_touch [lindex $boxes $i] $lost_boxes]} {
+      lappend queue $i
+      lset seen $i 1
+    }
+  }
+  set branch {}
+  while {[llength $queue]} {
+    set queue [lassign $queue k]
+    lappend branch $k
+    foreach j [dict get $neighbours $k] {
+      if {![lindex $trunk $j] && ![lindex $seen $j]} {
+        lset seen $j 1
+        lappend queue $j
+      }
+    }
+  }
+  set stubs 0
+  set fixed [lmap k $branch { expr {![lindex $movable $k]} }]
+  if {[lsearch $fixed 1] >= 0} {
+    incr stubs
+    puts "metal_fix_trim.tcl: [$net getName] keeps its branch of [llength $branch] elements to a lost pin, since part of it lies above Metal3"
+  } else {
+    foreach k $branch { lset alive $k 0 }
+  }
+
+  # Drop pieces that join fewer than two pins
+  set seen [lrepeat $count 0]
+  for {set i 0} {$i < $count} {incr i} {
+    if {![lindex $alive $i] || [lindex $seen $i]} continue
+    set piece {}
+    set queue [list $i]
+    lset seen $i 1
+    while {[llength $queue]} {
+      set queue [lassign $queue k]
+      lappend piece $k
+      foreach j [dict get $neighbours $k] {
+        if {[lindex $alive $j] && ![lindex $seen $j]} {
+          lset seen $j 1
+          lappend queue $j
+        }
+      }
+    }
+    set joined {}
+    set fixed 0
+    foreach k $piece {
+      lappend joined {*}[dict get $touches $k]
+      if {![lindex $movable $k]} { set fixed 1 }
+    }
+    if {[llength [lsort -unique $joined]] >= 2} continue
+    if {$fixed} {
+      incr stubs
+      puts "metal_fix_trim.tcl: [$net getName] keeps a piece of [llength $piece] elements above Metal3 that joins fewer than two pins"
+      continue
+    }
+    foreach k $piece { lset alive $k 0 }
+  }
+
+  # Rewrite the wire from what is left
+  set kept {}
+  set removed {}
+  for {set i 0} {$i < $count} {incr i} {
+    if {[lindex $alive $i]} {
+      lappend kept [lindex $elements $i]
+    } else {
+      lappend removed [lindex $elements $i]
+    }
+  }
+  wire_build $net $kept
+  set pin_names [lmap pin $lost_pins { format %s/%s [lindex $pin 0] [lindex $pin 1] }]
+  puts "metal_fix_trim.tcl: [$net getName] loses [join $pin_names {, }], [llength $removed] of $count elements removed"
+  return $stubs
+}
