@@ -11,6 +11,13 @@ source [file join [file dirname [info script]] recurrence_margin.tcl]
 source [file join [file dirname [info script]] late_estimates.tcl]
 estimate_parasitics -placement
 
+# Hold the spare cells where placement left them. The timing repair legalizes the cells around the
+# registers that it moves, and with the spares free it carried one cluster 174 um across a macro row.
+# The spares take no part in timing, so nothing is lost by fixing them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 # Report the tree before repair
 report_clock_skew -setup
 report_clock_skew -hold

@@ -34,7 +34,7 @@ SIGNOFF_CAPACITANCE_SCALE := 1.106
 content_key = $(firstword $(shell (echo '$(1)'; sha256sum $(2)) | sha256sum))
 synth_key := $(call content_key,$(SYNTH_PARAMETERS),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
 floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/config_route.mk flow/floorplan.tcl flow/scan_replace.tcl flow/ties.tcl flow/recurrence_margin.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl)
-place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/reset_tree.tcl flow/release_cluster.tcl tools/write_def.tcl)
+place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/spares.tcl flow/reset_tree.tcl flow/release_cluster.tcl tools/write_def.tcl)
 cts_key := $(call content_key,$(place_key),flow/cts.tcl flow/recovery.tcl tools/router_commands.tcl flow/late_estimates.tcl eco/pse_eco_func.sdc constraints/pse_shift.sdc)
 route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/antennas.tcl tools/route_repair.tcl scripts/scale_rules.tcl)
 closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/signoff_parasitics.tcl tools/router_commands.tcl)
@@ -53,7 +53,7 @@ FINAL_DEF := $(FLOW_DIR)/pse_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 SYNTH_NETLIST := $(FLOW_DIR)/synth/pse.v
 
-.PHONY: synth floorplan place cts route closure final picture picture-placed views timing-check early equiv check-floorplan check-floorplan-bad flow-force
+.PHONY: synth floorplan place cts route closure final picture picture-placed views timing-check early equiv check-floorplan check-floorplan-bad check-spares check-spares-bad flow-force
 flow-force: ;
 
 synth: $(FLOW_STAMPS)/synth
@@ -85,9 +85,9 @@ $(FLOW_STAMPS)/floorplan: $(call stale,floorplan,$(floorplan_key)) | $(FLOW_STAM
 	@echo $(floorplan_key) > $@
 
 $(FLOW_STAMPS)/place: $(call stale,place,$(place_key)) | $(FLOW_STAMPS)/floorplan
-	@echo "global placement, scan stitching and detailed placement"
+	@echo "global placement, scan stitching, spare cells and detailed placement"
 	@$(call logged,$(FLOW_LOGS)/place.log,$(run_flow) do-place)
-	@grep -h "scan_stitch.tcl:\|reset_tree.tcl:" $(FLOW_LOGS)/place.log
+	@grep -h "scan_stitch.tcl:\|spares.tcl:\|reset_tree.tcl:" $(FLOW_LOGS)/place.log
 	@$(call logged,$(FLOW_LOGS)/place_def.log,DEF_INPUT=$(FLOW_RESULTS)/3_place.odb DEF_OUTPUT=$(FLOW_WORK)/pse_place.def \
 	  $(call layout_script,tools/write_def.tcl))
 	@echo $(place_key) > $@
@@ -195,11 +195,55 @@ check-floorplan: place
 	CHECK_STAGE=floorplan CHECK_DB=$(FLOW_RESULTS)/2_floorplan.odb $(call layout_script,scripts/check_floorplan.tcl)
 	CHECK_STAGE=placed CHECK_DB=$(FLOW_RESULTS)/3_place.odb $(call layout_script,scripts/check_floorplan.tcl)
 
-# The same check on a copy with a turned macro, a cell in the keep-out and a pin on the north edge, which must fail
+# The same check on a copy with a turned macro, a cell in the keep-out, a pin on the north edge and a chained
+# flop renamed as a spare, which must fail, the last on the chain coverage
 check-floorplan-bad: place
 	@mkdir -p $(FLOW_DIR)/bad
 	CASE_INPUT=$(FLOW_RESULTS)/3_place.odb CASE_OUTPUT=$(FLOW_WORK)/bad/3_place.odb \
 	  $(call layout_script,tests/cases/floorplan_bad.tcl)
-	@if CHECK_STAGE=placed CHECK_DB=$(FLOW_WORK)/bad/3_place.odb $(call layout_script,scripts/check_floorplan.tcl); then \
-	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
-	else echo "check-floorplan-bad: the check failed, as it must"; fi
+	@if CHECK_STAGE=placed CHECK_DB=$(FLOW_WORK)/bad/3_place.odb $(call layout_script,scripts/check_floorplan.tcl) \
+	    > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
+	  cat $(FLOW_LOGS)/check_floorplan_bad.log; echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+	fi; \
+	grep -h "^check_floorplan: .*MISS" $(FLOW_LOGS)/check_floorplan_bad.log; \
+	grep -q "^check_floorplan: chain coverage MISS" $(FLOW_LOGS)/check_floorplan_bad.log || \
+	  { echo "check-floorplan-bad: FAIL, the check took the renamed flop for a spare"; exit 1; }; \
+	echo "check-floorplan-bad: the check failed, as it must"
+
+# Spare clusters of a layout, the final one unless SPARE_DB names another. SPARES_USED lists the spares
+# that a metal fix may have connected, which the report then counts as used.
+SPARE_DB ?= $(FLOW_RESULTS)/6_final.odb
+SPARES_USED ?=
+check-spares:
+	@test -f $(SPARE_DB) || { echo "check-spares: FAIL, no database at $(SPARE_DB)"; exit 1; }
+	@mkdir -p $(FLOW_LOGS)
+	@SPARE_DB=$(abspath $(SPARE_DB)) SPARES_USED="$(SPARES_USED)" $(call layout_script,scripts/spare_report.tcl) \
+	  > $(FLOW_LOGS)/spare_report.log 2>&1; status=$$?; \
+	grep -h "^spare_report:" $(FLOW_LOGS)/spare_report.log; \
+	test $$status -eq 0 && grep -q "^spare_report: PASS" $(FLOW_LOGS)/spare_report.log || \
+	  { tail -5 $(FLOW_LOGS)/spare_report.log; echo "check-spares: FAIL"; exit 1; }
+
+# The same report on copies with every spare removed, a spare gate wired into the logic and the
+# clusters around the core's centre removed, each of which must fail on its own fault
+check-spares-bad:
+	@test -f $(SPARE_DB) || { echo "check-spares-bad: FAIL, no database at $(SPARE_DB)"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/bad
+	@for damage in removed:"no spare cells" used:"is connected outside its cluster" far:"from the nearest cluster, over"; do \
+	  case=$${damage%%:*}; fault=$${damage#*:}; \
+	  $(call logged,$(FLOW_LOGS)/spares_$$case.log,CASE_DAMAGE=$$case CASE_INPUT=$(abspath $(SPARE_DB)) \
+	    CASE_OUTPUT=$(FLOW_WORK)/bad/spares_$$case.odb $(call layout_script,tests/cases/spares_damage.tcl)); \
+	  grep -h "^spares_damage.tcl:" $(FLOW_LOGS)/spares_$$case.log; \
+	  if SPARE_DB=$(FLOW_WORK)/bad/spares_$$case.odb $(call layout_script,scripts/spare_report.tcl) \
+	      > $(FLOW_LOGS)/spare_report_$$case.log 2>&1; then \
+	    echo "check-spares-bad: FAIL, the report passed the layout with $$case spares"; exit 1; \
+	  fi; \
+	  grep -q "^spare_report: .*$$fault" $(FLOW_LOGS)/spare_report_$$case.log || \
+	    { echo "check-spares-bad: FAIL, the report on $$case spares did not say '$$fault'"; exit 1; }; \
+	  echo "check-spares-bad: the report failed on $$case spares, as it must"; \
+	done
+	@SPARE_DB=$(FLOW_WORK)/bad/spares_used.odb SPARES_USED=spare_c00_nand2_0 $(call layout_script,scripts/spare_report.tcl) \
+	  > $(FLOW_LOGS)/spare_report_listed.log 2>&1; \
+	grep -q "^spare_report: used spare_c00_nand2_0 (nand2)" $(FLOW_LOGS)/spare_report_listed.log && \
+	  ! grep -q "is connected outside its cluster" $(FLOW_LOGS)/spare_report_listed.log || \
+	  { echo "check-spares-bad: FAIL, the report did not count the wired spare as used once it was listed"; exit 1; }
+	@echo "check-spares-bad: PASS, and the wired spare counts as used once it is listed"

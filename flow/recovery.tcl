@@ -4,8 +4,8 @@
 # reads more than the recovery slack in both modes takes the next smaller size of its kind. Cells
 # whose output then reads under half of it get their size back, round by round. Every stage here
 # times on the same estimates, so the rounds judge the change as the later repairs will see it.
-# The clock tree, the port buffers, the hold and delay cells, the scan flops and the reset trees
-# keep their sizes, the last since the pins' slack leaves out the reset pins' recovery checks.
+# The clock tree, the port buffers, the hold and delay cells, the scan flops, the spare cells and the
+# reset trees keep their sizes, the last since the pins' slack leaves out the reset pins' recovery checks.
 set block [ord::get_db_block]
 set recovery_slack $::env(RECOVERY_SLACK)
 
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(sg13g2_.+)_(\d+)$} $master -> kind strength] || $strength < 2 || [$inst isDoNotTouch]} continue
   if {[regexp {^(sg13g2_sdf|sg13g2_dlygate|sg13g2_antenna|sg13g2_tie|sg13g2_fill)} $master] || [string match *lgcp* $master]} continue
-  if {[regexp {^(clkbuf|clkload|input|output|hold)} [$inst getName]] || [dict exists $reset_tree $inst]} continue
+  if {[regexp {^(clkbuf|clkload|input|output|hold|spare_)} [$inst getName]] || [dict exists $reset_tree $inst]} continue
   set smaller {}
   foreach step {1 2 4 8} {
     if {$step < $strength && [get_lib_cells -quiet ${kind}_$step] ne ""} { set smaller ${kind}_$step }

@@ -246,6 +246,9 @@ foreach gate $gates {
 }
 puts "scan_stitch.tcl: [llength $buffered] test ports buffered, $chain_count scan outputs gated by scan_mode"
 
+# Add the spare cells among the placed logic
+source [file join [file dirname [info script]] spares.tcl]
+
 # Rebuild the reset distribution as balanced trees
 source [file join [file dirname [info script]] reset_tree.tcl]
 

@@ -380,10 +380,29 @@ proc chain_step {net port} {
   }
   return {none {}}
 }
+
+# A spare flop lies on no chain. One counts as a spare only while it is named as one, every input but
+# its clock is tied low and nothing reads its output, so a chained flop under a spare's name, or a
+# spare that a fix has wired in, still counts among the scan flops.
+proc unused_spare {inst} {
+  if {![regexp {^spare_c\d+_flop_\d+$} [$inst getName]]} { return 0 }
+  foreach pin {D SCD SCE RESET_B} {
+    set source [data_source [[$inst findITerm $pin] getNet]]
+    if {$source eq "NULL" || [[$source getMaster] getName] ne "sg13g2_tielo"} { return 0 }
+  }
+  set net [[$inst findITerm Q] getNet]
+  expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}
+}
 if {$stage in {placed routed}} {
   set scan_flops 0
+  set spares 0
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    if {[unused_spare $inst]} {
+      incr spares
+    } else {
+      incr scan_flops
+    }
   }
   set chained 0
   for {set chain 0} {$chain < 8} {incr chain} {
@@ -420,7 +439,7 @@ if {$stage in {placed routed}} {
       verdict "chain $chain end" [expr {!$first_stage}] "ends on [$last getName]"
     }
   }
-  verdict "chain coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains"
+  verdict "chain coverage" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops in chains, $spares unused spare flops left out"
 }
 
 # Legal macros, every supply pin on its net, and a grid that holds together

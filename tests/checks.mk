@@ -39,13 +39,14 @@ check-scan:
 	  echo "check-scan: PASS in $$(($$(date +%s) - start)) s"; \
 	else echo "check-scan: FAIL in $$(($$(date +%s) - start)) s"; exit 1; fi
 
-# The same on a chain broken at one scan data pin, which the chain count must reject, and on a
-# clock gate whose test enable is tied low, which only the shift can show
+# The same on a chain broken at one scan data pin and on a chained flop renamed as a spare and taken
+# off its chain, which the chain count must reject, and on a clock gate whose test enable is tied low,
+# which only the shift can show
 check-scan-bad:
 	@$(call need_netlist,$(FINAL_NETLIST),$@)
 	@mkdir -p $(CHECKS_DIR)/scan_bad
 	@start=$$(date +%s); \
-	for damage in scan_input clock_gate_enable; do \
+	for damage in scan_input spare_name clock_gate_enable; do \
 	  tclsh tests/cases/netlist_damage.tcl $$damage $(FINAL_NETLIST) $(CHECKS_DIR)/scan_bad/$$damage.v || exit 1; \
 	  if $(call scan_check,$(CHECKS_DIR)/scan_bad/$$damage.v,$(CHECKS_DIR)/scan_bad/$$damage); then \
 	    echo "check-scan-bad: FAIL, the check passed the netlist with $$damage damage"; exit 1; \
@@ -53,9 +54,11 @@ check-scan-bad:
 	done; \
 	grep -q "^scan chains: FAIL" $(CHECKS_DIR)/scan_bad/scan_input/chains.log || \
 	  { echo "check-scan-bad: FAIL, the chain count did not reject the broken chain"; exit 1; }; \
+	grep -q "^scan chains: .* lie on no chain, first spare_c99_flop_0" $(CHECKS_DIR)/scan_bad/spare_name/chains.log || \
+	  { echo "check-scan-bad: FAIL, the chain count took the renamed flop for a spare"; exit 1; }; \
 	grep -q "scan shift: FAIL" $(CHECKS_DIR)/scan_bad/clock_gate_enable/shift.log || \
 	  { echo "check-scan-bad: FAIL, the shift did not fail behind the tied clock gate"; exit 1; }; \
-	echo "check-scan-bad: PASS, the check failed on both damaged netlists, as it must, in $$(($$(date +%s) - start)) s"
+	echo "check-scan-bad: PASS, the check failed on every damaged netlist, as it must, in $$(($$(date +%s) - start)) s"
 
 # Outputs after a reset from an unknown start
 check-reset-x:

@@ -172,11 +172,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan chains: chain $chain holds $length flops of $clock, last [expr {$length ? $last : {none}}]"
 }
 
-# Check that every scan flop lies on a chain
-set missing {}
-foreach inst $flops {
-  if {![info exists on_chain($inst)]} { lappend missing $inst }
+# A spare flop lies on no chain. One counts as a spare only while it is named as one, every input but
+# its clock is tied low and nothing reads its output, so a chained flop under a spare's name, or a
+# spare that a fix has wired in, is still a scan flop that the chains must hold.
+proc tied_low {net} {
+  global driver cell
+  if {$net eq "1'b0"} { return 1 }
+  if {![info exists driver($net)]} { return 0 }
+  lassign $driver($net) inst pin
+  expr {$inst ne "" && $cell($inst) eq "sg13g2_tielo"}
 }
+proc unused_spare {inst} {
+  global pins readers alias port_direction
+  if {![regexp {^spare_c\d+_flop_\d+$} $inst]} { return 0 }
+  foreach pin {D SCD SCE RESET_B} {
+    if {![info exists pins($inst,$pin)] || ![tied_low $pins($inst,$pin)]} { return 0 }
+  }
+  if {![info exists pins($inst,Q)]} { return 1 }
+  set net $pins($inst,Q)
+  expr {![info exists readers($net)] && ![info exists alias($net)] && ![info exists port_direction($net)]}
+}
+
+# Check that every scan flop but the unused spares lies on a chain
+set missing {}
+set spares 0
+foreach inst $flops {
+  if {[info exists on_chain($inst)]} continue
+  if {[unused_spare $inst]} {
+    incr spares
+  } else {
+    lappend missing $inst
+  }
+}
+puts "scan chains: $spares unused spare flops left out of the chains"
 if {[llength $missing]} {
   lappend problems "[llength $missing] scan flops lie on no chain, first [lindex $missing 0]"
 }
@@ -192,4 +220,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $channel "+chain_length_$chain=[lindex $lengths $chain]"
 }
 close $channel
-puts "scan chains: PASS, [llength $flops] flops on $chain_count chains"
+puts "scan chains: PASS, [expr {[llength $flops] - $spares}] flops on $chain_count chains"

@@ -1,0 +1,201 @@
+# Spare cell report
+
+# Spares that a metal fix may have connected come by SPARES_USED, as instance names
+set limit 150.0
+set allowed [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+read_db $::env(SPARE_DB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set faults {}
+puts "spare_report: $::env(SPARE_DB)"
+set mix {
+  inv sg13g2_inv_2 1
+  buf sg13g2_buf_4 1
+  nand2 sg13g2_nand2_1 1
+  nor2 sg13g2_nor2_1 1
+  aoi21 sg13g2_a21oi_1 1
+  mux2 sg13g2_mux2_1 1
+  xor2 sg13g2_xor2_1 1
+  flop sg13g2_sdfrbpq_1 1
+  tie_low sg13g2_tielo 3
+  tie_high sg13g2_tiehi 1
+}
+
+# Port that clocks a net, through buffers, inverters and clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} break
+    set source [[$driver getInst] findITerm CLK]
+    if {$source eq "NULL"} { set source [[$driver getInst] findITerm A] }
+    if {$source eq "NULL"} break
+    set net [$source getNet]
+  }
+  return ""
+}
+
+# Sort the spares into clusters, and the rest of the placed logic apart
+set clusters {}
+set logic {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(spare_c\d+)_(.+)_(\d+|low|high)$} $name -> cluster kind index]} {
+    if {$kind eq "tie"} { set kind tie_$index }
+    dict lappend clusters $cluster [list $inst $kind]
+    continue
+  }
+  if {[string match spare_* $name]} {
+    lappend faults "$name has the spare prefix but no cluster or kind in its name"
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || ![$inst isPlaced]} continue
+  if {[regexp {^sg13g2_(tie|fill|decap|antenna)} [$master getName]]} continue
+  lappend logic $inst
+}
+if {![dict size $clusters]} {
+  puts "spare_report: FAIL, no spare cells in the layout"
+  exit 1
+}
+
+# Check each cluster's members against the mix, and whether each is still open: inputs on its own
+# cluster's ties, outputs on no net, and the flops clocked from core_clk
+set centres {}
+set open_count {}
+set used {}
+set area 0.0
+foreach cluster [lsort [dict keys $clusters]] {
+  set members [dict get $clusters $cluster]
+  set sum_x 0.0
+  set sum_y 0.0
+  set ties {}
+  foreach member $members {
+    lassign $member inst kind
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {[string match tie_* $kind]} {
+      set net [[$inst getFirstOutput] getNet]
+      if {$net ne "NULL"} { lappend ties $net }
+    }
+  }
+  set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  dict set centres $cluster $centre
+
+  # Compare the kinds with the mix
+  foreach {kind master count} $mix {
+    # Every third cluster holds a flop, whose four tied inputs take a third low tie
+    if {[scan [string range $cluster 7 end] %d] % 3} {
+      if {$kind eq "flop"} { set count 0 }
+      if {$kind eq "tie_low"} { set count 2 }
+    }
+    set found [lsearch -all -inline -index 1 $members $kind]
+    if {[llength $found] != $count} {
+      lappend faults "$cluster holds [llength $found] of kind $kind, not $count"
+    }
+    foreach member $found {
+      if {[[[lindex $member 0] getMaster] getName] ne $master} {
+        lappend faults "[[lindex $member 0] getName] is a [[[lindex $member 0] getMaster] getName], not $master"
+      }
+    }
+  }
+
+  # Find each member's connections outside its cluster
+  set open_members 0
+  foreach member $members {
+    lassign $member inst kind
+    set name [$inst getName]
+    set loose {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$kind eq "flop" && $pin eq "CLK"} {
+        if {[clock_port $net] ne "core_clk"} { lappend loose "CLK not on the core_clk tree" }
+      } elseif {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || $net ni $ties} { lappend loose "$pin not tied by its cluster" }
+      } elseif {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {$other eq $iterm} continue
+          set reader [[$other getInst] getName]
+          if {![string match ${cluster}_* $reader]} { lappend loose "$pin drives $reader" }
+        }
+        if {[llength [$net getBTerms]]} { lappend loose "$pin drives a port" }
+      }
+    }
+    if {![llength $loose]} {
+      dict incr open_count $kind
+      incr open_members
+    } elseif {$name in $allowed} {
+      lappend used [list $name $kind]
+    } else {
+      lappend faults "$name is connected outside its cluster: [join $loose {, }]"
+    }
+  }
+  puts [format "spare_report: %s centre (%.1f, %.1f) um, %d members, %d open" $cluster {*}$centre [llength $members] $open_members]
+}
+
+# Count the spares by kind
+set total 0
+set kinds {}
+foreach {kind master count} $mix {
+  set have 0
+  dict for {cluster members} $clusters { incr have [llength [lsearch -all -index 1 $members $kind]] }
+  incr total $have
+  lappend kinds "$kind $have"
+}
+puts [format "spare_report: %d clusters, %d spare cells and ties, %.0f um2: %s" [dict size $clusters] $total $area [join $kinds {, }]]
+
+# Report the spares that a fix has used, and what stays open of each kind
+foreach name $allowed {
+  if {[$block findInst $name] eq "NULL"} { lappend faults "$name is listed as used but is not in the layout" }
+}
+foreach entry $used {
+  puts "spare_report: used [lindex $entry 0] ([lindex $entry 1])"
+}
+puts "spare_report: [llength $used] spares used, open by kind: [join [lmap {kind master count} $mix {list $kind [expr {[dict exists $open_count $kind] ? [dict get $open_count $kind] : 0}]}] {, }]"
+
+# Find the logic cell farthest from its nearest cluster
+set farthest 0.0
+set farthest_cell ""
+set farthest_cluster ""
+set centre_list [dict values $centres]
+set cluster_names [dict keys $centres]
+foreach inst $logic {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set best 1e18
+  set best_cluster ""
+  foreach centre $centre_list cluster $cluster_names {
+    set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set best_cluster $cluster
+    }
+  }
+  if {$best > $farthest} {
+    set farthest $best
+    set farthest_cell [$inst getName]
+    set farthest_cluster $best_cluster
+  }
+}
+puts [format "spare_report: farthest of %d logic cells %.1f um from a cluster, %s, nearest %s (limit %.0f um)" \
+  [llength $logic] $farthest $farthest_cell $farthest_cluster $limit]
+if {$farthest > $limit} {
+  lappend faults [format "%s lies %.1f um from the nearest cluster, over %.0f um" $farthest_cell $farthest $limit]
+}
+
+# Verdict
+foreach fault $faults { puts "spare_report: $fault" }
+if {[llength $faults]} {
+  puts "spare_report: FAIL, [llength $faults] faults"
+  exit 1
+}
+puts "spare_report: PASS"
