@@ -88,8 +88,10 @@ proc reset_sinks {net} {
 }
 
 # Drive each sink that lies far from its buffer through repeaters spaced along the way, since a
-# wire of over 500 um from one driver takes over a nanosecond at the slow corner
-set repeater_spacing 450.0
+# wire of over 500 um from one driver takes over a nanosecond at the slow corner. At 450 um the
+# repair warned that switching neighbours could move a repeater's net by 0.73 of the supply ahead of
+# the reset pins, so the spacing is 300 um.
+set repeater_spacing 300.0
 set repeater_master sg13g2_buf_8
 proc add_repeaters {net name} {
   variable block; variable dbu; variable repeater_spacing; variable repeater_master; variable created; variable repeater_count
