@@ -79,6 +79,30 @@ foreach {- master name body} [regexp -all -inline {\m(sg13g2_\w+)\s+(\S+)\s*\(([
 }
 puts "metal_fix.tcl: delta logic of [dict size $gates] gates and [dict size $ports] port bits"
 
+# Buffer every net of the delta logic that feeds more than two gates with a BUF4 spare. The
+# spares' own NAND2 and AOI21 outputs are too weak for a net that spans several clusters.
+set loads {}
+dict for {gate entry} $gates {
+  dict for {pin net} [lindex $entry 1] {
+    if {$pin ni {Y X}} { dict lappend loads $net [list $gate $pin] }
+  }
+}
+set buffered 0
+dict for {net ends} $loads {
+  if {[llength $ends] <= 2} continue
+  set buffer "fanout_[string map {[ _ ] {}} $net]"
+  set output "${net}_buffered"
+  foreach end $ends {
+    lassign $end gate pin
+    lassign [dict get $gates $gate] master pins
+    dict set pins $pin $output
+    dict set gates $gate [list $master $pins]
+  }
+  dict set gates $buffer [list sg13g2_buf_4 [dict create A $net X $output]]
+  incr buffered
+}
+puts "metal_fix.tcl: $buffered nets of more than two loads buffered"
+
 # Find the registers by their RTL names
 set registers {}
 foreach inst [$block getInsts] {
@@ -343,7 +367,7 @@ for {set round 0} {$round < 4} {incr round} {
 
 # Refuse a mapping that sends a gate far from the gates and registers it joins. The spares lie within
 # about 150 um of every logic cell, so a longer way means the kinds near the fix ran out.
-set limit [expr {[info exists ::env(FIX_MAX_DISTANCE)] ? $::env(FIX_MAX_DISTANCE) : 300.0}]
+set limit $::env(FIX_MAX_DISTANCE)
 set farthest 0.0
 dict for {gate entry} $gates {
   lassign [pull $gate] x y
@@ -376,7 +400,30 @@ proc leave {iterm} {
 # The registers' output pins move last, after every input has taken its net.
 set design_nets {}
 set gaining {}
+
+# Swap the ends where an output replaces the very net that an input taps and that net reaches
+# above Metal3. The net keeps its register pin and its wire and takes the output, and its driver
+# moves to the input's new net, because the wire left at a register's pin shorts the new route there.
+set swapped {}
+dict for {port direction} $ports {
+  if {$direction ne "output"} continue
+  lassign [dict get $taps $port] register pin
+  set net [[[dict get $registers $register] findITerm $pin] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] || ![reaches_up $net]} continue
+  set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+  foreach {input other} [concat {*}[lmap {name value} $tapped { list $name $value }]] {
+    if {$other ne $net || [llength $drivers] != 1} continue
+    dict set swapped $port [list $input [lindex $drivers 0]]
+    dict set design_nets $port $net
+    set new [odb::dbNet_create $block "spare_fix_[string map {[ _ ] {} . _} $input]"]
+    $new setSigType SIGNAL
+    dict set design_nets $input $new
+    puts "metal_fix.tcl: $port takes [$net getName] with its wire, and its driver moves to [$new getName]"
+  }
+}
+
 dict for {net ends} $net_pins {
+  if {[dict exists $design_nets $net]} continue
   if {[dict exists $tapped $net]} {
     dict set design_nets $net [dict get $tapped $net]
   } else {
@@ -408,7 +455,7 @@ dict for {gate entry} $gates {
     set tie [dict get $clusters $cluster high]
     set high_net [[$tie findITerm L_HI] getNet]
     if {$high_net eq "NULL"} {
-      set high_net [odb::dbNet_create $block ${cluster}_tie_high]
+      set high_net [odb::dbNet_create $block ${cluster}_high]
       $high_net setSigType SIGNAL
       $tie setDoNotTouch 0
       [$tie findITerm L_HI] connect $high_net
@@ -426,6 +473,13 @@ dict for {gate entry} $gates {
 }
 dict for {port direction} $ports {
   if {$direction ne "output"} continue
+  if {[dict exists $swapped $port]} {
+    lassign [dict get $swapped $port] input driver
+    leave $driver
+    $driver connect [dict get $design_nets $input]
+    dict lappend gaining [[dict get $design_nets $input] getName] [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    continue
+  }
   lassign [dict get $taps $port] register pin
   set iterm [[dict get $registers $register] findITerm $pin]
   leave $iterm
@@ -438,8 +492,11 @@ dict for {port direction} $ports {
 # their own.
 set rerouted {}
 set branched {}
+set taps_at {}
+set upper_before {}
 foreach name [lsort -unique [concat [dict keys $gaining] [dict keys $lost]]] {
   set net [$block findNet $name]
+  dict set upper_before $name [upper_shapes $net]
   set wire [$net getWire]
   if {![reaches_up $net]} {
     if {$wire ne "NULL"} {
@@ -449,7 +506,11 @@ foreach name [lsort -unique [concat [dict keys $gaining] [dict keys $lost]]] {
     continue
   }
   if {[dict exists $lost $name]} {
+    set ::trim_tap {}
     trim_net $net [dict get $lost $name]
+    if {[llength $::trim_tap]} {
+      dict set taps_at $name $::trim_tap
+    }
   }
   if {[dict exists $gaining $name]} {
     dict set branched $name [dict get $gaining $name]
@@ -463,6 +524,8 @@ write_def $::env(FIX_DEF)
 set plan [open $::env(FIX_PLAN) w]
 puts $plan [list set rerouted_nets $rerouted]
 puts $plan [list set branched_nets $branched]
+puts $plan [list set branch_taps $taps_at]
+puts $plan [list set upper_before $upper_before]
 close $plan
 
 # Report the spares used and those left of each kind

@@ -56,9 +56,36 @@ foreach net [$block getNets] {
 }
 puts "metal_fix_route.tcl: $held nets held with $shapes shapes, [llength $rerouted_nets] nets to route anew"
 
+# Part of a segment clear of the enclosures of the vias at its ends, or none where that is shorter
+# than two wire widths. A branch that joins a segment there leaves no notch against a via.
+proc open_part {segment elements tech block} {
+  set box [lindex [element_boxes $segment $tech $block] 0]
+  lassign $box layer low_x low_y high_x high_y
+  set vertical [expr {[lindex $segment 4] == [lindex $segment 6]}]
+  foreach element $elements {
+    if {[lindex $element 0] ni {via block_via}} continue
+    foreach via_box [element_boxes $element $tech $block] {
+      lassign $via_box via_layer x1 y1 x2 y2
+      if {$via_layer ne $layer || ![boxes_touch [list $via_box] [list $box]]} continue
+      if {$vertical} {
+        if {$y1 + $y2 <= $low_y + $high_y} { set low_y [expr {max($low_y, $y2)}] } else { set high_y [expr {min($high_y, $y1)}] }
+      } else {
+        if {$x1 + $x2 <= $low_x + $high_x} { set low_x [expr {max($low_x, $x2)}] } else { set high_x [expr {min($high_x, $x1)}] }
+      }
+    }
+  }
+  set width [[$tech findLayer $layer] getWidth]
+  set length [expr {$vertical ? $high_y - $low_y : $high_x - $low_x}]
+  if {$length < 2 * $width} {
+    return {}
+  }
+  list $layer $low_x $low_y $high_x $high_y
+}
+
 # A net whose wire reaches above Metal3 gains only a branch to its new pins. Its old pins and wire
-# go to a held twin, except the segment on Metal2 or Metal3 nearest the new pins, which becomes a
-# pin of the net for the branch to reach. The router then sees the twin touch that pin, which the
+# go to a held twin, except the segment on Metal2 or Metal3 nearest the new pins, or nearest the
+# cut of a lost pin's branch where the trim left one, which becomes a pin of the net for the branch
+# to reach. The router then sees the twin touch that pin, which the
 # final layout joins into one net.
 dict for {name pins} $branched_nets {
   set net [$block findNet $name]
@@ -72,19 +99,43 @@ dict for {name pins} $branched_nets {
     set sum_x [expr {$sum_x + $x / double([llength $pins])}]
     set sum_y [expr {$sum_y + $y / double([llength $pins])}]
   }
+  if {[dict exists $branch_taps $name]} {
+    lassign [dict get $branch_taps $name] sum_x sum_y
+  }
   if {[llength [$net getBTerms]]} {
     error "metal_fix_route.tcl: $name is a port's net, which this script does not branch"
   }
   set elements [wire_elements [$net getWire]]
+  # Take the nearest segment with an open part, or else the nearest segment whole
   set tap {}
-  set tap_distance Inf
-  foreach element $elements {
-    if {[lindex $element 0] ne "segment" || [lindex $element 1] ni {Metal2 Metal3}} continue
-    lassign [lindex [element_boxes $element $tech $block] 0] layer x1 y1 x2 y2
-    set distance [expr {max(0, $x1 - $sum_x, $sum_x - $x2) + max(0, $y1 - $sum_y, $sum_y - $y2)}]
-    if {$distance < $tap_distance} {
-      set tap_distance $distance
+  foreach whole {0 1} {
+    set tap_distance Inf
+    foreach element $elements {
+      if {[lindex $element 0] ne "segment" || [lindex $element 1] ni {Metal2 Metal3}} continue
+      set box [expr {$whole ? [lindex [element_boxes $element $tech $block] 0] : [open_part $element $elements $tech $block]}]
+      if {![llength $box]} continue
+      lassign $box layer x1 y1 x2 y2
+      set distance [expr {max(0, $x1 - $sum_x, $sum_x - $x2) + max(0, $y1 - $sum_y, $sum_y - $y2)}]
+      if {$distance < $tap_distance} {
+        set tap_distance $distance
+        set tap $element
+        set tap_boxes [list $box]
+      }
+    }
+    if {[llength $tap]} break
+  }
+
+  # Where the trim cut a lost pin's branch, join the segment at the cut itself, so that the segment
+  # ends there and leaves no open end beyond the branch
+  if {[dict exists $branch_taps $name]} {
+    lassign [dict get $branch_taps $name] cut_x cut_y
+    foreach element $elements {
+      if {[lindex $element 0] ne "segment" || [lindex $element 1] ne "Metal3"} continue
+      lassign $element - - - - x1 y1 x2 y2
+      if {!(($x1 == $cut_x && $y1 == $cut_y) || ($x2 == $cut_x && $y2 == $cut_y))} continue
+      set half [expr {[[$tech findLayer Metal3] getWidth] / 2}]
       set tap $element
+      set tap_boxes [list [list Metal3 [expr {$cut_x - $half}] [expr {$cut_y - $half}] [expr {$cut_x + $half}] [expr {$cut_y + $half}]]]
     }
   }
   if {![llength $tap]} {
@@ -112,13 +163,16 @@ dict for {name pins} $branched_nets {
   }
   $twin setSpecial
   odb::dbWire_destroy [$net getWire]
-  lassign [lindex [element_boxes $tap $tech $block] 0] layer x1 y1 x2 y2
   set bterm [odb::dbBTerm_create $net "${name}_tap"]
   $bterm setIoType INPUT
   $bterm setSigType SIGNAL
   set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  foreach box $tap_boxes {
+    lassign $box layer x1 y1 x2 y2
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  }
   $bpin setPlacementStatus FIRM
+  lassign [lindex $tap_boxes 0] layer x1 y1 x2 y2
   puts "metal_fix_route.tcl: $name branches from its $layer segment at [format {%.2f %.2f} [expr {($x1 + $x2) / 2000.0}] [expr {($y1 + $y2) / 2000.0}]] um to [llength $pins] new pins"
 }
 

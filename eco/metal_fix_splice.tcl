@@ -14,23 +14,6 @@ source $::env(FIX_PLAN)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
-# Shapes of a wire above Metal3, sorted
-proc upper_shapes {net} {
-  set shapes {}
-  foreach shape [wire_shapes [$net getWire]] {
-    if {[lindex $shape 0] eq "VIA"} {
-      set via [[[$net getBlock] getDataBase] getTech]
-      set via [$via findVia [lindex $shape 1]]
-      if {$via eq "NULL" || [lsearch $::fix_layers [[$via getTopLayer] getName]] < 0} {
-        lappend shapes $shape
-      }
-    } elseif {[lsearch $::fix_layers [lindex $shape 0]] < 0} {
-      lappend shapes $shape
-    }
-  }
-  lsort $shapes
-}
-
 # Take each routed net's new wire. A net routed anew must stay on Metal1 to Metal3, and one that
 # gained a branch must keep its wire above Metal3 shape for shape.
 set branched $branched_nets
@@ -45,7 +28,7 @@ while {[gets $wires line] >= 0} {
   }
   wire_build $net $elements
   set after [upper_shapes $net]
-  if {$before ne $after} {
+  if {![dict exists $upper_before $name] && $before ne $after} {
     incr faults
     puts "metal_fix_splice.tcl: FAIL, $name has [llength $before] shapes above Metal3 before the fix and [llength $after] after, or others"
   }
@@ -53,6 +36,14 @@ while {[gets $wires line] >= 0} {
   puts "metal_fix_splice.tcl: $name $kind, [llength $elements] elements, [llength $after] above Metal3"
 }
 close $wires
+dict for {name before} $upper_before {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [upper_shapes $net] ne $before} {
+    incr faults
+    puts "metal_fix_splice.tcl: FAIL, $name does not keep its wire above Metal3 from the routed revision"
+  }
+}
+puts "metal_fix_splice.tcl: [dict size $upper_before] nets of the fix compared above Metal3 with the routed revision, $faults changed"
 if {$faults} {
   error "metal_fix_splice.tcl: $faults nets changed above Metal3"
 }
@@ -66,8 +57,14 @@ puts "metal_fix_splice.tcl: $violations routing violations in the fixed layout"
 if {$violations} {
   error "metal_fix_splice.tcl: FAIL, $violations routing violations, listed in $::env(FIX_REPORTS)/fix_drc.rpt"
 }
-check_antennas -report_file $::env(FIX_REPORTS)/fix_antennas.log
-if {[check_wiring] > 0} {
+set antennas [check_antennas -report_file $::env(FIX_REPORTS)/fix_antennas.log]
+puts "metal_fix_splice.tcl: $antennas antenna violations in the fixed layout"
+if {$antennas} {
+  error "metal_fix_splice.tcl: FAIL, $antennas antenna violations, listed in $::env(FIX_REPORTS)/fix_antennas.log"
+}
+set wiring [check_wiring]
+puts "metal_fix_splice.tcl: $wiring wiring faults in the fixed layout"
+if {$wiring > 0} {
   error "metal_fix_splice.tcl: FAIL, check_wiring finds opens or dead ends"
 }
 

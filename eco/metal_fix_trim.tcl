@@ -3,6 +3,23 @@
 # Layers that the fix may change
 set ::fix_layers {Metal1 Via1 Metal2 Via2 Metal3}
 
+# Shapes of a wire above Metal3, sorted
+proc upper_shapes {net} {
+  set shapes {}
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] eq "VIA"} {
+      set via [[[$net getBlock] getDataBase] getTech]
+      set via [$via findVia [lindex $shape 1]]
+      if {$via eq "NULL" || [lsearch $::fix_layers [[$via getTopLayer] getName]] < 0} {
+        lappend shapes $shape
+      }
+    } elseif {[lsearch $::fix_layers [lindex $shape 0]] < 0} {
+      lappend shapes $shape
+    }
+  }
+  lsort $shapes
+}
+
 # Boxes of a wire element, one a list: LAYER XMIN YMIN XMAX YMAX
 proc element_boxes {element tech block} {
   switch -- [lindex $element 0] {
@@ -56,6 +73,55 @@ proc boxes_touch {first second} {
 proc pin_boxes {box layers} {
   lassign $box x1 y1 x2 y2
   lmap layer $layers { list $layer $x1 $y1 $x2 $y2 }
+}
+
+# Wire on Metal1 and Metal2 and the vias up to Metal3 of a branch, from its lost pins up to the
+# first Metal3 shape, and the point where the cut meets Metal3. The Metal3 left there is where the
+# net's new pins must join, or it ends open.
+proc cut_below_metal3 {elements boxes neighbours branch lost_boxes} {
+  set low {}
+  foreach k $branch {
+    set element [lindex $elements $k]
+    set layers [lsort -unique [lmap box [lindex $boxes $k] { lindex $box 0 }]]
+    if {[lindex $element 0] in {via block_via}} {
+      if {[llength [lsearch -all -inline -not -regexp $layers {^(Metal1|Via1|Metal2|Via2|Metal3)$}]]} continue
+    } elseif {[lindex $element 1] ni {Metal1 Metal2}} {
+      continue
+    }
+    dict set low $k 1
+  }
+  set queue {}
+  set cut {}
+  foreach k [dict keys $low] {
+    if {[boxes_touch [lindex $boxes $k] $lost_boxes]} {
+      lappend queue $k
+      dict set cut $k 1
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue k]
+    foreach j [dict get $neighbours $k] {
+      if {[dict exists $low $j] && ![dict exists $cut $j]} {
+        dict set cut $j 1
+        lappend queue $j
+      }
+    }
+  }
+  set tap {}
+  foreach k [dict keys $cut] {
+    set element [lindex $elements $k]
+    if {[lindex $element 0] in {via block_via}} {
+      foreach box [lindex $boxes $k] {
+        if {[lindex $box 0] eq "Metal3"} {
+          set tap [list [lindex $element 4] [lindex $element 5]]
+        }
+      }
+    }
+  }
+  if {![llength $tap]} {
+    error "metal_fix_trim.tcl: a branch to a lost pin reaches above Metal3 without a via up to Metal3 to cut at"
+  }
+  list [dict keys $cut] $tap
 }
 
 # Remove the wire that led to each lost pin of a net, then every piece that joins fewer than two
@@ -177,7 +243,10 @@ proc trim_net {net lost_pins} {
   set fixed [lmap k $branch { expr {![lindex $movable $k]} }]
   if {[lsearch $fixed 1] >= 0} {
     incr stubs
-    puts "metal_fix_trim.tcl: [$net getName] keeps its branch of [llength $branch] elements to a lost pin, since part of it lies above Metal3"
+    set cut [cut_below_metal3 $elements $boxes $neighbours $branch $lost_boxes]
+    foreach k [lindex $cut 0] { lset alive $k 0 }
+    set ::trim_tap [lindex $cut 1]
+    puts "metal_fix_trim.tcl: [$net getName] keeps the part above Metal2 of its branch to a lost pin, [llength [lindex $cut 0]] of [llength $branch] elements cut, since part of it lies above Metal3"
   } else {
     foreach k $branch { lset alive $k 0 }
   }

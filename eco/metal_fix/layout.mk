@@ -7,16 +7,18 @@ METAL_FIX_DIR := build/metal-fix
 METAL_FIX_SYNTH := $(METAL_FIX_DIR)/synth
 METAL_FIX_DELTA := $(METAL_FIX_DIR)/delta
 ECO_METAL_FIX_DIR := build/eco-metal-fix
-SPARE_KINDS := sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_a22oi_1 sg13g2_mux2_1 sg13g2_xor2_1
+SPARE_KINDS := sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1
 METAL_FIX_BASE ?= $(FLOW_RESULTS)/6_final.odb
 ECO_METAL_FIX_BASE ?= $(ECO_RESULTS)/6_final.odb
+# Two and a half cluster pitches (242 um): the Manhattan radius that holds the 13 clusters whose NAND2 and AOI21 spares the fix needs
+FIX_MAX_DISTANCE ?= 600
 METAL_FIX_SCRIPTS := eco/metal_fix.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.tcl eco/metal_fix_trim.tcl eco/metal_fix_wires.tcl
 
 # Key the patched RTL's synthesis by its sources, and each round by its database, the delta logic and the scripts
 metal_fix_rtl_files := $(patsubst rtl/%,$(METAL_FIX_RTL)/%,$(RTL_FILES))
 metal_fix_synth_key := $(call content_key,$(metal_fix_sources_key),tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
 metal_fix_delta_key := $(call content_key,$(SPARE_KINDS),eco/metal_fix_delta.sv tools/synth_onto.tcl tools/metal_fix.mk)
-metal_fix_key = $(call content_key,$(1) $(metal_fix_delta_key),$(METAL_FIX_SCRIPTS) $(2) flow/parasitics.tcl tools/write_def.tcl)
+metal_fix_key = $(call content_key,$(1) $(metal_fix_delta_key) $(FIX_MAX_DISTANCE),$(METAL_FIX_SCRIPTS) $(2) flow/parasitics.tcl tools/write_def.tcl)
 metal_fix_stale = $(if $(filter $(2),$(file <$(1))),,flow-force)
 
 .PHONY: metal-fix-synth metal-fix-delta metal-fix eco-metal-fix metal-fix-timing eco-metal-fix-timing metal-fix-equiv
@@ -54,7 +56,7 @@ define metal_fix_round
 	@: > $(1)/fix/barred.txt
 	@for attempt in 1 2 3; do \
 	  $(call logged,$(1)/logs/fix_map_$$attempt.log,FIX_INPUT=$(3) FIX_DELTA=$(METAL_FIX_DELTA)/metal_fix_delta.v \
-	    FIX_BARRED=$(1)/fix/barred.txt FIX_OUTPUT=$(1)/fix/edited.odb FIX_DEF=$(1)/fix/edited.def FIX_PLAN=$(1)/fix/plan.tcl \
+	    FIX_BARRED=$(1)/fix/barred.txt FIX_MAX_DISTANCE=$(FIX_MAX_DISTANCE) FIX_OUTPUT=$(1)/fix/edited.odb FIX_DEF=$(1)/fix/edited.def FIX_PLAN=$(1)/fix/plan.tcl \
 	    FIX_SPARES=$(1)/fix/spares.tsv $(call layout_script,eco/metal_fix.tcl)); \
 	  grep -h "metal_fix.tcl: .*\(gates\|route anew\| left\)" $(1)/logs/fix_map_$$attempt.log; \
 	  $(call logged,$(1)/logs/fix_route_$$attempt.log,KIT_DIR=$(KIT_DIR) FIX_DEF=$(1)/fix/edited.def FIX_PLAN=$(1)/fix/plan.tcl \
@@ -67,7 +69,7 @@ define metal_fix_round
 	  FIX_SRAM_VIEWS=$(1)/views FIX_EDITED=$(1)/fix/edited.odb FIX_PLAN=$(1)/fix/plan.tcl FIX_WIRES=$(1)/fix/wires.tcl \
 	  FIX_REPORTS=$(1)/fix FIX_SDC=$(4) FIX_OUTPUT=$(abspath $(1))/results/ihp-sg13g2/pse/$(2)/6_1_fill.odb \
 	  $(call layout_script,eco/metal_fix_splice.tcl))
-	@grep -h "metal_fix_splice.tcl: .*\(slack\|violations\)" $(1)/logs/fix_splice.log
+	@grep -h "metal_fix_splice.tcl: .*\(slack\|violations\|faults\|compared\)" $(1)/logs/fix_splice.log
 	@$(call logged,$(1)/logs/final.log,$(call orfs,$(FLOW_CONFIG)) FLOW_WORK=$(abspath $(1)) FLOW_VARIANT=$(2) do-6_report)
 	@$(call logged,$(1)/logs/final_def.log,DEF_INPUT=$(abspath $(1))/results/ihp-sg13g2/pse/$(2)/6_final.odb \
 	  DEF_OUTPUT=$(abspath $(1))/$(5) $(call layout_script,tools/write_def.tcl))
@@ -112,3 +114,69 @@ eco-metal-fix-timing: eco-metal-fix
 # Equivalence of the fixed base with the patched RTL, as a quick check ahead of sign-off
 metal-fix-equiv: metal-fix
 	$(call check_equivalence,$(METAL_FIX_DIR)/results/ihp-sg13g2/pse/metal-fix/6_final.odb,$(METAL_FIX_DIR)/equiv,$(abspath $(metal_fix_rtl_files)),$(METAL_FIX_SYNTH))
+
+# Final databases of the two metal-fix revisions
+METAL_FIX_RESULTS := $(abspath $(METAL_FIX_DIR))/results/ihp-sg13g2/pse/metal-fix
+ECO_METAL_FIX_RESULTS := $(abspath $(ECO_METAL_FIX_DIR))/results/ihp-sg13g2/pse/eco-metal-fix
+
+.PHONY: check-floorplan-metal-fix check-floorplan-eco-metal-fix
+
+# Floorplan and scan targets on the routed metal-fix revisions
+check-floorplan-metal-fix: metal-fix
+	CHECK_STAGE=routed CHECK_DB=$(METAL_FIX_RESULTS)/6_final.odb $(call layout_script,scripts/check_floorplan.tcl)
+
+check-floorplan-eco-metal-fix: eco-metal-fix
+	CHECK_STAGE=routed CHECK_REVISION=eco CHECK_DB=$(ECO_METAL_FIX_RESULTS)/6_final.odb $(call layout_script,scripts/check_floorplan.tcl)
+
+.PHONY: check-spares-eco check-spares-metal-fix check-spares-eco-metal-fix
+
+# Spares of the other revisions: the ECO revision keeps every spare open, and each metal fix may use
+# those that its mapping lists
+used_spares = $(shell awk -F '\t' 'NR > 1 && $$4 != "-" { print $$4 }' $(1) 2>/dev/null)
+
+check-spares-eco: eco
+	@$(MAKE) --no-print-directory check-spares SPARE_DB=$(ECO_RESULTS)/6_final.odb
+
+check-spares-metal-fix: metal-fix
+	@test -s $(METAL_FIX_DIR)/fix/spares.tsv || { echo "check-spares-metal-fix: FAIL, no list of used spares"; exit 1; }
+	@$(MAKE) --no-print-directory check-spares SPARE_DB=$(METAL_FIX_RESULTS)/6_final.odb \
+	  SPARES_USED="$(call used_spares,$(METAL_FIX_DIR)/fix/spares.tsv)"
+
+check-spares-eco-metal-fix: eco-metal-fix
+	@test -s $(ECO_METAL_FIX_DIR)/fix/spares.tsv || { echo "check-spares-eco-metal-fix: FAIL, no list of used spares"; exit 1; }
+	@$(MAKE) --no-print-directory check-spares SPARE_DB=$(ECO_METAL_FIX_RESULTS)/6_final.odb \
+	  SPARES_USED="$(call used_spares,$(ECO_METAL_FIX_DIR)/fix/spares.tsv)"
+
+.PHONY: metal-fix-distance-bad metal-fix-layers-bad
+
+# The mapping must refuse spares beyond the distance limit, here with every spare near DROPPED barred
+metal-fix-distance-bad: metal-fix
+	@mkdir -p $(METAL_FIX_DIR)/bad
+	@$(call logged,$(METAL_FIX_DIR)/logs/distance_bad_case.log,CASE_INPUT=$(METAL_FIX_BASE) \
+	  CASE_OUTPUT=$(METAL_FIX_DIR)/bad/barred.txt $(call layout_script,tests/cases/metal_fix_far_spares.tcl))
+	@grep -h "^metal_fix_far_spares.tcl:" $(METAL_FIX_DIR)/logs/distance_bad_case.log
+	@if FIX_INPUT=$(METAL_FIX_BASE) FIX_DELTA=$(METAL_FIX_DELTA)/metal_fix_delta.v FIX_BARRED=$(METAL_FIX_DIR)/bad/barred.txt \
+	    FIX_MAX_DISTANCE=$(FIX_MAX_DISTANCE) FIX_OUTPUT=$(METAL_FIX_DIR)/bad/edited.odb FIX_DEF=$(METAL_FIX_DIR)/bad/edited.def \
+	    FIX_PLAN=$(METAL_FIX_DIR)/bad/plan.tcl FIX_SPARES=$(METAL_FIX_DIR)/bad/spares.tsv \
+	    $(call layout_script,eco/metal_fix.tcl) > $(METAL_FIX_DIR)/logs/distance_bad.log 2>&1; then \
+	  echo "metal-fix-distance-bad: FAIL, the mapping took spares that far"; exit 1; \
+	fi
+	@grep -q "over the limit of $(FIX_MAX_DISTANCE) um" $(METAL_FIX_DIR)/logs/distance_bad.log || \
+	  { echo "metal-fix-distance-bad: FAIL, the mapping stopped for another reason, see $(METAL_FIX_DIR)/logs/distance_bad.log"; exit 1; }
+	@grep -h "metal_fix.tcl: FAIL" $(METAL_FIX_DIR)/logs/distance_bad.log
+	@echo "metal-fix-distance-bad: PASS, the distance limit refuses the mapping"
+
+# The splice must refuse routed wires with a segment above Metal3
+metal-fix-layers-bad: metal-fix
+	@mkdir -p $(METAL_FIX_DIR)/bad
+	@tclsh tests/cases/metal_fix_upper_damage.tcl $(METAL_FIX_DIR)/fix/wires.tcl $(METAL_FIX_DIR)/bad/wires.tcl
+	@if KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(KIT_DIR) TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef FIX_SRAM_VIEWS=$(METAL_FIX_DIR)/views \
+	    FIX_EDITED=$(METAL_FIX_DIR)/fix/edited.odb FIX_PLAN=$(METAL_FIX_DIR)/fix/plan.tcl FIX_WIRES=$(METAL_FIX_DIR)/bad/wires.tcl \
+	    FIX_REPORTS=$(METAL_FIX_DIR)/bad FIX_SDC=constraints/pse_func.sdc FIX_OUTPUT=$(abspath $(METAL_FIX_DIR))/bad/6_1_fill.odb \
+	    $(call layout_script,eco/metal_fix_splice.tcl) > $(METAL_FIX_DIR)/logs/layers_bad.log 2>&1; then \
+	  echo "metal-fix-layers-bad: FAIL, the splice took wire above Metal3"; exit 1; \
+	fi
+	@grep -q "nets changed above Metal3" $(METAL_FIX_DIR)/logs/layers_bad.log || \
+	  { echo "metal-fix-layers-bad: FAIL, the splice stopped for another reason, see $(METAL_FIX_DIR)/logs/layers_bad.log"; exit 1; }
+	@grep -h "metal_fix_splice.tcl: FAIL" $(METAL_FIX_DIR)/logs/layers_bad.log
+	@echo "metal-fix-layers-bad: PASS, the layer check refuses the splice"
