@@ -114,3 +114,56 @@ R1 to R4.
      - The bridge returns a refused flag with the acknowledge, and refused
        is a frame and result status.
      - ``config`` (a write in each pass state)
+
+Spare cells and the metal fix
+-----------------------------
+
+The plan for release 1.2, which adds spare cells to the base layout and makes
+one functional change by metal only in each revision, was reviewed once more
+with the block as released in 1.1. These cases were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1. Spare flops are scan flops, and the own scan checks count every
+       ``sg13g2_sdf`` cell, so unchained spares fail the scan shift check on
+       every netlist and the floorplan check at placement. Spares made
+       before stitching would be chained.
+     - High
+     - The spares are made after the chains are stitched, under the prefix
+       ``spare_``, which the scan checks leave out of their coverage and
+       nothing else.
+     - ``check-scan`` and ``check-floorplan`` on every revision, with their
+       failing cases; ``check-spares`` and its failing case
+   * - S2. The bench already has twelve runs, and ``DROPPED`` rises by at
+       most 31 a stop, so reaching 65,535 takes over 2,000 ring writes, too
+       long for gate-level runs.
+     - Medium
+     - The top-level bench checks the new ``ID`` and ``DROPPED`` below its
+       limit. A unit test of the configuration registers reaches the
+       saturation and one more stop.
+     - ``test-config-regs``, and ``test-config-regs-bad`` on the base RTL and
+       two mutants of the saturation; the patched bench in CI and at sign-off
+   * - S3. Spare flops on the ungated clock and a better balanced tree add
+       power, while release 1.1 stood only 0.25 mW under its goal.
+     - Medium
+     - The power goal adds the spares' own power on the workload, and where
+       skew and power pull apart the power goal stands.
+     - Sign-off power with its goal in each of the four configurations
+   * - S4. A ``dont_touch`` spare flop stops the clock tree builder.
+     - Medium
+     - Only the spare gates and ties are ``dont_touch``. The spare flops are
+       free, and the repairs leave them alone by their prefix.
+     - The clock tree stage of the first run with spares
+   * - S5. A Liberty view timed at a top with ideal clocks moves every port
+       group by the mean insertion delay, about 2 ns at the slow corner.
+     - Low
+     - The outside registers' clocks get the corner's mean insertion delay as
+       latency, and the comparison is made with sign-off's figures from the
+       same run.
+     - ``views-compare`` at both corners on every revision

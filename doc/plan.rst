@@ -434,6 +434,139 @@ The integration notes give each tree's insertion delay and skew as measured
 on the final layout. ``scan_en`` has a buffer tree of its own
 with a fanout of 8 at most.
 
+Reset distribution
+------------------
+
+Each synchronized reset leaves its scan-mode mux through a buffer tree that
+``flow/reset_tree.tcl`` builds once, after global placement, and that the
+later repairs leave alone. The core reset reaches 1,980 pins (register
+resets and a few data pins), the ring reset 61. With the library's fanout
+limit of 8, the core tree needs ceil(log8 1,980) = 4 levels: 248 leaf
+buffers, 31, 4 and one at the top. The sinks are halved along the longer side
+of their box until each group holds 8 at most, so every level is filled
+evenly, and each buffer stands at the centre of its group. The top buffer
+stands beside the mux, which then drives one short wire. A wire of over
+300 um gets a ``sg13g2_buf_8`` repeater every 300 um, since one driver on
+1.5 mm of wire at the slow corner takes over a nanosecond. Each buffer is
+sized for its estimated load, up to ``sg13g2_buf_16``.
+
+The tree's delay is set by the distance from the mux, near the ring node in
+the south band, to the farthest register. At the slow corner the path from the
+synchronizer's clock pin to that register's reset pin is about 0.33 ns of
+clock to output, 0.24 ns of mux, four levels of 0.16 to 0.42 ns and up to
+four repeaters of about 0.2 ns: 2.3 ns on run r1's layout. Against a period
+of 7.272 ns, less 0.218 ns of uncertainty and 0.25 ns of recovery time, that
+leaves about 4 ns. The target is at least 3.0 ns at the slow corner in the
+functional mode.
+
+Spare cells
+-----------
+
+The base layout holds clusters of spare cells, so that a functional fix can
+be made in the metal layers alone. The ECO revision is made from the base's
+routed database, so it holds the same spares. Each cluster contains one cell
+of each kind below, and four ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 1
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 1
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 1
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - ``tie_low``
+     - ``sg13g2_tielo``
+     - 3
+   * - ``tie_high``
+     - ``sg13g2_tiehi``
+     - 1
+
+NAND2 and NOR2 each build any function, the AOI gate takes a sum of
+products in one level, the mux a select, the XOR a compare or a count step,
+the inverter and the buffer polarity and drive, and the flop a register bit.
+A fix that needs several gates of one kind takes them from neighbouring
+clusters, and a gate of one kind can stand in for another with an input tied
+(a NAND2 with one input high is an inverter). The cluster's 18 inputs share
+three low ties, eight at most on each, which is the library's fanout limit.
+The high tie is left open for a fix that needs a constant one.
+
+Cluster NN is named ``spare_cNN_``, and its members are named by kind and
+index (``spare_c07_nand2_0``, ``spare_c07_tie_low_1``). Every input of a
+cluster is on one of its low ties, and every output is left open. The flop
+is clocked from ``core_clk``, so the clock tree balances it with the design's
+registers, and it is held in reset and in no scan chain. The gates, the ties
+and the tie nets are dont_touch, which the database also enforces on a change
+of their pins: a metal fix must clear the flag on the cells and the tie net
+that it rewires. The flops are left free, since the tree builder must
+connect them. A repair finds no path through a spare, because its inputs are
+constant and its outputs open, and the area recovery behind the tree skips
+cells with the ``spare_`` prefix. The timing repair behind the tree
+legalizes the cells around the registers that it moves, though, and with the
+spares free it carried one cluster 174 um across a macro row. The spares are
+therefore fixed in place once the tree is built, before any repair.
+
+The spares are created in the placement stage after global placement and
+scan stitching, and the detailed placer legalizes them. Every logic cell
+must lie within 150 um of a cluster's centre, measured in a straight line
+between centres, so that a fix can reach a spare anywhere on short wires.
+The sites are chosen 10 um inside that limit, at 140 um, for the cells that
+legalization and the later stages move or add. They must reach the placed
+logic and also the free rows, because the later repairs put buffers on long
+nets where global placement left no logic. Macros, their halos, the keep-out
+and the soft blockages count as closed.
+
+A triangular lattice of sites 140 um times the square root of 3 (242 um)
+apart leaves no point farther than 140 um from a site. Each site moves onto
+the nearest logic or free row. Sites are added where points are still out of
+reach and dropped where their points are in reach of other sites, and the
+lattice offset that needs the fewest sites is used. The placed logic covers
+nearly the whole core, so the reach binds everywhere and the clusters are
+spread evenly, and the density decides only where each site settles. The
+recurrence fence is 492 um wide on each side of the spine, so cells at its
+centre lie 246 um from its edge, and the fence takes the clusters that fall
+inside it as members until it is lifted before detailed placement.
+
+The reach sets the number of clusters: 69 on the placement of release 1.2.
+The count of cells then sets the size of a cluster. About 1% of the 51,540
+cells that release 1.1 had after layout is 515, so each cluster holds eight
+spare cells, one of each kind: 552 in all, 1.07%, with 276 ties. At a
+dozen cells a cluster the same reach would take 1.6%, and at 1% with a dozen
+the clusters would reach only about 190 um.
+
+``make check-spares`` reports every cluster with its centre and members, the
+spares by kind, whether each is still open, and the farthest logic cell. It
+fails on a layout without spares, on a logic cell more than 150 um from a
+cluster and on a spare that is connected outside its cluster. The spares
+that a fix uses are listed in ``SPARES_USED`` (instance names), and the
+report then counts them as used and gives the open spares of each kind.
+The scan checks leave out a flop that is named as a spare only while all
+inputs except its clock are tied low and nothing reads it. A flop that is
+named as a spare but is wired into the logic must lie on a chain, as any
+other scan flop must.
+
 ECO revision
 ------------
 

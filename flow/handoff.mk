@@ -5,6 +5,8 @@ REPORTS_DIR ?= build/reports
 REPORTS_VIEWS := $(REPORTS_DIR)/views
 SIGNOFF_RUN_BASE ?= build/signoff/pse
 SIGNOFF_RUN_ECO ?= build/signoff/pse-eco
+SIGNOFF_RUN_METAL_FIX ?= build/signoff/pse-metal-fix
+SIGNOFF_RUN_ECO_METAL_FIX ?= build/signoff/pse-eco-metal-fix
 ECO_VIEWS := $(ECO_DIR)/views/handoff
 ECO_VIEWS_STAGE := $(ECO_DIR)/views/stage
 ECO_VIEWS_LOGS := $(ECO_DIR)/views/logs
@@ -17,10 +19,10 @@ report_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 port_corners := slow_1p08V_125C fast_1p32V_m40C
 clock_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: reports reports-base reports-eco reports-bad pin-tables pin-tables-bad views-eco views-check views-check-bad \
+.PHONY: reports reports-base reports-eco reports-metal-fix reports-eco-metal-fix reports-bad pin-tables pin-tables-bad views-eco views-check views-check-bad \
   views-compare views-compare-bad
 
-reports-base reports-eco reports-bad views-eco $(ECO_VIEWS_STAMP): TOOL_THREADS = $(HANDOFF_THREADS)
+reports-base reports-eco reports-metal-fix reports-eco-metal-fix reports-bad views-eco $(ECO_VIEWS_STAMP): TOOL_THREADS = $(HANDOFF_THREADS)
 
 # SRAM views for the report sessions, with the load limit that the flow's copies carry
 report_srams := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
@@ -70,8 +72,15 @@ define revision_reports
 	done
 endef
 
-reports: reports-base reports-eco
-	@ls $(REPORTS_DIR)/base $(REPORTS_DIR)/eco
+reports: reports-base reports-eco reports-metal-fix reports-eco-metal-fix
+	@ls $(REPORTS_DIR)/base $(REPORTS_DIR)/eco $(REPORTS_DIR)/metal_fix $(REPORTS_DIR)/eco_metal_fix
+
+# The metal-fix revisions keep their revision's pins and clock tree, and their reports are made alike
+reports-metal-fix: $(report_srams)
+	$(call revision_reports,metal_fix,$(SIGNOFF_RUN_METAL_FIX),constraints/pse_)
+
+reports-eco-metal-fix: $(report_srams)
+	$(call revision_reports,eco_metal_fix,$(SIGNOFF_RUN_ECO_METAL_FIX),eco/pse_eco_)
 
 reports-base: $(report_srams)
 	$(call revision_reports,base,$(SIGNOFF_RUN_BASE),constraints/pse_)
@@ -192,6 +201,44 @@ $(ECO_VIEWS_STAMP): $(if $(filter $(eco_views_key),$(file <$(ECO_VIEWS_STAMP))),
 	@ls $(ECO_VIEWS)
 	@echo $(eco_views_key) > $@
 
+# Hand-off views of a metal-fix revision, as the ECO revision's are made:
+# $(call metal_fix_views,DATABASE,GDS,SDC PREFIX,NAME,FOLDER,WORK FOLDER)
+define metal_fix_views
+	@echo "hand-off views of $(4) into $(5)"
+	@rm -rf $(5) $(6)/views/stage $(6)/views/logs && mkdir -p $(5) $(6)/views/stage $(6)/views/logs
+	@for corner in slow fast; do \
+	  for mode in func shift; do \
+	    $(call logged,$(6)/views/logs/constraints_$${mode}_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(1) \
+	      VIEWS_CONSTRAINTS=$(3)$$mode.sdc VIEWS_RESOLVED=$(abspath $(5))/$(4)_$${mode}_$$corner.sdc \
+	      KIT_DIR=$(KIT_DIR) VIEWS_SRAM=$(abspath $(6))/views VIEWS_WORK=$(abspath $(6))/views/extraction_$$corner \
+	      VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) $(call layout_script,scripts/views_constraints.tcl)); \
+	  done; \
+	  sed -e '/set_driving_cell/d' $(5)/$(4)_func_$$corner.sdc > $(5)/$(4)_views_$$corner.sdc; \
+	  $(call logged,$(6)/views/logs/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(1) \
+	    VIEWS_SDC=$(abspath $(5))/$(4)_views_$$corner.sdc VIEWS_OUT=$(abspath $(6))/views/stage KIT_DIR=$(KIT_DIR) \
+	    VIEWS_SRAM=$(abspath $(6))/views VIEWS_WORK=$(abspath $(6))/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) VIEWS_LIBRARY=$(4) \
+	    $(call layout_script,flow/views.tcl)); \
+	  grep -h "views.tcl: $$corner" $(6)/views/logs/views_$$corner.log; \
+	  mv $(6)/views/stage/pse_$$corner.lib $(5)/$(4)_$$corner.lib; \
+	  mv $(6)/views/stage/pse_$$corner.spef $(5)/$(4)_$$corner.spef; \
+	done
+	@mv $(6)/views/stage/pse.lef $(5)/$(4).lef
+	@mv $(6)/views/stage/pse.v $(5)/$(4).v
+	@cp $(2) $(5)/$(4).gds
+	@ls $(5)
+endef
+
+METAL_FIX_VIEWS := $(METAL_FIX_DIR)/views/handoff
+ECO_METAL_FIX_VIEWS := $(ECO_METAL_FIX_DIR)/views/handoff
+.PHONY: views-metal-fix views-eco-metal-fix
+views-metal-fix views-eco-metal-fix: TOOL_THREADS = $(HANDOFF_THREADS)
+
+views-metal-fix: metal-fix
+	$(call metal_fix_views,$(METAL_FIX_RESULTS)/6_final.odb,$(METAL_FIX_RESULTS)/6_final.gds,constraints/pse_,pse_metal_fix,$(METAL_FIX_VIEWS),$(METAL_FIX_DIR))
+
+views-eco-metal-fix: eco-metal-fix
+	$(call metal_fix_views,$(ECO_METAL_FIX_RESULTS)/6_final.odb,$(ECO_METAL_FIX_RESULTS)/6_final.gds,eco/pse_eco_,pse_eco_metal_fix,$(ECO_METAL_FIX_VIEWS),$(ECO_METAL_FIX_DIR))
+
 # One read-back of hand-off constraints in a plain timing session:
 # $(call constraints_readback,LOG,FOLDER,PREFIX,SRAM FOLDER,CORNER,SDC,ROLE,FIGURES,DRIVING CELLS)
 constraints_readback = $(call logged,$(1),KIT_DIR=$(KIT_DIR) VIEWS_FOLDER=$(2) VIEWS_PREFIX=$(3) VIEWS_SRAM=$(4) \
@@ -203,10 +250,12 @@ CONSTRAINTS_CHECKS := $(REPORTS_DIR)/views_constraints
 # read every hand-off SDC in a plain timing session on the views' netlist and SPEF of its corner, and
 # hold its slacks to those that the full constraints give on the same netlist and SPEF. The views'
 # SDC is held to the functional constraints read without their driving cells.
-views-check: views views-eco
+views-check: views views-eco views-metal-fix views-eco-metal-fix
 	@mkdir -p $(CONSTRAINTS_CHECKS)
 	@for case in base:$(FLOW_DIR)/views/handoff:pse:constraints/pse_:$(FLOW_DIR)/views \
-	    eco:$(ECO_VIEWS):pse_eco:eco/pse_eco_:$(ECO_DIR)/views; do \
+	    eco:$(ECO_VIEWS):pse_eco:eco/pse_eco_:$(ECO_DIR)/views \
+	    metal_fix:$(METAL_FIX_VIEWS):pse_metal_fix:constraints/pse_:$(METAL_FIX_DIR)/views \
+	    eco_metal_fix:$(ECO_METAL_FIX_VIEWS):pse_eco_metal_fix:eco/pse_eco_:$(ECO_METAL_FIX_DIR)/views; do \
 	  revision=$${case%%:*}; rest=$${case#*:}; folder=$${rest%%:*}; rest=$${rest#*:}; prefix=$${rest%%:*}; \
 	  rest=$${rest#*:}; source=$${rest%%:*}; sram=$${rest#*:}; \
 	  $(call logged,$(REPORTS_DIR)/views_$$revision.log,KIT_DIR=$(KIT_DIR) VIEWS_FOLDER=$$folder VIEWS_PREFIX=$$prefix \
@@ -222,7 +271,7 @@ views-check: views views-eco
 	    grep -h "views_constraints_readback.tcl: .* on its own" $$log.log; \
 	  done; done; \
 	done
-	@echo "views-check: PASS, both revisions' views and constraints read back"
+	@echo "views-check: PASS, every revision's views and constraints read back"
 
 # The same on a copy of the base views whose abstract lost one pin, and on hand-off constraints with a
 # reference pin that the netlist lacks, with another register as reference, with a misspelt command or
@@ -263,7 +312,8 @@ views-check-bad: views
 # Each entry is NAME:VIEWS FOLDER:PREFIX:SIGN-OFF RUN, so later revisions add an entry.
 COMPARE_THREADS ?= 2
 COMPARE_DIR := $(REPORTS_DIR)/views_compare
-COMPARE_REVISIONS ?= base:$(FLOW_DIR)/views/handoff:pse:$(SIGNOFF_RUN_BASE) eco:$(ECO_VIEWS):pse_eco:$(SIGNOFF_RUN_ECO)
+COMPARE_REVISIONS ?= base:$(FLOW_DIR)/views/handoff:pse:$(SIGNOFF_RUN_BASE) eco:$(ECO_VIEWS):pse_eco:$(SIGNOFF_RUN_ECO) \
+  metal_fix:$(METAL_FIX_VIEWS):pse_metal_fix:$(SIGNOFF_RUN_METAL_FIX) eco_metal_fix:$(ECO_METAL_FIX_VIEWS):pse_eco_metal_fix:$(SIGNOFF_RUN_ECO_METAL_FIX)
 COMPARE_CAUSES ?= scripts/views_compare.causes
 
 # One comparison: $(call views_compare,LOG,VIEWS FOLDER,PREFIX,SIGN-OFF RUN,CORNER,WORK FOLDER)

@@ -4,7 +4,16 @@ include = ["signoff/pse.limits.toml", "signoff/pse.feeds.toml"]
 design = "design-metal-fix.json"
 patience = 3
 
-# Layout: [vars] and [files] of the ECO metal-fix layout go here
+[vars]
+flow = "flow"
+eco = "eco"
+fix = "eco-metal-fix"
+
+# The patched RTL's synthesis, for equivalence, and the fixed layout
+[files]
+synth = "build/metal-fix/synth/pse.v"
+def = "build/$fix/pse_eco_metal_fix.def"
+gds = "build/$fix/results/ihp-sg13g2/pse/eco-metal-fix/6_final.gds"
 
 # Modes, with the revised port budgets
 [[mode]]
@@ -15,9 +24,23 @@ sdc = ["eco/pse_eco_func.sdc"]
 name = "shift"
 sdc = ["eco/pse_eco_shift.sdc"]
 
-# Revised budgets of the fill and report streams: the [[timing.port]] tables of the ECO revision go here
+# Revised budgets of the fill and report streams
+[[timing.port]]
+name = ["fill_data*", "fill_valid"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
 
-# Frozen base layers: [frozen] against the ECO layout goes here
+[[timing.port]]
+name = ["report_record*", "report_valid"]
+modes = ["func"]
+output_ns = [0.0, 3.6]
+
+# The fix rewires spare cells, ties and nets on Metal1 to Metal3 alone
+[frozen]
+start = "build/$eco/pse_eco.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal4", "Via3", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only fix: the same cells in the same places, with Metal4 and above and their vias held"
 
 # SRAMs of the kit
 [[macro]]
@@ -60,4 +83,16 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through the reset synchronizers"
 
-# Targets of the ECO metal fix: the [[goal]] tables go here
+# Targets of release 1.2: standard-cell area and power of release 1.1's bars plus the spare cells'
+# own, and setup margin
+[[goal]]
+figure = "cell_area_um2"
+max = 793513  # 785,000 + 8,513 um2 of spare cells and their ties
+
+[[goal]]
+figure = "power_mw"
+max = 13.257  # 13.124 mW of release 1.0 + 0.133 mW of the 23 spare flops on the workload (run r4a)
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050

@@ -4,7 +4,16 @@ include = ["signoff/pse.limits.toml", "signoff/pse.feeds.toml"]
 design = "design-metal-fix.json"
 patience = 3
 
-# Layout: [vars] and [files] of the metal-fix layout go here
+[vars]
+flow = "flow"
+eco = "eco"
+fix = "metal-fix"
+
+# The patched RTL's synthesis, for equivalence, and the fixed layout
+[files]
+synth = "build/metal-fix/synth/pse.v"
+def = "build/$fix/pse_metal_fix.def"
+gds = "build/$fix/results/ihp-sg13g2/pse/metal-fix/6_final.gds"
 
 # Modes
 [[mode]]
@@ -15,7 +24,12 @@ sdc = ["constraints/pse_func.sdc"]
 name = "shift"
 sdc = ["constraints/pse_shift.sdc"]
 
-# Frozen base layers: [frozen] against the base layout goes here
+# The fix rewires spare cells, ties and nets on Metal1 to Metal3 alone
+[frozen]
+start = "build/$flow/pse_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal4", "Via3", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only fix: the same cells in the same places, with Metal4 and above and their vias held"
 
 # SRAMs of the kit
 [[macro]]
@@ -65,4 +79,16 @@ patch = "tests/faults/write_during_pass.patch"
 build = "make metal-fix-sources"
 fails = "bench"
 
-# Targets of the metal fix: the [[goal]] tables go here
+# Targets of release 1.2: standard-cell area and power of release 1.1's bars plus the spare cells'
+# own, and setup margin
+[[goal]]
+figure = "cell_area_um2"
+max = 788513  # 780,000 + 8,513 um2 of spare cells and their ties
+
+[[goal]]
+figure = "power_mw"
+max = 13.247  # 13.114 mW of release 1.0 + 0.133 mW of the 23 spare flops on the workload (run r4a)
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050

@@ -67,14 +67,15 @@ reason = "asserted asynchronously, released through the reset synchronizers"
 patch = "tests/faults/write_during_pass.patch"
 fails = "bench"
 
-# Targets of release 1.1: standard-cell area, power no higher than release 1.0's, and setup margin
+# Targets of release 1.2: standard-cell area and power of release 1.1's bars plus the spare cells'
+# own, and setup margin
 [[goal]]
 figure = "cell_area_um2"
-max = 780000
+max = 788513  # 780,000 + 8,513 um2 of spare cells and their ties
 
 [[goal]]
 figure = "power_mw"
-max = 13.114
+max = 13.247  # 13.114 mW of release 1.0 + 0.133 mW of the 23 spare flops on the workload (run r4a)
 
 [[goal]]
 figure = "setup_slack_ns"
