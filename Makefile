@@ -45,9 +45,16 @@ ECO_CHECKS := check-scan check-reset-x check-floorplan-eco check-floorplan-eco-b
 METAL_FIX_CHECKS := check-scan check-reset-x check-floorplan-metal-fix check-spares-metal-fix
 ECO_METAL_FIX_CHECKS := check-scan check-reset-x check-floorplan-eco-metal-fix check-spares-eco-metal-fix
 UNIT_CHECKS := test-config-regs test-config-regs-bad
-signoff: final eco metal-fix eco-metal-fix
+signoff: final eco
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	@failed=0; \
+	for case in pse-metal-fix:metal-fix pse-eco-metal-fix:eco-metal-fix; do \
+	  config=$${case%%:*}; target=$${case#*:}; \
+	  case " $(SIGNOFF_LEVELS) " in *" $$config "*) ;; *) continue;; esac; \
+	  echo "signoff: layout of $$config, log in $(SIGNOFF_LOGS)/$$target.log"; \
+	  if $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1; then result=PASS; else result=FAIL; failed=1; fi; \
+	  printf '%-44s %s\n' "layout of $$config" "$$result" >> $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
 	for config in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: sign-off of $$config, log in $(SIGNOFF_LOGS)/$$config.log"; \
 	  signoff run signoff/$$config.toml -j $(JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1; \
