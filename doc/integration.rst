@@ -2,11 +2,13 @@ Integration notes
 =================
 
 The pattern search engine is delivered as one hardened block, ``pse``, in two
-revisions. The base revision has the report stream on the east edge. The ECO
-revision moves the report stream to the north edge and meets the longer fill
-and report budgets of the top's revised floorplan. Both revisions have the
-same outline, supply pins, clock entry, resets and scan chains, and both are
-built by ``make handoff``:
+revisions, each also as a metal fix. The base revision has the report stream
+on the east edge. The ECO revision moves the report stream to the north edge
+and meets the longer fill and report budgets of the top's revised floorplan.
+Each metal fix changes the function of its revision in two registers, with
+the same cells in the same places and new wiring on Metal1 to Metal3 alone
+(Metal fix revisions, below). All four have the same outline, supply pins,
+clock entry, resets and scan chains, and all are built by ``make handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -35,10 +37,14 @@ built by ``make handoff``:
      - ``pse_eco_func_slow.sdc``, ``pse_eco_func_fast.sdc``,
        ``pse_eco_shift_slow.sdc``, ``pse_eco_shift_fast.sdc``
 
+The metal fixes' views are named alike with ``pse_metal_fix`` and
+``pse_eco_metal_fix`` in place of ``pse`` and ``pse_eco``, in
+``build/metal-fix/views/handoff/`` and ``build/eco-metal-fix/views/handoff/``.
 The macro in each LEF and the cell in each Liberty file is ``pse``, so you
 choose a revision by the files that you read. The timing and IR reports of
-each revision's sign-off run are written to ``build/reports/base/`` and
-``build/reports/eco/``.
+each revision's sign-off run are written to ``build/reports/base/``,
+``build/reports/eco/``, ``build/reports/metal_fix/`` and
+``build/reports/eco_metal_fix/``.
 
 Outline and keep-out
 --------------------
@@ -336,3 +342,31 @@ The views were not checked for the following: the shift mode (the models cover t
 functional mode only), agreement of the LEF abstract with the GDS at the top,
 and simulation or equivalence of the netlist written with the views. Sign-off
 checked its own export of the same layouts.
+
+Metal fix revisions
+-------------------
+
+The metal fix of each revision makes ``DROPPED`` hold at 65,535 and ``ID``
+read version 2 (``doc/interface.rst``). It is drawn on the revision's spare
+cells (``doc/plan.rst``, Spare cells), which stay on the die in the
+revision itself as unconnected cells with tied inputs. Against its revision,
+a metal fix changes only these masks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Metal fix against its revision
+   * - Front end, Cont, Metal4, Via3, Via4, Metal5, TopVia1, TopMetal1,
+       TopVia2, TopMetal2
+     - unchanged, checked by sign-off's frozen comparison
+   * - Metal1, Via1, Metal2, Via2, Metal3
+     - changed
+
+The pins, their shapes, the clock tree, the supply grid and the outline are
+those of the revision, so the abstract and the pin tables of the revision
+serve for its metal fix. The timing views differ only in the paths through
+``DROPPED`` and the read data. Read ``ID`` bits 7:0 to tell the dies apart:
+1 for the base and ECO revisions, 2 for their metal fixes. The spares that
+each metal fix used and those left of each kind are listed in the run record
+of release 1.2 in ``runs/``.

@@ -336,3 +336,48 @@ table give the failing paths, the cause and the fix.
      - 0
      - 771,407
      - Area recovery
+   * - r1, reset trees after global placement
+     - sign-off timing
+     - +0.093
+     - 0
+     - +0.052
+     - 55
+     - 0
+     - 768,072
+     - Release 1.2
+   * - r2, spares with a flop in every cluster
+     - sign-off timing
+     - -0.089
+     - -0.346
+     - +0.107
+     - 47
+     - 0
+     - 785,425
+     - Release 1.2
+   * - r3, r2 closing every end within reach
+     - sign-off timing
+     - +0.126
+     - 0
+     - +0.126
+     - 96
+     - 0
+     - 801,533
+     - Release 1.2
+   * - r4a, a spare flop in every third cluster, release 1.2
+     - sign-off timing
+     - +0.144
+     - 0
+     - +0.037
+     - 43
+     - 0
+     - 781,224
+     - Release 1.2
+   * - r4b, r3 at the default price of area
+     - route
+     - -0.067
+     - -0.073
+     - +0.082
+     - 80
+     - 0
+     - 781,765
+     - Release 1.2
