@@ -54,18 +54,20 @@ set report [open $::env(FIX_REPORTS)/fix_drc.rpt]
 set violations [regexp -all {violation type:} [read $report]]
 close $report
 puts "metal_fix_splice.tcl: $violations routing violations in the fixed layout"
+# Note each fault, and write the layout all the same, so that sign-off judges the best routed fix
+set misses {}
 if {$violations} {
-  error "metal_fix_splice.tcl: FAIL, $violations routing violations, listed in $::env(FIX_REPORTS)/fix_drc.rpt"
+  lappend misses "$violations routing violations, listed in $::env(FIX_REPORTS)/fix_drc.rpt"
 }
 set antennas [check_antennas -report_file $::env(FIX_REPORTS)/fix_antennas.log]
 puts "metal_fix_splice.tcl: $antennas antenna violations in the fixed layout"
 if {$antennas} {
-  error "metal_fix_splice.tcl: FAIL, $antennas antenna violations, listed in $::env(FIX_REPORTS)/fix_antennas.log"
+  lappend misses "$antennas antenna violations, listed in $::env(FIX_REPORTS)/fix_antennas.log"
 }
 set wiring [check_wiring]
 puts "metal_fix_splice.tcl: $wiring wiring faults in the fixed layout"
 if {$wiring > 0} {
-  error "metal_fix_splice.tcl: FAIL, check_wiring finds opens or dead ends"
+  lappend misses "check_wiring finds opens or dead ends"
 }
 
 # Time the design on the extracted routes at both corners
@@ -102,3 +104,6 @@ close $timing
 # Write the fixed database
 write_db $::env(FIX_OUTPUT)
 puts "metal_fix_splice.tcl: wrote $::env(FIX_OUTPUT)"
+if {[llength $misses]} {
+  error "metal_fix_splice.tcl: FAIL, [join $misses {; }]"
+}

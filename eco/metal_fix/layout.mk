@@ -65,16 +65,19 @@ define metal_fix_round
 	  if [ -z "$$(tr -d ' \n' < $(1)/fix/bar.txt)" ]; then break; fi; \
 	  cat $(1)/fix/bar.txt >> $(1)/fix/barred.txt; \
 	done
-	@$(call logged,$(1)/logs/fix_splice.log,KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(KIT_DIR) TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef \
+	@rm -f $(1)/fix/splice_failed
+	@KIT_DIR=$(KIT_DIR) PLATFORM_DIR=$(KIT_DIR) TECH_LEF=$(KIT_DIR)/lef/sg13g2_tech.lef \
 	  FIX_SRAM_VIEWS=$(1)/views FIX_EDITED=$(1)/fix/edited.odb FIX_PLAN=$(1)/fix/plan.tcl FIX_WIRES=$(1)/fix/wires.tcl \
 	  FIX_REPORTS=$(1)/fix FIX_SDC=$(4) FIX_OUTPUT=$(abspath $(1))/results/ihp-sg13g2/pse/$(2)/6_1_fill.odb \
-	  $(call layout_script,eco/metal_fix_splice.tcl))
-	@grep -h "metal_fix_splice.tcl: .*\(slack\|violations\|faults\|compared\)" $(1)/logs/fix_splice.log
+	  $(call layout_script,eco/metal_fix_splice.tcl) > $(1)/logs/fix_splice.log 2>&1 || touch $(1)/fix/splice_failed
+	@grep -h "metal_fix_splice.tcl: .*\(slack\|violations\|faults\|compared\|FAIL\)" $(1)/logs/fix_splice.log
+	@test -f $(abspath $(1))/results/ihp-sg13g2/pse/$(2)/6_1_fill.odb || { tail -20 $(1)/logs/fix_splice.log; exit 1; }
 	@$(call logged,$(1)/logs/final.log,$(call orfs,$(FLOW_CONFIG)) FLOW_WORK=$(abspath $(1)) FLOW_VARIANT=$(2) do-6_report)
 	@$(call logged,$(1)/logs/final_def.log,DEF_INPUT=$(abspath $(1))/results/ihp-sg13g2/pse/$(2)/6_final.odb \
 	  DEF_OUTPUT=$(abspath $(1))/$(5) $(call layout_script,tools/write_def.tcl))
 	@$(call logged,$(1)/logs/gds.log,$(call orfs,$(FLOW_CONFIG)) FLOW_WORK=$(abspath $(1)) FLOW_VARIANT=$(2) do-gds)
 	@echo "metal fix: DEF $(1)/$(5), GDS $(1)/results/ihp-sg13g2/pse/$(2)/6_final.gds, spares in $(1)/fix/spares.tsv"
+	@if [ -f $(1)/fix/splice_failed ]; then echo "metal fix: FAIL, the layout is written for sign-off but its own checks failed"; exit 1; fi
 endef
 
 metal_fix_base_key = $(call metal_fix_key,$(final_key),constraints/pse_func.sdc)
