@@ -44,12 +44,16 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# Fail on a SPEF that leaves any driver without its wire
-with_output_to_variable annotation { report_parasitic_annotation }
+# Fail on a SPEF that leaves any driver without its wire. The spare cells' outputs are open, so they
+# drive no wire and are left out by their prefix.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "timing_session.tcl: cannot read the annotation report of $spef"
 }
+set spares [llength [regexp -all -inline -line {^\s*spare_\S+} $annotation]]
+puts "timing_session.tcl: $spares open outputs of spare cells left out of the annotation count"
+set bare [expr {$bare - $spares}]
 if {$bare || $partial} {
   error "timing_session.tcl: $spef leaves $bare drivers unannotated and $partial partly so"
 }
