@@ -233,10 +233,13 @@ ECO_METAL_FIX_VIEWS := $(ECO_METAL_FIX_DIR)/views/handoff
 .PHONY: views-metal-fix views-eco-metal-fix
 views-metal-fix views-eco-metal-fix: TOOL_THREADS = $(HANDOFF_THREADS)
 
-views-metal-fix: metal-fix
+# The metal fix's round stamps only a clean layout, so the views take the written one as it stands
+views-metal-fix:
+	@test -f $(METAL_FIX_RESULTS)/6_final.odb || { echo "views-metal-fix: FAIL, no layout at $(METAL_FIX_RESULTS)"; exit 1; }
 	$(call metal_fix_views,$(METAL_FIX_RESULTS)/6_final.odb,$(METAL_FIX_RESULTS)/6_final.gds,constraints/pse_,pse_metal_fix,$(METAL_FIX_VIEWS),$(METAL_FIX_DIR))
 
-views-eco-metal-fix: eco-metal-fix
+views-eco-metal-fix:
+	@test -f $(ECO_METAL_FIX_RESULTS)/6_final.odb || { echo "views-eco-metal-fix: FAIL, no layout at $(ECO_METAL_FIX_RESULTS)"; exit 1; }
 	$(call metal_fix_views,$(ECO_METAL_FIX_RESULTS)/6_final.odb,$(ECO_METAL_FIX_RESULTS)/6_final.gds,eco/pse_eco_,pse_eco_metal_fix,$(ECO_METAL_FIX_VIEWS),$(ECO_METAL_FIX_DIR))
 
 # One read-back of hand-off constraints in a plain timing session:

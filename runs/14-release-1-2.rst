@@ -198,3 +198,101 @@ above Metal3, and frozen passed. Functional setup missed by about 1.8 ns
 (base) and 2.3 ns (ECO revision) on the ``DROPPED`` paths, because the late top
 bit of the sum fed the wrap term and then one gate a bit, on spares 100 to
 240 um from the 16 flops.
+
+A third attempt built the wrap from the registers and the carry into bit 5,
+which would be early if bit 5 of the sum were: on this layout it arrives at
+7.46 ns, only 0.46 ns before the top bit, since the increment itself comes
+late from the reporter, and the tap put 0.16 pF on its XOR2. With one NOR2
+and an inverter a bit placed at each flop's nearest cluster, setup read
+-5.44 ns, and it was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal fix attempt
+     - Base functional setup ns
+   * - Delta as synthesized onto the spare kinds
+     - -5.469
+   * - Loaded nets buffered on spare buffers (kept)
+     - -1.838 (run r4c), -2.768 at sign-off on the release layout
+   * - Wrap from the carry into bit 5, gates at the flops
+     - -5.444
+
+On the release layout both fixes use 53 spares and leave three spacing
+faults on Metal1 to Metal3 where new branches meet old wires (``address[8]``,
+the read data D net ``_11586_``) and beside ``spare_c45_aoi21_0``. Sign-off's
+frozen, equiv, rtl, bench and gatesim checks pass on both; routing and
+functional setup fail and stand in ``signoff/pending``. A fix that meets
+timing needs spares within reach of the configuration registers' ``DROPPED``
+flops, which a new base layout would have to place.
+
+Spares used by each metal fix, from ``fix/spares.tsv`` (the ECO revision's
+fix uses the same spares):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used
+     - Left
+   * - ``sg13g2_a21oi_1``
+     - 11
+     - 56
+   * - ``sg13g2_buf_4``
+     - 3
+     - 65
+   * - ``sg13g2_inv_2``
+     - 6
+     - 62
+   * - ``sg13g2_mux2_1``
+     - 3
+     - 65
+   * - ``sg13g2_nand2_1``
+     - 16
+     - 52
+   * - ``sg13g2_nor2_1``
+     - 10
+     - 58
+   * - ``sg13g2_xor2_1``
+     - 4
+     - 64
+   * - ``sg13g2_sdfrbpq_1``
+     - 0
+     - 23
+
+Cluster ``spare_c17`` gives no spares, since its low tie's net reaches above
+Metal3.
+
+Release runs
+------------
+
+One ``make signoff`` on a clean checkout built the base and the ECO
+revision (run r4a again, to the same figures) and signed them off in 44
+minutes: both print SIGNOFF OPEN with 29 checks passed and only the
+electrical check open, and every own check passed. The metal fixes' layouts
+and sign-off followed in the same checkout (``SIGNOFF_LEVELS``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO revision
+   * - Setup, functional, slow corner
+     - +0.144 ns
+     - +0.144 ns
+   * - Hold, fast corner
+     - +0.037 ns
+     - +0.037 ns
+   * - Recovery, functional and shift, slow corner
+     - +3.604 ns, +3.418 ns
+     - the same
+   * - Standard-cell area
+     - 781,224 um2
+     - 786,207 um2
+   * - Power on the workload
+     - 13.200 mW
+     - 13.211 mW
+   * - core_clk skew, slow corner (clock report)
+     - 0.406 ns
+     - the same tree

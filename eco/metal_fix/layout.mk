@@ -124,11 +124,14 @@ ECO_METAL_FIX_RESULTS := $(abspath $(ECO_METAL_FIX_DIR))/results/ihp-sg13g2/pse/
 
 .PHONY: check-floorplan-metal-fix check-floorplan-eco-metal-fix
 
-# Floorplan and scan targets on the routed metal-fix revisions
-check-floorplan-metal-fix: metal-fix
+# Floorplan and scan targets on the routed metal-fix revisions. The round stamps only a clean layout,
+# so these checks take the written one as it stands.
+check-floorplan-metal-fix:
+	@test -f $(METAL_FIX_RESULTS)/6_final.odb || { echo "check-floorplan-metal-fix: FAIL, no layout at $(METAL_FIX_RESULTS)"; exit 1; }
 	CHECK_STAGE=routed CHECK_DB=$(METAL_FIX_RESULTS)/6_final.odb $(call layout_script,scripts/check_floorplan.tcl)
 
-check-floorplan-eco-metal-fix: eco-metal-fix
+check-floorplan-eco-metal-fix:
+	@test -f $(ECO_METAL_FIX_RESULTS)/6_final.odb || { echo "check-floorplan-eco-metal-fix: FAIL, no layout at $(ECO_METAL_FIX_RESULTS)"; exit 1; }
 	CHECK_STAGE=routed CHECK_REVISION=eco CHECK_DB=$(ECO_METAL_FIX_RESULTS)/6_final.odb $(call layout_script,scripts/check_floorplan.tcl)
 
 .PHONY: check-spares-eco check-spares-metal-fix check-spares-eco-metal-fix
@@ -140,12 +143,12 @@ used_spares = $(shell awk -F '\t' 'NR > 1 && $$4 != "-" { print $$4 }' $(1) 2>/d
 check-spares-eco: eco
 	@$(MAKE) --no-print-directory check-spares SPARE_DB=$(ECO_RESULTS)/6_final.odb
 
-check-spares-metal-fix: metal-fix
+check-spares-metal-fix:
 	@test -s $(METAL_FIX_DIR)/fix/spares.tsv || { echo "check-spares-metal-fix: FAIL, no list of used spares"; exit 1; }
 	@$(MAKE) --no-print-directory check-spares SPARE_DB=$(METAL_FIX_RESULTS)/6_final.odb \
 	  SPARES_USED="$(call used_spares,$(METAL_FIX_DIR)/fix/spares.tsv)"
 
-check-spares-eco-metal-fix: eco-metal-fix
+check-spares-eco-metal-fix:
 	@test -s $(ECO_METAL_FIX_DIR)/fix/spares.tsv || { echo "check-spares-eco-metal-fix: FAIL, no list of used spares"; exit 1; }
 	@$(MAKE) --no-print-directory check-spares SPARE_DB=$(ECO_METAL_FIX_RESULTS)/6_final.odb \
 	  SPARES_USED="$(call used_spares,$(ECO_METAL_FIX_DIR)/fix/spares.tsv)"
