@@ -111,11 +111,14 @@ set_propagated_clock [all_clocks]
 
 # Read the parasitics again, as sign-off does after constraints that ask for arrivals, and time them
 read_spef $spef
-with_output_to_variable annotation { report_parasitic_annotation }
+
+# The spare cells' outputs are open and drive no wire, so they are left out of the count by their prefix
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "cannot read the annotation report of $spef"
 }
+set bare [expr {$bare - [llength [regexp -all -inline -line {^\s*spare_\S+} $annotation]]}]
 if {$bare || $partial} {
   fail "$spef leaves $bare drivers unannotated and $partial partly so"
 }
