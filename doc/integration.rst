@@ -108,11 +108,10 @@ cycles (320 ns). The block releases each reset through its own synchronizer,
 so the top may release the pins at any time.
 
 The insertion delay of each tree, from the clock pin to the clock pins of the
-registers and SRAMs, was measured on the final layout of run p11 (release
-1.1) by
-``scripts/clock_report.tcl`` (``make reports``), at the midpoint of each
-sink's early and late arrival, in the functional mode. The ECO revision has
-the same trees.
+registers and SRAMs, was measured on the final layout of run r4a (release
+1.2) by ``scripts/clock_report.tcl`` (``make reports``), at the midpoint of
+each sink's early and late arrival, in the functional mode. The ECO revision
+and both metal fixes have the same trees.
 
 .. list-table::
    :header-rows: 1
@@ -124,40 +123,40 @@ the same trees.
      - Skew ns
    * - ``core_clk``
      - slow
-     - 4,861 registers, 8 SRAMs
-     - 1.893 / 2.045 / 2.255
-     - 0.362
+     - 4,884 registers (23 of them spare flops), 8 SRAMs
+     - 2.009 / 2.168 / 2.415
+     - 0.406
    * - ``core_clk``
      - typical
-     - 4,861 registers, 8 SRAMs
-     - 1.192 / 1.297 / 1.416
-     - 0.224
+     - 4,884 registers (23 of them spare flops), 8 SRAMs
+     - 1.277 / 1.374 / 1.520
+     - 0.243
    * - ``core_clk``
      - fast
-     - 4,861 registers, 8 SRAMs
-     - 0.794 / 0.869 / 0.957
-     - 0.163
+     - 4,884 registers (23 of them spare flops), 8 SRAMs
+     - 0.857 / 0.914 / 1.007
+     - 0.150
    * - ``ring_clk``
      - slow
      - 268 registers
-     - 1.252 / 1.295 / 1.549
-     - 0.297
+     - 1.233 / 1.272 / 1.374
+     - 0.141
    * - ``ring_clk``
      - typical
      - 268 registers
-     - 0.823 / 0.852 / 1.064
-     - 0.242
+     - 0.782 / 0.804 / 0.855
+     - 0.072
    * - ``ring_clk``
      - fast
      - 268 registers
-     - 0.576 / 0.596 / 0.773
-     - 0.197
+     - 0.525 / 0.539 / 0.560
+     - 0.035
 
 The port registers arrive within the bounds that sign-off's clocks check
 holds them to. Nearly all registers stand behind one of the 106 clock gates
 of ``core_clk``, and the skew comes from the spread of those branches (their
-mean insertion runs from 1.908 to 2.231 ns at the slow corner); the SRAM
-clock pins lie at 1.938 to 2.027 ns, inside that spread.
+mean insertion runs from 2.031 to 2.367 ns at the slow corner); the SRAM
+clock pins lie at 2.055 to 2.292 ns, inside that spread.
 
 The Liberty views include this insertion delay, so your clock tree should
 balance to the block's clock pins with the views' latency.

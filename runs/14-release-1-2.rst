@@ -296,3 +296,53 @@ and sign-off followed in the same checkout (``SIGNOFF_LEVELS``).
    * - core_clk skew, slow corner (clock report)
      - 0.406 ns
      - the same tree
+
+The metal fixes' sign-off ran in the same checkout. Both print SIGNOFF FAIL:
+functional setup -2.768 ns (base fix) and -2.854 ns (ECO fix), the three
+spacing faults under the routing check and the kit's rules (M1.b, M2.b,
+M3.b), and the base's three wires under electrical. Their rows in
+``signoff/pending`` were completed only after the runs had started, so the
+base fix's routing check and the ECO fix's rule check stood unlisted. Every
+other check passed, frozen among them with no change from Metal4 up, and
+equiv and rtl proved both fixes equal to the patched RTL. Every own check
+passed on all four levels.
+
+Views at a top
+--------------
+
+``make views-compare`` read each revision's Liberty as one cell with the
+tree's mean insertion as the outside registers' latency. At the slow corner
+the fill and report groups agree with sign-off within 50 ps, hold differing
+by the views' missing derate, but the ring groups do not, in every revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, slow corner
+     - Sign-off ns
+     - Top ns
+     - Difference ps
+   * - ``ring_in`` setup
+     - +20.282
+     - +20.174
+     - -108.6
+   * - ``ring_in`` hold
+     - +0.218
+     - +0.484
+     - +266.0 (127.2 expected)
+   * - ``ring_out`` setup
+     - +18.607
+     - +18.758
+     - +150.2
+   * - ``ring_out`` hold
+     - +0.595
+     - +0.353
+     - -241.2 (-127.2 expected)
+
+The ECO revision's ``report_ready`` setup is 50.8 ps off. Sign-off counts
+each port group from the mean arrival at that group's own port registers,
+and the ring's lie about 0.13 ns after the ring tree's mean of 1.272 ns in
+this layout, so one latency for the whole tree is not enough. The views were
+not mended, the integration notes were not changed, and the fast corner was
+not compared after the slow one failed. The row stands in
+``signoff/pending``.
