@@ -24,12 +24,14 @@ keep-out in red and the ports in white (`make picture`).
 ## Targets and results
 
 Every figure of release 1.2 comes from the sign-off runs of `make signoff`
-in one clean checkout (the base and the ECO revision built from commit 13a02f6, the metal fixes in the same checkout at commit 9d6c3cd; see Release 1.2), on the layouts of run r4a in `runs/`,
-and from the testbench's workload run. Release 1.1's
-figures are those of its release runs (run p11). The verdict lines are in
-`runs/signoff-*.txt`. Port group slacks are the worst of each group over
-both modes at the slow corner (setup) and the fast corner (hold), timed by
-`make reports` on each run's layout and parasitics.
+in one clean checkout (the base and the ECO revision built from commit
+13a02f6, the metal fixes in the same checkout from commit c461c81; see
+Release 1.2), on the layouts of run r4a in `runs/`, and from the
+testbench's workload run. Release 1.1's figures are those of its release
+runs (run p11). The verdict lines are in `runs/signoff-*.txt`. Port group
+slacks are the worst of each group over both modes at the slow corner
+(setup) and the fast corner (hold), timed by `make reports` on each run's
+layout and parasitics.
 
 | Target | Limit | 1.2 base | 1.2 ECO | 1.2 base metal fix | 1.2 ECO metal fix | 1.1 base | 1.1 ECO |
 |---|---|---|---|---|---|---|---|
@@ -66,8 +68,12 @@ and 0.133 mW for the 23 spare flops on the ungated clock.
 
 Release 1.2 is **not signed off**. The base and the ECO revision print
 SIGNOFF OPEN, with every check passed but the electrical one, and the metal
-fixes print SIGNOFF FAIL: their functional setup misses and three spacing faults of the fix's new wires remain. Both lists of open items were completed only after these runs had started, so the base fix's routing faults and the ECO fix's rule check stood unlisted in them; no other item failed. `signoff/pending` lists what is open, each with its
-figure, its cause and the attempts made:
+fixes print SIGNOFF FAIL: their functional setup misses and three spacing
+faults of the fix's new wires remain. Both lists of open items were
+completed only after these runs had started, so the base fix's routing
+faults and the ECO fix's rule check stood unlisted in them; no other item
+failed. `signoff/pending` lists what is open, each with its figure, its
+cause and the attempts made:
 
 - Three routed wires of the base layout, which every revision keeps, carry
   about 420 fF against the library's 300 fF, so 6 pins are over the slew
@@ -75,10 +81,11 @@ figure, its cause and the attempts made:
   mode. The timing ECO could not mend them without losing setup, and the run
   whose repair met them missed the area and power goals.
 - The metal fixes miss functional setup by 2.768 ns (base) and 2.854 ns (ECO
-  revision) on the paths into `DROPPED` (18 ends). The base leaves about 1 ns after the sum's top bit,
-  and the fix adds the wrap term and one gate a bit on spares 100 to 240 um
-  from the flops. Three mappings missed; spares within reach of the
-  configuration registers need a new base layout.
+  revision) on the paths into `DROPPED` (18 ends). The base leaves about 1
+  ns after the sum's top bit, and the fix adds the wrap term and one gate
+  a bit on spares 100 to 240 um from the flops. Three mappings missed;
+  spares within reach of the configuration registers need a new base
+  layout.
 - Three spacing faults remain where the fix's new branches meet old wires on
   Metal1 to Metal3 (rules M1.b, M2.b and M3.b), in both metal fixes. Both are
   otherwise proved equal to the patched RTL, LVS clean and unchanged from
@@ -120,15 +127,16 @@ the frozen RTL. The metal fixes' RTL is the frozen RTL with the patches in
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds this section. Its base and ECO revision were built by one `make signoff` from a clean
-checkout of commit 13a02f6 and signed off in that checkout at commit
-1f428f0 (44 minutes; both SIGNOFF OPEN, every own check passed). The metal
-fixes' layouts and sign-off runs followed in the same checkout from commit
-c461c81 (`make signoff SIGNOFF_LEVELS="pse-metal-fix pse-eco-metal-fix"`),
-whose inputs to the base and ECO layouts are unchanged, and their own checks
-ran at commit 73962f7 (all passed). The figures in this README, `runs/` and
-`doc/` are those of these runs. `make ci` passed in a fresh clone with an
-empty HOME in 307 s at commit 295199a.
+Release 1.2 is the commit that adds this section. Its base and ECO revision
+were built by one `make signoff` from a clean checkout of commit 13a02f6 and
+signed off in that checkout at commit 1f428f0 (44 minutes; both SIGNOFF
+OPEN, every own check passed). The metal fixes' layouts and sign-off runs
+followed in the same checkout from commit c461c81 (`make signoff
+SIGNOFF_LEVELS="pse-metal-fix pse-eco-metal-fix"`), whose inputs to the base
+and ECO layouts are unchanged, and their own checks ran at commit 73962f7
+(all passed). The figures in this README, `runs/` and `doc/` are those of
+these runs. `make ci` passed in a fresh clone with an empty HOME in 307 s at
+commit 295199a and in 301 s at commit bdbb946.
 
 What changed from 1.1, with the RTL and the outline unchanged:
 
