@@ -302,7 +302,10 @@ functional setup -2.768 ns (base fix) and -2.854 ns (ECO fix), the three
 spacing faults under the routing check and the kit's rules (M1.b, M2.b,
 M3.b), and the base's three wires under electrical. Their rows in
 ``signoff/pending`` were completed only after the runs had started, so the
-base fix's routing check and the ECO fix's rule check stood unlisted. Every
+base fix's routing check and the ECO fix's rule check stood unlisted. Each
+was run again with the whole list: the base fix prints SIGNOFF OPEN (26
+passed; open: routing, drc, slack, electrical, goals) with the same figures.
+The ECO fix prints SIGNOFF OPEN pse-eco-metal-fix (not signed off) (25 passed; open: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults, record) with the same figures. Every
 other check passed, frozen among them with no change from Metal4 up, and
 equiv and rtl proved both fixes equal to the patched RTL. Every own check
 passed on all four levels.

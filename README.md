@@ -57,7 +57,7 @@ layout and parasitics.
 | DRC, LVS, antennas | clean | clean | clean | 3 spacing faults (M1.b, M2.b, M3.b); LVS and antennas clean | the same 3 spacing faults; LVS and antennas clean | clean | clean |
 | Frozen against its start | ECO: at most 1,500 cells; metal fix: Metal1 to Metal3 alone |  | 212 added (211 repeaters, 1 antenna diode; sign-off counts 211), none resized, moved or removed | 0 changes to base layers, placement, clock tree, pins and Metal4 to TopMetal2; proved equal to the patched RTL | 0 changes, as the base metal fix; proved equal to the patched RTL |  | 212 added |
 | Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and 99.5% branches, 28/30 and 19/20 | the same | pass on the patched RTL, 100% lines and 99.1% branches, 28/30 and 19/20 | the same RTL and bench | the same | the same |
-| Sign-off verdict | SIGNOFF PASS | OPEN (electrical) | OPEN (electrical) | FAIL (routing; open: DRC, setup, electrical) | FAIL (DRC; open: routing, setup, electrical) | PASS | PASS |
+| Sign-off verdict | SIGNOFF PASS | OPEN (electrical) | OPEN (electrical) | OPEN (routing, DRC, setup, electrical) | OPEN (routing, DRC, setup, electrical) | PASS | PASS |
 
 Buffers and inverters count every `sg13g2_buf` and `sg13g2_inv` cell: data,
 clock tree, reset trees and hold. Area and power goals of release 1.2 are
@@ -67,12 +67,12 @@ and 0.133 mW for the 23 spare flops on the ungated clock.
 ## Status
 
 Release 1.2 is **not signed off**. The base and the ECO revision print
-SIGNOFF OPEN, with every check passed but the electrical one, and the metal
-fixes print SIGNOFF FAIL: their functional setup misses and three spacing
-faults of the fix's new wires remain. Both lists of open items were
-completed only after these runs had started, so the base fix's routing
-faults and the ECO fix's rule check stood unlisted in them; no other item
-failed. `signoff/pending` lists what is open, each with its figure, its
+SIGNOFF OPEN, with every check passed but the electrical one. The metal
+fixes print SIGNOFF OPEN too: their functional setup misses, three spacing
+faults of the fix's new wires remain, and they keep the base's three wires.
+Their first runs, started before the list of open items was complete,
+printed SIGNOFF FAIL on the unlisted routing and rule checks; the runs again
+with the whole list give the figures here. `signoff/pending` lists what is open, each with its figure, its
 cause and the attempts made:
 
 - Three routed wires of the base layout, which every revision keeps, carry
