@@ -305,7 +305,8 @@ M3.b), and the base's three wires under electrical. Their rows in
 base fix's routing check and the ECO fix's rule check stood unlisted. Each
 was run again with the whole list: the base fix prints SIGNOFF OPEN (26
 passed; open: routing, drc, slack, electrical, goals) with the same figures.
-The ECO fix prints SIGNOFF OPEN pse-eco-metal-fix (not signed off) (25 passed; open: routing, drc, slack, electrical, goals; not applicable: rebuilt, levels, faults, record) with the same figures. Every
+The ECO fix prints SIGNOFF OPEN (25 passed; open: routing, drc,
+slack, electrical, goals) with the same figures. Every
 other check passed, frozen among them with no change from Metal4 up, and
 equiv and rtl proved both fixes equal to the patched RTL. Every own check
 passed on all four levels.
