@@ -12,7 +12,7 @@ ECO_GDS := $(ECO_RESULTS)/6_final.gds
 run_eco_flow = $(call orfs,$(FLOW_CONFIG)) FLOW_WORK=$(ECO_WORK) FLOW_VARIANT=eco
 
 # Key the round by the base layout's key and the content of its own scripts and constraints
-eco_key := $(call content_key,$(final_key),eco/eco.tcl eco/pins.tcl eco/pse_eco_func.sdc constraints/pse_func.sdc flow/parasitics.tcl tools/write_def.tcl)
+eco_key := $(call content_key,$(final_key),eco/eco.tcl eco/pins.tcl eco/pse_eco_func.sdc constraints/pse_func.sdc flow/parasitics.tcl flow/libraries.tcl tools/write_def.tcl)
 
 .PHONY: eco
 eco: $(ECO_STAMPS)/eco

@@ -1,14 +1,10 @@
 # ECO round of the report stream
 
 set kit $::env(KIT_DIR)
-set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # Read both corners and the routed base
-define_corners slow fast
-read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $::env(ECO_SRAM_VIEWS)/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $::env(ECO_SRAM_VIEWS)/${sram}_fast_1p32V_m55C.lib
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_corner_libraries $kit $::env(ECO_SRAM_VIEWS)
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 

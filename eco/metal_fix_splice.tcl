@@ -3,12 +3,8 @@
 source [file join [file dirname [info script]] metal_fix_wires.tcl]
 source [file join [file dirname [info script]] metal_fix_trim.tcl]
 set kit $::env(KIT_DIR)
-set sram RM_IHPSG13_1P_256x64_c2_bm_bist
-define_corners slow fast
-read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $::env(FIX_SRAM_VIEWS)/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $::env(FIX_SRAM_VIEWS)/${sram}_fast_1p32V_m55C.lib
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_corner_libraries $kit $::env(FIX_SRAM_VIEWS)
 read_db $::env(FIX_EDITED)
 source $::env(FIX_PLAN)
 set block [ord::get_db_block]

@@ -1,7 +1,6 @@
 # Timing ECO on the routed design
 
 set kit $::env(KIT_DIR)
-set sram RM_IHPSG13_1P_256x64_c2_bm_bist
 set reports $::env(CLOSURE_REPORTS)
 set setup_margin $::env(CLOSURE_SETUP_MARGIN)
 set hold_margin $::env(CLOSURE_HOLD_MARGIN)
@@ -9,11 +8,8 @@ source [file join [file dirname [info script]] signoff_parasitics.tcl]
 source $::env(ROUTER_COMMANDS)
 
 # Read both corners and the routed design
-define_corners slow fast
-read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $::env(CLOSURE_SRAM_VIEWS)/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $::env(CLOSURE_SRAM_VIEWS)/${sram}_fast_1p32V_m55C.lib
+source [file join [file dirname [info script]] libraries.tcl]
+read_corner_libraries $kit $::env(CLOSURE_SRAM_VIEWS)
 read_db $::env(CLOSURE_INPUT)
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -12,7 +12,7 @@ METAL_FIX_BASE ?= $(FLOW_RESULTS)/6_final.odb
 ECO_METAL_FIX_BASE ?= $(ECO_RESULTS)/6_final.odb
 # Two and a half cluster pitches (242 um): the Manhattan radius that holds the 13 clusters whose NAND2 and AOI21 spares the fix needs
 FIX_MAX_DISTANCE ?= 600
-METAL_FIX_SCRIPTS := eco/metal_fix.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.tcl eco/metal_fix_trim.tcl eco/metal_fix_wires.tcl
+METAL_FIX_SCRIPTS := flow/libraries.tcl tools/signoff_timing.tcl eco/metal_fix.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.tcl eco/metal_fix_trim.tcl eco/metal_fix_wires.tcl
 
 # Key the patched RTL's synthesis by its sources, and each round by its database, the delta logic and the scripts
 metal_fix_rtl_files := $(patsubst rtl/%,$(METAL_FIX_RTL)/%,$(RTL_FILES))
