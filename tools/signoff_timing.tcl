@@ -1,12 +1,8 @@
 # Timing of a routed database on sign-off's parasitics
 
 set kit $::env(KIT_DIR)
-set sram RM_IHPSG13_1P_256x64_c2_bm_bist
-define_corners slow fast
-read_liberty -corner slow $kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $::env(TIMING_SRAM_VIEWS)/${sram}_slow_1p08V_125C.lib
-read_liberty -corner fast $kit/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $::env(TIMING_SRAM_VIEWS)/${sram}_fast_1p32V_m55C.lib
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_corner_libraries $kit $::env(TIMING_SRAM_VIEWS)
 read_db $::env(TIMING_DB)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
