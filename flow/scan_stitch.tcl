@@ -3,24 +3,7 @@
 set block [ord::get_db_block]
 set chain_count 8
 
-# Port that clocks a net, through buffers, inverters and clock gates
-proc clock_port {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL"} break
-    set source [[$driver getInst] findITerm CLK]
-    if {$source eq "NULL"} { set source [[$driver getInst] findITerm A] }
-    if {$source eq "NULL"} break
-    set net [$source getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_port.tcl]
 
 # Scan flops and their clock domains
 set flops {}

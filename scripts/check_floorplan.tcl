@@ -316,21 +316,7 @@ verdict "supply layers" [expr {![llength $above]}] "[llength $above] shapes[expr
 verdict "supply pins" [expr {[llength $supply_pins] && [lsort -unique $supply_pins] eq $top_supply_layer}] "on [lsort -unique $supply_pins]"
 
 # Scan chains, traced from each scan_in through buffers and scan flops to its scan_out
-proc clock_port {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL"} break
-    set source [[$driver getInst] findITerm CLK]
-    if {$source eq "NULL"} { set source [[$driver getInst] findITerm A] }
-    if {$source eq "NULL"} break
-    set net [$source getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] .. flow clock_port.tcl]
 proc data_source {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set driver NULL
