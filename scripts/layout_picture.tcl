@@ -27,23 +27,28 @@ if {![info exists ::picture_layout]} {
   # Mark the keep-out by its routing obstructions, which no other area has
   select -type Obstruction -highlight 4
 
-  # Colour the macros, and the cells that keep the name of a main unit, which are mostly its registers
-  set groups {u_capture_store 0 u_class_lookup 1 u_nfa_update 3 u_config_regs 5 u_reporter 7}
+  # Colour the macros, the spare cells, and the cells that keep the name of a main unit, which are
+  # mostly its registers
+  set groups {u_capture_store 0 u_class_lookup 6 u_nfa_update 3 u_config_regs 5 u_reporter 7}
   set macros 0
+  set spares 0
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       gui::highlight_inst [$inst getName] 2
       incr macros
+    } elseif {[string match spare_* [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 1
+      incr spares
     } elseif {[regexp {^([^.]+)\.} [$inst getName] -> unit] && [dict exists $groups $unit]} {
       gui::highlight_inst [$inst getName] [dict get $groups $unit]
       incr cells
     }
   }
-  puts "layout_picture.tcl: $macros macros and $cells unit cells marked"
+  puts "layout_picture.tcl: $macros macros, $spares spare cells and $cells unit cells marked"
 
-  # Write it 640 pixels wide
+  # Write it 960 pixels wide
   gui::fit
-  save_image -width 640 $::env(PICTURE_PNG)
+  save_image -width 960 $::env(PICTURE_PNG)
   puts "layout_picture.tcl: wrote $::env(PICTURE_PNG)"
 }
