@@ -25,6 +25,9 @@ clock entry, resets and scan chains, and all are built by ``make handoff``:
    * - Timing models
      - ``pse_slow.lib``, ``pse_fast.lib``
      - ``pse_eco_slow.lib``, ``pse_eco_fast.lib``
+   * - Port latencies of the timing models
+     - ``pse_latency_slow.txt``, ``pse_latency_fast.txt``
+     - ``pse_eco_latency_slow.txt``, ``pse_eco_latency_fast.txt``
    * - Netlist
      - ``pse.v``
      - ``pse_eco.v``
@@ -158,14 +161,17 @@ of ``core_clk``, and the skew comes from the spread of those branches (their
 mean insertion runs from 2.031 to 2.367 ns at the slow corner); the SRAM
 clock pins lie at 2.055 to 2.292 ns, inside that spread.
 
-The Liberty views include this insertion delay, so your clock tree should
+These figures are taken with a ``sg13g2_buf_4`` driving each clock pin, as
+sign-off drives it. The Liberty views include the insertion delay from an
+ideal edge at the clock pin, without that driver, so your clock tree should
 balance to the block's clock pins with the views' latency.
 
 Port budgets
 ------------
 
-The block meets these delays outside it, counted from the mean clock arrival
-at its port registers, with a ``sg13g2_buf_4`` driving each input and 20 fF
+The block meets these delays outside it, counted from the clock arrival at
+the register nearest the mean arrival of all registers of the port's clock
+(Constraints, below), with a ``sg13g2_buf_4`` driving each input and 20 fF
 on each output.
 
 .. list-table::
@@ -300,21 +306,15 @@ sign-off's own extraction at the same scales.
 Timing views at the top
 -----------------------
 
-``make views-compare`` reads each revision's Liberty view at the slow and
-fast corners in a small top that holds the block as one cell. The top takes
-the block's clocks, uncertainty, derates, drivers, loads and port budgets as
-sign-off read them. Its outside registers are clocked at the mean insertion
-delay of the corner, and the block's clock pins at the clock's edge, as a
-top tree balanced to the views' latency gives them. The worst setup and hold
-slack of each port group is compared with the worst path that sign-off lists
-for the group's ports. The check fails on a missing view, a line that it
-cannot parse, or a difference over 50 ps from the one that
-``scripts/views_compare.causes`` documents.
-
-At setup every port group agrees with sign-off within 34 ps, at both corners
-and in both revisions. At hold the views read the input groups optimistic
-and the output groups pessimistic, by 75 to 100% of the derate spread (10%)
-times the mean insertion delay of the port's clock:
+A Liberty view counts its arcs from an ideal clock edge at the block's clock
+pin. The port budgets count from the clock arrival at the reference register
+of the hand-off constraints, so the registers outside that face the block's
+ports must stand later than the edge at the block's clock pin by that
+register's latency as the view counts it. Each view has its latencies beside
+it in ``pse_latency_slow.txt`` and ``pse_latency_fast.txt``, one line for
+each mode and clock with the latency in ns and the reference register. The
+views' session measures them on the final layout, at the midpoint of the
+register's early and late arrival. In the base revision they are:
 
 .. list-table::
    :header-rows: 1
@@ -323,24 +323,53 @@ times the mean insertion delay of the port's clock:
      - Slow corner ns
      - Fast corner ns
    * - ``core_clk``
-     - 0.204
-     - 0.087
+     - 2.048
+     - 0.876
    * - ``ring_clk``
-     - 0.129
-     - 0.060
+     - 1.079
+     - 0.483
 
-This is because sign-off counts the hold budgets from the reference
-register's early arrival and times the block's own registers late, while the
-early tables of the views are within 2 ps of their late ones. You must keep
-the figure of the table as margin on the block's input hold, or time the
-ports flat with the hand-off netlist and SPEF. In the ECO revision a worse
-path inside the block hides every hold path from ``report_ready``, so
-sign-off lists no figure for that group.
+The other revisions are within 1 ps of these, and each mode has the same
+figures. They are lower than the insertion delays in Clocks and resets
+because the views leave out the driver of the clock pin.
 
-The views were not checked for the following: the shift mode (the models cover the
-functional mode only), agreement of the LEF abstract with the GDS at the top,
-and simulation or equivalence of the netlist written with the views. Sign-off
-checked its own export of the same layouts.
+Derate the latency as the block's constraints derate their cells, late by
+1.05 for setup and early by 0.95 for hold. You can give the outside registers
+that latency in your own tree, or add it to the port budgets in a top whose
+outside registers are clocked at the edge of the block's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``-max`` delay
+     - ``-min`` delay
+   * - Inputs
+     - budget + 1.05 x latency
+     - 0 + 0.95 x latency
+   * - Outputs
+     - budget - 1.05 x latency
+     - 0 - 0.95 x latency
+
+``make views-compare`` checks this on every revision. It reads each view in
+a small top that holds the block as one cell, in both modes at the slow and
+fast corners, with the block's clocks, uncertainty, derates, drivers and
+loads as sign-off read them, and port delays written from the latencies as
+above. The block's clock pins stand at the clock's edge. The worst setup and
+hold slack of each port group is compared with the worst path that sign-off
+lists for the group's ports, and every one must agree within 50 ps. On
+release 1.2 the largest difference is 34 ps (``report_ready`` setup of the ECO
+revision at the slow corner). The check fails on a missing view or latency
+file, a line that it cannot parse, or a larger difference. In the ECO
+revisions a worse path inside the block hides every hold path from
+``report_ready``, so sign-off lists no figure for that group, and
+``scripts/views_compare.causes`` names it.
+
+The views cover the functional mode only. In the shift mode the check reads
+the same views with the shift constraints and latencies, and agrees as
+closely. Agreement of the LEF abstract with the GDS at the top, and
+simulation or equivalence of the netlist written with the views, were not
+checked. Sign-off checked its own export of the same layouts.
 
 Metal fix revisions
 -------------------

@@ -193,6 +193,7 @@ $(ECO_VIEWS_STAMP): $(if $(filter $(eco_views_key),$(file <$(ECO_VIEWS_STAMP))),
 	  grep -h "views.tcl: $$corner" $(ECO_VIEWS_LOGS)/views_$$corner.log; \
 	  mv $(ECO_VIEWS_STAGE)/pse_$$corner.lib $(ECO_VIEWS)/pse_eco_$$corner.lib; \
 	  mv $(ECO_VIEWS_STAGE)/pse_$$corner.spef $(ECO_VIEWS)/pse_eco_$$corner.spef; \
+	  mv $(ECO_VIEWS_STAGE)/pse_latency_$$corner.txt $(ECO_VIEWS)/pse_eco_latency_$$corner.txt; \
 	done
 	@mv $(ECO_VIEWS_STAGE)/pse.lef $(ECO_VIEWS)/pse_eco.lef
 	@mv $(ECO_VIEWS_STAGE)/pse.v $(ECO_VIEWS)/pse_eco.v
@@ -221,6 +222,7 @@ define metal_fix_views
 	  grep -h "views.tcl: $$corner" $(6)/views/logs/views_$$corner.log; \
 	  mv $(6)/views/stage/pse_$$corner.lib $(5)/$(4)_$$corner.lib; \
 	  mv $(6)/views/stage/pse_$$corner.spef $(5)/$(4)_$$corner.spef; \
+	  mv $(6)/views/stage/pse_latency_$$corner.txt $(5)/$(4)_latency_$$corner.txt; \
 	done
 	@mv $(6)/views/stage/pse.lef $(5)/$(4).lef
 	@mv $(6)/views/stage/pse.v $(5)/$(4).v
@@ -319,9 +321,9 @@ COMPARE_REVISIONS ?= base:$(FLOW_DIR)/views/handoff:pse:$(SIGNOFF_RUN_BASE) eco:
   metal_fix:$(METAL_FIX_VIEWS):pse_metal_fix:$(SIGNOFF_RUN_METAL_FIX) eco_metal_fix:$(ECO_METAL_FIX_VIEWS):pse_eco_metal_fix:$(SIGNOFF_RUN_ECO_METAL_FIX)
 COMPARE_CAUSES ?= scripts/views_compare.causes
 
-# One comparison: $(call views_compare,LOG,VIEWS FOLDER,PREFIX,SIGN-OFF RUN,CORNER,WORK FOLDER)
-views_compare = KIT_DIR=$(KIT_DIR) COMPARE_VIEWS=$(2) COMPARE_PREFIX=$(3) COMPARE_RUN=$(4) COMPARE_CORNER=$(5) \
-  COMPARE_WORK=$(6) COMPARE_CAUSES=$(COMPARE_CAUSES) $(call layout_script,scripts/views_compare.tcl) > $(1) 2>&1
+# One comparison: $(call views_compare,LOG,VIEWS FOLDER,PREFIX,SIGN-OFF RUN,MODE,CORNER,WORK FOLDER)
+views_compare = KIT_DIR=$(KIT_DIR) COMPARE_VIEWS=$(2) COMPARE_PREFIX=$(3) COMPARE_RUN=$(4) COMPARE_MODE=$(5) COMPARE_CORNER=$(6) \
+  COMPARE_WORK=$(7) COMPARE_CAUSES=$(COMPARE_CAUSES) $(call layout_script,scripts/views_compare.tcl) > $(1) 2>&1
 
 views-compare views-compare-bad: TOOL_THREADS = $(COMPARE_THREADS)
 
@@ -329,26 +331,26 @@ views-compare:
 	@rm -rf $(COMPARE_DIR) && mkdir -p $(COMPARE_DIR)
 	@for case in $(COMPARE_REVISIONS); do \
 	  revision=$${case%%:*}; rest=$${case#*:}; folder=$${rest%%:*}; rest=$${rest#*:}; prefix=$${rest%%:*}; run=$${rest#*:}; \
-	  for corner in slow fast; do \
-	    log=$(COMPARE_DIR)/$${revision}_$$corner.log; \
-	    echo "views-compare: $$revision views against $$run at $$corner"; \
-	    $(call views_compare,$$log,$$folder,$$prefix,$$run,$$corner,$(COMPARE_DIR)/$${revision}_$$corner) || \
+	  for mode in func shift; do for corner in slow fast; do \
+	    log=$(COMPARE_DIR)/$${revision}_$${mode}_$$corner.log; \
+	    echo "views-compare: $$revision views against $$run in $$mode at $$corner"; \
+	    $(call views_compare,$$log,$$folder,$$prefix,$$run,$$mode,$$corner,$(COMPARE_DIR)/$${revision}_$${mode}_$$corner) || \
 	      { grep -h "views_compare.tcl: FAIL\|^Error" $$log; exit 1; }; \
 	    grep -h "views_compare.tcl: .* ps\|hidden" $$log | sed -e 's/^views_compare.tcl: /  /'; \
-	  done; \
+	  done; done; \
 	done
-	@echo "views-compare: PASS, every port group of every revision is within 50 ps of sign-off, or of the documented difference"
+	@echo "views-compare: PASS, every port group of every revision is within 50 ps of sign-off in both modes at both corners"
 
-# The same without the fast view, with a damaged line in sign-off's table, and with one sign-off
-# slack moved by 0.3 ns, which must all fail
+# The same without the fast view, without the latencies, with a damaged line in sign-off's table,
+# and with one sign-off slack moved by 0.3 ns, which must all fail
 COMPARE_BAD := $(REPORTS_DIR)/bad_compare
 compare_table := timing/func/slow_1p08V_125C/sta.tsv
 views-compare-bad:
-	@rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)/no_view $(COMPARE_BAD)/bad_line/timing/func/slow_1p08V_125C \
+	@rm -rf $(COMPARE_BAD) && mkdir -p $(COMPARE_BAD)/no_view $(COMPARE_BAD)/no_latency $(COMPARE_BAD)/bad_line/timing/func/slow_1p08V_125C \
 	  $(COMPARE_BAD)/moved_slack/timing/func/slow_1p08V_125C
 	@test -f $(SIGNOFF_RUN_BASE)/$(compare_table) || { echo "views-compare-bad: FAIL, no sign-off table in $(SIGNOFF_RUN_BASE)"; exit 1; }
 	@ln -s $(abspath $(FLOW_DIR))/views/handoff/pse_slow.lib $(COMPARE_BAD)/no_view/pse_slow.lib
-	@for run in bad_line moved_slack; do ln -s $(abspath $(SIGNOFF_RUN_BASE))/report.json $(COMPARE_BAD)/$$run/report.json; done
+	@ln -s $(abspath $(FLOW_DIR))/views/handoff/pse_slow.lib $(COMPARE_BAD)/no_latency/pse_slow.lib
 	@sed -e '0,/^slack\t/ s/^slack\t\(.*\)$$/slack \1/' $(SIGNOFF_RUN_BASE)/$(compare_table) > $(COMPARE_BAD)/bad_line/$(compare_table)
 	@awk -F'\t' -v OFS='\t' '$$1 == "slack" && $$3 == "output setup" && $$6 == "fill_ready" { $$5 = sprintf("%.6f", $$5 - 0.3) } { print }' \
 	  $(SIGNOFF_RUN_BASE)/$(compare_table) > $(COMPARE_BAD)/moved_slack/$(compare_table)
@@ -357,14 +359,15 @@ views-compare-bad:
 	    echo "views-compare-bad: FAIL, the $$run damage changed nothing"; exit 1; fi; \
 	done
 	@for case in "no_view:$(COMPARE_BAD)/no_view:$(SIGNOFF_RUN_BASE):fast:no pse_fast.lib" \
+	    "no_latency:$(COMPARE_BAD)/no_latency:$(SIGNOFF_RUN_BASE):slow:no pse_latency_slow.txt" \
 	    "bad_line:$(FLOW_DIR)/views/handoff:$(COMPARE_BAD)/bad_line:slow:cannot be parsed" \
 	    "moved_slack:$(FLOW_DIR)/views/handoff:$(COMPARE_BAD)/moved_slack:slow:fill_ready_out setup.*ps off"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; folder=$${rest%%:*}; rest=$${rest#*:}; run=$${rest%%:*}; rest=$${rest#*:}; \
 	  corner=$${rest%%:*}; message=$${rest#*:}; log=$(COMPARE_BAD)/$$name.log; \
-	  if $(call views_compare,$$log,$$folder,pse,$$run,$$corner,$(COMPARE_BAD)/$${name}_work); then \
+	  if $(call views_compare,$$log,$$folder,pse,$$run,func,$$corner,$(COMPARE_BAD)/$${name}_work); then \
 	    echo "views-compare-bad: FAIL, the comparison passed with $$name"; exit 1; fi; \
 	  grep -q "views_compare.tcl: FAIL.*$$message" $$log || \
 	    { echo "views-compare-bad: FAIL, $$name was not refused for '$$message'"; tail -5 $$log; exit 1; }; \
 	  echo "views-compare-bad: $$name: $$(grep -h -m1 'views_compare.tcl: FAIL' $$log)"; \
 	done
-	@echo "views-compare-bad: PASS, the missing view, the damaged table and the moved slack were refused, as they must be"
+	@echo "views-compare-bad: PASS, the missing view and latencies, the damaged table and the moved slack were refused, as they must be"

@@ -33,6 +33,40 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(VIEWS_LIBRARY)_$corner $out/pse_$corner.lib
 puts "views.tcl: wrote $out/pse_$corner.lib and $out/pse_$corner.spef"
 
+# Measure the latency of each mode's reference registers as the model counts it, from an ideal edge
+# at the clock pin. Sign-off drives the clock pins with the ports' driving cell, which the model
+# leaves out, so the tree's insertion delay of the clock report lies later by that cell's delay.
+set latencies $out/pse_latency_$corner.txt
+set channel [open $latencies w]
+puts $channel "# Mode, clock, latency ns and reference register of the port budgets at the $corner corner"
+foreach mode {func shift} {
+  set file [file join [file dirname $::env(VIEWS_SDC)] [string map [list _views_ _${mode}_] [file tail $::env(VIEWS_SDC)]]]
+  set source [open $file]
+  set text [read $source]
+  close $source
+  set references [lsort -unique [regexp -all -inline {\-clock \S+ -reference_pin \[get_pins \{[^\}]+\}\]} $text]]
+  set clocks {}
+  foreach words $references {
+    regexp {^-clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]$} $words -> clock pin
+    if {$clock in $clocks} {
+      error "views.tcl: [file tail $file] gives $clock more than one reference register"
+    }
+    lappend clocks $clock
+    with_output_to_variable report [list report_arrival -digits 6 [get_pins $pin]]
+    if {![regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $report -> early late]} {
+      error "views.tcl: no rising $clock arrival at $pin"
+    }
+    set latency [format %.4f [expr {($early + $late) / 2}]]
+    puts $channel "$mode\t$clock\t$latency\t$pin"
+    puts "views.tcl: $corner $mode $clock latency $latency ns at $pin"
+  }
+  if {[lsort $clocks] ne {core_clk ring_clk}} {
+    error "views.tcl: [file tail $file] gives reference registers for '$clocks', not both clocks"
+  }
+}
+close $channel
+puts "views.tcl: wrote $latencies"
+
 # Write the abstract and the netlist once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/pse.lef

@@ -5,6 +5,7 @@ set views $::env(COMPARE_VIEWS)
 set prefix $::env(COMPARE_PREFIX)
 set run $::env(COMPARE_RUN)
 set corner $::env(COMPARE_CORNER)
+set mode $::env(COMPARE_MODE)
 set work $::env(COMPARE_WORK)
 set causes_file $::env(COMPARE_CAUSES)
 set limit 0.050
@@ -13,7 +14,7 @@ proc fail {message} {
   exit 1
 }
 
-# Find the view, the sign-off table and the libraries of this corner
+# Find the view, its latencies, the sign-off table and the libraries of this mode and corner
 set corners {
   slow {slow_1p08V_125C sg13g2_stdcell_slow_1p08V_125C.lib}
   fast {fast_1p32V_m40C sg13g2_stdcell_fast_1p32V_m40C.lib}
@@ -22,31 +23,33 @@ if {![dict exists $corners $corner]} {
   fail "no corner $corner, only [dict keys $corners]"
 }
 lassign [dict get $corners $corner] signoff_corner cells
+if {$mode ni {func shift}} {
+  fail "no mode $mode, only func and shift"
+}
 set view $views/${prefix}_$corner.lib
-set table $run/timing/func/$signoff_corner/sta.tsv
-set summary $run/report.json
-foreach file [list $view $table $summary $causes_file] {
+set latencies $views/${prefix}_latency_$corner.txt
+set table $run/timing/$mode/$signoff_corner/sta.tsv
+foreach file [list $view $latencies $table $causes_file] {
   if {![file isfile $file]} {
     fail "no [file tail $file] in [file dirname $file]"
   }
 }
 file mkdir $work
-set label "[file tail $view] against [file tail $run] at $signoff_corner"
+set label "[file tail $view] against [file tail $run] in $mode at $signoff_corner"
 
-# Read the documented causes: group, check, corner, sign-off run, expected difference and section.
-# The difference is in ns, or +variation or -variation, the derate spread times the mean insertion
-# delay of the group's clock, or hidden where sign-off's table lists no path of the group.
+# Read the documented causes: group, check, mode, corner, sign-off run and section. Each names a
+# group whose paths sign-off's table does not list, so nothing there is compared.
 set causes {}
 set channel [open $causes_file]
 set number 0
 foreach line [split [read $channel] \n] {
   incr number
   if {[regexp {^\s*(#|$)} $line]} continue
-  if {![regexp {^(\S+)\s+(setup|hold)\s+(slow|fast|\*)\s+(\S+)\s+(-?[0-9.]+|[-+]variation|hidden)\s+(\S.*)$} $line \
-      -> group check where revision expected section]} {
+  if {![regexp {^(\S+)\s+(setup|hold)\s+(func|shift|\*)\s+(slow|fast|\*)\s+(\S+)\s+hidden\s+(\S.*)$} $line \
+      -> group check which where revision section]} {
     fail "[file tail $causes_file] line $number cannot be parsed: $line"
   }
-  lappend causes [list $group $check $where $revision $expected $section]
+  lappend causes [list $group $check $which $where $revision $section]
 }
 close $channel
 
@@ -153,21 +156,29 @@ puts "views_compare.tcl: $label, [llength $slacks] endpoint slacks and [dict siz
 if {[lsort [dict keys $derates]] ne {-early -late}} {
   fail "[file tail $table] gives derates '$derates', not one early and one late"
 }
-set spread [expr {[dict get $derates -late] - [dict get $derates -early]}]
 
-# Take each clock's mean insertion delay at this corner from the run's figures
-set channel [open $summary]
-set text [read $channel]
-close $channel
+# Take each clock's latency of this mode from the views, and derate it early and late as the
+# block's constraints derate its cells
 set latency {}
-foreach clock [dict keys $periods] {
-  set key clock_arrival_${clock}_func_${signoff_corner}_ns
-  set pattern [format {"%s": ([-0-9.eE+]+)} $key]
-  if {![regexp $pattern $text -> value]} {
-    fail "[file tail $summary] gives no $key"
+set channel [open $latencies]
+set number 0
+foreach line [split [read $channel] \n] {
+  incr number
+  if {[regexp {^\s*(#|$)} $line]} continue
+  if {![regexp {^(func|shift)\t(\S+)\t([0-9.]+)\t(\S+)$} $line -> which clock value pin]} {
+    fail "[file tail $latencies] line $number cannot be parsed: $line"
   }
-  dict set latency $clock $value
-  puts [format "views_compare.tcl: %s mean insertion delay %.4f ns" $clock $value]
+  if {$which eq $mode} {
+    dict set latency $clock [list [expr {$value * [dict get $derates -early]}] [expr {$value * [dict get $derates -late]}]]
+    puts [format "views_compare.tcl: %s latency %.4f ns at %s, %.4f ns early and %.4f ns late" $clock $value $pin \
+      {*}[dict get $latency $clock]]
+  }
+}
+close $channel
+foreach clock [dict keys $periods] {
+  if {![dict exists $latency $clock]} {
+    fail "[file tail $latencies] gives no $mode latency of $clock"
+  }
 }
 
 # Read the block's view and the cells that drive the top's inputs
@@ -239,8 +250,8 @@ dict for {clock shape} $periods {
 
 # Write the top's constraints: the block's clocks, derates and budgets. An ideal latency counts to
 # the registers, inside the view too. The block's clock pins get the view's clock tree delay, so
-# that they stand at the clock's edge, and the outside registers the mean insertion delay, as a
-# top tree balanced to the views' latency gives them.
+# that they stand at the clock's edge. The outside registers stand at the views' latency, late for
+# setup and early for hold, which the port delays carry.
 set constraints $work/pse_top.sdc
 set channel [open $constraints w]
 dict for {clock shape} $periods {
@@ -249,7 +260,6 @@ dict for {clock shape} $periods {
   dict for {which value} [dict get $uncertainty $clock] {
     puts $channel "set_clock_uncertainty $which $value \[get_clocks {$clock}\]"
   }
-  puts $channel "set_clock_latency [dict get $latency $clock] \[get_clocks {$clock}\]"
   foreach bound {min max} {
     puts $channel "set_clock_latency -$bound [dict get $trees $source $bound] \[get_pins {u_pse/$source}\]"
   }
@@ -272,7 +282,9 @@ dict for {port value} $loads {
 dict for {port bounds} $budgets {
   dict for {bound budget} $bounds {
     lassign $budget direction clock value
-    puts $channel "set_${direction}_delay -clock $clock -$bound -add_delay $value \[get_ports {$port}\]"
+    set outside [lindex [dict get $latency $clock] [expr {$bound eq "max" ? 1 : 0}]]
+    set value [expr {$direction eq "input" ? $value + $outside : $value - $outside}]
+    puts $channel "set_${direction}_delay -clock $clock -$bound -add_delay [format %.6f $value] \[get_ports {$port}\]"
   }
 }
 close $channel
@@ -334,19 +346,19 @@ dict for {group shape} $groups {
         set signoff $slack
       }
     }
-    set cause ""
     set hidden ""
     foreach entry $causes {
-      lassign $entry name which where revision expected section
-      if {$name ne $group || $which ne $check || $where ni [list $corner *] || $revision ni [list [file tail $run] *]} continue
-      if {$expected eq "hidden"} {
+      lassign $entry name kind which where revision section
+      if {$name ne $group || $kind ne $check || $which ni [list $mode *] || $where ni [list $corner *]} continue
+      if {$revision in [list [file tail $run] *]} {
         set hidden $section
-      } else {
-        set cause $entry
       }
     }
-    if {$signoff eq ""} {
-      if {$hidden eq ""} {
+    if {$signoff eq "" || $hidden ne ""} {
+      if {$signoff ne ""} {
+        puts "views_compare.tcl: FAIL, $label $group $check: sign-off lists $count endpoints, but [file tail $causes_file] calls the group hidden"
+        incr failures
+      } elseif {$hidden eq ""} {
         puts "views_compare.tcl: FAIL, $label $group $check: no endpoint of sign-off's table has its worst path through the group"
         incr failures
       } else {
@@ -359,21 +371,12 @@ dict for {group shape} $groups {
     set line [format "%s %s %s sign-off %.4f ns (%d endpoints), top %.4f ns at %s, difference %+.1f ps" \
       $label $group $check $signoff $count $top $through [expr {$difference * 1000}]]
 
-    # Hold the difference to the documented one, or to none
-    set expected 0.0
-    if {$cause ne ""} {
-      set expected [lindex $cause 4]
-      if {[regexp {^([-+])variation$} $expected -> sign]} {
-        set clock [lindex [dict get $budgets [lindex $names 0] max] 1]
-        set expected [expr {($sign eq "-" ? -1 : 1) * $spread * [dict get $latency $clock]}]
-      }
-      append line [format ", %+.1f ps expected (%s)" [expr {$expected * 1000}] [lindex $cause 5]]
-    }
-    if {abs($difference - $expected) <= $limit} {
+    # Hold the difference to the limit
+    if {abs($difference) <= $limit} {
       puts "views_compare.tcl: $line"
     } else {
       puts [format "views_compare.tcl: FAIL, %s, %.1f ps off, over %.0f ps" $line \
-        [expr {abs($difference - $expected) * 1000}] [expr {$limit * 1000}]]
+        [expr {abs($difference) * 1000}] [expr {$limit * 1000}]]
       incr failures
     }
   }
@@ -381,4 +384,4 @@ dict for {group shape} $groups {
 if {$failures} {
   fail "$label, $failures comparisons out of bounds"
 }
-puts "views_compare.tcl: $label, every difference is within [expr {$limit * 1000}] ps of the documented one"
+puts "views_compare.tcl: $label, every difference is within [expr {$limit * 1000}] ps"
