@@ -31,28 +31,38 @@ set_max_capacitance 0.255 [current_design]
 set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 source [file join [file dirname [info script]] parasitics.tcl]
 
-# Count broken limits at the library's own, which sign-off holds the design to
+# Count broken limits at the library's own, which sign-off holds the design to. A load limit on the
+# design would apply to every pin, where the library gives each drive strength its own (300 fF for
+# size 1, 600 fF for size 2 and so on), so the design's limit is lifted far above them all for the count.
+# The count takes in every mode, so both modes must have the library's limits while it runs: with the
+# other mode still at 255 fF it counted some 400 pins on run r4a, where sign-off counts 9.
 set library_slew_limit 2.5074
-set library_load_limit 0.3
+set library_load_limit 1000.0
+proc set_limits {load slew} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_capacitance $load [current_design]
+    set_max_transition $slew [current_design]
+  }
+}
 
 # Report both modes on the parasitics that sign-off reads: 1.12 and 0.88 times the capacitance at the
 # slow and fast corner, over an extraction that reads 0.9875 times the router's own
 proc report_slack {stage} {
+  set_limits $::library_load_limit $::library_slew_limit
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  set_limits 0.255 $::env(DATA_SLEW_LIMIT)
   set worst {}
   foreach mode {func shift} suffix {{} _shift} {
     set_mode $mode
     set setup [tcl::mathfunc::min {*}[lmap corner {slow fast} {worst_slack -max -scene $corner$suffix}]]
     set hold [tcl::mathfunc::min {*}[lmap corner {slow fast} {worst_slack -min -scene $corner$suffix}]]
-    set_max_transition $::library_slew_limit [current_design]
-    set_max_capacitance $::library_load_limit [current_design]
-    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-    set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
-    set_max_capacitance 0.255 [current_design]
-    puts [format "closure.tcl: %s, %s setup %.3f ns, total %.3f ns at the slow corner, hold %.3f ns, %d limits broken" $stage $mode \
-      $setup [total_negative_slack -max -scene slow$suffix] $hold $limits]
+    puts [format "closure.tcl: %s, %s setup %.3f ns, total %.3f ns at the slow corner, hold %.3f ns" $stage $mode \
+      $setup [total_negative_slack -max -scene slow$suffix] $hold]
     lappend worst $setup $hold $limits
   }
-  puts [format "closure.tcl: %s, standard-cell area %.0f um2" $stage [expr {[rsz::design_area] * 1e12 - $::macro_area}]]
+  puts [format "closure.tcl: %s, %d pins over the library's limits in either mode, standard-cell area %.0f um2" $stage $limits \
+    [expr {[rsz::design_area] * 1e12 - $::macro_area}]]
   return $worst
 }
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -79,113 +89,196 @@ proc net_pins {net} {
   foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
   lsort $pins
 }
-set base_cells {}
-foreach inst [$block getInsts] {
-  dict set base_cells [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
+proc note_design {} {
+  set ::base_cells {}
+  foreach inst [$::block getInsts] {
+    dict set ::base_cells [$inst getName] [list [$inst getPlacementStatus] [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set ::base_pins {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    dict set ::base_pins [$net getName] [net_pins $net]
+  }
 }
-set base_pins {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set base_pins [$net getName] [net_pins $net]
+
+# Legalize the new and resized cells with every other cell locked in place, drop the wires of each
+# net whose pins changed or moved, route the changes, fill, and report both modes on the new wires
+proc route_changes {stage} {
+  set block $::block
+  set base_cells $::base_cells
+  set base_pins $::base_pins
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_cells $name] && [$inst getPlacementStatus] eq "PLACED" \
+        && [lindex [dict get $base_cells $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $base_cells $name]} {
+      $inst setPlacementStatus [lindex [dict get $base_cells $name] 0]
+    }
+  }
+  check_placement -verbose
+
+  set added 0
+  set resized 0
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_cells $name]} {
+      incr added
+      continue
+    }
+    lassign [dict get $base_cells $name] status location master
+    if {$master ne [[$inst getMaster] getName]} { incr resized }
+    if {$location ne [$inst getLocation] || $master ne [[$inst getMaster] getName]} { lappend moved $inst }
+  }
+  set touched {}
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "closure.tcl: $stage, $added cells added, $resized resized, [expr {[llength $moved] - $resized}] moved, [dict size $touched] nets to route again"
+
+  global_route -end_incremental
+  repair_antennas sg13g2_antennanp -ratio_margin 30
+  detailed_route -output_drc $::reports/${stage}_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $::reports/${stage}_antennas.log
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  global_connect
+  check_placement -verbose
+
+  read_signoff_parasitics $::reports/$stage $::kit/rcx_patterns.rules $::gap $::scales
+  set figures [report_slack $stage]
+  set_mode func
+  write_late_paths $::reports/failing_$stage.tsv -slack_max $::setup_margin
+  return $figures
+}
+
+# List the figures of a stage that are worse than those it started from: setup or hold in either mode
+# beyond 0.01 ns and 0.005 ns, or more broken limits
+proc worse_figures {old new} {
+  set worse {}
+  foreach mode {func shift} first {0 3} {
+    lassign [lrange $old $first [expr {$first + 2}]] old_setup old_hold old_limits
+    lassign [lrange $new $first [expr {$first + 2}]] new_setup new_hold new_limits
+    if {$new_setup < min($old_setup, $::setup_margin) - 0.01} { lappend worse "$mode setup" }
+    if {$new_hold < min($old_hold, $::hold_margin) - 0.005} { lappend worse "$mode hold" }
+    if {$new_limits > $old_limits} { lappend worse "$mode limits" }
+  }
+  return $worse
+}
+
+# Read the pins that sign-off found over a load or slew limit, in any mode and at any corner, from
+# its limit reports, and return their nets
+proc signoff_limit_nets {folder} {
+  set files [glob -nocomplain $folder/*/*/max_capacitance.rpt $folder/*/*/max_slew.rpt]
+  if {![llength $files]} {
+    utl::error FLW 971 "closure.tcl: no max_capacitance.rpt or max_slew.rpt under $folder"
+  }
+  set nets {}
+  foreach file $files {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        utl::error FLW 972 "closure.tcl: $file names $name, which the routed design lacks"
+      }
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+    close $channel
+  }
+  return [dict values $nets]
+}
+
+# Size and buffer the nets over a limit in either mode, at the library's own load limits with the
+# flow's margin of 15% and within 80% of its slew limit. The functional mode holds the scan inputs and
+# scan_en at 0 and checks no limit on their nets, so the repair runs in the shift mode, which sees every
+# net. With a list of nets from sign-off every other cell and net is frozen: the router reads some 200
+# nets over the repairs' working limit of 255 fF where sign-off reads 3, and repairing them all once
+# cost 2.1 ns of setup.
+note_design
+remove_fillers
+global_route -start_incremental
+set_limits $library_load_limit $library_slew_limit
+set_mode shift
+set signoff_limits [expr {[info exists ::env(CLOSURE_SIGNOFF_LIMITS)] ? $::env(CLOSURE_SIGNOFF_LIMITS) : ""}]
+if {$signoff_limits ne ""} {
+  set listed [signoff_limit_nets $signoff_limits]
+  puts "closure.tcl: sign-off lists [llength $listed] nets over a limit: [lsort [lmap net $listed {get_full_name $net}]]"
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  foreach net $listed {
+    unset_dont_touch $net
+    unset_dont_touch [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  }
+}
+repair_design -cap_margin 15 -slew_margin 20
+if {$signoff_limits ne ""} {
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+}
+set_limits 0.255 $::env(DATA_SLEW_LIMIT)
+set limits [route_changes "limits"]
+set_mode func
+set worse [worse_figures $before $limits]
+if {[llength $worse]} {
+  file copy -force $::env(CLOSURE_INPUT) $::env(CLOSURE_OUTPUT)
+  puts "closure.tcl: [join $worse {, }] worse after the limit repair, so the routed design is kept as it came in $::env(CLOSURE_OUTPUT)"
+  set limits $before
+} else {
+  write_db $::env(CLOSURE_OUTPUT)
+  puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT) with the limits repaired"
 }
 
 # Size and buffer the late paths and pad the early ones, on the sign-off parasitics, and leave the
-# clock tree as it is. Cells don't move, so that only the nets of changed cells need new wires.
-remove_fillers
-global_route -start_incremental
-foreach mode {func shift} {
-  set_mode $mode
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-}
-set_mode func
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-set_mode shift
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-set_mode func
-
-# Legalize the new and resized cells with every other cell locked in place
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_cells $name] && [$inst getPlacementStatus] eq "PLACED" \
-      && [lindex [dict get $base_cells $name] 2] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_cells $name]} {
-    $inst setPlacementStatus [lindex [dict get $base_cells $name] 0]
-  }
-}
-check_placement -verbose
-
-# Count the changes, and drop the wires of each net whose pins changed or moved
-set added 0
-set resized 0
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $base_cells $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $base_cells $name] status location master
-  if {$master ne [[$inst getMaster] getName]} { incr resized }
-  if {$location ne [$inst getLocation] || $master ne [[$inst getMaster] getName]} { lappend moved $inst }
-}
-set touched {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $base_pins $name] || [dict get $base_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "closure.tcl: $added cells added, $resized resized, [expr {[llength $moved] - $resized}] moved, [dict size $touched] nets to route again"
-
-# Route the changes, then fill and connect the supplies
-global_route -end_incremental
-repair_antennas sg13g2_antennanp -ratio_margin 30
-detailed_route -output_drc $reports/closure_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/closure_antennas.log
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-global_connect
-check_placement -verbose
-
-# Report both modes on the new wires
-read_signoff_parasitics $reports/after $kit/rcx_patterns.rules $gap $scales
-set after [report_slack "after"]
-set_mode func
-write_late_paths $reports/failing_after.tsv -slack_max $setup_margin
-
-# Keep the routed design as it came if any figure got worse: setup or hold in either mode beyond 0.01 ns
-# and 0.005 ns, or more broken limits. Rerouting the changed nets can move the wires of late paths
-# beside them, which once cost 0.2 ns.
-set worse {}
-foreach mode {func shift} first {0 3} {
-  lassign [lrange $before $first [expr {$first + 2}]] old_setup old_hold old_limits
-  lassign [lrange $after $first [expr {$first + 2}]] new_setup new_hold new_limits
-  if {$new_setup < min($old_setup, $setup_margin) - 0.01} { lappend worse "$mode setup" }
-  if {$new_hold < min($old_hold, $hold_margin) - 0.005} { lappend worse "$mode hold" }
-  if {$new_limits > $old_limits} { lappend worse "$mode limits" }
-}
+# clock tree as it is. Cells don't move, so that only the nets of changed cells need new wires. The
+# round starts from the limit repair. If that was refused, the session still holds it and can't take
+# it back, so the round is skipped.
 if {[llength $worse]} {
-  file copy -force $::env(CLOSURE_INPUT) $::env(CLOSURE_OUTPUT)
-  puts "closure.tcl: [join $worse {, }] worse after the ECO, so the routed design is kept as it came in $::env(CLOSURE_OUTPUT)"
+  puts "closure.tcl: timing repair skipped, since the session holds the refused limit repair"
 } else {
-  write_db $::env(CLOSURE_OUTPUT)
-  puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT)"
+  note_design
+  remove_fillers
+  global_route -start_incremental
+  foreach mode {func shift} {
+    set_mode $mode
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  }
+  set_mode func
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  set_mode shift
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+  set_mode func
+  set after [route_changes "after"]
+
+  # Keep the design from the limit repair if any figure got worse. Rerouting the changed nets can move
+  # the wires of late paths beside them, which once cost 0.2 ns.
+  set worse [worse_figures $limits $after]
+  if {[llength $worse]} {
+    puts "closure.tcl: [join $worse {, }] worse after the timing repair, so $::env(CLOSURE_OUTPUT) keeps the design before it"
+  } else {
+    write_db $::env(CLOSURE_OUTPUT)
+    puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT)"
+  }
 }

@@ -23,7 +23,11 @@ sram_limit = s/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/
 # Correlation of the extractions). The timing ECO and the hand-off views time the design with it.
 EXTRACTION_GAP := 0.9875
 DATA_SLEW_LIMIT := $(shell sed -n 's/^export DATA_SLEW_LIMIT = //p' flow/config_route.mk)
-CLOSURE_SETTINGS := DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGIN=0.08 CLOSURE_HOLD_MARGIN=0.05
+# Sign-off's timing reports (its timing folder), whose nets over a load or slew limit the timing ECO
+# then mends alone. Left empty, the ECO mends every net over the library's limits less its margins.
+CLOSURE_SIGNOFF_LIMITS ?=
+CLOSURE_SETTINGS := DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGIN=0.08 CLOSURE_HOLD_MARGIN=0.05 \
+  CLOSURE_SIGNOFF_LIMITS=$(CLOSURE_SIGNOFF_LIMITS)
 
 # Extraction rules for the routed repair, scaled to the capacitance that sign-off reads at the slow
 # corner: its own factor of 1.12, times 0.9875 for its extractor over the router's on the same nets
