@@ -464,79 +464,106 @@ Spare cells
 
 The base layout holds clusters of spare cells, so that a functional fix can
 be made in the metal layers alone. The ECO revision is made from the base's
-routed database, so it holds the same spares. Each cluster contains one cell
-of each kind below, and four ties:
+routed database, so it holds the same spares. There are two kinds of
+cluster. A lattice cluster is placed everywhere within reach of the logic and
+holds one gate of each general kind. A register cluster is placed over the
+registers of the configuration block, the pass sequencer and the reporter's
+control, and holds AND-OR gates for a fix of one gate a bit. Both mixes are
+defined once in ``flow/spare_mix.tcl``, which the placement and the spare
+report read.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Cell
-     - Count
+     - Lattice cluster
+     - Register cluster
    * - ``inv``
      - ``sg13g2_inv_2``
      - 1
+     - 0
    * - ``buf``
      - ``sg13g2_buf_4``
      - 1
+     - 0
    * - ``nand2``
      - ``sg13g2_nand2_1``
      - 1
+     - 0
    * - ``nor2``
      - ``sg13g2_nor2_1``
      - 1
+     - 0
    * - ``aoi21``
      - ``sg13g2_a21oi_1``
      - 1
+     - 0
    * - ``mux2``
      - ``sg13g2_mux2_1``
      - 1
+     - 0
    * - ``xor2``
      - ``sg13g2_xor2_1``
      - 1
+     - 0
+   * - ``ao21``
+     - ``sg13g2_a21o_1``
+     - 0
+     - 7
    * - ``flop``
      - ``sg13g2_sdfrbpq_1``
-     - 1
+     - 1 in every sixth cluster
+     - 0
    * - ``tie_low``
      - ``sg13g2_tielo``
+     - one for every eight inputs
      - 3
    * - ``tie_high``
      - ``sg13g2_tiehi``
+     - 1
      - 1
 
 NAND2 and NOR2 each build any function, the AOI gate takes a sum of
 products in one level, the mux a select, the XOR a compare or a count step,
 the inverter and the buffer polarity and drive, and the flop a register bit.
-A fix that needs several gates of one kind takes them from neighbouring
-clusters, and a gate of one kind can stand in for another with an input tied
-(a NAND2 with one input high is an inverter). The cluster's 18 inputs share
-three low ties, eight at most on each, which is the library's fanout limit.
-The high tie is left open for a fix that needs a constant one.
+The AND-OR gate is the one non-inverting kind that gives a late data bit
+exactly one gate for an OR (A2 high), an AND (B1 low) or an AND-OR term, so
+it serves the commonest fix, one gate a bit on a 16-bit register, whatever
+the term is. A fix that needs several gates of one kind takes them from
+neighbouring clusters, and a gate of one kind can stand in for another with
+an input tied (a NAND2 with one input high is an inverter, a MUX2 with A1 high
+is an OR2). Each low tie drives eight inputs at most, which is the library's
+fanout limit. The high tie is left open for a fix that needs a constant one.
 
-Cluster NN is named ``spare_cNN_``, and its members are named by kind and
-index (``spare_c07_nand2_0``, ``spare_c07_tie_low_1``). Every input of a
-cluster is on one of its low ties, and every output is left open. The flop
-is clocked from ``core_clk``, so the clock tree balances it with the design's
-registers, and it is held in reset and in no scan chain. The gates, the ties
-and the tie nets are dont_touch, which the database also enforces on a change
-of their pins: a metal fix must clear the flag on the cells and the tie net
-that it rewires. The flops are left free, since the tree builder must
-connect them. A repair finds no path through a spare, because its inputs are
-constant and its outputs open, and the area recovery behind the tree skips
-cells with the ``spare_`` prefix. The timing repair behind the tree
-legalizes the cells around the registers that it moves, though, and with the
-spares free it carried one cluster 174 um across a macro row. The spares are
-therefore fixed in place once the tree is built, before any repair.
+Cluster NN is named ``spare_cNN_``, the lattice clusters first, and its
+members are named by kind and index (``spare_c07_nand2_0``,
+``spare_c07_tie_low_1``). Every input of a cluster is on one of its low ties,
+and every output is left open. The flop is clocked from ``core_clk``, so the
+clock tree balances it with the design's registers, and it is held in reset
+and in no scan chain. The gates, the ties and the tie nets are dont_touch,
+which the database also enforces on a change of their pins: a metal fix must
+clear the flag on the cells and the tie net that it rewires. The flops are
+left free, since the tree builder must connect them. A repair finds no path
+through a spare, because its inputs are constant and its outputs open, and
+the area recovery behind the tree skips cells with the ``spare_`` prefix. The
+timing repair behind the tree legalizes the cells around the registers that
+it moves, though, and with the spares free it carried one cluster 174 um
+across a macro row. The spares are therefore fixed in place once the tree is
+built, before any repair.
+
+Lattice
+~~~~~~~
 
 The spares are created in the placement stage after global placement and
 scan stitching, and the detailed placer legalizes them. Every logic cell
-must lie within 150 um of a cluster's centre, measured in a straight line
-between centres, so that a fix can reach a spare anywhere on short wires.
-The sites are chosen 10 um inside that limit, at 140 um, for the cells that
-legalization and the later stages move or add. They must reach the placed
-logic and also the free rows, because the later repairs put buffers on long
-nets where global placement left no logic. Macros, their halos, the keep-out
-and the soft blockages count as closed.
+must lie within 150 um of a lattice cluster's centre, measured in a straight
+line between centres, so that a fix can reach a spare anywhere on short
+wires. The sites are chosen 10 um inside that limit, at 140 um, for the cells
+that legalization and the later stages move or add. They must reach the
+placed logic and also the free rows, because the later repairs put buffers on
+long nets where global placement left no logic. Macros, their halos, the
+keep-out and the soft blockages count as closed.
 
 A triangular lattice of sites 140 um times the square root of 3 (242 um)
 apart leaves no point farther than 140 um from a site. Each site moves onto
@@ -549,23 +576,104 @@ recurrence fence is 492 um wide on each side of the spine, so cells at its
 centre lie 246 um from its edge, and the fence takes the clusters that fall
 inside it as members until it is lifted before detailed placement.
 
-The reach sets the number of clusters: 69 on the placement of release 1.2.
-The count of cells then sets the size of a cluster. About 1% of the 51,540
-cells that release 1.1 had after layout is 515, so each cluster holds eight
-spare cells, one of each kind: 552 in all, 1.07%, with 276 ties. At a
-dozen cells a cluster the same reach would take 1.6%, and at 1% with a dozen
-the clusters would reach only about 190 um.
+The reach sets the number of lattice clusters: 69 on the placement of
+release 1.2. About 1% of the 51,540 cells that release 1.1 had after layout is
+515, so each lattice cluster holds one gate of each of seven kinds. On run r3
+the 69 spare flops on the ungated clock took 0.40 mW themselves, and the
+clock tree that reached them 0.84 mW more. Run r4a had a flop in every third
+cluster (23 flops, 0.133 mW, about 6 uW each), and neither metal fix of
+release 1.2 used one, so only every sixth cluster now holds a flop.
+
+Register clusters
+~~~~~~~~~~~~~~~~~
+
+A fix of one gate a bit puts a gate between each bit's next-state net and its
+flop. The late data pass that gate and two legs of wire, from the net's
+driver to the spare and from the spare to the flop, so the slack of the bit
+at the slow corner sets how far the spare may lie. The section Metal fix
+derives that reach: 145 um for the tightest bit of ``DROPPED`` (0.759 ns of
+slack) and about 240 um for bits with 1.1 ns. Every register of the three
+classes must find a distinct AND-OR or MUX2 spare within its bit's reach for
+each of 16 bits, with the reach counted in Manhattan distance and capped at
+300 um. On run r4a these registers lie in two regions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Register centres on r4a (um)
+     - Worst data slack ns
+   * - ``u_config_regs``: ``dropped``, ``matches_sent``, ``window_base``
+     - x 1,650 to 1,900, y 480 to 700
+     - 0.759, 0.899, 1.583
+   * - ``u_config_regs.g_position[*].position_kinds`` and
+       ``position_bits``
+     - x 1,700 to 2,050, y 740 to 1,260
+     - 1.247, 1.118
+   * - ``u_pass_sequencer``: ``rows_done``, ``stall_cycles``
+     - x 1,750 to 1,850, y 500 to 600
+     - 4.176, 0.944
+   * - ``u_reporter``: ``hits``, ``hit_row``, ``count``, pointers
+     - x 1,680 to 1,920, y 470 to 800
+     - 0.399 (``hits``), 1.285 or more
+   * - ``u_config_regs``: ``address``, ``write_data``, counter bounds
+     - x 110 to 720, y 560 to 830
+     - 1.313 or more
+
+The lattice gives such a register its MUX2 spares alone, one a cluster about
+240 um apart, so only 2 of the 90 registers of 8 bits or more found 16 within
+reach on r4a. The register clusters are laid as a second covering of the
+flops of these classes at a reach of 200 um, with the same procedures as the
+lattice (sites added at the centroid of the flops out of reach, then those
+that serve no flop alone dropped). The reporter's slots and output record are
+data and are left out. On r4a's placement this gives 19 register clusters of
+seven AND-OR gates (133 gates), and 86 of the 90 registers find their 16
+gates within reach. The four left are ``matches_sent``, ``read_data``,
+``stall_cycles`` and ``hits``, whose tightest bits have 0.2 to 0.94 ns of
+slack: a fix on them needs its gates at the flops. A cluster of seven
+gates needs three low ties (21 inputs) and one high tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cells, r4a's placement
+     - Release 1.2 (r4a)
+     - This plan
+   * - Lattice clusters, gates
+     - 69, 483 cells, 5,384 um2
+     - 71, 497 cells, 5,540 um2
+   * - Flops
+     - 23, 1,461 um2
+     - 12, 762 um2
+   * - Register clusters
+     - none
+     - 19, 133 AND-OR gates, 1,689 um2
+   * - Ties
+     - 230, 1,669 um2
+     - 301, 2,185 um2
+   * - Total
+     - 8,513 um2
+     - 10,175 um2
+   * - Flop and tree power on the workload
+     - 0.133 mW
+     - about 0.069 mW
+
+The spares may take 10,513 um2 (the budget of the area target keeps 8,513 um2
+for them plus 2,000 um2), and the plan needs 10,175 um2 with 71 lattice
+clusters, so about three more lattice clusters fit on another placement.
+The gates draw leakage alone (about 0.1 uW for the AND-OR gates), and the
+eleven flops fewer save about 0.064 mW, so the power target gains margin.
 
 ``make check-spares`` reports every cluster with its centre and members, the
 spares by kind, whether each is still open, and the farthest logic cell. It
-fails on a layout without spares, on a logic cell more than 150 um from a
-cluster and on a spare that is connected outside its cluster. The spares
-that a fix uses are listed in ``SPARES_USED`` (instance names), and the
-report then counts them as used and gives the open spares of each kind.
-The scan checks leave out a flop that is named as a spare only while all
-inputs except its clock are tied low and nothing reads it. A flop that is
-named as a spare but is wired into the logic must lie on a chain, as any
-other scan flop must.
+fails on a layout without spares, on a cluster whose members differ from its
+mix, on a logic cell more than 150 um from a cluster and on a spare that is
+connected outside its cluster. The spares that a fix uses are listed in
+``SPARES_USED`` (instance names), and the report then counts them as used and
+gives the open spares of each kind. The scan checks leave out a flop that is
+named as a spare only while all inputs except its clock are tied low and
+nothing reads it. A flop that is named as a spare but is wired into the logic
+must lie on a chain, as any other scan flop must.
 
 ECO revision
 ------------
@@ -578,3 +686,134 @@ pin stay as they are, and at most 1,500 standard cells are added, resized or
 moved. The base floorplan keeps the spine and the north band open for that
 route, and the report output registers sit within about 1 mm of both pin
 sites.
+
+Metal fix
+---------
+
+The metal fix changes two registers of the configuration block on both
+revisions in the metal layers alone: ``DROPPED`` holds at 65,535 instead of
+wrapping, and ``ID`` reads version 2. The patched RTL is the reference, and
+the change is the delta logic in ``eco/metal_fix_delta.sv``, built from the
+spare kinds between the registers' existing pins.
+
+The increment ``flush_dropped`` is the reporter's count of the dropped
+records, at most 31, and it arrives late: its paths start at
+``u_reporter.hits`` and run through the count and the adder's carry. The
+fix is therefore built around the arrival of each term. The figures below
+are from r4a's routed base with sign-off's extraction and
+``constraints/pse_func.sdc`` at the slow corner. The required time at the
+``DROPPED`` flops is about 8.77 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Arrival ns
+     - Slack at the flop ns
+     - Gates it passes in the fix
+   * - ``dropped[15:5]`` (register outputs)
+     - 2.60 to 2.65
+     - not an end
+     - the AND of ``high``
+   * - ``dropped_sum[15]``
+     - 8.025
+     - 0.759
+     - 1
+   * - ``dropped_sum[14]``
+     - 7.916
+     - 0.877
+     - 1
+   * - ``dropped_sum[13]``
+     - 7.811
+     - 0.978
+     - 1
+   * - ``dropped_sum[12]``
+     - 7.648
+     - 1.139
+     - 1
+   * - ``dropped_sum[11]``
+     - 7.453
+     - 1.333
+     - 1
+   * - ``dropped_sum[10]``
+     - 7.329
+     - 1.453
+     - 1
+   * - ``dropped_sum[9]``
+     - 7.103
+     - 1.684
+     - 1
+   * - ``dropped_sum[8]``
+     - 6.983
+     - 1.797
+     - 1
+   * - ``dropped_sum[7]``
+     - 6.735
+     - 2.052
+     - 1
+   * - ``dropped_sum[6]``
+     - 6.610
+     - 2.167
+     - 1
+   * - ``dropped_sum[5]``
+     - 6.375
+     - 2.401
+     - 1 to its own flop, 2 to bits 4 to 0
+   * - ``dropped_sum[4:0]``
+     - 4.990 to 6.133
+     - 2.642 to 3.778
+     - 2
+
+Because the increment is at most 31, the sum can wrap only while bits 15 to 5
+of the register are all set (``high``), which the register's own outputs
+give early. Bits 15 to 5 of the result are then set whether a carry comes or
+not, so each of them takes ``dropped_sum | high``. With ``high`` set, bit 5 of
+the sum is clear exactly when a carry entered it, so bits 4 to 0 take
+``dropped_sum | (high & !dropped_sum[5])``. Every late sum bit passes one gate
+to its flop, and nothing waits for the top bit of the sum.
+
+A bit's budget is its slack less the 0.050 ns that the setup target keeps.
+Its gate sits on a spare, so the sum's driver (a size-1 XNOR2 or XOR2) drives
+a leg of wire to the spare, and the spare drives a leg back to the flop. Each
+leg is taken as 1.25 times the Manhattan distance between the spare and the
+flop, on Metal2 and Metal3 at the kit's mean of 0.176 fF/um and 2.0 ohm/um,
+times sign-off's factor of 1.12 on capacitance, and the cells get the 5% late
+derate. An AND-OR spare (``sg13g2_a21o_1``, B1 to X) then adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare to flop, um
+     - 0
+     - 50
+     - 100
+     - 150
+     - 200
+     - 250
+     - 300
+   * - Delay added, ns
+     - 0.148
+     - 0.349
+     - 0.540
+     - 0.718
+     - 0.894
+     - 1.073
+     - 1.248
+
+Bit 15 (0.709 ns of budget) must find its spare within 145 um, bit 14 within
+180 um and bit 13 within 205 um, and a bit with 1.1 ns within 240 um. The
+gates of ``high`` must stay within the clusters nearest the flops as well,
+because a chain of them through clusters 300 um apart takes the 5 ns by
+which ``high`` leads. The mapping onto the spares (``eco/metal_fix.tcl``)
+therefore places the gates of the shared term first and then each bit's gate
+on the free spare nearest its flop, from bit 15 down.
+
+On r4a the 16 flops lie within 62 um of their centre at (1,779, 658) um.
+Within 200 um of the nearest of them lie three clusters (``spare_c34`` at
+138 um, ``spare_c33`` at 150 um and ``spare_c45`` at 199 um), with 21 gates
+and three MUX2, the only kind there that gives an OR in one gate. The delta
+logic takes 63 of r4a's kinds (an OR is a NOR2 and an inverter there), so
+most of it must lie beyond reach, and the fix on r4a cannot meet the target.
+With the register clusters of the section Spare cells, bits 15 to 9 find
+AND-OR spares 65 to 110 um from their flops on r4a's placement, and the
+delay above leaves at least 0.35 ns of slack on each bit.

@@ -10,11 +10,11 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # output takes the pin itself.
 set taps {}
 for {set bit 0} {$bit < 16} {incr bit} {
+  dict set taps "dropped\[$bit\]" [list "u_config_regs.dropped\[$bit\]" Q]
   dict set taps "dropped_sum\[$bit\]" [list "u_config_regs.dropped\[$bit\]" D]
   dict set taps "dropped_next\[$bit\]" [list "u_config_regs.dropped\[$bit\]" D]
   dict set taps "address\[$bit\]" [list "u_config_regs.address\[$bit\]" Q]
 }
-dict set taps dropped_top [list "u_config_regs.dropped\[15\]" Q]
 foreach bit {0 1} {
   dict set taps "read_next\[$bit\]" [list "u_config_regs.read_data\[$bit\]" D]
   dict set taps "read_data_next\[$bit\]" [list "u_config_regs.read_data\[$bit\]" D]
@@ -43,6 +43,15 @@ set forms {
     {sg13g2_a22oi_1 {A A1 B B1 Y Y} {A2 B2}}
   }
   sg13g2_a21oi_1 {{sg13g2_a21oi_1 {A1 A1 A2 A2 B1 B1 Y Y} {}}}
+  sg13g2_a21o_1 {{sg13g2_a21o_1 {A1 A1 A2 A2 B1 B1 X X} {}}}
+  sg13g2_or2_1 {
+    {sg13g2_a21o_1 {A A1 B B1 X X} {A2}}
+    {sg13g2_mux2_1 {A A0 B S X X} {A1}}
+  }
+  sg13g2_and2_1 {
+    {sg13g2_a21o_1 {A A1 B A2 X X} {}}
+    {sg13g2_mux2_1 {A A1 B S X X} {}}
+  }
   sg13g2_a22oi_1 {{sg13g2_a22oi_1 {A1 A1 A2 A2 B1 B1 B2 B2 Y Y} {}}}
   sg13g2_mux2_1 {{sg13g2_mux2_1 {A0 A0 A1 A1 S S X X} {}}}
   sg13g2_xor2_1 {{sg13g2_xor2_1 {A A B B X X} {}}}
@@ -340,9 +349,41 @@ proc best_spare {gate} {
   }
   return $best
 }
+
+# Rank each gate by the highest DROPPED bit whose sum passes through it, since the carry reaches the
+# upper bits last. The gates of the late bits take the spares nearest their flops first.
+set rank {}
+dict for {gate entry} $gates {
+  set bit -1
+  foreach net [dict values [lindex $entry 1]] {
+    if {[regexp {^dropped_(sum|next)\[(\d+)\]$} $net - - index] && $index > $bit} { set bit $index }
+  }
+  dict set rank $gate $bit
+}
+
+# The shared term of the upper bits comes from the registers' outputs, and its gates go first, so that
+# they share the clusters nearest the flops instead of chaining through far ones
+set shared [lmap port [dict keys $ports] { if {[regexp {^dropped\[\d+\]$} $port]} { set port } else continue }]
+for {set pass 0} {$pass < 8} {incr pass} {
+  dict for {gate entry} $gates {
+    if {[dict get $rank $gate] >= 0} continue
+    set pins [lindex $entry 1]
+    set output [expr {[dict exists $pins Y] ? [dict get $pins Y] : [dict get $pins X]}]
+    foreach {pin net} $pins {
+      if {$pin ni {Y X} && $net in $shared} {
+        dict set rank $gate 16
+        lappend shared $output
+        break
+      }
+    }
+  }
+}
+set order [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap gate [dict keys $gates] { list $gate [dict get $rank $gate] }]]]
+set order [lmap {gate value} $order { set gate }]
+
 set spares $free
 set choice {}
-dict for {gate entry} $gates {
+foreach gate $order {
   set best [best_spare $gate]
   dict set choice $gate $best
   dict set position $gate [lindex [dict get $spares [lindex $best 0]] 2]
@@ -350,7 +391,7 @@ dict for {gate entry} $gates {
 }
 for {set round 0} {$round < 4} {incr round} {
   set moved 0
-  dict for {gate entry} $gates {
+  foreach gate $order {
     set spare [lindex [dict get $choice $gate] 0]
     dict set free $spare [dict get $spares $spare]
     dict set position $gate [pull $gate]

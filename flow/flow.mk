@@ -38,7 +38,7 @@ SIGNOFF_CAPACITANCE_SCALE := 1.106
 content_key = $(firstword $(shell (echo '$(1)'; sha256sum $(2)) | sha256sum))
 synth_key := $(call content_key,$(SYNTH_PARAMETERS),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
 floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/config_route.mk flow/floorplan.tcl flow/scan_replace.tcl flow/ties.tcl flow/recurrence_margin.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl)
-place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/spares.tcl flow/reset_tree.tcl flow/release_cluster.tcl tools/write_def.tcl)
+place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/spares.tcl flow/spare_mix.tcl flow/reset_tree.tcl flow/release_cluster.tcl tools/write_def.tcl)
 cts_key := $(call content_key,$(place_key),flow/cts.tcl flow/recovery.tcl tools/router_commands.tcl flow/late_estimates.tcl eco/pse_eco_func.sdc constraints/pse_shift.sdc)
 route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/antennas.tcl tools/route_repair.tcl scripts/scale_rules.tcl)
 closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/libraries.tcl flow/signoff_parasitics.tcl tools/router_commands.tcl)
@@ -227,12 +227,13 @@ check-spares:
 	test $$status -eq 0 && grep -q "^spare_report: PASS" $(FLOW_LOGS)/spare_report.log || \
 	  { tail -5 $(FLOW_LOGS)/spare_report.log; echo "check-spares: FAIL"; exit 1; }
 
-# The same report on copies with every spare removed, a spare gate wired into the logic and the
-# clusters around the core's centre removed, each of which must fail on its own fault
+# The same report on copies with every spare removed, a spare gate wired into the logic, the clusters
+# around the core's centre removed and a register cluster short of one gate, each of which must fail
+# on its own fault
 check-spares-bad:
 	@test -f $(SPARE_DB) || { echo "check-spares-bad: FAIL, no database at $(SPARE_DB)"; exit 1; }
 	@mkdir -p $(FLOW_DIR)/bad
-	@for damage in removed:"no spare cells" used:"is connected outside its cluster" far:"from the nearest cluster, over"; do \
+	@for damage in removed:"no spare cells" used:"is connected outside its cluster" far:"from the nearest cluster, over" register:"of kind ao21, not"; do \
 	  case=$${damage%%:*}; fault=$${damage#*:}; \
 	  $(call logged,$(FLOW_LOGS)/spares_$$case.log,CASE_DAMAGE=$$case CASE_INPUT=$(abspath $(SPARE_DB)) \
 	    CASE_OUTPUT=$(FLOW_WORK)/bad/spares_$$case.odb $(call layout_script,tests/cases/spares_damage.tcl)); \

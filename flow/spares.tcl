@@ -8,24 +8,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # 150 um for the cells that legalization and the later stages move or add. At 145 um the tree stage
 # already left a cell 149.3 um from its cluster, and 140 um takes no more clusters.
 set reach 140.0
-set mix {
-  inv sg13g2_inv_2 1
-  buf sg13g2_buf_4 1
-  nand2 sg13g2_nand2_1 1
-  nor2 sg13g2_nor2_1 1
-  aoi21 sg13g2_a21oi_1 1
-  mux2 sg13g2_mux2_1 1
-  xor2 sg13g2_xor2_1 1
-  flop sg13g2_sdfrbpq_1 1
-}
-
-# Each tie low drives at most the library's fanout limit of 8 inputs
-set tie_fanout 8
-
-# Only every third cluster holds a flop. A spare flop on the ungated clock draws about 6 uW on the
-# workload, and the tree that reaches it where no other register stands about 12 uW more: with a flop
-# in each of 69 clusters the tree took 0.84 mW more than without spares (run r3).
-set flop_every 3
+source [file join [file dirname [info script]] spare_mix.tcl]
 
 # Collect the placed logic, without macros, physical cells and ties
 set logic_x {}
@@ -242,6 +225,43 @@ set sites [lsort -command {apply {{a b} {
   expr {$band ? $band : ([lindex $a 0] < [lindex $b 0] ? -1 : 1)}
 }}} $sites]
 
+# Cover the registers of the configuration block, the pass sequencer and the reporter's control with
+# register clusters, so that every such flop lies within 200 um of one and a fix of one gate a bit finds
+# its 16 gates among the nearest two or three. The reporter's slots and output record are data and are
+# left out.
+set register_reach 200.0
+set register_bins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match sg13g2_slgcp* [$master getName]] || ![$inst isPlaced]} continue
+  set name [$inst getName]
+  if {![regexp {^u_(config_regs|pass_sequencer|reporter)\.} $name] || [regexp {^u_reporter\.(g_slot|report_record)} $name]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  dict lappend register_bins [expr {int($x / 10)}],[expr {int($y / 10)}] [list $x $y]
+}
+set register_x {}
+set register_y {}
+set register_weight {}
+dict for {key cells} $register_bins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach cell $cells {
+    set sum_x [expr {$sum_x + [lindex $cell 0]}]
+    set sum_y [expr {$sum_y + [lindex $cell 1]}]
+  }
+  lappend register_x [expr {$sum_x / [llength $cells]}]
+  lappend register_y [expr {$sum_y / [llength $cells]}]
+  lappend register_weight [llength $cells]
+}
+set register_sites {}
+if {[llength $register_x]} {
+  set register_sites [fill_gaps {} $register_x $register_y $register_weight $register_reach]
+  set register_sites [prune $register_sites $register_x $register_y $register_weight $register_reach]
+}
+set register_flops [expr {[llength $register_weight] ? [tcl::mathop::+ {*}$register_weight] : 0}]
+
 # Find the recurrence fence, which holds until its release before detailed placement
 set fence [$block findGroup recurrence]
 set fence_boxes [expr {$fence eq "NULL" ? {} : [[$fence getRegion] getBoundaries]}]
@@ -258,14 +278,16 @@ set ties 0
 set area 0.0
 set fenced 0
 set cluster 0
-foreach site $sites {
+set lattice_count [llength $sites]
+foreach site [concat $sites $register_sites] {
   set prefix [format spare_c%02d_ $cluster]
   set members {}
 
   # Create the cells, then the ties, one low tie for every eight inputs
   set inputs {}
-  foreach {kind name count} $mix {
-    if {$kind eq "flop" && $cluster % $flop_every} continue
+  set kinds [expr {$cluster < $lattice_count ? $spare_mix : $spare_register_mix}]
+  foreach {kind name count} $kinds {
+    if {$kind eq "flop" && $cluster % $spare_flop_every} continue
     set master [$db findMaster $name]
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master ${prefix}${kind}_$index]
@@ -283,12 +305,12 @@ foreach site $sites {
   set high [odb::dbInst_create $block $high_master ${prefix}tie_high]
   lappend members $high
   set low_nets {}
-  for {set first 0} {$first < [llength $inputs]} {incr first $tie_fanout} {
-    set suffix [expr {$first ? "_[expr {$first / $tie_fanout}]" : ""}]
+  for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_fanout} {
+    set suffix [expr {$first ? "_[expr {$first / $spare_tie_fanout}]" : ""}]
     set low [odb::dbInst_create $block $low_master ${prefix}tie_low$suffix]
     set low_net [odb::dbNet_create $block ${prefix}low$suffix]
     [$low findITerm L_LO] connect $low_net
-    foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] { $iterm connect $low_net }
+    foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] { $iterm connect $low_net }
     lappend members $low
     lappend low_nets $low_net
   }
@@ -344,6 +366,6 @@ foreach distance $nearest {
   if {$distance > [lindex $nearest $farthest]} { set farthest $index }
   incr index
 }
-puts [format "spares.tcl: %d clusters from a lattice of %d sites at offset %s, %d in the recurrence fence, %d cells and %d ties, %.0f um2" \
-  $cluster $lattice_sites $best_offset $fenced [expr {$created - $ties}] $ties $area]
+puts [format "spares.tcl: %d clusters from a lattice of %d sites at offset %s and %d register clusters over %d register flops, %d in the recurrence fence, %d cells and %d ties, %.0f um2" \
+  $lattice_count $lattice_sites $best_offset [llength $register_sites] $register_flops $fenced [expr {$created - $ties}] $ties $area]
 puts [format "spares.tcl: farthest of %d logic cells %.1f um from a site, %s" $logic_count [lindex $nearest $farthest] [lindex $logic_names $farthest]]

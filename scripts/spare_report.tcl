@@ -8,35 +8,31 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set faults {}
 puts "spare_report: $::env(SPARE_DB)"
-set mix {
-  inv sg13g2_inv_2 1
-  buf sg13g2_buf_4 1
-  nand2 sg13g2_nand2_1 1
-  nor2 sg13g2_nor2_1 1
-  aoi21 sg13g2_a21oi_1 1
-  mux2 sg13g2_mux2_1 1
-  xor2 sg13g2_xor2_1 1
-  flop sg13g2_sdfrbpq_1 1
-  tie_low sg13g2_tielo 3
-  tie_high sg13g2_tiehi 1
-}
+source [file join [file dirname [info script]] .. flow spare_mix.tcl]
+set register_kinds [lmap {kind master count} $spare_register_mix { set kind }]
 
-# Port that clocks a net, through buffers, inverters and clock gates
-proc clock_port {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
+# Mix of a cluster with its ties: a lattice cluster holds a flop only at every sixth index, and a
+# register cluster holds the register kinds. Each low tie drives eight inputs at most.
+proc cluster_mix {cluster register} {
+  global spare_mix spare_register_mix spare_flop_every spare_tie_fanout
+  set index [scan [string range $cluster 7 end] %d]
+  set mix {}
+  set inputs 0
+  foreach {kind master count} [expr {$register ? $spare_register_mix : $spare_mix}] {
+    if {$kind eq "flop" && $index % $spare_flop_every} { set count 0 }
+    lappend mix $kind $master $count
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$mterm getName] ne "CLK"} {
+        incr inputs $count
+      }
     }
-    if {$driver eq "NULL"} break
-    set source [[$driver getInst] findITerm CLK]
-    if {$source eq "NULL"} { set source [[$driver getInst] findITerm A] }
-    if {$source eq "NULL"} break
-    set net [$source getNet]
   }
-  return ""
+  lappend mix tie_low sg13g2_tielo [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}] tie_high sg13g2_tiehi 1
+  return $mix
 }
+set mix [concat $spare_mix $spare_register_mix {tie_low sg13g2_tielo 0 tie_high sg13g2_tiehi 0}]
+
+source [file join [file dirname [info script]] .. flow clock_port.tcl]
 
 # Sort the spares into clusters, and the rest of the placed logic apart
 set clusters {}
@@ -89,12 +85,8 @@ foreach cluster [lsort [dict keys $clusters]] {
   dict set centres $cluster $centre
 
   # Compare the kinds with the mix
-  foreach {kind master count} $mix {
-    # Every third cluster holds a flop, whose four tied inputs take a third low tie
-    if {[scan [string range $cluster 7 end] %d] % 3} {
-      if {$kind eq "flop"} { set count 0 }
-      if {$kind eq "tie_low"} { set count 2 }
-    }
+  set register [expr {[llength [lsearch -all -index 1 $members [lindex $register_kinds 0]]] > 0}]
+  foreach {kind master count} [cluster_mix $cluster $register] {
     set found [lsearch -all -inline -index 1 $members $kind]
     if {[llength $found] != $count} {
       lappend faults "$cluster holds [llength $found] of kind $kind, not $count"

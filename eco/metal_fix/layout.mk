@@ -7,7 +7,9 @@ METAL_FIX_DIR := build/metal-fix
 METAL_FIX_SYNTH := $(METAL_FIX_DIR)/synth
 METAL_FIX_DELTA := $(METAL_FIX_DIR)/delta
 ECO_METAL_FIX_DIR := build/eco-metal-fix
-SPARE_KINDS := sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1
+# Cells of the delta logic: the gate kinds of the spare mix, and the OR2 and AND2 that the mapping puts
+# on AND-OR or MUX2 spares. A layout of another mix takes its own list on the command line.
+SPARE_KINDS ?= $(shell awk '$$2 ~ /^sg13g2_/ && $$2 !~ /sdf|tie/ { print $$2 }' flow/spare_mix.tcl) sg13g2_or2_1 sg13g2_and2_1
 METAL_FIX_BASE ?= $(FLOW_RESULTS)/6_final.odb
 ECO_METAL_FIX_BASE ?= $(ECO_RESULTS)/6_final.odb
 # Two and a half cluster pitches (242 um): the Manhattan radius that holds the 13 clusters whose NAND2 and AOI21 spares the fix needs
@@ -17,7 +19,7 @@ METAL_FIX_SCRIPTS := flow/libraries.tcl tools/signoff_timing.tcl eco/metal_fix.t
 # Key the patched RTL's synthesis by its sources, and each round by its database, the delta logic and the scripts
 metal_fix_rtl_files := $(patsubst rtl/%,$(METAL_FIX_RTL)/%,$(RTL_FILES))
 metal_fix_synth_key := $(call content_key,$(metal_fix_sources_key),tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
-metal_fix_delta_key := $(call content_key,$(SPARE_KINDS),eco/metal_fix_delta.sv tools/synth_onto.tcl tools/metal_fix.mk)
+metal_fix_delta_key := $(call content_key,$(SPARE_KINDS),eco/metal_fix_delta.sv tools/synth_onto.tcl tools/metal_fix.mk flow/spare_mix.tcl)
 metal_fix_key = $(call content_key,$(1) $(metal_fix_delta_key) $(FIX_MAX_DISTANCE),$(METAL_FIX_SCRIPTS) $(2) flow/parasitics.tcl tools/write_def.tcl)
 metal_fix_stale = $(if $(filter $(2),$(file <$(1))),,flow-force)
 

@@ -1,7 +1,8 @@
 # Layouts with damaged spares
 
 # The spare report must fail on each copy: every spare removed, one spare gate wired into the logic,
-# or the clusters around the core's centre removed so that the logic there lies out of reach
+# the clusters around the core's centre removed so that the logic there lies out of reach, or one
+# gate of a register cluster removed
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -72,6 +73,25 @@ switch -- $damage {
     set count 0
     foreach cluster $removed { incr count [remove_spares ${cluster}_*] }
     puts "spares_damage.tcl: $count cells of [llength $removed] clusters near the core's centre removed ([join $removed {, }])"
+  }
+  register {
+    # Remove one AND-OR gate of the first register cluster, which then holds one fewer than its mix
+    set victim ""
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_c\d+_ao21_0$} [$inst getName]]} {
+        set victim [$inst getName]
+        break
+      }
+    }
+    if {$victim eq ""} {
+      puts "spares_damage.tcl: FAIL, no register cluster"
+      exit 1
+    }
+    regexp {^(spare_c\d+)_} $victim -> cluster
+    foreach net [$block getNets] {
+      if {[string match ${cluster}_low* [$net getName]]} { $net setDoNotTouch 0 }
+    }
+    puts "spares_damage.tcl: [remove_spares $victim] cell removed ($victim)"
   }
   default {
     puts "spares_damage.tcl: FAIL, unknown damage '$damage'"
