@@ -459,6 +459,77 @@ of 7.272 ns, less 0.218 ns of uncertainty and 0.25 ns of recovery time, that
 leaves about 4 ns. The target is at least 3.0 ns at the slow corner in the
 functional mode.
 
+Write data distribution
+-----------------------
+
+Each bit of the configuration write data (``u_config_regs.write_data``)
+reaches ten loads on the SRAM side: ``A_DIN[i]`` and ``A_DIN[i+32]`` on each of the
+four class tables, and the two capture multiplexers that choose between fill
+data and write data for bank inputs ``i`` and ``i+32``. Each multiplexer
+then drives the same input on all four capture banks. Left to the repairs,
+these nets became long chains: on run r2 one bit reached bank 0 through 28
+buffers and 4.5 mm of route for 0.8 mm of distance. The flow therefore
+rebuilds them once, behind the clock tree and ahead of the repairs, in
+``flow/write_data_tree.tcl``, and the later repairs leave them alone. The
+other loads of each register, the configuration registers, stay with the
+repairs. The address, mask and write enable pins are left as they are: on
+release 1.2 sign-off read at least 1.13 ns of setup slack on them at the slow
+corner and 0.12 ns of hold slack at the fast corner.
+
+The trees follow the macro rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Write data tree (fanout 4)
+     - Capture tree (fanout 2)
+   * - Top
+     - beside the register, in the central channel
+     - an inverter and a buffer beside the multiplexer, which is moved into
+       the capture channel beside its west column's pins
+   * - Leaves
+     - one on the edge of table row A (tables 2 and 3), one on the edge of
+       table row B (tables 0 and 1), and one in the spine at the height of
+       the capture channel for the two multiplexers
+     - one between the bank 0 and bank 2 pins, one between the bank 1 and
+       bank 3 pins
+   * - Sinks a leaf
+     - 4 table pins, or 2 multiplexers
+     - 2 bank pins, 112 um apart
+
+A leaf never serves pins on both sides of a macro row, since the rows block
+every vertical layer. The wire to the capture channel comes down the spine
+for the same reason. A wire of over 600 um gets a repeater every 600 um,
+and each driver is sized for its wires and pins at 0.15 fF/um and 5 fF a pin
+(``sg13g2_buf_2`` to 30 fF, ``sg13g2_buf_4`` to 70 fF, ``sg13g2_buf_8``
+above). The multiplexers, the tree cells and the padding are held in place
+once legalized.
+
+Setup is checked at the slow corner. From the register's clock pin the
+write data takes about 0.5 ns of clock to output, three or four buffers of
+0.2 to 0.6 ns, 0.5 ns of multiplexer and three more stages of about 0.2 ns
+in the capture tree. The SRAM's setup time is 0.76 ns, the uncertainty
+0.218 ns, and the banks' clock arrives up to 0.4 ns before the register's.
+Against the period of 7.272 ns this leaves at least 2 ns at the capture
+banks and more at the tables, so the path meets the target of 0.05 ns with
+room for the 0.1 ns by which the layout moves from one placement to the next.
+The fill data shares the capture tree and keeps its own slack, since the
+multiplexer stands at the tree's top.
+
+Hold is checked at the fast corner, where the SRAM's hold time is 0.35 ns
+and the tables' clock arrives up to 0.12 ns after the register's. With the
+hold uncertainty of 0.05 ns the data must leave the register's clock edge
+at least 0.52 ns behind, and clock to output with three buffers gives about
+0.45 ns. The flow therefore pads each table pin and multiplexer input whose
+hold slack on the placement estimates is under 0.3 ns with a
+``sg13g2_dlygate4sd3_1`` beside the pin, in up to three rounds. On release
+1.2 sign-off read the worst table pin 0.09 ns below its global route
+estimate (0.037 ns against 0.130 ns). A target of 0.2 ns left 0.109 ns at
+global routing, which would not keep that gap, and 0.3 ns leaves at least
+0.157 ns. The padding costs about 0.75 ns of setup at the slow corner, which
+the paths have.
+
 Spare cells
 -----------
 

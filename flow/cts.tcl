@@ -11,6 +11,9 @@ source [file join [file dirname [info script]] recurrence_margin.tcl]
 source [file join [file dirname [info script]] late_estimates.tcl]
 estimate_parasitics -placement
 
+# Rebuild the write data to the SRAMs along the macro rows, with its hold padding
+source [file join [file dirname [info script]] write_data_tree.tcl]
+
 # Hold the spare cells where placement left them. The timing repair legalizes the cells around the
 # registers that it moves, and with the spares free it carried one cluster 174 um across a macro row.
 # The spares take no part in timing, so nothing is lost by fixing them.

@@ -39,7 +39,7 @@ content_key = $(firstword $(shell (echo '$(1)'; sha256sum $(2)) | sha256sum))
 synth_key := $(call content_key,$(SYNTH_PARAMETERS),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
 floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk flow/config_route.mk flow/floorplan.tcl flow/scan_replace.tcl flow/ties.tcl flow/recurrence_margin.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl flow/parasitics.tcl)
 place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/spares.tcl flow/spare_mix.tcl flow/reset_tree.tcl flow/release_cluster.tcl tools/write_def.tcl)
-cts_key := $(call content_key,$(place_key),flow/cts.tcl flow/recovery.tcl tools/router_commands.tcl flow/late_estimates.tcl eco/pse_eco_func.sdc constraints/pse_shift.sdc)
+cts_key := $(call content_key,$(place_key),flow/cts.tcl flow/write_data_tree.tcl flow/recovery.tcl tools/router_commands.tcl flow/late_estimates.tcl eco/pse_eco_func.sdc constraints/pse_shift.sdc)
 route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/antennas.tcl tools/route_repair.tcl scripts/scale_rules.tcl)
 closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/libraries.tcl flow/signoff_parasitics.tcl tools/router_commands.tcl)
 final_key := $(call content_key,$(closure_key),tools/write_def.tcl)
@@ -99,7 +99,7 @@ $(FLOW_STAMPS)/place: $(call stale,place,$(place_key)) | $(FLOW_STAMPS)/floorpla
 $(FLOW_STAMPS)/cts: $(call stale,cts,$(cts_key)) | $(FLOW_STAMPS)/place
 	@echo "clock tree and timing repair"
 	@$(call logged,$(FLOW_LOGS)/cts.log,$(run_flow) do-cts)
-	@grep -h "cts.tcl:" $(FLOW_LOGS)/cts.log
+	@grep -h "cts.tcl:\|write_data_tree.tcl:" $(FLOW_LOGS)/cts.log
 	@echo $(cts_key) > $@
 
 $(FLOW_STAMPS)/route: $(call stale,route,$(route_key)) | $(FLOW_STAMPS)/cts
