@@ -219,7 +219,8 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "metal_fix_route.tcl: [llength $released] held nets released: [join $released { }]"
 
 # Name the spares under the violations left, for the mapping to bar. A violation between a branched
-# net and its held twin, or on the twin alone, is no fault, since both are one net in the final layout.
+# net and its held twin, or on the twin alone, is no fault, since both are one net in the final layout
+# and the splice closes the gaps between them that are narrower than the spacing.
 set report [open $::env(FIX_REPORTS)/fix_route_drc.rpt]
 set text [read $report]
 close $report
@@ -235,6 +236,7 @@ foreach {- sources x1 y1 x2 y2} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \
   if {$twin} continue
   incr faults
   set box [odb::Rect [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}] [expr {round($x2 * 1000)}] [expr {round($y2 * 1000)}]]
+  set under 0
   foreach inst [$block getInsts] {
     if {![string match spare_c* [$inst getName]]} continue
     set cell [$inst getBBox]
@@ -243,9 +245,32 @@ foreach {- sources x1 y1 x2 y2} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [string match spare_fix_* [[$iterm getNet] getName]]} { set used 1 }
       }
-      if {$used} { dict set barred [$inst getName] 1 }
+      if {$used} {
+        dict set barred [$inst getName] 1
+        incr under
+      }
     }
   }
+
+  # Bar the nearest spare on the fix's nets at a violation that lies on no used spare, such as a
+  # via of the fix against a neighbour cell's obstruction. Barring the neighbour would not move it.
+  if {$under} continue
+  set nearest {}
+  set nearest_distance Inf
+  foreach name $nets {
+    if {![string match spare_fix_* $name]} continue
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match spare_c* [$inst getName]]} continue
+      set cell [$inst getBBox]
+      set distance [expr {max(0, [$cell xMin] - [$box xMax], [$box xMin] - [$cell xMax]) + max(0, [$cell yMin] - [$box yMax], [$box yMin] - [$cell yMax])}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest [$inst getName]
+      }
+    }
+  }
+  if {[llength $nearest]} { dict set barred $nearest 1 }
 }
 set out [open $::env(FIX_BAR) w]
 puts $out [dict keys $barred]

@@ -20,7 +20,12 @@ while {[gets $wires line] >= 0} {
   set net [$block findNet $name]
   set before [upper_shapes $net]
   if {[dict exists $branched $name]} {
-    set elements [concat [wire_elements [$net getWire]] $elements]
+    set old [wire_elements [$net getWire]]
+    set fills [gap_fills $old $elements $tech $block]
+    foreach fill $fills {
+      puts "metal_fix_splice.tcl: $name gets a fill on [lindex $fill 1] at [format {%.3f %.3f} [expr {[lindex $fill 3] / 1000.0}] [expr {[lindex $fill 4] / 1000.0}]] um against a gap to its old wire"
+    }
+    set elements [concat $old $elements $fills]
   }
   wire_build $net $elements
   set after [upper_shapes $net]

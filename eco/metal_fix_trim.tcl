@@ -298,3 +298,46 @@ proc trim_net {net lost_pins} {
   puts "metal_fix_trim.tcl: [$net getName] loses [join $pin_names {, }], [llength $removed] of $count elements removed"
   return $stubs
 }
+
+# Rects that close each gap narrower than the layer's spacing between a branch and the old wire of
+# its net, where the two run side by side. The router sees the old wire as the held twin, another
+# net, so such a gap (a via pad 5 nm wider than the wire beside the joint) stays as a notch.
+proc gap_fills {old new tech block} {
+  set old_boxes [concat {*}[lmap element $old { element_boxes $element $tech $block }]]
+  set new_boxes [concat {*}[lmap element $new { element_boxes $element $tech $block }]]
+  set fills {}
+  foreach a $new_boxes {
+    lassign $a layer ax1 ay1 ax2 ay2
+    set routing [$tech findLayer $layer]
+    if {[lsearch $::fix_layers $layer] < 0 || [$routing getType] ne "ROUTING"} continue
+    set spacing [$routing getSpacing]
+    foreach b $old_boxes {
+      lassign $b other bx1 by1 bx2 by2
+      if {$other ne $layer} continue
+      set gap_x [expr {max($ax1, $bx1) - min($ax2, $bx2)}]
+      set gap_y [expr {max($ay1, $by1) - min($ay2, $by2)}]
+      if {$gap_x > 0 && $gap_x < $spacing && $gap_y < 0} {
+        set fill [list $layer [expr {min($ax2, $bx2)}] [expr {max($ay1, $by1)}] [expr {max($ax1, $bx1)}] [expr {min($ay2, $by2)}]]
+      } elseif {$gap_y > 0 && $gap_y < $spacing && $gap_x < 0} {
+        set fill [list $layer [expr {max($ax1, $bx1)}] [expr {min($ay2, $by2)}] [expr {min($ax2, $bx2)}] [expr {max($ay1, $by1)}]]
+      } else {
+        continue
+      }
+
+      # Skip a gap that another shape of the net already covers
+      lassign $fill - fx1 fy1 fx2 fy2
+      set covered 0
+      foreach c [concat $old_boxes $new_boxes] {
+        lassign $c other cx1 cy1 cx2 cy2
+        if {$other eq $layer && $cx1 <= $fx1 && $cy1 <= $fy1 && $fx2 <= $cx2 && $fy2 <= $cy2} { set covered 1 }
+      }
+      if {!$covered && $fill ni $fills} {
+        lappend fills $fill
+      }
+    }
+  }
+  lmap fill $fills {
+    lassign $fill layer x1 y1 x2 y2
+    list rect $layer ROUTED $x1 $y1 0 0 [expr {$x2 - $x1}] [expr {$y2 - $y1}]
+  }
+}
