@@ -502,9 +502,13 @@ A leaf never serves pins on both sides of a macro row, since the rows block
 every vertical layer. The wire to the capture channel comes down the spine
 for the same reason. A wire of over 600 um gets a repeater every 600 um,
 and each driver is sized for its wires and pins at 0.15 fF/um and 5 fF a pin
-(``sg13g2_buf_2`` to 30 fF, ``sg13g2_buf_4`` to 70 fF, ``sg13g2_buf_8``
-above). The multiplexers, the tree cells and the padding are held in place
-once legalized.
+(``sg13g2_buf_1`` to 50 fF, ``sg13g2_buf_2`` to 120 fF, ``sg13g2_buf_4``
+above). The sizes are the smallest whose slew stays under 1 ns at the slow
+corner, since the paths have over 2 ns to spare and a faster tree needs
+more hold padding: with one size larger at each step the first new base
+(run b1) spent 9,380 um2 on the trees and 278 delay cells, against 1,270
+um2 and 121 delay cells with these sizes (run b2). The multiplexers, the
+tree cells and the padding are held in place once legalized.
 
 Setup is checked at the slow corner. From the register's clock pin the
 write data takes about 0.5 ns of clock to output, three or four buffers of

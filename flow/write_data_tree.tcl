@@ -12,7 +12,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # are kept from later repairs.
 set wire_cap_per_um 0.00015
 set repeater_spacing 600.0
-set buffer_sizes {{sg13g2_buf_2 0.030} {sg13g2_buf_4 0.070} {sg13g2_buf_8 0.150}}
+set buffer_sizes {{sg13g2_buf_1 0.050} {sg13g2_buf_2 0.120} {sg13g2_buf_4 0.300}}
 set delay_master sg13g2_dlygate4sd3_1
 set hold_target 0.3
 set created {}
