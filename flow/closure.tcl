@@ -251,6 +251,78 @@ if {[llength $worse]} {
   puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT) with the limits repaired"
 }
 
+# Lend clock time to the register ends that still miss the setup margin where the register has room
+# on its own hold and on the paths it starts: a buffer ahead of its clock pin delays its capture. The
+# recurrence ends of the state update are already sized to their limit, and the repairs leave the
+# clock tree alone, so a late end there can only wait. One buffer stands beside each such register.
+# It delays the clock by about 0.1 ns at the slow corner and 0.04 ns at the fast one, so the paths
+# that the register starts must hold 0.15 ns beyond the margin and its hold 0.06 ns.
+proc lend_clock_time {} {
+  set lent {}
+  set_mode func
+  set paths [find_timing_paths -path_delay max -slack_max $::setup_margin -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    if {[catch {get_cells -of_objects $end} register] || ![llength $register]} continue
+    if {![get_property $register is_sequential]} continue
+    set miss [expr {$::setup_margin - [get_property $path slack]}]
+    set clock_pin ""
+    set setup_room 1.0e6
+    set hold_room 1.0e6
+    foreach pin [get_pins -of_objects $register] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        set clock_pin $pin
+        continue
+      }
+      set input [expr {[get_property $pin direction] eq "input"}]
+      foreach mode {func shift} {
+        set_mode $mode
+        set slack [get_property $pin [expr {$input ? "slack_min" : "slack_max"}]]
+        if {![string is double -strict $slack] || $slack >= 1.0e6} continue
+        if {$input} {
+          set hold_room [expr {min($hold_room, $slack - $::hold_margin)}]
+        } else {
+          set setup_room [expr {min($setup_room, $slack - $::setup_margin)}]
+        }
+      }
+      set_mode func
+    }
+    set verdict [expr {$clock_pin ne "" && $setup_room >= 0.15 && $hold_room >= 0.06}]
+    puts [format "closure.tcl: %s misses by %.3f ns, with %.3f ns of room on its paths and %.3f ns on its hold, %s" \
+      [get_full_name $end] $miss $setup_room $hold_room [expr {$verdict ? "so its clock waits behind a buffer" : "so its clock stays"}]]
+    if {!$verdict} continue
+    lassign [[sta::sta_to_db_inst $register] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $clock_pin] \
+      -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name clock_lend -net_name clock_lend
+    lappend lent [get_full_name $register]
+  }
+  return $lent
+}
+
+if {[llength $worse]} {
+  puts "closure.tcl: clock lending skipped, since the session holds the refused limit repair"
+} else {
+  note_design
+  remove_fillers
+  global_route -start_incremental
+  set lent [lend_clock_time]
+  if {[llength $lent]} {
+    set skewed [route_changes "skew"]
+    set_mode func
+    set worse [worse_figures $limits $skewed]
+    if {[llength $worse]} {
+      puts "closure.tcl: [join $worse {, }] worse after lending clock time, so $::env(CLOSURE_OUTPUT) keeps the design before it"
+    } else {
+      write_db $::env(CLOSURE_OUTPUT)
+      puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT) with [llength $lent] registers' clocks delayed"
+      set limits $skewed
+    }
+  } else {
+    global_route -end_incremental
+    puts "closure.tcl: no register end needs clock time"
+  }
+}
+
 # Size and buffer the late paths and pad the early ones, on the sign-off parasitics, and leave the
 # clock tree as it is. Cells don't move, so that only the nets of changed cells need new wires. The
 # round starts from the limit repair. If that was refused, the session still holds it and can't take
