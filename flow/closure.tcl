@@ -257,15 +257,25 @@ if {[llength $worse]} {
 # clock tree alone, so a late end there can only wait. One buffer stands beside each such register.
 # It delays the clock by about 0.1 ns at the slow corner and 0.04 ns at the fast one, so the paths
 # that the register starts must hold 0.15 ns beyond the margin and its hold 0.06 ns.
+# Ends up to 0.12 ns over the margin are lent time too, and the registers that the spare cells are
+# planned for up to 0.47 ns. A metal fix of one gate a bit puts a gate and two legs of wire on the
+# paths into those registers, about 0.54 ns with a spare 100 um away (doc/plan.rst, Metal fix), or the
+# load of a decode: on the first new base a fix lost 0.14 ns on the configuration read data through
+# its address decode, and 0.5 ns on the top bit of DROPPED.
+source [file join [file dirname [info script]] spare_mix.tcl]
+set lend_target [expr {$setup_margin + 0.12}]
+set fix_lend_target [expr {$setup_margin + 0.47}]
 proc lend_clock_time {} {
   set lent {}
   set_mode func
-  set paths [find_timing_paths -path_delay max -slack_max $::setup_margin -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  set paths [find_timing_paths -path_delay max -slack_max $::fix_lend_target -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
   foreach path $paths {
     set end [get_property $path endpoint]
     if {[catch {get_cells -of_objects $end} register] || ![llength $register]} continue
     if {![get_property $register is_sequential]} continue
-    set miss [expr {$::setup_margin - [get_property $path slack]}]
+    set target [expr {[spare_register_class [get_full_name $register]] ? $::fix_lend_target : $::lend_target}]
+    if {[get_property $path slack] >= $target} continue
+    set miss [expr {$target - [get_property $path slack]}]
     set clock_pin ""
     set setup_room 1.0e6
     set hold_room 1.0e6
@@ -287,8 +297,21 @@ proc lend_clock_time {} {
       }
       set_mode func
     }
+
+    # A register lent time for a fix's margin alone counts each path that it starts against its own
+    # end's target, so that it takes no margin from another register of the plan
+    if {$clock_pin ne "" && [get_property $path slack] >= $::lend_target} {
+      foreach out [find_timing_paths -path_delay max -from $clock_pin -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+        set out_target $::setup_margin
+        if {![catch {get_cells -of_objects [get_property $out endpoint]} out_register] && [llength $out_register] \
+            && [get_property $out_register is_sequential] && [spare_register_class [get_full_name $out_register]]} {
+          set out_target $::fix_lend_target
+        }
+        set setup_room [expr {min($setup_room, [get_property $out slack] - $out_target)}]
+      }
+    }
     set verdict [expr {$clock_pin ne "" && $setup_room >= 0.15 && $hold_room >= 0.06}]
-    puts [format "closure.tcl: %s misses by %.3f ns, with %.3f ns of room on its paths and %.3f ns on its hold, %s" \
+    puts [format "closure.tcl: %s is %.3f ns short, with %.3f ns of room on its paths and %.3f ns on its hold, %s" \
       [get_full_name $end] $miss $setup_room $hold_room [expr {$verdict ? "so its clock waits behind a buffer" : "so its clock stays"}]]
     if {!$verdict} continue
     lassign [[sta::sta_to_db_inst $register] getLocation] x y

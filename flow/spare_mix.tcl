@@ -24,3 +24,9 @@ set spare_flop_every 6
 
 # Each low tie drives at most the library's fanout limit of 8 inputs
 set spare_tie_fanout 8
+
+# Registers that a fix of one gate a bit is planned for: the configuration and status block, the pass
+# sequencer and the reporter's control. The reporter's slots and output record are data.
+proc spare_register_class {name} {
+  expr {[regexp {^u_(config_regs|pass_sequencer|reporter)\.} $name] && ![regexp {^u_reporter\.(g_slot|report_record)} $name]}
+}

@@ -235,7 +235,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match sg13g2_slgcp* [$master getName]] || ![$inst isPlaced]} continue
   set name [$inst getName]
-  if {![regexp {^u_(config_regs|pass_sequencer|reporter)\.} $name] || [regexp {^u_reporter\.(g_slot|report_record)} $name]} continue
+  if {![spare_register_class $name]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
