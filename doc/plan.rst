@@ -234,6 +234,25 @@ under 0.3 pF, since sign-off reads 1.106 times the router's capacitance. A
 limit of 0.5 ns, which release 1.0 used, put 5,156 buffers into 4,468 nets
 behind the tree and changed nothing at sign-off.
 
+Timing ECO
+~~~~~~~~~~
+
+The timing ECO on the routed design (``flow/closure.tcl``) reads sign-off's
+extraction and scales and runs three rounds, each kept only if no figure of
+either mode gets worse. The first repairs loads and slews in the shift mode,
+15% under each pin's own library limit, since the functional mode holds the
+scan inputs constant and its repairs pass over them. The second lends clock
+time. The state update's recurrence ends are sized to their limit, so a late
+end there can only wait: a ``sg13g2_buf_1`` ahead of a register's clock pin
+delays its capture by about 0.1 ns at the slow corner and 0.04 ns at the
+fast one. A register is lent time when its end is within 0.12 ns over the
+ECO's setup margin of 0.08 ns, or within 0.47 ns where it is one of the spare
+plan's registers, since a one-gate fix with a spare 100 um away costs 0.54 ns
+(section Metal fix). The paths that it starts must keep 0.15 ns beyond the
+margin, or beyond 0.47 ns at a register of the plan when only the fix's
+margin asks for the time, and its hold 0.06 ns. The third round sizes and
+buffers the remaining late paths and pads hold.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -880,8 +899,29 @@ Bit 15 (0.709 ns of budget) must find its spare within 145 um, bit 14 within
 gates of ``high`` must stay within the clusters nearest the flops as well,
 because a chain of them through clusters 300 um apart takes the 5 ns by
 which ``high`` leads. The mapping onto the spares (``eco/metal_fix.tcl``)
-therefore places the gates of the shared term first and then each bit's gate
-on the free spare nearest its flop, from bit 15 down.
+therefore ranks each gate by the slack that its path leaves for wire. The
+gates of the shared term go first, then the read data's, then each bit's gate
+on the free spare nearest its flop from bit 15 down, with the wrap of bits 4
+to 0 (two gates and a buffer behind ``dropped_sum[5]``) ranked between bits 9
+and 8. A gate between a register's input and the net that fed it stands at
+the register, and a gate that reads a register's output stands at that
+register, so that the output, which also starts the base's own paths, gains
+as little wire as it can.
+
+``ID`` changes bits 0 and 1 of the read data, whose paths from the address
+registers through the read multiplexer keep about 0.1 to 0.3 ns. Bit 1 rises
+at ``ID``, and its last gate in the base is a NAND2B whose output is ``A_N |
+!B``, with the late path on ``A_N`` and over 1 ns of slack on ``B``. The delta
+therefore clears ``B`` at ``ID`` (``read_last_b``), which sets the bit there
+and leaves the late input alone. The script taps a driver's input pin for
+that, and the proof of the fixed layout against the patched RTL covers it.
+Bit 0 falls at ``ID`` behind a NAND2, which no single input can force low,
+so it takes an AND gate after the last gate. The decode of ``ID`` loads the
+16 address registers, whose outputs start the read multiplexer's paths.
+
+The base's timing ECO keeps room for such a fix: it lends clock time to the
+registers that the spare plan serves up to 0.47 ns over its setup margin,
+where their hold and the paths they start allow (section Timing ECO).
 
 On r4a the 16 flops lie within 62 um of their centre at (1,779, 658) um.
 Within 200 um of the nearest of them lie three clusters (``spare_c34`` at

@@ -20,6 +20,11 @@ foreach bit {0 1} {
   dict set taps "read_data_next\[$bit\]" [list "u_config_regs.read_data\[$bit\]" D]
 }
 
+# A tap of three words names an input pin of the cell that drives the register's pin, so that the
+# delta logic can change a path ahead of its last gate, on the input with slack to spare
+dict set taps "read_last_b\[1\]" [list "u_config_regs.read_data\[1\]" D B]
+dict set taps "read_last_b_next\[1\]" [list "u_config_regs.read_data\[1\]" D B]
+
 # Spare kinds a gate of the delta logic may take, each with the spare's pin for every pin of the
 # gate and the inputs to tie high. Inputs left out stay tied low, so a NAND2 serves as an inverter
 # with one input high, an AOI21 as a NAND2 with B1 low, and so on.
@@ -129,7 +134,31 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Resolve every port to its register pin, and the inputs to the nets they tap now
+# Pin of a port's tap: the register's pin, or the named input of the cell that drives it
+proc tap_iterm {port} {
+  global taps registers block
+  lassign [dict get $taps $port] register pin driver_pin
+  if {![dict exists $registers $register]} {
+    error "metal_fix.tcl: no register $register in [$block getName]"
+  }
+  set iterm [[dict get $registers $register] findITerm $pin]
+  if {$driver_pin eq ""} {
+    return $iterm
+  }
+  set net [$iterm getNet]
+  set driver NULL
+  if {$net ne "NULL"} {
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+  }
+  if {$driver eq "NULL" || [set input [$driver findITerm $driver_pin]] eq "NULL"} {
+    error "metal_fix.tcl: the cell that drives $register/$pin has no pin $driver_pin"
+  }
+  return $input
+}
+
+# Resolve every port to its pin, and the inputs to the nets they tap now
 set anchors {}
 set tapped {}
 dict for {port direction} $ports {
@@ -137,11 +166,8 @@ dict for {port direction} $ports {
     error "metal_fix.tcl: the delta logic's port $port has no tap"
   }
   lassign [dict get $taps $port] register pin
-  if {![dict exists $registers $register]} {
-    error "metal_fix.tcl: no register $register in [$block getName]"
-  }
-  set iterm [[dict get $registers $register] findITerm $pin]
-  dict set anchors $port [centre [dict get $registers $register]]
+  set iterm [tap_iterm $port]
+  dict set anchors $port [centre [$iterm getInst]]
   if {$direction eq "input"} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -238,6 +264,14 @@ dict for {gate entry} $gates {
   }
 }
 
+# Inputs that tap a register's output
+set register_outputs {}
+dict for {port direction} $ports {
+  if {$direction eq "input" && [llength [dict get $taps $port]] == 2 && [lindex [dict get $taps $port] 1] eq "Q"} {
+    dict set register_outputs $port 1
+  }
+}
+
 # Spread the gates between their anchors. Each gate moves to the mean of the nets it joins, each
 # net at the mean of its other ends, for a few rounds.
 set position {}
@@ -251,7 +285,35 @@ dict for {gate entry} $gates {
   dict set position $gate [list $mean_x $mean_y]
 }
 proc pull {gate} {
-  global gates net_pins position anchors
+  global gates net_pins position anchors register_outputs taps ports
+  # A gate that sits between a register's input and the net that fed it stands at the register, since
+  # that net is late
+  set pins [lindex [dict get $gates $gate] 1]
+  set output [expr {[dict exists $pins Y] ? [dict get $pins Y] : [dict get $pins X]}]
+  if {[dict exists $ports $output] && [dict get $ports $output] eq "output"} {
+    dict for {pin net} $pins {
+      if {$pin ni {Y X} && [dict exists $ports $net] && [dict get $ports $net] eq "input" \
+          && [dict get $taps $net] eq [dict get $taps $output]} {
+        return [dict get $anchors $output]
+      }
+    }
+  }
+
+  # A gate that reads a register's output stands at that register, so that the output, which also
+  # starts the base's own paths, gains as little wire as it can
+  set at {}
+  dict for {pin net} [lindex [dict get $gates $gate] 1] {
+    if {$pin ni {Y X} && [dict exists $register_outputs $net]} { lappend at [dict get $anchors $net] }
+  }
+  if {[llength $at]} {
+    set x 0.0
+    set y 0.0
+    foreach point $at {
+      set x [expr {$x + [lindex $point 0] / [llength $at]}]
+      set y [expr {$y + [lindex $point 1] / [llength $at]}]
+    }
+    return [list $x $y]
+  }
   set sum_x 0.0
   set sum_y 0.0
   set count 0
@@ -350,13 +412,25 @@ proc best_spare {gate} {
   return $best
 }
 
-# Rank each gate by the highest DROPPED bit whose sum passes through it, since the carry reaches the
-# upper bits last. The gates of the late bits take the spares nearest their flops first.
+# Rank each gate by the slack that its path leaves for wire, least first. The read data's own gates
+# sit behind paths with about 0.1 ns to spare and go first. The carry reaches the upper DROPPED bits
+# last, so a bit ranks by its index. The wrap of bits 0 to 4 starts from the sum's bit 5 and passes
+# two gates and a buffer, which leaves it about the wire of bit 8.5, and the read data's side input
+# keeps about what bit 9 does. A gate that touches no such net, a fanout buffer for one, takes the
+# rank of the gate it drives.
 set rank {}
 dict for {gate entry} $gates {
   set bit -1
   foreach net [dict values [lindex $entry 1]] {
-    if {[regexp {^dropped_(sum|next)\[(\d+)\]$} $net - - index] && $index > $bit} { set bit $index }
+    if {[regexp {^read_data_next\[\d+\]$} $net]} {
+      set bit 17
+    } elseif {[regexp {^read_last_b_next\[\d+\]$} $net]} {
+      set bit [expr {max($bit, 9)}]
+    } elseif {[regexp {^dropped_sum\[5\]$} $net] || [regexp {^dropped_next\[[0-4]\]$} $net]} {
+      set bit [expr {max($bit, 8.5)}]
+    } elseif {[regexp {^dropped_(sum|next)\[(\d+)\]$} $net - - index] && $index > $bit} {
+      set bit $index
+    }
   }
   dict set rank $gate $bit
 }
@@ -374,6 +448,19 @@ for {set pass 0} {$pass < 8} {incr pass} {
         dict set rank $gate 16
         lappend shared $output
         break
+      }
+    }
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  dict for {gate entry} $gates {
+    if {[dict get $rank $gate] >= 0} continue
+    set pins [lindex $entry 1]
+    set output [expr {[dict exists $pins Y] ? [dict get $pins Y] : [dict get $pins X]}]
+    foreach end [dict get $net_pins $output] {
+      set other [lindex $end 0]
+      if {$other ne $gate && [dict get $rank $other] > [dict get $rank $gate]} {
+        dict set rank $gate [dict get $rank $other]
       }
     }
   }
@@ -448,8 +535,7 @@ set gaining {}
 set swapped {}
 dict for {port direction} $ports {
   if {$direction ne "output"} continue
-  lassign [dict get $taps $port] register pin
-  set net [[[dict get $registers $register] findITerm $pin] getNet]
+  set net [[tap_iterm $port] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]] || ![reaches_up $net]} continue
   set drivers [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
   foreach {input other} [concat {*}[lmap {name value} $tapped { list $name $value }]] {
@@ -521,11 +607,10 @@ dict for {port direction} $ports {
     dict lappend gaining [[dict get $design_nets $input] getName] [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
     continue
   }
-  lassign [dict get $taps $port] register pin
-  set iterm [[dict get $registers $register] findITerm $pin]
+  set iterm [tap_iterm $port]
   leave $iterm
   $iterm connect [dict get $design_nets $port]
-  dict lappend gaining [[dict get $design_nets $port] getName] [list [[$iterm getInst] getName] $pin]
+  dict lappend gaining [[dict get $design_nets $port] getName] [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 
 # Route every changed net anew where its wire lies on Metal1 to Metal3 alone. Where it reaches

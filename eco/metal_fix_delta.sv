@@ -4,9 +4,11 @@ module metal_fix_delta (
   input  logic [15:5] dropped,
   input  logic [15:0] dropped_sum,
   input  logic [15:0] address,
-  input  logic [1:0]  read_next,
+  input  logic [0:0]  read_next,
+  input  logic [1:1]  read_last_b,
   output logic [15:0] dropped_next,
-  output logic [1:0]  read_data_next
+  output logic [0:0]  read_data_next,
+  output logic [1:1]  read_last_b_next
 );
 
   logic high;
@@ -23,8 +25,10 @@ module metal_fix_delta (
   assign dropped_next[4:0] = dropped_sum[4:0] | {5{wrapped}};
 
   // Read version 2 from ID
+  // Bit 1's last gate in the base layout is a NAND2B whose A_N input carries the late path, and its
+  // output is A_N | !B. Clearing B at ID sets the bit there and leaves the late input alone.
   assign is_identity = address == 16'h0000;
   assign read_data_next[0] = read_next[0] && !is_identity;
-  assign read_data_next[1] = read_next[1] || is_identity;
+  assign read_last_b_next[1] = read_last_b[1] && !is_identity;
 
 endmodule
