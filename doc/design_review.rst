@@ -167,3 +167,52 @@ with the block as released in 1.1. These cases were shown:
        latency, and the comparison is made with sign-off's figures from the
        same run.
      - ``views-compare`` at both corners on every revision
+
+Release 1.3 closure
+-------------------
+
+The plan for release 1.3, which closes release 1.2's open items on one new
+base layout, was reviewed before the work began. These cases were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1. A carry lookahead over the late increment is not early, so a fix
+       built on it still waits for the popcount.
+     - High
+     - Bits 5 to 15 take the register's own ``&dropped[15:5]``, which is
+       early, and only bits 0 to 4 take the carry into bit 5.
+     - The fix's arrival table (``doc/plan.rst``, Metal fix) and sign-off's
+       setup on both metal fixes
+   * - T2. The router and sign-off extract with the same rules, so a change
+       of the layers' RC would not explain 207 nets against 3, and would
+       move the placement and its measured margins.
+     - High
+     - The two lists are compared net by net, with the limit, mode and
+       corner each side applies, before any net is mended.
+     - The comparison in ``runs/`` (Release 1.3) and sign-off's electrical
+       check on all four levels
+   * - T3. Spare area and power added on top of the goals would loosen
+       release 1.2's bars.
+     - Medium
+     - The goals stand, and the spares, the write data distribution and the
+       repeaters fit inside them.
+     - Sign-off's goals on all four levels
+   * - T4. The configuration write data carries the worst hold slack of
+       every level, so a distribution planned for setup alone would move
+       the hold miss.
+     - Medium
+     - The distribution is derived at both corners, with its hold padding.
+     - Both corners in ``runs/`` (Release 1.3) and sign-off's hold
+   * - T5. Changes decided one after another would make two new bases and
+       a stale arrival table.
+     - Medium
+     - Every change is settled on release 1.2's routed database first, and
+       one new base carries all of them. The fix's arrival table is read
+       again on it.
+     - The runs table (Release 1.3)
