@@ -111,10 +111,10 @@ cycles (320 ns). The block releases each reset through its own synchronizer,
 so the top may release the pins at any time.
 
 The insertion delay of each tree, from the clock pin to the clock pins of the
-registers and SRAMs, was measured on the final layout of run r4a (release
-1.2) by ``scripts/clock_report.tcl`` (``make reports``), at the midpoint of
-each sink's early and late arrival, in the functional mode. The ECO revision
-and both metal fixes have the same trees.
+registers and SRAMs, was measured on the final layout of release 1.3 (run b7)
+by ``scripts/clock_report.tcl`` (``make reports``), at the midpoint of each
+sink's early and late arrival, in the functional mode. The ECO revision and
+both metal fixes have the same trees.
 
 .. list-table::
    :header-rows: 1
@@ -126,40 +126,41 @@ and both metal fixes have the same trees.
      - Skew ns
    * - ``core_clk``
      - slow
-     - 4,884 registers (23 of them spare flops), 8 SRAMs
-     - 2.009 / 2.168 / 2.415
-     - 0.406
+     - 4,873 registers (12 of them spare flops), 8 SRAMs
+     - 1.707 / 1.879 / 2.214
+     - 0.508
    * - ``core_clk``
      - typical
-     - 4,884 registers (23 of them spare flops), 8 SRAMs
-     - 1.277 / 1.374 / 1.520
-     - 0.243
+     - 4,873 registers (12 of them spare flops), 8 SRAMs
+     - 1.091 / 1.194 / 1.394
+     - 0.304
    * - ``core_clk``
      - fast
-     - 4,884 registers (23 of them spare flops), 8 SRAMs
-     - 0.857 / 0.914 / 1.007
-     - 0.150
+     - 4,873 registers (12 of them spare flops), 8 SRAMs
+     - 0.735 / 0.797 / 0.924
+     - 0.189
    * - ``ring_clk``
      - slow
      - 268 registers
-     - 1.233 / 1.272 / 1.374
-     - 0.141
+     - 1.468 / 1.502 / 1.526
+     - 0.058
    * - ``ring_clk``
      - typical
      - 268 registers
-     - 0.782 / 0.804 / 0.855
-     - 0.072
+     - 0.935 / 0.950 / 0.968
+     - 0.033
    * - ``ring_clk``
      - fast
      - 268 registers
-     - 0.525 / 0.539 / 0.560
-     - 0.035
+     - 0.624 / 0.635 / 0.647
+     - 0.023
 
 The port registers arrive within the bounds that sign-off's clocks check
 holds them to. Nearly all registers stand behind one of the 106 clock gates
 of ``core_clk``, and the skew comes from the spread of those branches (their
-mean insertion runs from 2.031 to 2.367 ns at the slow corner); the SRAM
-clock pins lie at 2.055 to 2.292 ns, inside that spread.
+mean insertion runs from 1.707 to 2.195 ns at the slow corner). The timing
+ECO delays 71 registers by about 0.1 ns on purpose, none of them at either
+end of that spread. The SRAM clock pins lie at 1.734 to 1.899 ns, inside it.
 
 These figures are taken with a ``sg13g2_buf_4`` driving each clock pin, as
 sign-off drives it. The Liberty views include the insertion delay from an
@@ -221,23 +222,23 @@ procedures.
      - ``core_clk`` reference pin
      - ``ring_clk`` reference pin
    * - Base, slow
-     - ``u_config_regs.g_position[46].position_bits[5]$_DFF_PP0_/CLK``
-     - ``u_ring_bridge.held_write_data[18]$_DFF_P_/CLK``
+     - ``u_class_lookup.qualifier[53]$_DFF_P_/CLK``
+     - ``u_ring_node.stage_data[6]$_DFF_P_/CLK``
    * - Base, fast
-     - ``u_capture_store.east_word[39]$_DFF_P_/CLK``
-     - ``u_ring_node.answer_low[11]$_DFF_P_/CLK``
+     - ``u_config_regs.g_position[24].position_bits[0]$_DFF_PP0_/CLK``
+     - ``u_ring_node.result_data[28]$_DFFE_PP0P_/CLK``
    * - ECO, slow
-     - ``u_config_regs.g_position[46].position_bits[2]$_DFF_PP0_/CLK``
-     - ``u_ring_bridge.held_write_data[18]$_DFF_P_/CLK``
+     - ``u_class_lookup.qualifier[53]$_DFF_P_/CLK``
+     - ``u_ring_node.stage_data[6]$_DFF_P_/CLK``
    * - ECO, fast
-     - ``u_capture_store.east_word[39]$_DFF_P_/CLK``
-     - ``u_ring_node.answer_low[11]$_DFF_P_/CLK``
+     - ``u_config_regs.g_position[24].position_bits[0]$_DFF_PP0_/CLK``
+     - ``u_ring_node.result_data[28]$_DFFE_PP0P_/CLK``
 
 Another register near the mean shares a different part of the tree with the
 port registers, so it moves the port slacks. Sign-off's own extraction of the
-base revision chose ``u_class_lookup.class_bits[39]$_DFF_P_/CLK`` at the slow
-corner, and that register moves the input setup slack by 5.7 ps on the views'
-SPEF.
+base revision chose ``u_class_lookup.class_bits[109]$_DFF_P_/CLK`` at the
+slow corner, and ``make views-compare`` holds the difference that this makes
+at every port group within its 50 ps.
 
 ``make views-check`` reads every file in a timing session without the
 sign-off command's procedures, on the views' netlist and the SPEF of the
@@ -323,11 +324,11 @@ register's early and late arrival. In the base revision they are:
      - Slow corner ns
      - Fast corner ns
    * - ``core_clk``
-     - 2.048
-     - 0.876
+     - 1.775
+     - 0.763
    * - ``ring_clk``
-     - 1.079
-     - 0.483
+     - 1.466
+     - 0.623
 
 The other revisions are within 1 ps of these, and each mode has the same
 figures. They are lower than the insertion delays in Clocks and resets
