@@ -381,3 +381,66 @@ table give the failing paths, the cause and the fix.
      - 0
      - 781,765
      - Release 1.2
+   * - b1, every release 1.3 change, write data trees up to buf_8
+     - sign-off timing
+     - -0.032
+     - -0.102
+     - +0.091
+     - 91
+     - 0
+     - 792,203
+     - Release 1.3
+   * - b2, write data trees buf_1 to buf_4
+     - sign-off timing
+     - +0.021
+     - 0
+     - +0.116
+     - 58
+     - 0
+     - 778,383
+     - Release 1.3
+   * - b3, b2 with clock time lent to late ends
+     - sign-off
+     - +0.101
+     - 0
+     - +0.099
+     - 58
+     - 0
+     - 778,456
+     - Release 1.3
+   * - b4, b2 lending up to 0.07 ns over the margin
+     - sign-off timing
+     - +0.092
+     - 0
+     - +0.117
+     - 58
+     - 0
+     - 778,711
+     - Release 1.3
+   * - b5, b2 lending up to 0.12 ns over the margin
+     - sign-off timing
+     - +0.095
+     - 0
+     - +0.117
+     - 58
+     - 0
+     - 778,911
+     - Release 1.3
+   * - b6, b5 with the spare plan's registers lent 0.25 ns
+     - sign-off timing
+     - +0.141
+     - 0
+     - +0.118
+     - 58
+     - 0
+     - 778,940
+     - Release 1.3
+   * - b7, the spare plan's registers lent 0.47 ns, release 1.3
+     - sign-off
+     - +0.141
+     - 0
+     - +0.119
+     - 58
+     - 0
+     - 779,020
+     - Release 1.3

@@ -2,68 +2,68 @@ name,figure,value
 pse,bench_match_latency_cycles,7
 pse,bench_msymbols_per_s,550.1
 pse,bench_window_cycles,1024
-pse,cell_area_um2,781224
+pse,cell_area_um2,779020
 pse,core_area_um2,2.98659e+06
 pse,die_area_um2,3.04619e+06
 pse,excepted_endpoints,16701
 pse,exceptions,15
-pse,hold_slack_ns,0.036573
+pse,hold_slack_ns,0.118744
 pse,max_delays_ns,7.272
 pse,multicycles,3
 pse,period_ns,7.272
-pse,power_mw,13.1996
-pse,setup_slack_ns,0.144483
+pse,power_mw,12.8104
+pse,setup_slack_ns,0.140863
 pse,synth_cells,33126
 pse,timed_endpoints,32409
-pse,wire_length_um,5.31725e+06
+pse,wire_length_um,5.01939e+06
 pse-eco,bench_match_latency_cycles,7
 pse-eco,bench_msymbols_per_s,550.1
 pse-eco,bench_window_cycles,1024
-pse-eco,cell_area_um2,786207
+pse-eco,cell_area_um2,783955
 pse-eco,core_area_um2,2.98659e+06
 pse-eco,die_area_um2,3.04619e+06
 pse-eco,excepted_endpoints,16701
 pse-eco,exceptions,15
-pse-eco,hold_slack_ns,0.036573
+pse-eco,hold_slack_ns,0.118744
 pse-eco,max_delays_ns,7.272
 pse-eco,multicycles,3
 pse-eco,period_ns,7.272
-pse-eco,power_mw,13.2108
-pse-eco,setup_slack_ns,0.144483
+pse-eco,power_mw,12.8209
+pse-eco,setup_slack_ns,0.140863
 pse-eco,synth_cells,33126
 pse-eco,timed_endpoints,32409
-pse-eco,wire_length_um,5.39328e+06
+pse-eco,wire_length_um,5.09554e+06
 pse-eco-metal-fix,bench_match_latency_cycles,7
 pse-eco-metal-fix,bench_msymbols_per_s,550.1
 pse-eco-metal-fix,bench_window_cycles,1024
-pse-eco-metal-fix,cell_area_um2,786207
+pse-eco-metal-fix,cell_area_um2,783955
 pse-eco-metal-fix,core_area_um2,2.98659e+06
 pse-eco-metal-fix,die_area_um2,3.04619e+06
 pse-eco-metal-fix,excepted_endpoints,16701
 pse-eco-metal-fix,exceptions,15
-pse-eco-metal-fix,hold_slack_ns,0.038074
+pse-eco-metal-fix,hold_slack_ns,0.121228
 pse-eco-metal-fix,max_delays_ns,7.272
 pse-eco-metal-fix,multicycles,3
 pse-eco-metal-fix,period_ns,7.272
-pse-eco-metal-fix,power_mw,13.2139
-pse-eco-metal-fix,setup_slack_ns,-2.85418
+pse-eco-metal-fix,power_mw,12.826
+pse-eco-metal-fix,setup_slack_ns,0.070414
 pse-eco-metal-fix,synth_cells,33000
 pse-eco-metal-fix,timed_endpoints,32409
-pse-eco-metal-fix,wire_length_um,5.4131e+06
+pse-eco-metal-fix,wire_length_um,5.11185e+06
 pse-metal-fix,bench_match_latency_cycles,7
 pse-metal-fix,bench_msymbols_per_s,550.1
 pse-metal-fix,bench_window_cycles,1024
-pse-metal-fix,cell_area_um2,781224
+pse-metal-fix,cell_area_um2,779020
 pse-metal-fix,core_area_um2,2.98659e+06
 pse-metal-fix,die_area_um2,3.04619e+06
 pse-metal-fix,excepted_endpoints,16701
 pse-metal-fix,exceptions,15
-pse-metal-fix,hold_slack_ns,0.038062
+pse-metal-fix,hold_slack_ns,0.121216
 pse-metal-fix,max_delays_ns,7.272
 pse-metal-fix,multicycles,3
 pse-metal-fix,period_ns,7.272
-pse-metal-fix,power_mw,13.2029
-pse-metal-fix,setup_slack_ns,-2.76834
+pse-metal-fix,power_mw,12.8156
+pse-metal-fix,setup_slack_ns,0.07045
 pse-metal-fix,synth_cells,33000
 pse-metal-fix,timed_endpoints,32409
-pse-metal-fix,wire_length_um,5.33706e+06
+pse-metal-fix,wire_length_um,5.03568e+06
