@@ -359,10 +359,10 @@ loads as sign-off read them, and port delays written from the latencies as
 above. The block's clock pins stand at the clock's edge. The worst setup and
 hold slack of each port group is compared with the worst path that sign-off
 lists for the group's ports, and every one must agree within 50 ps. On
-release 1.2 the largest difference is 34 ps (``report_ready`` setup of the ECO
-revision at the slow corner). The check fails on a missing view or latency
-file, a line that it cannot parse, or a larger difference. In the ECO
-revisions a worse path inside the block hides every hold path from
+release 1.3 the largest of the 184 differences is 24.7 ps (``report_ready``
+setup of the ECO revision at the slow corner). The check fails on a missing
+view or latency file, a line that it cannot parse, or a larger difference.
+In the ECO revisions a worse path inside the block hides every hold path from
 ``report_ready``, so sign-off lists no figure for that group, and
 ``scripts/views_compare.causes`` names it.
 

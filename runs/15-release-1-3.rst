@@ -217,6 +217,34 @@ spare now bars the nearest spare on the fix's own nets. On r4a both fixes
 then passed sign-off's routing and drc checks with no marker, and on the
 new base every fix run reported 0 routing violations.
 
+Views at a top
+--------------
+
+Release 1.2 gave the cause of the views' ring misses as each port group
+counting from its own port registers. Sign-off's table shows one reference
+register for each clock instead, the one nearest the tree's mean
+(``u_ring_node.stage_data[118]`` at 1.272 ns for the ring on r4a). The gap
+was one of time frames. The Liberty arcs count from an ideal edge at the
+block's clock pin, while sign-off and the integration notes' insertion table
+drive the clock pins with ``sg13g2_buf_4``, which puts the trees about
+0.12 ns (core) and 0.19 ns (ring) later at the slow corner. The top then
+placed the outside registers at sign-off's mean, in the other frame, and did
+not derate that latency. A driver put back on the clock ports of the views'
+session left the written model unchanged, and a mean over each group's own
+port registers fitted ``ring_in`` but left the core groups 100 to 200 ps off.
+
+The views' session now measures each mode's reference-register latency as
+the model counts it and writes it beside the views
+(``pse_latency_slow.txt`` and ``pse_latency_fast.txt``). The integration
+notes derate it late by 1.05 for setup and early by 0.95 for hold, and
+``make views-compare`` builds the top's port delays from those files,
+compares func and shift at the slow and fast corners, and allows no
+expected difference. On r4a's four revisions 34 comparisons had been over
+50 ps. After the change the worst was 34.2 ps, and on release 1.3's four
+revisions every one of the 184 comparisons that sign-off gives a figure for
+is within 24.7 ps. The ECO revisions' ``report_ready`` hold has no path in
+sign-off's table, and those 8 stay uncompared.
+
 New bases and the timing ECO
 ----------------------------
 
