@@ -931,4 +931,7 @@ logic takes 63 of r4a's kinds (an OR is a NOR2 and an inverter there), so
 most of it must lie beyond reach, and the fix on r4a cannot meet the target.
 With the register clusters of the section Spare cells, bits 15 to 9 find
 AND-OR spares 65 to 110 um from their flops on r4a's placement, and the
-delay above leaves at least 0.35 ns of slack on each bit.
+delay above leaves at least 0.35 ns of slack on each bit. On the release
+1.3 base the fix put bits 15 to 10 on one register cluster 67 to 108 um from
+their flops, and sign-off read +0.070 ns of functional setup on both metal
+fixes (``runs/``, Release 1.3).
