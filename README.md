@@ -95,11 +95,12 @@ the frozen RTL. The metal fixes' RTL is the frozen RTL with the patches in
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds this section. Its four levels were built
-and signed off by one `make signoff` in a clean checkout of commit 2f08ac2
-(97 minutes; every own check passed), and the layouts matched those of the
-working tree exactly. `make ci` passed in a fresh clone
-with an empty HOME in 307 s at commit 2f08ac2.
+Release 1.3 is commit c57e00a, which adds this section. The commits after
+it add records and change no input of the layouts. Its four levels were
+built and signed off by one `make signoff` in a clean checkout of commit
+2f08ac2 (97 minutes; all 23 own checks passed), and the layouts matched
+those of the working tree exactly. `make ci` passed in a fresh clone with an
+empty HOME in 307 s at commit 2f08ac2 and in 299 s at commit ec173db.
 
 What changed from 1.2, with the RTL, the testbench, the outline and the
 function of the metal fix unchanged (`runs/`, Release 1.3):
