@@ -435,4 +435,8 @@ beside the checkout and showed the lock check as not applicable; the fourth
 ran it and passed, as did CI (``make ci`` in 307 s at the same commit).
 Density rules on the block alone and Magic's full rules were not run.
 
-The four ``--release`` runs follow in the same checkout.
+The four ``--release`` runs followed in the same checkout and printed
+SIGNOFF PASS (31, 31, 32 and 31 checks passed), with the lock and the record
+checked. At a release of over 10,000 cells sign-off leaves out the kit's
+extra DRC rules, which the first runs had passed. The figures in the README
+were compared with the reports of these runs.

@@ -57,7 +57,7 @@ group over both modes at the slow corner (setup) and the fast corner
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
 | Frozen against its start | ECO: at most 1,500 cells; metal fix: Metal1 to Metal3 alone |  | 210 added (209 repeaters, 1 antenna diode), none resized, moved or removed | 0 changes to base layers, placement, clock tree, pins and Metal4 to TopMetal2; proved equal to the patched RTL | 0 changes, as the base metal fix; proved equal to the patched RTL |  |
 | Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and 99.5% branches, 28/30 and 19/20 | the same | pass on the patched RTL, 100% lines and 99.1% branches, 28/30 and 19/20 | the same RTL and bench | the same as 1.3 base |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | OPEN (electrical) |
+| Sign-off verdict | SIGNOFF PASS | PASS, release run PASS | PASS, release run PASS | PASS, release run PASS | PASS, release run PASS | OPEN (electrical) |
 
 Buffers and inverters count every `sg13g2_buf` and `sg13g2_inv` cell: data,
 clock tree, reset trees, write data trees and hold. The area and power goals
@@ -70,7 +70,10 @@ spares (ECO 785,000 plus the same), and 13.114 mW of release 1.0 plus
 Release 1.3 is **signed off**. One `make signoff` in a clean checkout
 built the base, the ECO revision and both metal fixes, and all four printed
 SIGNOFF PASS with their goals, and every own check passed on every level
-(`runs/signoff-*.txt`). The four `--release` runs follow in the same checkout.
+(`runs/signoff-*.txt`). The four `--release` runs in the same checkout
+printed SIGNOFF PASS too, with the lock and the record checked (the kit's
+extra DRC rules, which the first runs passed, are left out at a release of
+over 10,000 cells).
 
 One bound stays open, and sign-off does not judge it: the core clock's skew
 is 0.508 ns at the slow corner, against the tree's own bound of 0.15 ns
@@ -85,7 +88,8 @@ setup and power goals stand over it (`runs/`, Release 1.2, Clock skew).
 Not run: density rules on the block alone (the top's fill covers the
 block) and Magic's full rules. The first three sign-off runs of `make
 signoff` show the lock check as not applicable, since their checkout had no
-locked limits beside it; the fourth run and CI ran it and passed. Three
+locked limits beside it; the fourth run, the release runs and CI ran it and
+passed. Three
 mutants survive, none seen at the ports (`doc/verification.rst`).
 
 RTL freeze is at commit e569c93. The fixed outline is a die of 2,137.59 x
