@@ -187,6 +187,21 @@ proc worse_figures {old new} {
   return $worse
 }
 
+# Write a round's design if none of its figures is worse than the last kept ones, or else say which
+# are and keep the design before it. Return the worse figures.
+proc keep_round {kept_name figures change written} {
+  upvar 1 $kept_name kept
+  set worse [worse_figures $kept $figures]
+  if {[llength $worse]} {
+    puts "closure.tcl: [join $worse {, }] worse after $change, so $::env(CLOSURE_OUTPUT) keeps the design before it"
+  } else {
+    write_db $::env(CLOSURE_OUTPUT)
+    puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT)$written"
+    set kept $figures
+  }
+  return $worse
+}
+
 # Read the pins that sign-off found over a load or slew limit, in any mode and at any corner, from
 # its limit reports, and return their nets
 proc signoff_limit_nets {folder} {
@@ -332,14 +347,7 @@ if {[llength $worse]} {
   if {[llength $lent]} {
     set skewed [route_changes "skew"]
     set_mode func
-    set worse [worse_figures $limits $skewed]
-    if {[llength $worse]} {
-      puts "closure.tcl: [join $worse {, }] worse after lending clock time, so $::env(CLOSURE_OUTPUT) keeps the design before it"
-    } else {
-      write_db $::env(CLOSURE_OUTPUT)
-      puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT) with [llength $lent] registers' clocks delayed"
-      set limits $skewed
-    }
+    set worse [keep_round limits $skewed "lending clock time" " with [llength $lent] registers' clocks delayed"]
   } else {
     global_route -end_incremental
     puts "closure.tcl: no register end needs clock time"
@@ -369,11 +377,5 @@ if {[llength $worse]} {
 
   # Keep the design from the limit repair if any figure got worse. Rerouting the changed nets can move
   # the wires of late paths beside them, which once cost 0.2 ns.
-  set worse [worse_figures $limits $after]
-  if {[llength $worse]} {
-    puts "closure.tcl: [join $worse {, }] worse after the timing repair, so $::env(CLOSURE_OUTPUT) keeps the design before it"
-  } else {
-    write_db $::env(CLOSURE_OUTPUT)
-    puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT)"
-  }
+  set worse [keep_round limits $after "the timing repair" ""]
 }

@@ -14,11 +14,9 @@ set fanout 8
 set wire_cap_per_um 0.00015
 set buffer_sizes {{sg13g2_buf_2 0.030} {sg13g2_buf_4 0.070} {sg13g2_buf_8 0.150} {sg13g2_buf_16 1.0}}
 
-# Pin location in database units
-proc pin_point {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# Take the pin and repeater helpers that the write data tree uses too
+source [file join [file dirname [info script]] repeaters.tcl]
+namespace import ::repeaters::pin_point ::repeaters::add_repeaters
 
 # Split a list of {x y item} into groups of at most fanout members, by halving along the longer side
 proc split_points {points groups} {
@@ -93,49 +91,12 @@ proc reset_sinks {net} {
 # the reset pins, so the spacing is 300 um.
 set repeater_spacing 300.0
 set repeater_master sg13g2_buf_8
-proc add_repeaters {net name} {
-  variable block; variable dbu; variable repeater_spacing; variable repeater_master; variable created; variable repeater_count
-  set driver NULL
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-  lassign [pin_point $driver] x0 y0
-  set added 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [pin_point $iterm] x1 y1
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
-    set steps [expr {int(ceil($length / $repeater_spacing)) - 1}]
-    if {$steps < 1} continue
-    $iterm disconnect
-    set input $net
-    for {set step 1} {$step <= $steps} {incr step} {
-      set along [expr {$length * $step / ($steps + 1) * $dbu}]
-      set dx [expr {abs($x1 - $x0)}]
-      if {$along <= $dx} {
-        set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * $along)}]
-        set y $y0
-      } else {
-        set x $x1
-        set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx))}]
-      }
-      set repeater_name "${name}_repeater_[incr repeater_count]"
-      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_master] $repeater_name]
-      $repeater setLocation $x $y
-      $repeater setPlacementStatus PLACED
-      [$repeater findITerm A] connect $input
-      set input [odb::dbNet_create $block "${repeater_name}_out"]
-      [$repeater findITerm X] connect $input
-      lappend created $repeater $input
-      incr added
-    }
-    $iterm connect $input
-  }
-  return $added
-}
 set repeater_count 0
 
 # Build one tree below the root net
 proc build_reset_tree {root_net name} {
   variable block; variable fanout; variable created
+  variable repeater_master; variable repeater_spacing; variable repeater_count
   lassign [reset_sinks $root_net] sinks buffers
   if {[llength $sinks] < 2 * $fanout} {
     puts "reset_tree.tcl: $name has [llength $sinks] sinks, left as it is"
@@ -194,7 +155,12 @@ proc build_reset_tree {root_net name} {
   }
   [lindex $points 0 2] connect $root_net
   set repeaters 0
-  foreach net $tree_nets { incr repeaters [add_repeaters $net $name] }
+  foreach net $tree_nets {
+    foreach repeater [add_repeaters $net $name $repeater_master $repeater_spacing repeater_count] {
+      lappend created $repeater [[$repeater findITerm X] getNet]
+      incr repeaters
+    }
+  }
   foreach object $created { $object setDoNotTouch 1 }
   set summary [join [lmap {master number} $masters {format "%d %s" $number $master}] ", "]
   puts "reset_tree.tcl: $name, [llength $sinks] sinks below $level levels of buffers ($summary), $repeaters repeaters, [llength $buffers] old buffers removed"

@@ -12,6 +12,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # are kept from later repairs.
 set wire_cap_per_um 0.00015
 set repeater_spacing 600.0
+set repeater_master sg13g2_buf_4
 set buffer_sizes {{sg13g2_buf_1 0.050} {sg13g2_buf_2 0.120} {sg13g2_buf_4 0.300}}
 set delay_master sg13g2_dlygate4sd3_1
 set hold_target 0.3
@@ -19,11 +20,9 @@ set created {}
 set counts {}
 set area_before [rsz::design_area]
 
-# Pin location in database units
-proc pin_point {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# Take the pin and repeater helpers that the reset trees use too
+source [file join [file dirname [info script]] repeaters.tcl]
+namespace import ::repeaters::pin_point ::repeaters::add_repeaters
 
 # Tell the flow's buffers and inverters from logic
 proc is_repeater {inst} {
@@ -135,39 +134,6 @@ proc size_driver {buffer} {
   dict incr counts $master
 }
 
-# Drive each sink that lies far from its driver through repeaters along an L-shaped path
-proc add_repeaters {net name} {
-  variable dbu; variable repeater_spacing
-  set driver NULL
-  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
-  lassign [pin_point $driver] x0 y0
-  set repeaters {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [pin_point $iterm] x1 y1
-    set dx [expr {abs($x1 - $x0)}]
-    set length [expr {($dx + abs($y1 - $y0)) / $dbu}]
-    set steps [expr {int(ceil($length / $repeater_spacing)) - 1}]
-    if {$steps < 1} continue
-    $iterm disconnect
-    set input $net
-    for {set step 1} {$step <= $steps} {incr step} {
-      set along [expr {$length * $step / ($steps + 1) * $dbu}]
-      if {$along <= $dx} {
-        set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * $along)}]
-        set y $y0
-      } else {
-        set x $x1
-        set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx))}]
-      }
-      set repeater [new_buffer sg13g2_buf_4 "${name}_repeater_[incr ::write_data_tree::repeater_count]" $x $y $input]
-      set input [[$repeater findITerm X] getNet]
-      lappend repeaters $repeater
-    }
-    $iterm connect $input
-  }
-  return $repeaters
-}
 set repeater_count 0
 
 # Build a tree of the given fanout from a driver's net to the given sinks. The first level groups
@@ -176,7 +142,8 @@ set repeater_count 0
 # macro rows block every vertical layer, so the leaf of the capture multiplexers stands in the
 # spine, where the wire from the central channel comes down.
 proc build_tree {driver sinks keys name fanout} {
-  variable counts; variable spine_x
+  variable counts; variable spine_x; variable created
+  variable repeater_master; variable repeater_spacing; variable repeater_count
   set root [$driver getNet]
   foreach iterm $sinks {
     set old [$iterm getNet]
@@ -212,7 +179,13 @@ proc build_tree {driver sinks keys name fanout} {
   lassign [pin_point $driver] x y
   $top setLocation $x $y
   [lindex $points 0 2] connect $root
-  foreach buffer $buffers { lappend buffers {*}[add_repeaters [[$buffer findITerm X] getNet] $name] }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    foreach repeater [add_repeaters $net $name $repeater_master $repeater_spacing repeater_count] {
+      lappend created $repeater [[$repeater findITerm X] getNet]
+      lappend buffers $repeater
+    }
+  }
   foreach buffer $buffers { size_driver $buffer }
   dict incr counts trees
   return $buffers
