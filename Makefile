@@ -13,6 +13,7 @@ include eco/metal_fix/sources.mk
 include eco/metal_fix/layout.mk
 include flow/handoff.mk
 include tests/checks.mk
+include tests/clock.mk
 include tests/units.mk
 
 # Testbench, coverage, lock and mutants, without a layout
@@ -30,7 +31,8 @@ feeds: final
 
 # The project's own checks of the final layout and netlist
 own-checks: final
-	$(MAKE) check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-spares check-spares-bad
+	$(MAKE) check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-spares check-spares-bad \
+	  check-clock check-clock-bad
 
 # Whole sign-off of the four levels: the base, the ECO revision and the metal fix of each, then the
 # project's own checks on each. SIGNOFF_LEVELS names fewer, and SIGNOFF_FLAGS may add --release.
@@ -40,10 +42,12 @@ SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_LEVELS ?= pse pse-eco pse-metal-fix pse-eco-metal-fix
 SIGNOFF_FLAGS ?= --record
 revision_netlist = FINAL_NETLIST=$(abspath $(1))/6_final.v CHECKS_DIR=$(2)
-OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-spares check-spares-bad
-ECO_CHECKS := check-scan check-reset-x check-floorplan-eco check-floorplan-eco-bad check-spares-eco
-METAL_FIX_CHECKS := check-scan check-reset-x check-floorplan-metal-fix check-spares-metal-fix
-ECO_METAL_FIX_CHECKS := check-scan check-reset-x check-floorplan-eco-metal-fix check-spares-eco-metal-fix
+revision_clocks = CLOCK_DEF=$(1) CLOCK_RUN=$(2) CLOCK_SDC_PREFIX=$(3)
+OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad check-reset-x check-reset-x-bad check-spares check-spares-bad \
+  check-clock check-clock-bad
+ECO_CHECKS := check-scan check-reset-x check-floorplan-eco check-floorplan-eco-bad check-spares-eco check-clock
+METAL_FIX_CHECKS := check-scan check-reset-x check-floorplan-metal-fix check-spares-metal-fix check-clock
+ECO_METAL_FIX_CHECKS := check-scan check-reset-x check-floorplan-eco-metal-fix check-spares-eco-metal-fix check-clock
 UNIT_CHECKS := test-config-regs test-config-regs-bad
 signoff: final eco
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
@@ -63,9 +67,12 @@ signoff: final eco
 	  printf '%-44s %s\n' "$$config" "$${verdict:-no verdict}" >> $(SIGNOFF_LOGS)/summary.txt; \
 	done; \
 	for case in "pse:base::$(OWN_CHECKS) $(UNIT_CHECKS)" \
-	    "pse-eco:ECO revision:$(call revision_netlist,$(ECO_RESULTS),build/checks-eco):$(ECO_CHECKS)" \
-	    "pse-metal-fix:base metal fix:$(call revision_netlist,$(METAL_FIX_RESULTS),build/checks-metal-fix):$(METAL_FIX_CHECKS)" \
-	    "pse-eco-metal-fix:ECO metal fix:$(call revision_netlist,$(ECO_METAL_FIX_RESULTS),build/checks-eco-metal-fix):$(ECO_METAL_FIX_CHECKS)"; do \
+	    "pse-eco:ECO revision:$(call revision_netlist,$(ECO_RESULTS),build/checks-eco) \
+	      $(call revision_clocks,$(ECO_DEF),$(SIGNOFF_RUN_ECO),eco/pse_eco_):$(ECO_CHECKS)" \
+	    "pse-metal-fix:base metal fix:$(call revision_netlist,$(METAL_FIX_RESULTS),build/checks-metal-fix) \
+	      $(call revision_clocks,$(METAL_FIX_DIR)/pse_metal_fix.def,$(SIGNOFF_RUN_METAL_FIX),constraints/pse_):$(METAL_FIX_CHECKS)" \
+	    "pse-eco-metal-fix:ECO metal fix:$(call revision_netlist,$(ECO_METAL_FIX_RESULTS),build/checks-eco-metal-fix) \
+	      $(call revision_clocks,$(ECO_METAL_FIX_DIR)/pse_eco_metal_fix.def,$(SIGNOFF_RUN_ECO_METAL_FIX),eco/pse_eco_):$(ECO_METAL_FIX_CHECKS)"; do \
 	  config=$${case%%:*}; case=$${case#*:}; \
 	  case " $(SIGNOFF_LEVELS) " in *" $$config "*) ;; *) continue;; esac; \
 	  revision=$${case%%:*}; rest=$${case#*:}; settings=$${rest%%:*}; checks=$${rest#*:}; \

@@ -12,6 +12,9 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 1.200 [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks ring_clk]
 
+# Slew at every pin of both clock trees, which the trees are built to hold at the slow corner
+set_max_transition 0.3 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

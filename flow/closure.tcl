@@ -337,6 +337,29 @@ proc lend_clock_time {} {
   return $lent
 }
 
+# Trim the clock branches on the routed wires before any other change: measure each branch on
+# sign-off's extraction and swap the balance cells of those over half a trim step from their clock's
+# mean, in place
+source [file join [file dirname [info script]] clock_balance.tcl]
+set offsets [open [file join $reports clock_offsets.txt] w]
+puts $offsets "# Register clock pins that the timing ECO delays on purpose, with the delay at the slow corner in ns"
+close $offsets
+if {[llength $worse]} {
+  puts "closure.tcl: clock trim skipped, since the session holds the refused limit repair"
+} else {
+  note_design
+  remove_fillers
+  global_route -start_incremental
+  if {[clock_balance::trim slow 0.04]} {
+    set trimmed [route_changes "trim"]
+    set_mode func
+    set worse [keep_round limits $trimmed "the clock trim" " with the clock branches trimmed"]
+  } else {
+    global_route -end_incremental
+    puts "closure.tcl: no clock branch needs a trim"
+  }
+}
+
 if {[llength $worse]} {
   puts "closure.tcl: clock lending skipped, since the session holds the refused limit repair"
 } else {
@@ -348,6 +371,17 @@ if {[llength $worse]} {
     set skewed [route_changes "skew"]
     set_mode func
     set worse [keep_round limits $skewed "lending clock time" " with [llength $lent] registers' clocks delayed"]
+    if {![llength $worse]} {
+      set offsets [open [file join $reports clock_offsets.txt] a]
+      set times [clock_branches::arrivals slow]
+      foreach register $lent {
+        set pin "$register/CLK"
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+        set before [clock_branches::pin_time slow [get_pins [get_full_name $buffer]/A]]
+        puts $offsets [format "%s %.3f" $pin [expr {[dict get $times $pin] - $before}]]
+      }
+      close $offsets
+    }
   } else {
     global_route -end_incremental
     puts "closure.tcl: no register end needs clock time"

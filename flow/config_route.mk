@@ -6,12 +6,17 @@
 export BLOCK_SDC = $(PROJECT_ROOT)/eco/pse_eco_func.sdc
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/pse_shift.sdc
 
-# Clock tree within the fanout limit of 8, with its skew bounded, and repair behind it. The tree aims
-# at slews a third longer than the library's default (load ratio 0.8), which cut its power by 16% on
-# run p9's placement; sign-off holds the clock pins' slew to 150 ps at the typical corner, where
-# release 1.0 read 63 ps.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -load_ratio 0.8
+# Clock structure of both clocks, built ahead of the tree builder, which makes only the leaves below
+# each branch (flow/clock_tree.tcl). Its bounds are the specification's (doc/plan.rst, Clock tree).
+export PRE_CTS_TCL = $(FLOW_SOURCE)/clock_tree.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SOURCE)/clock_routes.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Skew and mean insertion delay of both trees at the slow corner, which the clock check holds on the
+# final layout. The skew leaves out the clock pins with listed offsets.
+export CLOCK_SKEW_LIMIT = 0.15
+export CORE_CLOCK_INSERTION_LIMIT = 1.879
+export RING_CLOCK_INSERTION_LIMIT = 1.2
 
 export POST_CTS_TCL = $(FLOW_SOURCE)/cts.tcl
 

@@ -11,6 +11,13 @@ source [file join [file dirname [info script]] recurrence_margin.tcl]
 source [file join [file dirname [info script]] late_estimates.tcl]
 estimate_parasitics -placement
 
+# Bring every clock branch to its clock's target with delay cells below its root
+source [file join [file dirname [info script]] clock_balance.tcl]
+clock_branches::report "before balance" slow
+clock_balance::balance slow 6
+clock_branches::report "balanced" slow
+clock_branches::report "balanced" fast
+
 # Rebuild the write data to the SRAMs along the macro rows, with its hold padding
 source [file join [file dirname [info script]] write_data_tree.tcl]
 

@@ -6,6 +6,11 @@ set corner $::env(REPORT_CORNER)
 set kit $::env(KIT_DIR)
 set sdc $::env(REPORT_SDC)
 set def $run/layout/final.def
+
+# Read the caller's DEF of the same layout where one is named
+if {[info exists ::env(REPORT_DEF)]} {
+  set def $::env(REPORT_DEF)
+}
 set spef $run/parasitics/$corner.spef
 set label "[file tail [file normalize $run]] $mode $corner"
 

@@ -1,0 +1,248 @@
+# Balance of the clock branches
+
+source [file join [file dirname [info script]] clock_branches.tcl]
+
+namespace eval clock_balance {
+
+# Delay cells below each branch's root, so that every branch reaches the common target: the mean
+# insertion of the latest branch. They stand below the clock gates, where they switch only while the
+# gate is open. The cells of the last stage share one footprint, so that a trim after routing can swap
+# them in place.
+set trim_masters {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set nominal {sg13g2_buf_2 0.170 sg13g2_buf_4 0.190 sg13g2_dlygate4sd1_1 0.280 sg13g2_dlygate4sd2_1 0.360 sg13g2_dlygate4sd3_1 0.650}
+set tolerance 0.012
+
+# Slow corner's delay of each cell as a line in its load, {intercept ns, slope ns/pF, input pF}, fitted
+# to the library's tables at an input slew of 0.15 ns between 5 and 50 fF
+set models {
+  sg13g2_buf_2 {0.149 2.40 0.0025} sg13g2_buf_4 {0.180 1.29 0.0035} sg13g2_buf_8 {0.150 0.62 0.0080}
+  sg13g2_buf_16 {0.150 0.31 0.0159} sg13g2_dlygate4sd1_1 {0.240 4.47 0.0014} sg13g2_dlygate4sd2_1 {0.320 4.50 0.0014}
+  sg13g2_dlygate4sd3_1 {0.610 4.90 0.0014} sg13g2_slgcp_1 {0.165 4.40 0.0030}
+}
+proc delay {master load} {
+  variable models
+  if {![dict exists $models $master]} { return 0.0 }
+  lassign [dict get $models $master] intercept slope
+  return [expr {$intercept + $slope * $load}]
+}
+proc input_cap {master} {
+  variable models
+  return [expr {[dict exists $models $master] ? [lindex [dict get $models $master] 2] : 0.003}]
+}
+proc slope {master} {
+  variable models
+  return [expr {[dict exists $models $master] ? [lindex [dict get $models $master] 1] : 0.0}]
+}
+
+# Capacitance that an output drives, wire and pins, in pF
+proc load_of {iterm} {
+  set name [clock_branches::pin_name $iterm]
+  set load [get_property [get_nets -of_objects [get_pins $name]] capacitance]
+  return [expr {[string is double -strict $load] ? $load : 0.01}]
+}
+
+# Cells whose delays add up nearest to a time, from the nominal delays
+proc chain_for {time} {
+  variable nominal
+  set chain {}
+  while {$time > 0.75} {
+    lappend chain sg13g2_dlygate4sd3_1
+    set time [expr {$time - 0.65}]
+  }
+  set best {}
+  set best_error [expr {abs($time)}]
+  foreach first [dict keys $nominal] {
+    set error [expr {abs($time - [dict get $nominal $first])}]
+    if {$error < $best_error} { set best [list $first]; set best_error $error }
+    foreach second [dict keys $nominal] {
+      set error [expr {abs($time - [dict get $nominal $first] - [dict get $nominal $second])}]
+      if {$error < $best_error} { set best [list $first $second]; set best_error $error }
+    }
+  }
+  return [lsort -command {apply {{a b} { expr {[string match *buf* $a] - [string match *buf* $b]} }}} [concat $chain $best]]
+}
+
+# Put a chain of cells right below a branch's root
+proc insert_chain {root masters} {
+  set block [ord::get_db_block]
+  set output [clock_branches::output_of $root]
+  lassign [$root getLocation] x y
+  set cells {}
+  foreach master $masters {
+    set net [$output getNet]
+    set name "clock_balance_[incr ::clock_balance::count]"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set below [odb::dbNet_create $block $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm disconnect
+      $iterm connect $below
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $below
+    lappend cells $cell
+    set output [$cell findITerm X]
+  }
+  return $cells
+}
+set count 0
+
+# The balance cells of a branch: the chain of single-load cells right below its root
+proc chain_of {root} {
+  set cells {}
+  set output [clock_branches::output_of $root]
+  while {1} {
+    set loads [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set cell [[lindex $loads 0] getInst]
+    if {![string match clock_balance_* [$cell getName]]} break
+    lappend cells $cell
+    set output [clock_branches::output_of $cell]
+  }
+  return $cells
+}
+
+# Measure every branch of both clocks in one scene, as {root mean}
+proc branch_means {scene} {
+  set times [clock_branches::arrivals $scene]
+  set rows {}
+  foreach port {core_clk ring_clk} {
+    foreach row [clock_branches::branch_times [clock_branches::branches $port] $times] {
+      lappend rows $port [lindex $row 0] [lindex $row 1]
+    }
+  }
+  return $rows
+}
+
+# Take a balance cell out of its chain
+proc remove_cell {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+
+# Targets of both clocks: the mean insertion of each clock's latest branch
+proc targets {rows} {
+  set targets {}
+  foreach {port root mean} $rows {
+    if {![dict exists $targets $port] || $mean > [dict get $targets $port]} { dict set targets $port $mean }
+  }
+  return $targets
+}
+
+# One round of changes: for each branch off its target, the one change to its chain that leaves the
+# least error by the nominal delays, if it gains. Returns {changes largest_error}.
+proc adjust {scene targets {swap_only 0}} {
+  variable masters; variable tolerance; variable trim_masters
+  set changed 0
+  set worst 0.0
+  foreach {port root mean} [branch_means $scene] {
+    set error [expr {[dict get $targets $port] - $mean}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) < $tolerance} continue
+    set chain [chain_of $root]
+    set best {}
+    set best_error [expr {abs($error) - $tolerance}]
+    set driver [[$root getMaster] getName]
+    foreach cell $chain {
+      set name [[$cell getMaster] getName]
+      set load [load_of [clock_branches::output_of $cell]]
+      if {!$swap_only || $name in $trim_masters} {
+        foreach master [expr {$swap_only ? $trim_masters : $masters}] {
+          set change [expr {[delay $master $load] - [delay $name $load] + [slope $driver] * ([input_cap $master] - [input_cap $name])}]
+          set left [expr {abs($error - $change)}]
+          if {$left < $best_error} { set best [list swap $cell $master]; set best_error $left }
+        }
+      }
+      set change [expr {-[delay $name $load] + [slope $driver] * ($load - [input_cap $name])}]
+      set left [expr {abs($error - $change)}]
+      if {!$swap_only && $left < $best_error} { set best [list remove $cell]; set best_error $left }
+      set driver $name
+    }
+    if {!$swap_only} {
+      set output [expr {[llength $chain] ? [clock_branches::output_of [lindex $chain end]] : [clock_branches::output_of $root]}]
+      set load [load_of $output]
+      foreach master {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+        set change [expr {[delay $master $load] - [slope $driver] * ($load - [input_cap $master])}]
+        set left [expr {abs($error - $change)}]
+        if {$left < $best_error} { set best [list add $master]; set best_error $left }
+      }
+    }
+    switch [lindex $best 0] {
+      swap { [lindex $best 1] swapMaster [[ord::get_db] findMaster [lindex $best 2]] }
+      remove { remove_cell [lindex $best 1] }
+      add { insert_below [lindex $chain end] $root [lindex $best 1] }
+      default continue
+    }
+    incr changed
+  }
+  return [list $changed $worst]
+}
+
+# Add a cell at the end of a chain, next to the tree it drives
+proc insert_below {last root master} {
+  if {$last eq ""} { return [insert_chain $root [list $master]] }
+  return [insert_chain $last [list $master]]
+}
+
+# Bring each branch to its clock's target: chains from the nominal delays first, then rounds that
+# change one cell of a chain by the measured error, each legalized
+proc balance {scene rounds} {
+  set rows [branch_means $scene]
+  set targets [targets $rows]
+  dict for {port target} $targets {
+    puts [format "clock_balance.tcl: %s target %.3f ns, the mean insertion of its latest branch" $port $target]
+  }
+  set inserted 0
+  foreach {port root mean} $rows {
+    set need [expr {[dict get $targets $port] - $mean}]
+    if {$need < $::clock_balance::tolerance} continue
+    incr inserted [llength [insert_chain $root [chain_for $need]]]
+  }
+  puts "clock_balance.tcl: $inserted balance cells inserted"
+  for {set round 1} {$round <= $rounds} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [adjust $scene $targets] changed worst
+    puts [format "clock_balance.tcl: round %d, largest error %.3f ns, %d chains changed" $round $worst $changed]
+    if {!$changed} break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  return $targets
+}
+
+# Trim on the routed design: bring the branches that lie over half a step of the trim cells from their
+# clock's mean insertion nearer to it, by swapping their chain's cells in place within one footprint
+proc trim {scene threshold} {
+  variable tolerance
+  set times [clock_branches::arrivals $scene]
+  set targets {}
+  foreach port {core_clk ring_clk} {
+    set values {}
+    foreach branch [clock_branches::branches $port] {
+      foreach iterm [lindex $branch 1] {
+        set name [clock_branches::pin_name $iterm]
+        if {[dict exists $times $name]} { lappend values [dict get $times $name] }
+      }
+    }
+    dict set targets $port [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "clock_balance.tcl: %s trim target %.3f ns, the clock's mean insertion" $port [dict get $targets $port]]
+  }
+  set saved $tolerance
+  set tolerance $threshold
+  lassign [adjust $scene $targets 1] changed worst
+  set tolerance $saved
+  puts [format "clock_balance.tcl: trim, largest branch error %.3f ns, %d chains changed in place" $worst $changed]
+  return $changed
+}
+}
