@@ -216,3 +216,55 @@ base layout, was reviewed before the work began. These cases were shown:
        one new base carries all of them. The fix's arrival table is read
        again on it.
      - The runs table (Release 1.3)
+
+Release 1.4 clock structure
+---------------------------
+
+The plan for release 1.4, which replaces the tree builder's stock trees with
+a designed structure for both clocks, was reviewed before the work began.
+These cases were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T6. Branches balanced on placement estimates drift once routed
+       (release 1.1: 0.136 ns placed, 0.292 ns on the global routes,
+       0.353 ns routed), by more than the whole bound.
+     - High
+     - The trunk carries a non-default rule and is routed first, and the
+       branches are measured again on sign-off's extraction after routing
+       and their balance cells swapped in place before the timing ECO.
+     - The branch latencies at each stage in ``runs/`` (Release 1.4) and the
+       clock check in ``make signoff``
+   * - T7. Registers on no gate, tapped off the trunk, skip a gate stage of
+       0.22 to 0.5 ns, which breaks the bound and sign-off's check of port
+       registers.
+     - High
+     - They are grouped by region into branches of their own, each behind a
+       tap, and balanced like the gated branches.
+     - The clock check over every sink, and sign-off's clocks check
+   * - T8. Cloning the state update's gate takes 0.04 to 0.08 ns of common
+       clock path off the worst recurrence paths, out of 0.091 ns over the
+       goal.
+     - High
+     - The state update's gate is never cloned and hangs from the trunk's
+       centre, so every recurrence path shares the path down to its leaves.
+     - Sign-off's setup on all four levels
+   * - T9. Balance delay above the gates switches every cycle and would cost
+       0.24 to 0.48 mW.
+     - Medium
+     - Every balance cell stands below its branch's root, so behind a gate it
+       switches only while the gate is open.
+     - Sign-off's power goals and the clock network's power line in
+       ``runs/`` (Release 1.4)
+   * - T10. The latencies handed to the top move, and a top that kept
+       release 1.3's would lose input budget and hold on ``ring_out``.
+     - Medium
+     - The integration notes give the new clock table and state the change
+       against release 1.3 as an interface change.
+     - ``make views-compare`` on all four revisions

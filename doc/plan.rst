@@ -253,6 +253,16 @@ margin, or beyond 0.47 ns at a register of the plan when only the fix's
 margin asks for the time, and its hold 0.06 ns. The third round sizes and
 buffers the remaining late paths and pads hold.
 
+The target of 0.47 ns for the spare plan's registers was chosen on the one
+metal fix at hand: the runs that set it were judged on that fix's misses
+alone. A fix on other registers, or one that puts more than one gate on a
+path, has not been tried against it.
+
+The lent registers are the clock tree's only deliberate offsets. The timing
+ECO writes each lent clock pin with its delay at the slow corner to
+``clock_offsets.txt`` in its report folder, and the clock check leaves those
+pins out of the skew and prints them.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -442,16 +452,175 @@ Clock tree
 ----------
 
 The block is one flat level, so there is no hierarchy to time flat, and
-its sign-off timing is its whole timing.
+its sign-off timing is its whole timing. ``scan_en`` has a buffer tree of its
+own with a fanout of 8 at most. The clock structure of both clocks is built
+by ``flow/clock_tree.tcl`` ahead of the tree builder, which then makes only
+the leaves below each branch. ``flow/clock_balance.tcl`` balances the
+branches behind the tree, and the timing ECO trims them on the routed
+design.
 
-The core tree starts at the ``core_clk`` pin at the bottom of the spine and
-runs up the spine to the central channel, which holds most sinks. The eight
-SRAM clock pins are on the same tree. The ring tree is local to the south
-band. Liberty's fanout limit of 8 binds the tree too.
+Sinks
+~~~~~
+
+Both clocks enter at the south edge: ``core_clk`` at the bottom of the spine
+(x 844 um) and ``ring_clk`` at x 200 um. Every sink is found by query: the
+clock gates are the cells with a gated clock output, the registers and SRAMs
+are the other loads of the clock port and of the gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - ``core_clk``
+     - ``ring_clk``
+   * - Clock gates
+     - 106
+     - 4
+   * - Registers behind gates
+     - 4,668
+     - 109
+   * - Registers on no gate
+     - 205 (among them 12 spare flops)
+     - 159
+   * - SRAM clock pins
+     - 8
+     - 0
+   * - Channels with sinks
+     - south band, capture channel, central channel with the east column
+     - south band, central channel (west end)
+
+The ring's registers lie in two places: beside its pins in the south band
+and at the west end of the central channel, where the placement keeps the
+ring node beside the bridge. The spine is the only way up past the west
+macro column, so the ring's trunk runs east along the south band, up the
+spine and west along the central channel, about 2,080 um.
+
+Structure
+~~~~~~~~~
+
+Each clock has these levels, from the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Placed at
+   * - Root
+     - ``sg13g2_buf_16``
+     - beside the clock pin
+   * - Spine repeaters
+     - ``sg13g2_buf_16`` every 1,100 um of trunk
+     - along the spine
+   * - Channel drivers
+     - sized for their wire
+     - in the spine at the middle of each channel below the central one,
+       fed from the root's net
+   * - Centre
+     - ``sg13g2_buf_16``
+     - in the spine at the middle of the central channel (``core_clk``)
+   * - Ribs
+     - sized for their wire
+     - beside the centre, one for each quarter of the central channel (west
+       or east of the spine, south or north of the middle line), at most 8
+       taps each
+   * - Taps
+     - sized for their wire
+     - at the centre of up to 8 branch roots
+   * - Branch roots
+     - clock gates and their clones, ``sg13g2_buf_4`` taps of the registers
+       on no gate, one ``sg13g2_buf_4`` beside each SRAM clock pin
+     - at the centre of their registers
+   * - Balance cells
+     - ``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
+       and ``sg13g2_buf_2`` or ``sg13g2_dlygate4sd3_1`` where needed
+     - beside the branch root, below it
+   * - Leaves
+     - the tree builder's, at most 8 sinks a cluster within 80 um
+     - below each branch
+
+A trunk buffer is the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` that
+drives its estimated load (1.2 times the half perimeter of the net at
+0.18 fF/um, plus the pins) within 30, 80 or any fF. A ``sg13g2_buf_16``
+drives 1,100 um of double-spaced Metal4 or Metal5 (about 0.2 pF) in about
+0.22 ns at the slow corner with an edge of 0.1 ns, so the spine needs one
+repeater for the ring and none for the core. The state update's gate
+(1,077 registers) is never cloned: it hangs from the centre, which stands at
+the middle of the recurrence fence, so every recurrence path shares the
+clock path down to the gate's leaves. The other branches hang from the
+ribs, whose drivers stand beside the centre and run out to their quarter, so
+no trunk wire doubles back.
+
+A gate whose registers span more than 600 um in x or y is cloned by region:
+its registers are split by channel, then halved along the longer side until
+each group spans 600 um or less, and groups of under 4 registers join the
+nearest group of their channel. Each clone is the wrapper's cell with the
+gate's enable and scan enable, and stands at the centre of its group. On the
+placement of release 1.3 this gives 112 clones, most of them of the
+configuration block's position gates, whose 23 registers each span up to
+1,800 um of the central channel. The registers on no gate are grouped the
+same way within 500 um, each group behind a tap of its own.
+
+Nets from the root to the branch roots carry the non-default rule
+``clock_trunk``, twice the spacing on Metal3 to Metal5, and the detailed
+router takes them first (``flow/clock_routes.tcl``).
+
+Balance
+~~~~~~~
+
+Each branch is measured at the slow corner as the mean clock arrival at its
+registers and SRAM pins. The target of each clock is the mean of its latest
+branch, and every other branch gets a chain of cells right below its root,
+so that behind a clock gate the balance delay switches only while the gate
+is open. The chain is chosen from the cells' delays at their estimated
+loads, and up to six rounds change one cell a chain where a branch is more
+than 12 ps off. After detailed routing the timing ECO measures every branch
+again on sign-off's extraction, and where a branch lies more than 40 ps from
+its clock's mean it swaps one ``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1`` or
+``sg13g2_dlygate4sd2_1`` of its chain for another of the three, which share a
+footprint (steps of about 80 ps), in place.
+
+Bounds
+~~~~~~
+
+The clock check (``make check-clock``, part of ``make signoff`` on all four
+revisions) measures these on the final layout in both modes at the slow,
+typical and fast corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``core_clk``
+     - ``ring_clk``
+   * - Skew at the slow corner over every register and SRAM clock pin, less
+       the listed offsets
+     - 0.15 ns
+     - 0.15 ns
+   * - Mean insertion at the slow corner
+     - 1.879 ns
+     - 1.2 ns
+   * - Transition at every pin of the tree, every corner and mode
+     - 0.3 ns
+     - 0.3 ns
+   * - Deliberate offsets
+     - the registers that the timing ECO delays (section Timing ECO)
+     - none
+
+The skew bound of 0.15 ns is shared out as 0.03 ns for the spread within a
+branch (the leaves of 80 um clusters read at most 0.024 ns on the placement),
+0.04 ns for the balance step (half a trim step) and 0.08 ns for the drift
+from the balanced estimates to the routed wires. The core's mean is set by
+its latest branch, a branch of 35 registers of the class lookup's stage gate
+at the far end of an east rib, at 1.73 ns on the placement of release 1.3,
+which leaves 0.15 ns to the bound of release 1.3's mean. The ring's latest
+branch reads 1.08 ns there: root, one spine repeater, a gate and two leaf
+levels over 2,080 um. The transition bound is in both modes' constraints
+(``set_max_transition -clock_path``), so the tree builder aims under it and
+sign-off's electrical check reads it too.
 
 The integration notes give each tree's insertion delay and skew as measured
-on the final layout. ``scan_en`` has a buffer tree of its own
-with a fanout of 8 at most.
+on the final layout.
 
 Reset distribution
 ------------------

@@ -178,7 +178,13 @@ proc adjust {scene targets {swap_only 0}} {
       }
     }
     switch [lindex $best 0] {
-      swap { [lindex $best 1] swapMaster [[ord::get_db] findMaster [lindex $best 2]] }
+      swap {
+        set cell [lindex $best 1]
+        set kept [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        $cell swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+        $cell setDoNotTouch $kept
+      }
       remove { remove_cell [lindex $best 1] }
       add { insert_below [lindex $chain end] $root [lindex $best 1] }
       default continue

@@ -128,4 +128,23 @@ proc report {label scene} {
       [lindex $means 0 1] [[lindex $means 0 0] getName] [lindex $means end 1] [[lindex $means end 0] getName] $widest]
   }
 }
+
+# Every cell of a clock's network between its port and its sinks
+proc network_cells {port} {
+  set block [ord::get_db_block]
+  set cells {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_sink $inst] || [set output [output_of $inst]] eq "NULL"} continue
+      lappend cells $inst
+      lappend queue [$output getNet]
+    }
+  }
+  return $cells
+}
 }

@@ -525,13 +525,15 @@ build_clock ring_clk
 create_ndr -name clock_trunk -spacing {Metal3:Metal5 *2}
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 
-# Build the leaves below each branch, and nothing else
+# Build the leaves below each branch, and nothing else. The leaves use buffers alone: the flow clones
+# every clock inverter next to each of its loads after this step, which gave each register an inverter
+# of its own and spread a branch by up to 0.4 ns.
 set ::clock_tree_branch_nets [lmap net $branch_nets { $net getName }]
 puts "clock_tree.tcl: [llength $trunk_nets] trunk nets, [llength $branch_nets] branches for the leaves"
 }
 
 if {[info exists ::env(DONT_USE_CELLS)]} { set_dont_use $::env(DONT_USE_CELLS) }
 clock_tree_synthesis -sink_clustering_size $::clock_tree::fanout -sink_clustering_max_diameter $::clock_tree::leaf_diameter \
-  -max_slew $::clock_tree::leaf_slew -max_skew 0.05 -no_tree_balance -no_gate_clones -apply_ndr none \
+  -max_slew $::clock_tree::leaf_slew -max_skew 0.05 -no_tree_balance -no_gate_clones -no_inverters -apply_ndr none \
   -clk_nets [get_nets $::clock_tree_branch_nets]
 set ::env(CTS_ARGS) "-keep_tree -apply_ndr none"

@@ -18,6 +18,17 @@ clock_balance::balance slow 6
 clock_branches::report "balanced" slow
 clock_branches::report "balanced" fast
 
+# Keep the repairs off the clock network: its trunk, balance cells and the builder's leaves are
+# placed and sized on purpose, and the timing ECO's trim is the only later change to them
+set clock_cells 0
+foreach port {core_clk ring_clk} {
+  foreach cell [clock_branches::network_cells $port] {
+    $cell setDoNotTouch 1
+    incr clock_cells
+  }
+}
+puts "cts.tcl: $clock_cells clock network cells kept from the repairs"
+
 # Rebuild the write data to the SRAMs along the macro rows, with its hold padding
 source [file join [file dirname [info script]] write_data_tree.tcl]
 

@@ -44,6 +44,7 @@ route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/clo
 closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/libraries.tcl flow/spare_mix.tcl flow/signoff_parasitics.tcl tools/router_commands.tcl)
 final_key := $(call content_key,$(closure_key),tools/write_def.tcl)
 picture_key := $(call content_key,$(final_key),scripts/layout_picture.tcl)
+clock_picture_key := $(call content_key,$(final_key),scripts/clock_picture.tcl)
 views_key := $(call content_key,$(final_key) $(EXTRACTION_GAP),flow/views.tcl flow/signoff_parasitics.tcl scripts/views_constraints.tcl constraints/pse_func.sdc constraints/pse_shift.sdc)
 
 # A stage reruns when its stamp holds another key, whatever the dates
@@ -57,7 +58,7 @@ FINAL_DEF := $(FLOW_DIR)/pse_final.def
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 SYNTH_NETLIST := $(FLOW_DIR)/synth/pse.v
 
-.PHONY: synth floorplan place cts route closure final picture picture-placed views timing-check early equiv check-floorplan check-floorplan-bad check-spares check-spares-bad flow-force
+.PHONY: synth floorplan place cts route closure final picture picture-clock picture-placed views timing-check early equiv check-floorplan check-floorplan-bad check-spares check-spares-bad flow-force
 flow-force: ;
 
 synth: $(FLOW_STAMPS)/synth
@@ -68,6 +69,7 @@ route: $(FLOW_STAMPS)/route
 closure: $(FLOW_STAMPS)/closure
 final: $(FLOW_STAMPS)/final
 picture: $(FLOW_STAMPS)/picture
+picture-clock: $(FLOW_STAMPS)/picture-clock
 views: $(FLOW_STAMPS)/views
 
 $(FLOW_STAMPS)/synth: $(call stale,synth,$(synth_key))
@@ -141,6 +143,15 @@ $(FLOW_STAMPS)/picture: $(call stale,picture,$(picture_key)) | $(FLOW_STAMPS)/fi
 	  KIT_DIR=$(KIT_DIR) $(call picture_script,scripts/layout_picture.tcl))
 	@echo "picture: $(FLOW_DIR)/pse.png"
 	@echo $(picture_key) > $@
+
+# Picture of the clock structure on the routed layout
+$(FLOW_STAMPS)/picture-clock: $(call stale,picture-clock,$(clock_picture_key)) | $(FLOW_STAMPS)/final
+	@echo "picture of the clock structure"
+	@$(call logged,$(FLOW_LOGS)/picture_clock.log,PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_PNG=$(FLOW_WORK)/pse_clock.png \
+	  KIT_DIR=$(KIT_DIR) $(call picture_script,scripts/clock_picture.tcl))
+	@grep '^clock_picture.tcl: [0-9]' $(FLOW_LOGS)/picture_clock.log
+	@echo "picture: $(FLOW_DIR)/pse_clock.png"
+	@echo $(clock_picture_key) > $@
 
 # Picture of the placed layout, before the clock tree and routing
 picture-placed: place

@@ -120,7 +120,8 @@ function of the metal fix unchanged (`runs/`, Release 1.3):
 - The timing ECO lends clock time: a buffer ahead of the clock pin of a late
   register whose hold and own paths allow it, for ends up to 0.12 ns over
   its margin and for the spare plan's registers up to 0.47 ns (`doc/plan.rst`,
-  Timing ECO).
+  Timing ECO). The 0.47 ns was chosen on the one metal fix at hand, so a fix
+  on other registers is untested against it.
 - The metal fix is built for its timing: bits 15 to 5 of `DROPPED` take the
   register's own `&dropped[15:5]`, `ID`'s bit 1 is changed ahead of its last
   gate, and the gates are mapped by the slack their paths leave
