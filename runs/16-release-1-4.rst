@@ -97,9 +97,70 @@ Flow runs
        0.049 ns; setup after the tree's repair -0.572 ns (b7: -0.416 ns)
      - carried to the final layout below
 
+Run c4 to the final layout
+--------------------------
+
+Run c4 (commit of this record) carried the structure through routing and
+the timing ECO. Sign-off was run with ``--only slack,electrical,clocks``
+on its final layout, and ``make check-clock`` read that run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup ns
+     - Hold ns
+     - Area um2
+   * - Tree stage after repair (flow estimates)
+     - -0.552 (b7: -0.310)
+     - 0.080
+     -
+   * - Routed repair
+     - -0.154 (b7: -0.043)
+     - 0.124
+     - 818,129
+   * - Timing ECO
+     - -0.154
+     - 0.100
+     - 818,186
+   * - Sign-off, slack only
+     - -0.177
+     - -0.049
+     -
+
+The timing ECO's trim swapped 73 balance cells in place, which took hold
+from 0.100 to 0.038 ns, so its guard refused the trim. The session then
+held the refused change, and the clock lending and timing repair rounds
+were skipped. Sign-off's setup miss is the state update's counter flags
+into the reporter's hits (``in_range[2]`` to ``hits[8]``), and the hold
+misses are the fill inputs (``fill_data`` to ``u_fill_writer.input_data``),
+whose budget counts from the clock's mean arrival. Electrical and clocks
+passed.
+
+The clock check on the final layout, at the slow corner in both modes:
+
+.. code-block:: text
+
+   core_clk: 4873 registers and 8 macros, insertion min 1.456 mean 1.790
+     (at most 1.879) max 2.004 ns, skew 0.548 ns (at most 0.150)
+   ring_clk: 268 registers, insertion min 0.981 mean 1.031 (at most 1.200)
+     max 1.103 ns, skew 0.121 ns (at most 0.150)
+   FAIL core_clk skew 0.548 ns, from u_config_regs.read_data[20] to
+     u_class_lookup.qualifier[133]
+
+Transition passed at every pin, corner and mode against 0.3 ns. Between the
+tree stage and sign-off the core mean fell from 1.944 to 1.790 ns and the
+skew rose from 0.203 to 0.548 ns: the routed trunk and ribs are faster than
+their estimates, the long arms most, as release 1.1 saw (design review T6).
+The area is 29,673 um2 over the goal of 788,513 um2. The clones (95), the
+balance cells (460 on the final layout) and the trunk explain about
+12,000 um2; the rest went to the repairs behind the tree, which fought the
+larger setup miss.
+
 Not run
 -------
 
 The ECO revision and both metal fixes were not built on the new structure,
-and no sign-off ran on it in this record's runs. Release 1.4 was not
-signed off.
+and no whole sign-off ran on it. Release 1.4 was not signed off, and the
+release checkout, the ``--release`` runs and ``make handoff`` were not run.
+The metal fix's tap on the read data's last gate still names pin B.

@@ -444,3 +444,39 @@ table give the failing paths, the cause and the fix.
      - 0
      - 779,020
      - Release 1.3
+   * - c1, designed clock structure, leaves aimed at the constraints' 0.3 ns
+     - tree stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4
+   * - c2, leaves aimed at 0.10 ns
+     - tree stage
+     - -0.724
+     -
+     - +0.040
+     -
+     -
+     -
+     - Release 1.4
+   * - c3, c2 with the clock network kept from the repairs
+     - tree stage
+     - -0.627
+     -
+     - +0.042
+     -
+     -
+     -
+     - Release 1.4
+   * - c4, c3 with leaves of buffers alone
+     - sign-off (slack only)
+     - -0.177
+     -
+     - -0.049
+     - 39
+     - 0
+     - 818,186
+     - Release 1.4

@@ -67,6 +67,17 @@ spares (ECO 785,000 plus the same), and 13.114 mW of release 1.0 plus
 
 ## Status
 
+The head of this repository is **not signed off**. It builds both clock
+trees as a designed structure (`doc/plan.rst`, Clock tree; the picture is
+`doc/clock.png`, from `make picture-clock`), and its first routed base,
+run c4 in `runs/16-release-1-4.rst`, misses: sign-off reads setup -0.177 ns
+and hold -0.049 ns, the clock check reads core skew 0.548 ns against
+0.15 ns (mean insertion 1.790 ns, ring skew 0.121 ns and mean 1.031 ns,
+both within their bounds), and the standard-cell area is 818,186 um2
+against 788,513 um2. The ECO revision and the metal fixes were not built
+on it, so `make signoff` at the head fails. Release 1.3, below, is built
+and signed off by its own commit, c57e00a.
+
 Release 1.3 is **signed off**. One `make signoff` in a clean checkout
 built the base, the ECO revision and both metal fixes, and all four printed
 SIGNOFF PASS with their goals, and every own check passed on every level
