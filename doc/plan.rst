@@ -535,13 +535,25 @@ Each clock has these levels, from the port:
      - ``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``,
        and ``sg13g2_buf_2`` or ``sg13g2_dlygate4sd3_1`` where needed
      - beside the branch root, below it
+   * - Leaf driver
+     - sized for its wire
+     - at the centre of the branch's leaves, the only load of the branch
+       root or its chain
    * - Leaves
-     - the tree builder's, at most 8 sinks a cluster within 80 um
-     - below each branch
+     - ``sg13g2_buf_4`` to ``_16``, sized for their wire, at most 8 sinks
+       each
+     - at the centre of their sinks, halved by count along the longer side
 
 A trunk buffer is the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` that
 drives its estimated load (1.2 times the half perimeter of the net at
-0.18 fF/um, plus the pins) within 30, 80 or any fF. A ``sg13g2_buf_16``
+0.18 fF/um, plus the pins) within 30, 80 or any fF, and a leaf buffer the
+smallest of the same three within 50, 100 or any fF. The leaves are built by
+the same halving as the trunk, not by the tree builder: its leaves on these
+branches took 49,000 to 60,000 um2 in the trials of ``runs/`` (Release 1.4),
+against 20,000 um2 for release 1.3's whole tree, because it balanced the
+levels within each branch with buffers of its own. A clock gate drives like
+the smallest buffer, so each branch root drives one leaf driver, or the
+first cell of its balance chain, and nothing else. A ``sg13g2_buf_16``
 drives 1,100 um of double-spaced Metal4 or Metal5 (about 0.2 pF) in about
 0.22 ns at the slow corner with an edge of 0.1 ns, so the spine needs one
 repeater for the ring and none for the core. The state update's gate
@@ -569,16 +581,26 @@ Balance
 ~~~~~~~
 
 Each branch is measured at the slow corner as the mean clock arrival at its
-registers and SRAM pins. The target of each clock is the mean of its latest
+registers and SRAM pins. First the leaves are evened within each branch: a
+leaf buffer whose registers arrive more than 12 ps off the branch's mean
+takes the size, ``sg13g2_buf_2``, ``_4`` or ``_8``, that brings them
+nearest to it. The target of each clock is then the mean of its latest
 branch, and every other branch gets a chain of cells right below its root,
 so that behind a clock gate the balance delay switches only while the gate
 is open. The chain is chosen from the cells' delays at their estimated
-loads, and up to six rounds change one cell a chain where a branch is more
-than 12 ps off. After detailed routing the timing ECO measures every branch
-again on sign-off's extraction, and where a branch lies more than 40 ps from
-its clock's mean it swaps one ``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1`` or
-``sg13g2_dlygate4sd2_1`` of its chain for another of the three, which share a
-footprint (steps of about 80 ps), in place.
+loads, and up to six rounds make one change a branch (a chain cell resized,
+added or taken out, or the leaf driver or a tap resized) where a branch is
+more than 12 ps off. The clock network is then kept from the repairs
+(dont_touch on its cells and nets).
+
+The placement estimates cannot foresee the routed trunk. On run c4 sign-off
+read the branches 0.159 ns earlier on average than the tree stage did, and
+the far ones up to 0.34 ns earlier (0.1 ns a millimetre of trunk), so the
+balance is finished on the routed design. The timing ECO measures every
+branch on sign-off's extraction, evens the leaves and brings each branch to
+its clock's mean insertion by the same changes, legalized beside their old
+places and routed again, in two rounds. Both rounds are kept whatever they
+do to the data paths, which the ECO's later rounds repair.
 
 Bounds
 ~~~~~~

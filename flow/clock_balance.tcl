@@ -71,7 +71,7 @@ proc insert_chain {root masters} {
   set cells {}
   foreach master $masters {
     set net [$output getNet]
-    set name "clock_balance_[incr ::clock_balance::count]"
+    while {[$block findInst [set name "clock_balance_[incr ::clock_balance::count]"]] ne "NULL"} {}
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
@@ -105,6 +105,16 @@ proc chain_of {root} {
   return $cells
 }
 
+# The buffer at the top of a branch's leaves, below its chain, if it has one
+proc top_of {root} {
+  set chain [chain_of $root]
+  set output [clock_branches::output_of [expr {[llength $chain] ? [lindex $chain end] : $root}]]
+  set loads [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} { return {} }
+  set cell [[lindex $loads 0] getInst]
+  return [expr {[string match clock_leaf_* [$cell getName]] ? $cell : {}}]
+}
+
 # Measure every branch of both clocks in one scene, as {root mean}
 proc branch_means {scene} {
   set times [clock_branches::arrivals $scene]
@@ -115,6 +125,51 @@ proc branch_means {scene} {
     }
   }
   return $rows
+}
+
+# Even out the leaves within each branch: a leaf buffer whose registers arrive off the branch's mean
+# by more than the tolerance takes the size that brings them nearest to it
+set leaf_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+proc even_leaves {scene} {
+  variable leaf_masters; variable tolerance
+  set times [clock_branches::arrivals $scene]
+  set changed 0
+  foreach port {core_clk ring_clk} {
+    foreach branch [clock_branches::branches $port] {
+      set leaves {}
+      set all {}
+      foreach iterm [lindex $branch 1] {
+        set name [clock_branches::pin_name $iterm]
+        if {![dict exists $times $name]} continue
+        set driver NULL
+        foreach other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ni $leaf_masters} continue
+        dict lappend leaves $driver [dict get $times $name]
+        lappend all [dict get $times $name]
+      }
+      if {[dict size $leaves] < 2} continue
+      set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+      dict for {leaf values} $leaves {
+        set error [expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {abs($error) < $tolerance} continue
+        set name [[$leaf getMaster] getName]
+        set load [load_of [clock_branches::output_of $leaf]]
+        set best ""
+        set best_error [expr {abs($error) - $tolerance}]
+        foreach master $leaf_masters {
+          set left [expr {abs($error - ([delay $master $load] - [delay $name $load]))}]
+          if {$left < $best_error} { set best $master; set best_error $left }
+        }
+        if {$best eq ""} continue
+        set kept [$leaf isDoNotTouch]
+        $leaf setDoNotTouch 0
+        $leaf swapMaster [[ord::get_db] findMaster $best]
+        $leaf setDoNotTouch $kept
+        incr changed
+      }
+    }
+  }
+  return $changed
 }
 
 # Take a balance cell out of its chain
@@ -153,11 +208,18 @@ proc adjust {scene targets {swap_only 0}} {
     set best {}
     set best_error [expr {abs($error) - $tolerance}]
     set driver [[$root getMaster] getName]
-    foreach cell $chain {
+    set top [top_of $root]
+    set tap [expr {[string match sg13g2_buf_* $driver] ? $root : {}}]
+    foreach cell [concat $tap $chain $top] {
       set name [[$cell getMaster] getName]
       set load [load_of [clock_branches::output_of $cell]]
+      set choices [expr {$swap_only ? $trim_masters : $masters}]
+      if {$cell eq $top || $cell eq $tap} {
+        if {$swap_only} continue
+        set choices {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+      }
       if {!$swap_only || $name in $trim_masters} {
-        foreach master [expr {$swap_only ? $trim_masters : $masters}] {
+        foreach master $choices {
           set change [expr {[delay $master $load] - [delay $name $load] + [slope $driver] * ([input_cap $master] - [input_cap $name])}]
           set left [expr {abs($error - $change)}]
           if {$left < $best_error} { set best [list swap $cell $master]; set best_error $left }
@@ -165,14 +227,14 @@ proc adjust {scene targets {swap_only 0}} {
       }
       set change [expr {-[delay $name $load] + [slope $driver] * ($load - [input_cap $name])}]
       set left [expr {abs($error - $change)}]
-      if {!$swap_only && $left < $best_error} { set best [list remove $cell]; set best_error $left }
+      if {!$swap_only && $cell ne $top && $cell ne $tap && $left < $best_error} { set best [list remove $cell]; set best_error $left }
       set driver $name
     }
     if {!$swap_only} {
-      set output [expr {[llength $chain] ? [clock_branches::output_of [lindex $chain end]] : [clock_branches::output_of $root]}]
-      set load [load_of $output]
+      set load [load_of [clock_branches::output_of $root]]
+      set root_master [[$root getMaster] getName]
       foreach master {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
-        set change [expr {[delay $master $load] - [slope $driver] * ($load - [input_cap $master])}]
+        set change [expr {[delay $master $load] - [slope $root_master] * ($load - [input_cap $master])}]
         set left [expr {abs($error - $change)}]
         if {$left < $best_error} { set best [list add $master]; set best_error $left }
       }
@@ -186,7 +248,7 @@ proc adjust {scene targets {swap_only 0}} {
         $cell setDoNotTouch $kept
       }
       remove { remove_cell [lindex $best 1] }
-      add { insert_below [lindex $chain end] $root [lindex $best 1] }
+      add { insert_chain $root [list [lindex $best 1]] }
       default continue
     }
     incr changed
@@ -194,15 +256,15 @@ proc adjust {scene targets {swap_only 0}} {
   return [list $changed $worst]
 }
 
-# Add a cell at the end of a chain, next to the tree it drives
-proc insert_below {last root master} {
-  if {$last eq ""} { return [insert_chain $root [list $master]] }
-  return [insert_chain $last [list $master]]
-}
-
 # Bring each branch to its clock's target: chains from the nominal delays first, then rounds that
 # change one cell of a chain by the measured error, each legalized
 proc balance {scene rounds} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set changed [even_leaves $scene]
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock_balance.tcl: leaves evened within their branches, round $round, $changed leaf buffers resized"
+  }
   set rows [branch_means $scene]
   set targets [targets $rows]
   dict for {port target} $targets {
@@ -227,10 +289,15 @@ proc balance {scene rounds} {
   return $targets
 }
 
-# Trim on the routed design: bring the branches that lie over half a step of the trim cells from their
-# clock's mean insertion nearer to it, by swapping their chain's cells in place within one footprint
+# Trim on the routed design: bring every branch to its clock's mean insertion, which keeps the mean
+# where it is. The leaves are evened within their branches first, and the chains then change one cell
+# each. New and resized cells are legalized beside their old places by the caller.
 proc trim {scene threshold} {
   variable tolerance
+  clock_branches::keep_network 0
+  set saved $tolerance
+  set tolerance $threshold
+  set evened [even_leaves $scene]
   set times [clock_branches::arrivals $scene]
   set targets {}
   foreach port {core_clk ring_clk} {
@@ -244,11 +311,10 @@ proc trim {scene threshold} {
     dict set targets $port [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "clock_balance.tcl: %s trim target %.3f ns, the clock's mean insertion" $port [dict get $targets $port]]
   }
-  set saved $tolerance
-  set tolerance $threshold
-  lassign [adjust $scene $targets 1] changed worst
+  lassign [adjust $scene $targets] changed worst
   set tolerance $saved
-  puts [format "clock_balance.tcl: trim, largest branch error %.3f ns, %d chains changed in place" $worst $changed]
-  return $changed
+  clock_branches::keep_network 1
+  puts [format "clock_balance.tcl: trim, %d leaf buffers resized, largest branch error %.3f ns, %d chains changed" $evened $worst $changed]
+  return [expr {$evened + $changed}]
 }
 }

@@ -147,4 +147,19 @@ proc network_cells {port} {
   }
   return $cells
 }
+
+# Keep the clock network's cells and nets from the repairs, or free them for a change of its own
+proc keep_network {flag} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach port {core_clk ring_clk} {
+    [[$block findBTerm $port] getNet] setDoNotTouch $flag
+    foreach cell [network_cells $port] {
+      $cell setDoNotTouch $flag
+      [[output_of $cell] getNet] setDoNotTouch $flag
+      incr count
+    }
+  }
+  return $count
+}
 }

@@ -13,11 +13,10 @@ set clone_span 600.0
 set free_span 500.0
 set repeater_length 1100.0
 set halo 20.0
-set leaf_diameter 80.0
-set leaf_slew 0.10
 set smallest_group 4
 set wire_cap_per_um 0.00018
 set trunk_sizes {{sg13g2_buf_4 0.030} {sg13g2_buf_8 0.080} {sg13g2_buf_16 1.0}}
+set leaf_sizes {{sg13g2_buf_4 0.050} {sg13g2_buf_8 0.100} {sg13g2_buf_16 1.0}}
 set tap_master sg13g2_buf_4
 
 # The state update's registers, as flow/recurrence_margin.tcl names them. Their gate is never split,
@@ -206,21 +205,26 @@ proc new_net {name} {
 
 # Smallest trunk buffer for a star of wires to its loads
 set pin_caps {sg13g2_buf_16 0.016 sg13g2_buf_8 0.008 sg13g2_buf_4 0.0035 sg13g2_slgcp_1 0.003}
-proc trunk_size {x y points} {
-  variable wire_cap_per_um; variable trunk_sizes; variable pin_caps
+proc trunk_size {x y points {kind trunk}} {
+  variable wire_cap_per_um; variable pin_caps
+  set sizes [set ::clock_tree::${kind}_sizes]
   set xs [concat $x [lmap point $points {lindex $point 0}]]
   set ys [concat $y [lmap point $points {lindex $point 1}]]
   set wire [expr {1.2 * ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
   set load [expr {$wire * $wire_cap_per_um}]
   foreach point $points {
     set master [[[lindex $point 2] getInst] getMaster]
-    set load [expr {$load + ([dict exists $pin_caps [$master getName]] ? [dict get $pin_caps [$master getName]] : 0.004)}]
+    if {[dict exists $pin_caps [$master getName]]} {
+      set load [expr {$load + [dict get $pin_caps [$master getName]]}]
+    } else {
+      set load [expr {$load + ([$master isSequential] ? 0.002 : 0.004)}]
+    }
   }
-  foreach size $trunk_sizes {
+  foreach size $sizes {
     lassign $size master limit
     if {$load <= $limit} { return $master }
   }
-  return [lindex $trunk_sizes end 0]
+  return [lindex $sizes end 0]
 }
 
 # Sinks of a clock net, each as {x y iterm}
@@ -497,7 +501,7 @@ proc top_levels {count limit} {
   while {$count > $limit * pow($fanout, $levels - 1)} { incr levels }
   return $levels
 }
-proc distribute {roots levels name fanout limit} {
+proc distribute {roots levels name fanout limit {kind trunk}} {
   variable trunk_nets
   if {$levels <= 1} { return $roots }
   set groups [expr {int(ceil(double([llength $roots]) / pow($fanout, $levels - 1)))}]
@@ -506,13 +510,13 @@ proc distribute {roots levels name fanout limit} {
   set index 0
   foreach group [split_by_count $roots $groups] {
     incr index
-    set below [distribute $group [expr {$levels - 1}] "${name}_$index" $fanout $fanout]
+    set below [distribute $group [expr {$levels - 1}] "${name}_$index" $fanout $fanout $kind]
     lassign [centre $below] x y
-    set cell [new_cell [trunk_size $x $y $below] "${name}_$index" $x $y]
+    set cell [new_cell [trunk_size $x $y $below $kind] "${name}_$index" $x $y]
     set net [new_net "${name}_$index"]
     [$cell findITerm X] connect $net
     foreach point $below { [lindex $point 2] connect $net }
-    lappend trunk_nets $net
+    if {$kind eq "trunk"} { lappend trunk_nets $net }
     lappend inputs [list {*}[pin_point [$cell findITerm A]] [$cell findITerm A]]
   }
   return $inputs
@@ -525,15 +529,27 @@ build_clock ring_clk
 create_ndr -name clock_trunk -spacing {Metal3:Metal5 *2}
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 
-# Build the leaves below each branch, and nothing else. The leaves use buffers alone: the flow clones
-# every clock inverter next to each of its loads after this step, which gave each register an inverter
-# of its own and spread a branch by up to 0.4 ns.
-set ::clock_tree_branch_nets [lmap net $branch_nets { $net getName }]
-puts "clock_tree.tcl: [llength $trunk_nets] trunk nets, [llength $branch_nets] branches for the leaves"
+# Leaves below each branch: its registers halved by count along the longer side until each group
+# fits one buffer, a level of buffers at the centre of each group, sized for its load. The tree
+# builder's own leaves took 49,000 to 60,000 um2 on these branches, against 20,000 for release 1.3's
+# whole tree, since it balanced the levels within each branch with buffers of its own.
+# A single buffer at the top of each branch's leaves takes the load off the branch's root, since a
+# clock gate drives like the smallest buffer.
+set leaf_count 0
+foreach net $branch_nets {
+  set points [net_points $net]
+  if {![llength $points]} continue
+  foreach point $points { [lindex $point 2] disconnect }
+  set name "clock_leaf_[incr leaf_count]"
+  set loads [distribute $points [top_levels [llength $points] $fanout] $name $fanout $fanout leaf]
+  lassign [centre $loads] x y
+  set driver [new_cell [trunk_size $x $y $loads leaf] $name $x $y]
+  set below [new_net $name]
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $below
+  foreach point $loads { [lindex $point 2] connect $below }
+}
+puts "clock_tree.tcl: [llength $trunk_nets] trunk nets, leaves below [llength $branch_nets] branches"
 }
 
-if {[info exists ::env(DONT_USE_CELLS)]} { set_dont_use $::env(DONT_USE_CELLS) }
-clock_tree_synthesis -sink_clustering_size $::clock_tree::fanout -sink_clustering_max_diameter $::clock_tree::leaf_diameter \
-  -max_slew $::clock_tree::leaf_slew -max_skew 0.05 -no_tree_balance -no_gate_clones -no_inverters -apply_ndr none \
-  -clk_nets [get_nets $::clock_tree_branch_nets]
 set ::env(CTS_ARGS) "-keep_tree -apply_ndr none"

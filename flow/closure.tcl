@@ -288,6 +288,7 @@ proc lend_clock_time {} {
     set end [get_property $path endpoint]
     if {[catch {get_cells -of_objects $end} register] || ![llength $register]} continue
     if {![get_property $register is_sequential]} continue
+    if {[[[sta::sta_to_db_inst $register] getMaster] findMTerm GCLK] ne "NULL"} continue
     set target [expr {[spare_register_class [get_full_name $register]] ? $::fix_lend_target : $::lend_target}]
     if {[get_property $path slack] >= $target} continue
     set miss [expr {$target - [get_property $path slack]}]
@@ -338,8 +339,10 @@ proc lend_clock_time {} {
 }
 
 # Trim the clock branches on the routed wires before any other change: measure each branch on
-# sign-off's extraction and swap the balance cells of those over half a trim step from their clock's
-# mean, in place
+# sign-off's extraction, even out its leaves and change one cell of its chain toward its clock's mean,
+# in two rounds. The balance on the placement estimates cannot foresee the routed trunk, whose long
+# arms read up to 0.3 ns faster, so each round is kept whatever it does to the data paths, which the
+# later rounds repair.
 source [file join [file dirname [info script]] clock_balance.tcl]
 set offsets [open [file join $reports clock_offsets.txt] w]
 puts $offsets "# Register clock pins that the timing ECO delays on purpose, with the delay at the slow corner in ns"
@@ -347,17 +350,28 @@ close $offsets
 if {[llength $worse]} {
   puts "closure.tcl: clock trim skipped, since the session holds the refused limit repair"
 } else {
-  note_design
-  remove_fillers
-  global_route -start_incremental
-  if {[clock_balance::trim slow 0.04]} {
-    set trimmed [route_changes "trim"]
+  foreach round {1 2} {
+    note_design
+    remove_fillers
+    global_route -start_incremental
     set_mode func
-    set worse [keep_round limits $trimmed "the clock trim" " with the clock branches trimmed"]
-  } else {
-    global_route -end_incremental
-    puts "closure.tcl: no clock branch needs a trim"
+    if {[catch {clock_balance::trim slow 0.02} changes]} {
+      puts $::errorInfo
+      error "closure.tcl: the clock trim stopped: $changes"
+    }
+    if {$changes} {
+      set limits [route_changes "trim_$round"]
+      set_mode func
+      puts "closure.tcl: kept clock trim round $round"
+    } else {
+      global_route -end_incremental
+      puts "closure.tcl: no clock branch needs a trim in round $round"
+      break
+    }
   }
+  write_db $::env(CLOSURE_OUTPUT)
+  set_mode func
+  clock_branches::report "trimmed" slow
 }
 
 if {[llength $worse]} {
@@ -366,7 +380,9 @@ if {[llength $worse]} {
   note_design
   remove_fillers
   global_route -start_incremental
+  clock_branches::keep_network 0
   set lent [lend_clock_time]
+  clock_branches::keep_network 1
   if {[llength $lent]} {
     set skewed [route_changes "skew"]
     set_mode func

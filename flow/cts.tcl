@@ -18,19 +18,14 @@ clock_balance::balance slow 6
 clock_branches::report "balanced" slow
 clock_branches::report "balanced" fast
 
-# Keep the repairs off the clock network: its trunk, balance cells and the builder's leaves are
-# placed and sized on purpose, and the timing ECO's trim is the only later change to them
-set clock_cells 0
-foreach port {core_clk ring_clk} {
-  foreach cell [clock_branches::network_cells $port] {
-    $cell setDoNotTouch 1
-    incr clock_cells
-  }
-}
+# Keep the repairs off the clock network: its trunk, balance cells and leaves are placed and sized on
+# purpose, and the timing ECO's trim is the only later change to them
+set clock_cells [clock_branches::keep_network 1]
 puts "cts.tcl: $clock_cells clock network cells kept from the repairs"
 
 # Rebuild the write data to the SRAMs along the macro rows, with its hold padding
 source [file join [file dirname [info script]] write_data_tree.tcl]
+clock_branches::report "after the write data trees" slow
 
 # Hold the spare cells where placement left them. The timing repair legalizes the cells around the
 # registers that it moves, and with the spares free it carried one cluster 174 um across a macro row.
@@ -50,6 +45,7 @@ puts "cts.tcl: before repair, setup [format %.3f [worst_slack -max]] ns, hold [f
 set_max_capacitance 0.255 [current_design]
 set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
 repair_design
+clock_branches::report "after the design repair" slow
 
 # Repair setup, then hold at both corners. Nearly all ends that miss their target here are the state
 # update's, so the setup repair may take more rounds and pay more area for time than by default: at
@@ -60,6 +56,7 @@ set_repair_effort $::env(TREE_REPAIR_EFFORT) $::env(TREE_AREA_PER_PERIOD)
 repair_timing_helper -setup
 repair_timing_helper -hold
 puts "cts.tcl: functional repair, setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+clock_branches::report "after the functional repair" slow
 
 # Add the shift mode at both corners and repair its hold too. Functional mode holds the scan inputs
 # at 0, so the paths from scan_in to the first flop of each chain are timed only here.
@@ -76,6 +73,7 @@ puts "cts.tcl: both modes after shift repair, setup [format %.3f [worst_slack -m
 
 # Give back area where paths have slack to spare
 source [file join [file dirname [info script]] recovery.tcl]
+clock_branches::report "after the recovery" slow
 
 # Check setup with both modes loaded, and mend it where the hold cells and the smaller cells took some
 if {[worst_slack -max] < 0} {
@@ -99,7 +97,10 @@ foreach bterm [$block getBTerms] {
   lassign [[[lindex $readers 0] getInst] getLocation] x y
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
   set_dont_touch [get_cells [$diode getName]]
   incr diodes
 }
@@ -109,6 +110,8 @@ puts "cts.tcl: $diodes input diodes placed beside their port buffers"
 # Legalize the new cells, and leave the functional constraints for the later stages
 set_mode func
 detailed_placement
+estimate_parasitics -placement
+clock_branches::report "after legalization" slow
 check_placement -verbose
 estimate_parasitics -placement
 puts "cts.tcl: after repair, setup [format %.3f [worst_slack -max]] ns, total [format %.3f [total_negative_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"

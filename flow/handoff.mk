@@ -41,7 +41,7 @@ report_lines = found=$$(grep -c "^$(1): " $(2)); \
   test $$found -ge $(3) || { echo "reports: FAIL, $(2) holds $$found result lines of $(1), fewer than $(3)"; exit 1; }; \
   grep -h "^$(1): " $(2) | sed -e 's/^$(1): /  /' >> $(4)
 
-# Reports of one revision: $(call revision_reports,REVISION,RUN,SDC PREFIX)
+# Reports of one revision: $(call revision_reports,REVISION,RUN,SDC PREFIX,FINAL DATABASE)
 define revision_reports
 	@echo "reports: $(1) revision from the sign-off run in $(2)"
 	@test -d $(2) || { echo "reports: FAIL, no sign-off run in $(2)"; exit 1; }
@@ -70,6 +70,9 @@ define revision_reports
 	  $(call report_session,clock_report.tcl,$$log,$(2),func,$$corner,$(3)func.sdc); \
 	  $(call report_lines,clock_report.tcl,$$log,1,$(REPORTS_DIR)/$(1)/clocks.txt); \
 	done
+	@echo "reports: clock network power of $(1)"
+	@$(call logged,$(REPORTS_DIR)/$(1)/logs/clock_power.log,REPORT_DB=$(4) REPORT_RUN=$(2) $(call layout_script,scripts/clock_power.tcl))
+	@grep -h "^clock_power.tcl: " $(REPORTS_DIR)/$(1)/logs/clock_power.log | sed -e 's/^clock_power.tcl: /  $(1): /' >> $(REPORTS_DIR)/$(1)/clocks.txt
 endef
 
 reports: reports-base reports-eco reports-metal-fix reports-eco-metal-fix
@@ -77,17 +80,17 @@ reports: reports-base reports-eco reports-metal-fix reports-eco-metal-fix
 
 # The metal-fix revisions keep their revision's pins and clock tree, and their reports are made alike
 reports-metal-fix: $(report_srams)
-	$(call revision_reports,metal_fix,$(SIGNOFF_RUN_METAL_FIX),constraints/pse_)
+	$(call revision_reports,metal_fix,$(SIGNOFF_RUN_METAL_FIX),constraints/pse_,$(METAL_FIX_RESULTS)/6_final.odb)
 
 reports-eco-metal-fix: $(report_srams)
-	$(call revision_reports,eco_metal_fix,$(SIGNOFF_RUN_ECO_METAL_FIX),eco/pse_eco_)
+	$(call revision_reports,eco_metal_fix,$(SIGNOFF_RUN_ECO_METAL_FIX),eco/pse_eco_,$(ECO_METAL_FIX_RESULTS)/6_final.odb)
 
 reports-base: $(report_srams)
-	$(call revision_reports,base,$(SIGNOFF_RUN_BASE),constraints/pse_)
+	$(call revision_reports,base,$(SIGNOFF_RUN_BASE),constraints/pse_,$(FLOW_RESULTS)/6_final.odb)
 
 # The ECO revision adds the wires of its moved report pins
 reports-eco: $(report_srams)
-	$(call revision_reports,eco,$(SIGNOFF_RUN_ECO),eco/pse_eco_)
+	$(call revision_reports,eco,$(SIGNOFF_RUN_ECO),eco/pse_eco_,$(ECO_RESULTS)/6_final.odb)
 	@for corner in $(port_corners); do \
 	  log=$(REPORTS_DIR)/eco/logs/port_wires_$$corner.log; \
 	  echo "reports: report pin wires of eco at $$corner"; \
