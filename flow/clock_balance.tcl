@@ -12,13 +12,26 @@ set trim_masters {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set nominal {sg13g2_buf_2 0.170 sg13g2_buf_4 0.190 sg13g2_dlygate4sd1_1 0.280 sg13g2_dlygate4sd2_1 0.360 sg13g2_dlygate4sd3_1 0.650}
 set tolerance 0.012
+set routed 0
 
-# Slow corner's delay of each cell as a line in its load, {intercept ns, slope ns/pF, input pF}, fitted
-# to the library's tables at an input slew of 0.15 ns between 5 and 50 fF
+# Slow corner's delay and output slew of each cell as lines in its load, {delay intercept ns, delay
+# slope ns/pF, input pF, slew intercept ns, slew slope ns/pF}, fitted to the library's tables at an
+# input slew of 0.15 ns between 5 and 50 fF
 set models {
-  sg13g2_buf_2 {0.149 2.40 0.0025} sg13g2_buf_4 {0.180 1.29 0.0035} sg13g2_buf_8 {0.150 0.62 0.0080}
-  sg13g2_buf_16 {0.150 0.31 0.0159} sg13g2_dlygate4sd1_1 {0.240 4.47 0.0014} sg13g2_dlygate4sd2_1 {0.320 4.50 0.0014}
-  sg13g2_dlygate4sd3_1 {0.610 4.90 0.0014} sg13g2_slgcp_1 {0.165 4.40 0.0030}
+  sg13g2_buf_2 {0.149 2.40 0.0025 0.027 2.89} sg13g2_buf_4 {0.180 1.29 0.0035 0.034 1.42}
+  sg13g2_buf_8 {0.150 0.62 0.0080 0.027 0.73} sg13g2_buf_16 {0.150 0.31 0.0159 0.028 0.36}
+  sg13g2_dlygate4sd1_1 {0.240 4.47 0.0014 0.020 6.10} sg13g2_dlygate4sd2_1 {0.320 4.50 0.0014 0.024 6.04}
+  sg13g2_dlygate4sd3_1 {0.610 4.90 0.0014 0.040 5.96} sg13g2_slgcp_1 {0.165 4.40 0.0030 0.026 6.02}
+}
+
+# Slew that a change may leave at the slow corner, so that the clock pins keep sign-off's 150 ps at
+# the typical corner
+set slew_limit 0.18
+proc slew_ok {master load} {
+  variable models; variable slew_limit
+  if {![dict exists $models $master]} { return 0 }
+  lassign [dict get $models $master] - - - intercept slope
+  return [expr {$intercept + $slope * $load <= $slew_limit}]
 }
 proc delay {master load} {
   variable models
@@ -75,7 +88,7 @@ proc insert_chain {root masters} {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    set below [odb::dbNet_create $block $name]
+    set below [odb::dbNet_create $block "${name}_out"]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       $iterm disconnect
@@ -157,6 +170,7 @@ proc even_leaves {scene} {
         set best ""
         set best_error [expr {abs($error) - $tolerance}]
         foreach master $leaf_masters {
+          if {![slew_ok $master $load]} continue
           set left [expr {abs($error - ([delay $master $load] - [delay $name $load]))}]
           if {$left < $best_error} { set best $master; set best_error $left }
         }
@@ -165,6 +179,7 @@ proc even_leaves {scene} {
         $leaf setDoNotTouch 0
         $leaf swapMaster [[ord::get_db] findMaster $best]
         $leaf setDoNotTouch $kept
+        if {$::clock_balance::routed} { place_free $leaf }
         incr changed
       }
     }
@@ -220,6 +235,7 @@ proc adjust {scene targets {swap_only 0}} {
       }
       if {!$swap_only || $name in $trim_masters} {
         foreach master $choices {
+          if {![slew_ok $master $load]} continue
           set change [expr {[delay $master $load] - [delay $name $load] + [slope $driver] * ([input_cap $master] - [input_cap $name])}]
           set left [expr {abs($error - $change)}]
           if {$left < $best_error} { set best [list swap $cell $master]; set best_error $left }
@@ -246,9 +262,14 @@ proc adjust {scene targets {swap_only 0}} {
         $cell setDoNotTouch 0
         $cell swapMaster [[ord::get_db] findMaster [lindex $best 2]]
         $cell setDoNotTouch $kept
+        if {$::clock_balance::routed} { place_free $cell }
       }
       remove { remove_cell [lindex $best 1] }
-      add { insert_chain $root [list [lindex $best 1]] }
+      add {
+        foreach cell [insert_chain $root [list [lindex $best 1]]] {
+          if {$::clock_balance::routed} { place_free $cell }
+        }
+      }
       default continue
     }
     incr changed
@@ -289,32 +310,4 @@ proc balance {scene rounds} {
   return $targets
 }
 
-# Trim on the routed design: bring every branch to its clock's mean insertion, which keeps the mean
-# where it is. The leaves are evened within their branches first, and the chains then change one cell
-# each. New and resized cells are legalized beside their old places by the caller.
-proc trim {scene threshold} {
-  variable tolerance
-  clock_branches::keep_network 0
-  set saved $tolerance
-  set tolerance $threshold
-  set evened [even_leaves $scene]
-  set times [clock_branches::arrivals $scene]
-  set targets {}
-  foreach port {core_clk ring_clk} {
-    set values {}
-    foreach branch [clock_branches::branches $port] {
-      foreach iterm [lindex $branch 1] {
-        set name [clock_branches::pin_name $iterm]
-        if {[dict exists $times $name]} { lappend values [dict get $times $name] }
-      }
-    }
-    dict set targets $port [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "clock_balance.tcl: %s trim target %.3f ns, the clock's mean insertion" $port [dict get $targets $port]]
-  }
-  lassign [adjust $scene $targets] changed worst
-  set tolerance $saved
-  clock_branches::keep_network 1
-  puts [format "clock_balance.tcl: trim, %d leaf buffers resized, largest branch error %.3f ns, %d chains changed" $evened $worst $changed]
-  return [expr {$evened + $changed}]
-}
 }

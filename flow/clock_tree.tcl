@@ -9,14 +9,15 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Sizes of the structure, derived in doc/plan.rst (Clock tree)
 set fanout 8
-set clone_span 600.0
+set clone_span 900.0
 set free_span 500.0
+set leaf_span 300.0
 set repeater_length 1100.0
 set halo 20.0
 set smallest_group 4
 set wire_cap_per_um 0.00018
-set trunk_sizes {{sg13g2_buf_4 0.030} {sg13g2_buf_8 0.080} {sg13g2_buf_16 1.0}}
-set leaf_sizes {{sg13g2_buf_4 0.050} {sg13g2_buf_8 0.100} {sg13g2_buf_16 1.0}}
+set trunk_sizes {{sg13g2_buf_4 0.050} {sg13g2_buf_8 0.130} {sg13g2_buf_16 1.0}}
+set leaf_sizes {{sg13g2_buf_2 0.025} {sg13g2_buf_4 0.060} {sg13g2_buf_8 0.130} {sg13g2_buf_16 1.0}}
 set tap_master sg13g2_buf_4
 
 # The state update's registers, as flow/recurrence_margin.tcl names them. Their gate is never split,
@@ -200,7 +201,7 @@ proc new_cell {master name x y} {
 }
 proc new_net {name} {
   variable block
-  return [odb::dbNet_create $block $name]
+  return [odb::dbNet_create $block "${name}_out"]
 }
 
 # Smallest trunk buffer for a star of wires to its loads
@@ -278,7 +279,8 @@ proc build_clock {port} {
   foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
     set points [net_points $output]
-    set whole [string match $recurrence_pattern [[[lindex $points 0 2] getInst] getName]]
+    set recurrent [string match $recurrence_pattern [[[lindex $points 0 2] getInst] getName]]
+    set whole [expr {$recurrent || [llength $points] <= $fanout * $fanout}]
     if {$whole} {
       set groups [list $points]
     } else {
@@ -296,7 +298,7 @@ proc build_clock {port} {
           if {$name eq "GCLK" || [$iterm getNet] eq "NULL" || [$iterm isSpecial]} continue
           [$cell findITerm $name] connect [$iterm getNet]
         }
-        set net [new_net "[$gate getName]_clone_${index}_gclk"]
+        set net [new_net "[$gate getName]_clone_${index}"]
         [$cell findITerm GCLK] connect $net
         foreach point $group {
           [lindex $point 2] disconnect
@@ -309,7 +311,7 @@ proc build_clock {port} {
       $cell setPlacementStatus PLACED
       lappend branch_nets $net
       set point [list $x $y [$cell findITerm CLK]]
-      if {$whole} { lappend recurrence $point } else { lappend roots $point }
+      if {$recurrent} { lappend recurrence $point } else { lappend roots $point }
       incr index
     }
   }
@@ -533,16 +535,33 @@ foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 # fits one buffer, a level of buffers at the centre of each group, sized for its load. The tree
 # builder's own leaves took 49,000 to 60,000 um2 on these branches, against 20,000 for release 1.3's
 # whole tree, since it balanced the levels within each branch with buffers of its own.
-# A single buffer at the top of each branch's leaves takes the load off the branch's root, since a
-# clock gate drives like the smallest buffer.
+# A single buffer at the top of each branch's leaves, beside the branch's root, takes the load off
+# the root, since a clock gate drives like the smallest buffer.
 set leaf_count 0
 foreach net $branch_nets {
   set points [net_points $net]
   if {![llength $points]} continue
   foreach point $points { [lindex $point 2] disconnect }
   set name "clock_leaf_[incr leaf_count]"
-  set loads [distribute $points [top_levels [llength $points] $fanout] $name $fanout $fanout leaf]
-  lassign [centre $loads] x y
+
+  # Leaf clusters first: groups of at most 300 um, each split by count to fit one buffer, so that no
+  # leaf wire runs across the channel where a gate's registers lie far apart
+  set leaves {}
+  set cluster 0
+  foreach group [split_by_span $points $leaf_span] {
+    foreach part [split_by_count $group [expr {int(ceil([llength $group] / double($fanout)))}]] {
+      lassign [centre $part] x y
+      set cell [new_cell [trunk_size $x $y $part leaf] "${name}_leaf_[incr cluster]" $x $y]
+      set leaf_net [new_net "${name}_leaf_$cluster"]
+      [$cell findITerm X] connect $leaf_net
+      foreach point $part { [lindex $point 2] connect $leaf_net }
+      lappend leaves [list {*}[pin_point [$cell findITerm A]] [$cell findITerm A]]
+    }
+  }
+  set loads [distribute $leaves [top_levels [llength $leaves] $fanout] $name $fanout $fanout leaf]
+  set root NULL
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set root $iterm } }
+  lassign [pin_point $root] x y
   set driver [new_cell [trunk_size $x $y $loads leaf] $name $x $y]
   set below [new_net $name]
   [$driver findITerm A] connect $net

@@ -340,17 +340,17 @@ proc lend_clock_time {} {
 
 # Trim the clock branches on the routed wires before any other change: measure each branch on
 # sign-off's extraction, even out its leaves and change one cell of its chain toward its clock's mean,
-# in two rounds. The balance on the placement estimates cannot foresee the routed trunk, whose long
+# in three rounds. The balance on the placement estimates cannot foresee the routed trunk, whose long
 # arms read up to 0.3 ns faster, so each round is kept whatever it does to the data paths, which the
 # later rounds repair.
-source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
 set offsets [open [file join $reports clock_offsets.txt] w]
 puts $offsets "# Register clock pins that the timing ECO delays on purpose, with the delay at the slow corner in ns"
 close $offsets
 if {[llength $worse]} {
   puts "closure.tcl: clock trim skipped, since the session holds the refused limit repair"
 } else {
-  foreach round {1 2} {
+  foreach round {1 2 3} {
     note_design
     remove_fillers
     global_route -start_incremental
@@ -361,10 +361,12 @@ if {[llength $worse]} {
     }
     if {$changes} {
       set limits [route_changes "trim_$round"]
+      clock_branches::keep_network 1
       set_mode func
       puts "closure.tcl: kept clock trim round $round"
     } else {
       global_route -end_incremental
+      clock_branches::keep_network 1
       puts "closure.tcl: no clock branch needs a trim in round $round"
       break
     }

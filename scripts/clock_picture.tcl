@@ -33,7 +33,7 @@ if {![info exists ::picture_layout]} {
 
   # Sort the clock cells by their role. The highlight groups of the viewer give the colours: yellow
   # for the trunk and its taps, green for the clock gates, magenta for their clones, cyan for the
-  # balance cells and red for the tree builder's leaf buffers and inverters.
+  # balance cells and red for the leaf buffers.
   set block [ord::get_db_block]
   set colours {trunk {1 yellow} gate {0 green} clone {3 magenta} balance {2 cyan} leaf {4 red}}
   set counts {trunk 0 gate 0 clone 0 balance 0 leaf 0 macro 0}
@@ -45,12 +45,12 @@ if {![info exists ::picture_layout]} {
       continue
     } elseif {[string match clock_balance_* $name]} {
       set role balance
+    } elseif {[string match clock_leaf_* $name]} {
+      set role leaf
     } elseif {[string match clock_* $name]} {
       set role trunk
     } elseif {$master eq "sg13g2_slgcp_1"} {
       set role [expr {[regexp {_clone_[0-9]+$} $name] ? "clone" : "gate"}]
-    } elseif {[string match clkbuf_* $name] && [regexp {^sg13g2_(buf|inv)_} $master]} {
-      set role leaf
     } else {
       continue
     }
