@@ -79,15 +79,15 @@ patch = "tests/faults/write_during_pass.patch"
 build = "make metal-fix-sources"
 fails = "bench"
 
-# Targets of release 1.2: standard-cell area and power of release 1.1's bars plus the spare cells'
-# own, and setup margin
+# Targets of release 1.4: release 1.2's standard-cell area and setup margin, and release 1.3's
+# workload power
 [[goal]]
 figure = "cell_area_um2"
 max = 788513  # 780,000 + 8,513 um2 of spare cells and their ties
 
 [[goal]]
 figure = "power_mw"
-max = 13.247  # 13.114 mW of release 1.0 + 0.133 mW of the 23 spare flops on the workload (run r4a)
+max = 12.816  # release 1.3's workload power of the base metal fix (run b7), which the designed clock structure must not exceed
 
 [[goal]]
 figure = "setup_slack_ns"
