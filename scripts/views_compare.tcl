@@ -181,6 +181,16 @@ foreach clock [dict keys $periods] {
   }
 }
 
+# Report the change against release 1.3's latencies, which a top built for that release still uses.
+# Release 1.3 gave the same figures in both modes and in every revision, to 1 ps.
+set release_1_3 {slow {core_clk 1.7753 ring_clk 1.4659} fast {core_clk 0.7625 ring_clk 0.6227}}
+foreach clock [dict keys $periods] {
+  set now [expr {([lindex [dict get $latency $clock] 0] / [dict get $derates -early])}]
+  set then [dict get $release_1_3 $corner $clock]
+  puts [format "views_compare.tcl: %s %s latency %.4f ns against release 1.3's %.4f ns, a change of %+.4f ns" \
+    $label $clock $now $then [expr {$now - $then}]]
+}
+
 # Read the block's view and the cells that drive the top's inputs
 read_liberty $kit/lib/$cells
 read_liberty $view
