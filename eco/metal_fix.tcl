@@ -1,6 +1,8 @@
 # Metal fix on spare cells
 
 source [file join [file dirname [info script]] metal_fix_wires.tcl]
+source [file join [file dirname [info script]] .. flow libraries.tcl]
+read_corner_libraries $::env(KIT_DIR) $::env(FIX_SRAM_VIEWS)
 read_db $::env(FIX_INPUT)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -20,10 +22,12 @@ foreach bit {0 1} {
   dict set taps "read_data_next\[$bit\]" [list "u_config_regs.read_data\[$bit\]" D]
 }
 
-# A tap of three words names an input pin of the cell that drives the register's pin, so that the
-# delta logic can change a path ahead of its last gate, on the input with slack to spare
-dict set taps "read_last_b\[1\]" [list "u_config_regs.read_data\[1\]" D B]
-dict set taps "read_last_b_next\[1\]" [list "u_config_regs.read_data\[1\]" D B]
+# A tap of three words takes an input pin of the cell that drives the register's pin, so that the
+# delta logic can change a path ahead of its last gate. The pin is chosen by slack: of the inputs
+# that force the cell's output high when low, the one with the most setup slack at the slow corner.
+# The repairs may have changed that cell, so no pin is named.
+dict set taps "read_last_b\[1\]" [list "u_config_regs.read_data\[1\]" D slack]
+dict set taps "read_last_b_next\[1\]" [list "u_config_regs.read_data\[1\]" D slack]
 
 # Spare kinds a gate of the delta logic may take, each with the spare's pin for every pin of the
 # gate and the inputs to tie high. Inputs left out stay tied low, so a NAND2 serves as an inverter
@@ -152,11 +156,55 @@ proc tap_iterm {port} {
       if {[$other isOutputSignal]} { set driver [$other getInst] }
     }
   }
-  if {$driver eq "NULL" || [set input [$driver findITerm $driver_pin]] eq "NULL"} {
-    error "metal_fix.tcl: the cell that drives $register/$pin has no pin $driver_pin"
+  if {$driver eq "NULL"} {
+    error "metal_fix.tcl: no cell drives $register/$pin"
   }
-  return $input
+  return [slack_rich_input $driver]
 }
+
+# Inputs of a cell whose low value forces its output high, by its Liberty function, and of those the
+# one with the most setup slack
+proc slack_rich_input {cell} {
+  global timing_ready
+  if {!$timing_ready} {
+    read_sdc $::env(FIX_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set timing_ready 1
+  }
+  set master [$cell getMaster]
+  set output ""
+  set inputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL}} continue
+    if {[$mterm getIoType] eq "OUTPUT"} { set output [$mterm getName] } elseif {[$mterm getIoType] eq "INPUT"} { lappend inputs [$mterm getName] }
+  }
+  set function [get_property [lindex [get_lib_pins */[$master getName]/$output] 0] function]
+  set formula [string map {& " && " | " || " * " && " + " || " ! " !"} $function]
+  foreach input $inputs { set formula [regsub -all "\m${input}\M" $formula "\$value($input)"] }
+  set best ""
+  set best_slack -1e9
+  foreach input $inputs {
+    set others [lsearch -all -inline -not -exact $inputs $input]
+    set forced 1
+    for {set code 0} {$code < (1 << [llength $others])} {incr code} {
+      array unset value
+      set value($input) 0
+      set index 0
+      foreach other $others { set value($other) [expr {($code >> $index) & 1}]; incr index }
+      if {![expr $formula]} { set forced 0; break }
+    }
+    if {!$forced} continue
+    set slack [get_property [get_pins "[string map {\\ {}} [$cell getName]]/$input"] slack_max]
+    puts [format "metal_fix.tcl: %s/%s forces %s high when low, with %.3f ns of setup slack" [$cell getName] $input $output $slack]
+    if {$slack > $best_slack} { set best $input; set best_slack $slack }
+  }
+  if {$best eq ""} {
+    error "metal_fix.tcl: no input of [$cell getName] ([$master getName], $function) forces its output high"
+  }
+  return [$cell findITerm $best]
+}
+set timing_ready 0
 
 # Resolve every port to its pin, and the inputs to the nets they tap now
 set anchors {}

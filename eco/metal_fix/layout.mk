@@ -57,7 +57,8 @@ define metal_fix_round
 	@cp $(FLOW_DIR)/views/RM_IHPSG13_*.lib $(1)/views/
 	@: > $(1)/fix/barred.txt
 	@for attempt in 1 2 3; do \
-	  $(call logged,$(1)/logs/fix_map_$$attempt.log,FIX_INPUT=$(3) FIX_DELTA=$(METAL_FIX_DELTA)/metal_fix_delta.v \
+	  $(call logged,$(1)/logs/fix_map_$$attempt.log,KIT_DIR=$(KIT_DIR) FIX_SRAM_VIEWS=$(1)/views FIX_SDC=$(4) \
+	    FIX_INPUT=$(3) FIX_DELTA=$(METAL_FIX_DELTA)/metal_fix_delta.v \
 	    FIX_BARRED=$(1)/fix/barred.txt FIX_MAX_DISTANCE=$(FIX_MAX_DISTANCE) FIX_OUTPUT=$(1)/fix/edited.odb FIX_DEF=$(1)/fix/edited.def FIX_PLAN=$(1)/fix/plan.tcl \
 	    FIX_SPARES=$(1)/fix/spares.tsv $(call layout_script,eco/metal_fix.tcl)); \
 	  grep -h "metal_fix.tcl: .*\(gates\|route anew\| left\)" $(1)/logs/fix_map_$$attempt.log; \
@@ -163,7 +164,8 @@ metal-fix-distance-bad: metal-fix
 	@$(call logged,$(METAL_FIX_DIR)/logs/distance_bad_case.log,CASE_INPUT=$(METAL_FIX_BASE) \
 	  CASE_OUTPUT=$(METAL_FIX_DIR)/bad/barred.txt $(call layout_script,tests/cases/metal_fix_far_spares.tcl))
 	@grep -h "^metal_fix_far_spares.tcl:" $(METAL_FIX_DIR)/logs/distance_bad_case.log
-	@if FIX_INPUT=$(METAL_FIX_BASE) FIX_DELTA=$(METAL_FIX_DELTA)/metal_fix_delta.v FIX_BARRED=$(METAL_FIX_DIR)/bad/barred.txt \
+	@if KIT_DIR=$(KIT_DIR) FIX_SRAM_VIEWS=$(METAL_FIX_DIR)/views FIX_SDC=constraints/pse_func.sdc \
+	    FIX_INPUT=$(METAL_FIX_BASE) FIX_DELTA=$(METAL_FIX_DELTA)/metal_fix_delta.v FIX_BARRED=$(METAL_FIX_DIR)/bad/barred.txt \
 	    FIX_MAX_DISTANCE=$(FIX_MAX_DISTANCE) FIX_OUTPUT=$(METAL_FIX_DIR)/bad/edited.odb FIX_DEF=$(METAL_FIX_DIR)/bad/edited.def \
 	    FIX_PLAN=$(METAL_FIX_DIR)/bad/plan.tcl FIX_SPARES=$(METAL_FIX_DIR)/bad/spares.tsv \
 	    $(call layout_script,eco/metal_fix.tcl) > $(METAL_FIX_DIR)/logs/distance_bad.log 2>&1; then \
