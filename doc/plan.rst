@@ -546,8 +546,11 @@ Each clock has these levels, from the port:
 
 A trunk buffer is the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` that
 drives its estimated load (1.2 times the half perimeter of the net at
-0.18 fF/um, plus the pins) within 30, 80 or any fF, and a leaf buffer the
-smallest of the same three within 50, 100 or any fF. The leaves are built by
+0.18 fF/um, plus the pins) within 50, 130 or any fF, and a leaf buffer the
+smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` within 25, 60, 130
+or any fF. These limits keep each edge under about 0.15 ns at the slow
+corner, so that the clock pins keep sign-off's 150 ps at the typical corner,
+and every resize in the balance keeps its cell's edge under 0.18 ns. The leaves are built by
 the same halving as the trunk, not by the tree builder: its leaves on these
 branches took 49,000 to 60,000 um2 in the trials of ``runs/`` (Release 1.4),
 against 20,000 um2 for release 1.3's whole tree, because it balanced the
@@ -563,14 +566,16 @@ clock path down to the gate's leaves. The other branches hang from the
 ribs, whose drivers stand beside the centre and run out to their quarter, so
 no trunk wire doubles back.
 
-A gate whose registers span more than 600 um in x or y is cloned by region:
+A gate whose registers span more than 900 um in x or y is cloned by region:
 its registers are split by channel, then halved along the longer side until
-each group spans 600 um or less, and groups of under 4 registers join the
+each group spans 900 um or less, and groups of under 4 registers join the
 nearest group of their channel. Each clone is the wrapper's cell with the
 gate's enable and scan enable, and stands at the centre of its group. On the
-placement of release 1.3 this gives 112 clones, most of them of the
+placement of release 1.3 this gives 44 clones, most of them of the
 configuration block's position gates, whose 23 registers each span up to
-1,800 um of the central channel. The registers on no gate are grouped the
+1,800 um of the central channel. A span of 600 um gave 95 clones, whose
+clock inputs and taps cost about 0.3 mW on the workload, for 0.05 ns less
+spread within the position branches. The registers on no gate are grouped the
 same way within 500 um, each group behind a tap of its own.
 
 Nets from the root to the branch roots carry the non-default rule

@@ -5,18 +5,22 @@ Release 1.3's clock trees were the tree builder's stock result, with core
 skew of 0.508 ns at the slow corner against the tree's own bound of 0.15 ns.
 This record covers the designed structure of both clocks
 (``doc/plan.rst``, Clock tree): the trials that shaped it on release 1.3's
-placement, and the flow runs that carried it.
+placement, and the flow runs that carried it to the final layout. Release
+1.3's clock network took 4.992 mW of the base's 12.810 mW on the workload
+(``scripts/clock_power.tcl`` on run b7's sign-off).
+
+Branch latencies are the mean clock arrival at each branch's registers and
+SRAM pins at the slow corner: at the tree stage on the flow's estimates
+(which price the slow corner's wires at 1.27 times the platform's values),
+after the timing ECO's trim on sign-off's extraction, and on the final
+layout by the clock check.
 
 Trials on release 1.3's placement
 ---------------------------------
 
 Each trial built the structure on run b7's placed database in a session of
-its own, ran the tree builder on the branches, and measured every branch
-as the mean clock arrival at its registers on the placement estimates at the
-slow corner. Trials c1 and later used the flow's estimates, which price the
-slow corner's wires at 1.27 times the platform's values (as sign-off reads
-them once routed); the earlier ones used the platform's values and read
-about 0.2 ns early.
+its own, ran the leaves, and balanced the branches. Trials t1 to t5 used the
+platform's wire values, which read about 0.2 ns early against the flow's.
 
 .. list-table::
    :header-rows: 1
@@ -24,46 +28,37 @@ about 0.2 ns early.
    * - Trial
      - Change
      - Branches
-     - Branch means ns (before balance)
      - Result
    * - t1
      - bisection from a centroid, clones within 400 um
      - 489
-     - stack overflow
-     - the spine was placed at the wrong x; 329 clones, many of one register
+     - stopped: the spine was placed at the wrong x; 329 clones, many of one
+       register
    * - t2
-     - clones within 600 um, groups of under 4 joined to their neighbours,
-       channel drivers fed from the centre
+     - clones within 600 um, groups of under 4 joined to their neighbours
      - 236
-     - 1.18 to 1.88
-     - wires doubled back across macro rows from centroid drivers
+     - branch means 1.18 to 1.88 ns: wires doubled back across macro rows
+       from centroid drivers
    * - t3
-     - channels below the central one fed from the spine on the way up,
-       branches of over 64 registers from the centre
+     - channels below the central one fed from the spine on the way up
      - 236
-     - 0.69 to 1.86
-     - the centre drove 9 loads and long wires (0.43 ns a stage)
+     - 0.69 to 1.86 ns: the centre drove 9 loads and long wires (0.43 ns a
+       stage)
    * - t5
-     - fishbone across the central channel: a rib for each quarter, taps at
-       the centre of up to 8 branch roots
+     - fishbone across the central channel, a rib for each quarter
      - 236
-     - 0.69 to 1.73 (ring 0.51 to 1.08)
-     - kept; balanced to 0.153 ns core skew, 0.094 ns ring
-   * - t14 (0.15 ns leaf slew)
-     - flow estimates, new placement
+     - 0.69 to 1.73 ns, balanced to 0.153 ns core skew; kept
+   * - t14, A to G
+     - the tree builder's leaves at leaf slews of 0.10 to 0.16 ns, buffer
+       lists and cluster diameters of 80 to 250 um
      - 218
-     - target 2.03
-     - balanced: core 0.147 ns skew, mean 2.027 ns; ring mean 1.294 ns
-   * - t14 (0.10 ns leaf slew)
-     - sharper leaves
+     - clock network 49,000 to 75,000 um2 against 23,651 um2 for release
+       1.3's; the builder balanced levels within each branch with buffers
+       of its own
+   * - tl
+     - leaves built by the trunk's halving, one driver below each root
      - 218
-     - target 1.94
-     - balanced: core 0.172 ns, mean 1.934 ns; ring 0.138 ns, mean 1.252 ns
-
-The balance first chose chains from nominal delays. With a delay cell
-driving two ``sg13g2_buf_16`` leaf roots the chain ran 0.24 ns late and the
-rounds oscillated, so the rounds now predict each change from the cells'
-delays at their measured loads.
+     - 31,000 um2, target 1.84 ns, balanced to 0.197 ns
 
 Flow runs
 ---------
@@ -73,94 +68,56 @@ Flow runs
 
    * - Run
      - Change
-     - Tree stage (slow corner, flow estimates)
-     - Result
+     - Tree stage
+     - Final layout
    * - c1
-     - the structure in the flow, the constraints' clock slew bound of
-       0.3 ns as the builder's aim
-     - core target 2.43 ns, widest branch 0.21 ns
-     - stopped: the builder aimed its leaves at 0.3 ns
-   * - c2
-     - leaves aimed at 0.10 ns
-     - before repair: core 2.64 ns target, branch spread 0.39 ns; after
-       the repairs 0.60 ns
-     - stopped: the repairs behind the tree resized and rebuffered the
-       clock network, and the flow cloned every leaf inverter beside each
-       register
-   * - c3
-     - the clock network kept from the repairs (dont_touch)
-     - as c2 before the repairs
-     - stopped: each register still had an inverter of its own
+     - the structure in the flow, with the constraints' clock slew bound
+       of 0.3 ns as the builder's aim
+     - core target 2.43 ns
+     - stopped
+   * - c2, c3
+     - leaves aimed at 0.10 ns; then the clock network kept from the
+       repairs
+     - branch spread 0.39 ns, 0.60 ns after the repairs
+     - stopped: the flow cloned every leaf inverter beside each register
    * - c4
      - leaves of buffers alone
-     - core mean 1.944 ns, skew 0.203 ns; ring mean 1.232 ns, skew
-       0.049 ns; setup after the tree's repair -0.572 ns (b7: -0.416 ns)
-     - carried to the final layout below
+     - core mean 1.944 ns, skew 0.203 ns
+     - sign-off setup -0.177 ns, hold -0.049 ns, core skew 0.548 ns,
+       818,186 um2: the trim was refused and the area went to leaves
+   * - c5, c6
+     - own leaves with a driver below each root, leaves evened, repair kept
+       off the clock nets, two trim rounds on the routed design; c6 with
+       distinct net names
+     - core mean 1.842 ns, skew 0.166 ns
+     - setup +0.142 ns, hold +0.096 ns, 782,651 um2, trimmed core skew
+       0.179 ns, but 13.380 mW (clock network 5.685 mW) and clock pin slew
+       165 ps at the typical corner
+   * - c7
+     - clones within 900 um (44), trunk and leaf sizes for the slew limits
+     - core mean 1.968 ns
+     - setup +0.049 ns, 13.002 mW (clock network 5.234 mW), trimmed skew
+       0.244 ns
+   * - c8
+     - gates of up to 64 registers never cloned (3 clones)
+     - core mean 1.94 ns
+     - setup +0.010 ns, 12.648 mW, 785,167 um2, clock pin slew 225 ps: the
+       position gates' leaves ran 1,500 um across the channel
 
-Run c4 to the final layout
---------------------------
+Run c5's first pass stopped twice in the timing ECO: the trim's new balance
+cells took names that the base already used, and a resized balance cell
+could not be legalized with its neighbours locked. The names are now found
+free, and the trim places a new or resized cell in the nearest gap itself.
 
-Run c4 (commit of this record) carried the structure through routing and
-the timing ECO. Sign-off was run with ``--only slack,electrical,clocks``
-on its final layout, and ``make check-clock`` read that run's parasitics.
+Run c4's sign-off read setup 0.116 ns worse than ``make timing-check`` on the
+same layout. Its clock cells and their output nets had the same names, which
+the netlist that sign-off reads cannot hold, so sign-off's parasitics fell
+on the wrong nets (the root's 48.7 fF showed on a leaf buffer). Every net of
+the structure now ends in ``_out``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Setup ns
-     - Hold ns
-     - Area um2
-   * - Tree stage after repair (flow estimates)
-     - -0.552 (b7: -0.310)
-     - 0.080
-     -
-   * - Routed repair
-     - -0.154 (b7: -0.043)
-     - 0.124
-     - 818,129
-   * - Timing ECO
-     - -0.154
-     - 0.100
-     - 818,186
-   * - Sign-off, slack only
-     - -0.177
-     - -0.049
-     -
-
-The timing ECO's trim swapped 73 balance cells in place, which took hold
-from 0.100 to 0.038 ns, so its guard refused the trim. The session then
-held the refused change, and the clock lending and timing repair rounds
-were skipped. Sign-off's setup miss is the state update's counter flags
-into the reporter's hits (``in_range[2]`` to ``hits[8]``), and the hold
-misses are the fill inputs (``fill_data`` to ``u_fill_writer.input_data``),
-whose budget counts from the clock's mean arrival. Electrical and clocks
-passed.
-
-The clock check on the final layout, at the slow corner in both modes:
-
-.. code-block:: text
-
-   core_clk: 4873 registers and 8 macros, insertion min 1.456 mean 1.790
-     (at most 1.879) max 2.004 ns, skew 0.548 ns (at most 0.150)
-   ring_clk: 268 registers, insertion min 0.981 mean 1.031 (at most 1.200)
-     max 1.103 ns, skew 0.121 ns (at most 0.150)
-   FAIL core_clk skew 0.548 ns, from u_config_regs.read_data[20] to
-     u_class_lookup.qualifier[133]
-
-Transition passed at every pin, corner and mode against 0.3 ns. Between the
-tree stage and sign-off the core mean fell from 1.944 to 1.790 ns and the
-skew rose from 0.203 to 0.548 ns: the routed trunk and ribs are faster than
-their estimates, the long arms most, as release 1.1 saw (design review T6).
-The area is 29,673 um2 over the goal of 788,513 um2. The clones (95), the
-balance cells (460 on the final layout) and the trunk explain about
-12,000 um2; the rest went to the repairs behind the tree, which fought the
-larger setup miss.
-
-Not run
--------
-
-The ECO revision and both metal fixes were not built on the new structure,
-and no whole sign-off ran on it. Release 1.4 was not signed off, and the
-release checkout, the ``--release`` runs and ``make handoff`` were not run.
-The metal fix's tap on the read data's last gate still names pin B.
+The estimates cannot foresee the routed trunk. On c4 sign-off read the
+branches 0.159 ns earlier on average than the tree stage, and the far ones
+up to 0.34 ns earlier, about 0.1 ns a millimetre of trunk (residual spread
+0.062 ns). Estimates on the global routes were further off (0.42 ns earlier,
+0.29 without the flow's scaling), so the balance is finished on the routed
+design with sign-off's extraction.
