@@ -49,57 +49,6 @@ proc place_free {cell} {
   $cell setLocation $x $y
 }
 
-# Even out one level of the leaves within each branch: the buffers that many levels above the
-# registers, below the branch's leaf driver, each take the size that brings their registers nearest
-# to the branch's mean
-proc even_level {scene depth} {
-  variable tolerance
-  set masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-  set times [clock_branches::arrivals $scene]
-  set changed 0
-  foreach port {core_clk ring_clk} {
-    foreach branch [clock_branches::branches $port] {
-      set groups {}
-      set all {}
-      foreach iterm [lindex $branch 1] {
-        set name [clock_branches::pin_name $iterm]
-        if {![dict exists $times $name]} continue
-        set cell NULL
-        set net [$iterm getNet]
-        for {set level 0} {$level < $depth} {incr level} {
-          set cell NULL
-          foreach other [$net getITerms] { if {[$other isOutputSignal]} { set cell [$other getInst] } }
-          if {$cell eq "NULL" || ![string match clock_leaf_* [$cell getName]]} { set cell NULL; break }
-          set net [[$cell findITerm A] getNet]
-        }
-        if {$cell eq "NULL" || [[$cell getMaster] getName] ni $masters} continue
-        dict lappend groups $cell [dict get $times $name]
-        lappend all [dict get $times $name]
-      }
-      if {[dict size $groups] < 2} continue
-      set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-      dict for {cell values} $groups {
-        set error [expr {$mean - [tcl::mathop::+ {*}$values] / [llength $values]}]
-        if {abs($error) < $tolerance} continue
-        set name [[$cell getMaster] getName]
-        set load [load_of [clock_branches::output_of $cell]]
-        set best ""
-        set best_error [expr {abs($error) - $tolerance}]
-        foreach master $masters {
-          if {![slew_ok $master $load]} continue
-          set left [expr {abs($error - ([delay $master $load] - [delay $name $load]))}]
-          if {$left < $best_error} { set best $master; set best_error $left }
-        }
-        if {$best eq ""} continue
-        $cell swapMaster [[ord::get_db] findMaster $best]
-        place_free $cell
-        incr changed
-      }
-    }
-  }
-  return $changed
-}
-
 # Trim on the routed design: bring every branch to its clock's mean insertion, which keeps the mean
 # where it is. The leaves are evened within their branches first, and the chains then change one cell
 # each. The clock network is left free of dont_touch, so that the caller can legalize the new and
@@ -110,7 +59,7 @@ proc trim {scene threshold} {
   clock_branches::keep_network 0
   set saved $tolerance
   set tolerance $threshold
-  set evened [expr {[even_level $scene 2] + [even_leaves $scene]}]
+  set evened [even_leaves $scene]
   set times [clock_branches::arrivals $scene]
   set targets {}
   foreach port {core_clk ring_clk} {

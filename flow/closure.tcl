@@ -340,7 +340,8 @@ proc lend_clock_time {} {
 
 # Trim the clock branches on the routed wires before any other change: measure each branch on
 # sign-off's extraction, even out its leaves and change one cell of its chain toward its clock's mean,
-# in three rounds. The balance on the placement estimates cannot foresee the routed trunk, whose long
+# in two rounds. A third round, with the level above the leaves evened too, took the skew from
+# 0.235 to 0.224 ns and cost 0.11 ns of setup (runs, Release 1.4). The balance on the placement estimates cannot foresee the routed trunk, whose long
 # arms read up to 0.3 ns faster, so each round is kept whatever it does to the data paths, which the
 # later rounds repair.
 source [file join [file dirname [info script]] clock_trim.tcl]
@@ -350,7 +351,7 @@ close $offsets
 if {[llength $worse]} {
   puts "closure.tcl: clock trim skipped, since the session holds the refused limit repair"
 } else {
-  foreach round {1 2 3} {
+  foreach round {1 2} {
     note_design
     remove_fillers
     global_route -start_incremental
