@@ -181,7 +181,7 @@ proc slack_rich_input {cell} {
   }
   set function [get_property [lindex [get_lib_pins */[$master getName]/$output] 0] function]
   set formula [string map {& " && " | " || " * " && " + " || " ! " !"} $function]
-  foreach input $inputs { set formula [regsub -all "\m${input}\M" $formula "\$value($input)"] }
+  foreach input $inputs { set formula [regsub -all "\\m${input}\\M" $formula "\$value($input)"] }
   set best ""
   set best_slack -1e9
   foreach input $inputs {
