@@ -454,10 +454,10 @@ Clock tree
 The block is one flat level, so there is no hierarchy to time flat, and
 its sign-off timing is its whole timing. ``scan_en`` has a buffer tree of its
 own with a fanout of 8 at most. The clock structure of both clocks is built
-by ``flow/clock_tree.tcl`` ahead of the tree builder, which then makes only
-the leaves below each branch. ``flow/clock_balance.tcl`` balances the
-branches behind the tree, and the timing ECO trims them on the routed
-design.
+by ``flow/clock_tree.tcl`` in the clock tree stage, ahead of the tree
+builder, which then keeps it and only propagates the clocks.
+``flow/clock_balance.tcl`` balances the branches behind the tree, and the
+timing ECO trims them on the routed design (``flow/clock_trim.tcl``).
 
 Sinks
 ~~~~~
@@ -537,12 +537,12 @@ Each clock has these levels, from the port:
      - beside the branch root, below it
    * - Leaf driver
      - sized for its wire
-     - at the centre of the branch's leaves, the only load of the branch
-       root or its chain
+     - beside the branch root, its only load or that of its chain
    * - Leaves
-     - ``sg13g2_buf_4`` to ``_16``, sized for their wire, at most 8 sinks
-       each
-     - at the centre of their sinks, halved by count along the longer side
+     - ``sg13g2_buf_2`` to ``_16``, sized for their wire, at most 8 sinks
+       each within 300 um
+     - at the centre of their sinks: clusters of 300 um, each halved by
+       count along the longer side, with levels of buffers above them
 
 A trunk buffer is the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` that
 drives its estimated load (1.2 times the half perimeter of the net at
@@ -556,7 +556,9 @@ branches took 49,000 to 60,000 um2 in the trials of ``runs/`` (Release 1.4),
 against 20,000 um2 for release 1.3's whole tree, because it balanced the
 levels within each branch with buffers of its own. A clock gate drives like
 the smallest buffer, so each branch root drives one leaf driver, or the
-first cell of its balance chain, and nothing else. A ``sg13g2_buf_16``
+first cell of its balance chain, and nothing else. The leaf driver stands
+beside the root: placed at the centre of its leaves, up to 350 um from a
+position gate, it left the gate driving that wire with a 0.59 ns edge. A ``sg13g2_buf_16``
 drives 1,100 um of double-spaced Metal4 or Metal5 (about 0.2 pF) in about
 0.22 ns at the slow corner with an edge of 0.1 ns, so the spine needs one
 repeater for the ring and none for the core. The state update's gate
@@ -566,17 +568,21 @@ clock path down to the gate's leaves. The other branches hang from the
 ribs, whose drivers stand beside the centre and run out to their quarter, so
 no trunk wire doubles back.
 
-A gate whose registers span more than 900 um in x or y is cloned by region:
-its registers are split by channel, then halved along the longer side until
-each group spans 900 um or less, and groups of under 4 registers join the
-nearest group of their channel. Each clone is the wrapper's cell with the
-gate's enable and scan enable, and stands at the centre of its group. On the
-placement of release 1.3 this gives 44 clones, most of them of the
-configuration block's position gates, whose 23 registers each span up to
-1,800 um of the central channel. A span of 600 um gave 95 clones, whose
-clock inputs and taps cost about 0.3 mW on the workload, for 0.05 ns less
-spread within the position branches. The registers on no gate are grouped the
-same way within 500 um, each group behind a tap of its own.
+A gate of more than 64 registers (more than two leaf levels) whose registers
+span more than 900 um in x or y is cloned by region: its registers are
+split by channel, then halved along the longer side until each group spans
+900 um or less, and groups of under 4 registers join the nearest group of
+their channel. Each clone is the wrapper's cell with the gate's enable and
+scan enable, and stands at the centre of its group. On the placement of
+release 1.3 this clones the class lookup's stage gate three times. The
+smaller gates are not cloned: the configuration block's 64 position gates,
+whose 23 registers each span up to 1,800 um of the central channel, are
+open only while the block is configured, and a clone's clock input and tap
+switch every cycle. Cloning them (95 clones within 600 um, or 44 within
+900 um) cost 0.4 and 0.35 mW on the workload (``runs/``, Release 1.4). Their
+registers are reached by leaf clusters of at most 300 um instead. The
+registers on no gate are grouped the same way within 500 um, each group
+behind a tap of its own.
 
 Nets from the root to the branch roots carry the non-default rule
 ``clock_trunk``, twice the spacing on Metal3 to Metal5, and the detailed
@@ -634,16 +640,26 @@ typical and fast corners:
      - the registers that the timing ECO delays (section Timing ECO)
      - none
 
-The skew bound of 0.15 ns is shared out as 0.03 ns for the spread within a
-branch (the leaves of 80 um clusters read at most 0.024 ns on the placement),
-0.04 ns for the balance step (half a trim step) and 0.08 ns for the drift
-from the balanced estimates to the routed wires. The core's mean is set by
-its latest branch, a branch of 35 registers of the class lookup's stage gate
-at the far end of an east rib, at 1.73 ns on the placement of release 1.3,
-which leaves 0.15 ns to the bound of release 1.3's mean. The ring's latest
-branch reads 1.08 ns there: root, one spine repeater, a gate and two leaf
-levels over 2,080 um. The transition bound is in both modes' constraints
-(``set_max_transition -clock_path``), so the tree builder aims under it and
+The skew bound of 0.15 ns is shared out as 0.06 ns for the spread within a
+branch, 0.03 ns for the balance step (the rounds stop within 12 ps on the
+estimates and 20 ps on the routed wires, and a cell changes a branch by 20 to
+80 ps) and 0.06 ns for what the routed wires leave after the trim. The
+routed trunk reads faster than its estimates by about 0.1 ns a millimetre,
+with 0.06 ns of spread around that, which is why the trim runs on sign-off's
+extraction. On the final layout of release 1.4's base the core reads 0.235
+ns: the branch means lie within 0.16 ns of each other after the trim, and the
+state update's branch of 1,077 registers spreads by 0.15 ns over its
+984 x 560 um fence. That is over the bound and listed open in
+``signoff/pending``. The ring reads 0.116 ns.
+
+The core's mean is set by its latest branch at the tree stage, a position
+gate of the configuration block at the east end of the central channel, at
+1.93 ns on the estimates. The routed trunk is faster, and the trim holds the
+clock's mean, so sign-off reads 1.777 ns, under release 1.3's 1.879 ns. The
+ring's latest branch reads 1.33 ns at the tree stage and the ring's mean
+1.121 ns at sign-off, under 1.2 ns: root, one spine repeater, a gate or tap,
+the leaf driver and the leaves over 2,080 um of trunk. The transition bound
+is in both modes' constraints (``set_max_transition -clock_path``), so
 sign-off's electrical check reads it too.
 
 The integration notes give each tree's insertion delay and skew as measured
