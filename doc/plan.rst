@@ -1122,14 +1122,18 @@ as little wire as it can.
 
 ``ID`` changes bits 0 and 1 of the read data, whose paths from the address
 registers through the read multiplexer keep about 0.1 to 0.3 ns. Bit 1 rises
-at ``ID``, and its last gate in the base is a NAND2B whose output is ``A_N |
-!B``, with the late path on ``A_N`` and over 1 ns of slack on ``B``. The delta
-therefore clears ``B`` at ``ID`` (``read_last_b``), which sets the bit there
-and leaves the late input alone. The script taps a driver's input pin for
-that, and the proof of the fixed layout against the patched RTL covers it.
-Bit 0 falls at ``ID`` behind a NAND2, which no single input can force low,
-so it takes an AND gate after the last gate. The decode of ``ID`` loads the
-16 address registers, whose outputs start the read multiplexer's paths.
+at ``ID``. The delta sets it by clearing an input of its last gate that
+forces the gate's output high when low (``read_last_b``), which leaves the
+other input alone. The script reads the gate's Liberty function, takes of
+such inputs the one with the most setup slack on the placement estimates,
+and taps it; the proof of the fixed layout against the patched RTL covers
+the choice. In release 1.3's base the last gate was a NAND2B whose late path
+ran on ``A_N``, and the fix took ``B``. On release 1.4's base the repairs had
+made it a NAND2 of another name, and the fix took ``A``, with 1.196 ns of
+slack there. Bit 0 falls at ``ID`` behind a NAND2, which no single input
+can force low, so it takes an AND gate after the last gate. The decode of
+``ID`` loads the 16 address registers, whose outputs start the read
+multiplexer's paths.
 
 The base's timing ECO keeps room for such a fix: it lends clock time to the
 registers that the spare plan serves up to 0.47 ns over its setup margin,

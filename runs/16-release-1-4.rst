@@ -104,6 +104,61 @@ Flow runs
      - setup +0.010 ns, 12.648 mW, 785,167 um2, clock pin slew 225 ps: the
        position gates' leaves ran 1,500 um across the channel
 
+Later runs, with c8's settings unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Final layout
+   * - c9
+     - leaf clusters of at most 300 um, stronger leaf sizes
+     - setup -0.115 ns, 795,039 um2: each position gate drove the wire to
+       a leaf driver standing 350 um away at the centre of its leaves, with
+       a 0.59 ns edge, and the repairs behind the tree moved those branches
+       by up to 0.33 ns
+   * - c10
+     - the leaf driver beside its branch root, c8's leaf sizes
+     - setup +0.063 ns, hold +0.114 ns, 12.570 mW (clock network 4.822
+       mW), 786,606 um2; core skew 0.235 ns, mean 1.777 ns; ring skew
+       0.116 ns, mean 1.121 ns; kept
+   * - c11
+     - a third trim round, the level above the leaves evened too
+     - core skew 0.224 ns, but setup -0.046 ns
+   * - c12
+     - spare-plan registers lent a delay cell where one buffer is short
+     - read_data[2] and [3] took 0.291 and 0.211 ns, read_data[0] and [1]
+       had no hold room for a delay cell; the base's timing ECO ended
+       0.018 ns worse and the base metal fix still missed by 0.378 ns, so
+       the change was dropped
+
+Branch latencies of run c10 at the slow corner, each clock's sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``core_clk`` min / mean / max, skew ns
+     - ``ring_clk`` min / mean / max, skew ns
+   * - Tree stage, before balance (estimates)
+     - 0.626 / 1.669 / 2.060, 1.434
+     - 0.64 / 1.08 / 1.27, 0.63
+   * - Tree stage, balanced (estimates)
+     - 1.801 / 1.930 / 2.025, 0.224
+     - 1.29 / 1.33 / 1.36, 0.07
+   * - Timing ECO, trimmed (sign-off's extraction)
+     - 1.670 / 1.772 / 1.895, 0.225
+     - 1.069 / 1.125 / 1.184, 0.115
+   * - Final layout, clock check (72 lent pins left out)
+     - 1.674 / 1.777 / 1.908, 0.235
+     - 1.066 / 1.121 / 1.182, 0.116
+
+The clock network's power on the workload fell from release 1.3's
+4.992 mW to 4.822 mW on c10 (``scripts/clock_power.tcl``), with the leaves
+at 2.6 mW, the trunk at 1.3 mW, the gates at 0.3 mW and the balance cells
+at 0.3 mW. The whole base reads 12.570 mW against release 1.3's 12.810 mW.
+
 Run c5's first pass stopped twice in the timing ECO: the trim's new balance
 cells took names that the base already used, and a resized balance cell
 could not be legalized with its neighbours locked. The names are now found
@@ -121,3 +176,19 @@ up to 0.34 ns earlier, about 0.1 ns a millimetre of trunk (residual spread
 0.062 ns). Estimates on the global routes were further off (0.42 ns earlier,
 0.29 without the flow's scaling), so the balance is finished on the routed
 design with sign-off's extraction.
+
+The metal fix
+-------------
+
+On c10 the base metal fix missed setup by 0.389 ns at ``read_data[1]``
+(sign-off, slack only). Its delta clears an input of the bit's last gate,
+now a NAND2 of another name, and the script took input ``A``, which had
+1.196 ns of slack on the base. The spare MUX2 that carries the change stands
+in cluster c17, and the NOR3 ahead of it, a size-1 cell, drives the wire there
+with a 0.78 ns edge: the fix costs about 1.1 ns on that input, and the decode
+of ``ID`` adds load on the address registers that start it. Bit 0 missed by
+0.216 ns, and a path from ``address[12]`` to a counter's clock gate enable by
+0.002 ns. Release 1.3's fix passed with 0.070 ns on a base whose read data
+kept more slack. Taking input ``B`` instead, the one with less slack, missed by
+1.245 ns. The spares, the delta and the lending target are those of
+release 1.3, and they were not reworked for the new base in this release.
