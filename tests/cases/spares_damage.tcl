@@ -19,6 +19,10 @@ proc remove_spares {pattern} {
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]]} {
       $inst setDoNotTouch 0
+      # The clock network is dont_touch behind the tree, so free the nets of the spare's pins too
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+      }
       odb::dbInst_destroy $inst
       incr removed
     }
