@@ -136,7 +136,7 @@ while {[gets $channel line] >= 0} {
           set parsed 1
         }
       }
-      set_propagated_clock - set_max_capacitance - set_multicycle_path -
+      set_propagated_clock - set_max_capacitance - set_max_transition - set_multicycle_path -
       set_max_delay - set_false_path {
         set parsed 1
       }
