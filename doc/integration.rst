@@ -111,7 +111,7 @@ cycles (320 ns). The block releases each reset through its own synchronizer,
 so the top may release the pins at any time.
 
 The insertion delay of each tree, from the clock pin to the clock pins of the
-registers and SRAMs, was measured on the final layout of release 1.3 (run b7)
+registers and SRAMs, was measured on the final layout of release 1.4's base
 by ``scripts/clock_report.tcl`` (``make reports``), at the midpoint of each
 sink's early and late arrival, in the functional mode. The ECO revision and
 both metal fixes have the same trees.
@@ -127,40 +127,49 @@ both metal fixes have the same trees.
    * - ``core_clk``
      - slow
      - 4,873 registers (12 of them spare flops), 8 SRAMs
-     - 1.707 / 1.879 / 2.214
-     - 0.508
+     - 1.674 / 1.779 / 2.056
+     - 0.382
    * - ``core_clk``
      - typical
      - 4,873 registers (12 of them spare flops), 8 SRAMs
-     - 1.091 / 1.194 / 1.394
-     - 0.304
+     - 1.076 / 1.149 / 1.293
+     - 0.217
    * - ``core_clk``
      - fast
      - 4,873 registers (12 of them spare flops), 8 SRAMs
-     - 0.735 / 0.797 / 0.924
-     - 0.189
+     - 0.721 / 0.785 / 0.894
+     - 0.173
    * - ``ring_clk``
      - slow
      - 268 registers
-     - 1.468 / 1.502 / 1.526
-     - 0.058
+     - 1.066 / 1.121 / 1.182
+     - 0.116
    * - ``ring_clk``
      - typical
      - 268 registers
-     - 0.935 / 0.950 / 0.968
-     - 0.033
+     - 0.700 / 0.728 / 0.779
+     - 0.079
    * - ``ring_clk``
      - fast
      - 268 registers
-     - 0.624 / 0.635 / 0.647
-     - 0.023
+     - 0.468 / 0.503 / 0.547
+     - 0.079
 
-The port registers arrive within the bounds that sign-off's clocks check
-holds them to. Nearly all registers stand behind one of the 106 clock gates
-of ``core_clk``, and the skew comes from the spread of those branches (their
-mean insertion runs from 1.707 to 2.195 ns at the slow corner). The timing
-ECO delays 71 registers by about 0.1 ns on purpose, none of them at either
-end of that spread. The SRAM clock pins lie at 1.734 to 1.899 ns, inside it.
+Both trees are the designed structure of the plan (Clock tree). The port
+registers arrive within the bounds that sign-off's clocks check holds them
+to. The timing ECO delays 72 registers of ``core_clk`` on purpose, by 0.1 to
+0.3 ns, to lend them setup time; the figures above include them. Without
+them the core skew at the slow corner is 0.235 ns (``make check-clock``),
+which is over the structure's own bound of 0.15 ns and listed open. The SRAM
+clock pins lie at 1.761 to 1.795 ns at the slow corner, near the mean.
+
+Against release 1.3 the trees are an interface change. The mean insertion
+of ``core_clk`` fell from 1.879 to 1.779 ns and that of ``ring_clk`` from
+1.502 to 1.121 ns at the slow corner (fast corner 0.797 to 0.785 ns and
+0.635 to 0.503 ns). A top balanced to release 1.3's ring latency clocks its
+ring registers 0.39 ns too late at the slow corner, which takes that much
+from the budget of ``ring_in`` and gives ``ring_out`` that much less hold.
+Balance to the latencies below.
 
 These figures are taken with a ``sg13g2_buf_4`` driving each clock pin, as
 sign-off drives it. The Liberty views include the insertion delay from an
@@ -323,12 +332,15 @@ register's early and late arrival. In the base revision they are:
    * - Clock
      - Slow corner ns
      - Fast corner ns
+     - Change against release 1.3, slow / fast ns
    * - ``core_clk``
-     - 1.775
-     - 0.763
+     - 1.718
+     - 0.762
+     - -0.058 / -0.000
    * - ``ring_clk``
-     - 1.466
-     - 0.623
+     - 1.072
+     - 0.484
+     - -0.394 / -0.139
 
 The other revisions are within 1 ps of these, and each mode has the same
 figures. They are lower than the insertion delays in Clocks and resets
@@ -359,8 +371,9 @@ loads as sign-off read them, and port delays written from the latencies as
 above. The block's clock pins stand at the clock's edge. The worst setup and
 hold slack of each port group is compared with the worst path that sign-off
 lists for the group's ports, and every one must agree within 50 ps. On
-release 1.3 the largest of the 184 differences is 24.7 ps (``report_ready``
-setup of the ECO revision at the slow corner). The check fails on a missing
+release 1.4 the largest of the 184 differences is 33.9 ps (``report_ready``
+setup of the ECO revision at the slow corner). The check also prints each
+clock's latency against release 1.3's. The check fails on a missing
 view or latency file, a line that it cannot parse, or a larger difference.
 In the ECO revisions a worse path inside the block hides every hold path from
 ``report_ready``, so sign-off lists no figure for that group, and
@@ -374,6 +387,11 @@ checked. Sign-off checked its own export of the same layouts.
 
 Metal fix revisions
 -------------------
+
+In release 1.4 both metal fixes miss setup: the fix's path into bit 1 of the
+configuration read data misses by 0.389 ns in the base metal fix and by
+0.364 ns in the ECO metal fix, at the slow corner. Release 1.3's metal fixes
+meet it; use them with release 1.3's layouts.
 
 The metal fix of each revision makes ``DROPPED`` hold at 65,535 and ``ID``
 read version 2 (``doc/interface.rst``). It is drawn on the revision's spare

@@ -63,6 +63,12 @@ platform's wire values, which read about 0.2 ns early against the flow's.
 Flow runs
 ---------
 
+The flow runs start from a placement of their own. The constraints' new
+clock slew bound is read by the placement stage's repair, so the placed
+design differs from run b7's in its buffering (71 lattice and 17 register
+spare clusters, where b7 had 69 and 19), although synthesis gave the same
+netlist. The trials above were on b7's placement.
+
 .. list-table::
    :header-rows: 1
 
@@ -192,3 +198,43 @@ of ``ID`` adds load on the address registers that start it. Bit 0 missed by
 kept more slack. Taking input ``B`` instead, the one with less slack, missed by
 1.245 ns. The spares, the delta and the lending target are those of
 release 1.3, and they were not reworked for the new base in this release.
+
+Release run
+-----------
+
+One ``make signoff`` in a clean checkout of commit 041a87e, cloned beside
+the locked limits, rebuilt all four levels in 104.5 minutes (run c10's
+scripts). Its summary, from ``build/signoff/logs/summary.txt``:
+
+.. code-block:: text
+
+   pse                  SIGNOFF PASS pse: 30 passed
+   pse-eco              SIGNOFF PASS pse-eco: 30 passed
+   pse-metal-fix        SIGNOFF FAIL (not signed off): 29 passed; failed: slack, goals
+   pse-eco-metal-fix    SIGNOFF FAIL (not signed off): 28 passed; failed: slack, goals
+   check-clock          FAIL on all four revisions (core_clk skew 0.235 ns)
+   check-spares-bad     FAIL (base)
+   every other own check PASS
+
+The lock check passed in every run. ``check-spares-bad`` failed on its
+damaged case, not on the layout: removing a spare flop stopped on the
+clock net that the structure keeps dont_touch (ODB-0372). Commit 6571444
+frees the nets of the removed spare's pins, and the check then passed on the
+same checkout's base. The metal fixes miss setup as in The metal fix above:
+-0.389 ns on the base metal fix and -0.364 ns on the ECO metal fix, both at
+``read_data[1]``.
+
+The ``--release`` runs of the base and the ECO revision followed in the same
+checkout; the metal fixes' were not run, since their first runs failed.
+``make handoff`` ran there as one command and stopped at ``views-check``:
+the base metal fix's views constraints read output setup 1.2101 ns against
+1.2268 ns with the full constraints, 16.7 ps apart, where the base and the
+ECO revision agree within 0.02 ps. Run again with ``make -k``, the rest
+passed. ``make views-compare`` first stopped on sign-off's new line for the
+clock slew bound (``set_max_transition -clock_path``), which commit 5235846
+passes over; it then held all 184 port groups of the four revisions within
+33.9 ps of sign-off and printed the latency change against release 1.3:
+``core_clk`` -0.058 ns and ``ring_clk`` -0.394 ns at the slow corner,
+-0.000 and -0.139 ns at the fast one. The records in ``runs/`` are cut
+from these runs (``runs/signoff-*.txt``, ``runs/reports-*.txt``,
+``runs/signoff.csv``).

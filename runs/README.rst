@@ -480,3 +480,57 @@ table give the failing paths, the cause and the fix.
      - 0
      - 818,186
      - Release 1.4
+   * - c6, own leaves, routed trim, distinct net names
+     - sign-off (slack only)
+     - +0.142
+     - 0
+     - +0.096
+     -
+     - 0
+     - 782,651
+     - Release 1.4
+   * - c7, 44 clones, sizes for the slew limits
+     - sign-off (slack only)
+     - +0.049
+     - 0
+     - +0.100
+     -
+     - 0
+     -
+     - Release 1.4
+   * - c8, gates of up to 64 registers not cloned
+     - sign-off (slack only)
+     - +0.010
+     - 0
+     - +0.099
+     -
+     - 0
+     - 785,167
+     - Release 1.4
+   * - c9, leaf clusters of 300 um, stronger leaves
+     - sign-off (slack only)
+     - -0.115
+     -
+     - +0.064
+     -
+     - 0
+     - 795,039
+     - Release 1.4
+   * - c10, leaf driver beside its root, release 1.4
+     - sign-off
+     - +0.063
+     - 0
+     - +0.114
+     -
+     - 0
+     - 786,606
+     - Release 1.4
+   * - c11, a third trim round
+     - sign-off (slack only)
+     - -0.046
+     -
+     - +0.115
+     -
+     - 0
+     - 786,417
+     - Release 1.4

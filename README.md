@@ -11,106 +11,149 @@ SRAMs on a 2.14 x 1.43 mm die, delivered in two revisions. The ECO revision
 moves the report stream to the north edge for the top's revised floorplan.
 The base layout holds 88 clusters of spare cells, and each revision also
 comes as a metal fix, in which `DROPPED` holds at 65,535 and `ID` reads
-version 2, drawn on the spares in Metal1 to Metal3 alone.
+version 2, drawn on the spares in Metal1 to Metal3 alone. Both clocks run on
+a clock structure designed from the data flow: a trunk up the spine to a
+fishbone across the central channel, balanced branches below the clock
+gates, and a trim on the routed design (`doc/plan.rst`, Clock tree).
 
 ![Placed cells of the routed base revision](doc/layout.png)
 
-The picture shows the base revision of release 1.3 with its routing
+The picture shows the base revision of release 1.4 with its routing
 hidden: SRAMs in teal, standard cells in grey, the registers of the state
 update in magenta, the class lookup in purple, the capture store in light
 green, the configuration registers in dark green, the reporter in blue, the
 spare cells in yellow, the keep-out in red and the ports in white (`make
-picture`).
+picture`). `doc/clock.png` shows its clock structure (`make
+picture-clock`): trunk and taps in yellow, clock gates in green, gate clones
+in magenta, balance cells in cyan and leaf buffers in red.
 
 ## Targets and results
 
-Every figure of release 1.3 comes from the sign-off runs of one `make
-signoff` in a clean checkout of commit 2f08ac2 (run b7 in `runs/`), and
-from the testbench's workload run. Release 1.2's figures are those of its
-base in the same table of its own release (commit bdbb946). The verdict
-lines are in `runs/signoff-*.txt`. Port group slacks are the worst of each
-group over both modes at the slow corner (setup) and the fast corner
-(hold), timed by `make reports` on each run's layout and parasitics.
+Every figure of release 1.4 comes from the sign-off runs of one `make
+signoff` in a clean checkout of commit 041a87e (run c10's scripts in
+`runs/16-release-1-4.rst`), from `make reports` on those runs, and from the
+testbench's workload run. Release 1.3's base is beside them (commit c57e00a,
+run b7). The verdict lines are in `runs/signoff-*.txt`. Port group slacks
+are the worst of each group over both modes at the slow corner (setup) and
+the fast corner (hold), timed by `make reports` on each run's layout and
+parasitics. Cells count the components of the final DEF without fill.
 
-| Target | Limit | 1.3 base | 1.3 ECO | 1.3 base metal fix | 1.3 ECO metal fix | 1.2 base |
+| Target | Limit | 1.4 base | 1.4 ECO | 1.4 base metal fix | 1.4 ECO metal fix | 1.3 base |
 |---|---|---|---|---|---|---|
-| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.141 ns | +0.141 ns | +0.070 ns | +0.070 ns | +0.144 ns |
-| Hold, every mode and corner | slack >= 0 | +0.119 ns | +0.119 ns | +0.121 ns | +0.121 ns | +0.037 ns |
-| Recovery of the core reset, slow corner | functional >= +3.0 ns | +4.046 ns functional, +4.314 ns shift | the same | +4.048 ns, +4.314 ns | +4.048 ns, +4.314 ns | +3.604 ns, +3.418 ns |
-| Scan shift timing at 25 MHz | slack >= 0 | +4.648 ns setup, +0.119 ns hold | the same | +4.645 ns setup, +0.121 ns hold | +4.645 ns setup, +0.121 ns hold | +3.418 ns setup, +0.037 ns hold |
-| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.209 ns, hold +0.267 ns | setup +1.209 ns, hold +0.267 ns | setup +1.202 ns, hold +0.267 ns | setup +1.202 ns, hold +0.267 ns | setup +2.028 ns, hold +0.093 ns |
-| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.434 ns, hold +0.145 ns | setup +0.811 ns, hold +0.393 ns | setup +1.422 ns, hold +0.145 ns | setup +0.798 ns, hold +0.393 ns | setup +1.285 ns, hold +0.169 ns |
-| Ring port group | 16 ns | setup +17.016 ns, hold +0.133 ns | the same | the same | the same | setup +18.560 ns, hold +0.085 ns |
-| Electrical (slew, load, fanout) | library limits, both modes | pass | pass | pass | pass | 6 slew and 3 load pins over |
-| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 779,020 um2 | 783,955 um2 | 779,020 um2 (the same cells) | 783,955 um2 (the same cells) | 781,224 um2 |
-| Spare cells | about 1%, within about 150 um of every logic cell | 88 clusters, 628 cells and 295 ties (9,976 um2), farthest logic cell 139.6 um | the same | 49 gates used, 553 gates and 12 flops left | the same use | 69 clusters, 506 cells and 230 ties |
-| Cells after layout |  | 52,221 | 52,431 | the same cells | the same cells | 52,439 |
-| Buffers and inverters after layout |  | 20,800 | 21,009 | the same cells | the same cells | 21,592 |
-| Power on the workload | <= 13.247 mW (ECO 13.257) with the spares | 12.810 mW | 12.821 mW | 12.816 mW | 12.826 mW | 13.200 mW |
-| Static IR drop | <= 3% per rail | 0.04% (VDD), 0.05% (VSS) | the same | the same | the same | 0.06% (VDD), 0.04% (VSS) |
-| core_clk skew, slow corner | <= 0.15 ns (the tree's own bound), open | 0.508 ns | 0.508 ns | 0.495 ns | 0.502 ns | 0.406 ns |
-| Throughput | >= 550 Msymbol/s | 550.1 Msymbol/s | same RTL | 550.1 Msymbol/s (patched RTL) | same RTL | 550.1 Msymbol/s |
-| Window | <= 1,024 cycles | 1,024 cycles | same RTL | 1,024 cycles | same RTL | 1,024 cycles |
-| Match latency, FIFO empty | <= 8 cycles | 7 cycles | same RTL | 7 cycles | same RTL | 7 cycles |
-| Size | about 32,000 cells | 33,126 cells after synthesis | same netlist | 33,000 cells after synthesis of the patched RTL | the same | 33,126 |
-| Outline, keep-out, pin sides, layers | as specified | floorplan check passes | floorplan check of the ECO revision passes | floorplan check passes | floorplan check of the ECO revision passes | floorplan check passes |
+| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.063 ns | +0.063 ns | -0.389 ns (read data bit 1) | -0.364 ns (read data bit 1) | +0.141 ns |
+| Hold, every mode and corner | slack >= 0 | +0.114 ns | +0.114 ns | +0.114 ns | +0.114 ns | +0.119 ns |
+| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.781 ns functional, +4.377 ns shift | the same | +3.783 ns, +4.375 ns | +3.780 ns, +4.373 ns | +4.046 ns, +4.314 ns |
+| Scan shift timing at 25 MHz | slack >= 0 | +4.975 ns setup, +0.114 ns hold | the same | the same | the same | +4.648 ns, +0.119 ns |
+| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.221 ns, hold +0.166 ns | the same | setup +1.222 ns, hold +0.166 ns | the same | setup +1.209 ns, hold +0.267 ns |
+| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.412 ns, hold +0.169 ns | setup +0.745 ns, hold +0.421 ns | setup +1.417 ns, hold +0.167 ns | setup +0.752 ns, hold +0.418 ns | setup +1.434 ns, hold +0.145 ns |
+| Ring port group | 16 ns | setup +20.309 ns, hold +0.160 ns | the same | the same | the same | setup +17.016 ns, hold +0.133 ns |
+| Electrical (slew, load, fanout) | library and constraint limits, both modes | pass | pass | pass | pass | pass |
+| Clock pin slew, typical corner | <= 150 ps (sign-off's clocks check) | pass | pass | pass | pass | pass |
+| core_clk skew, slow corner | <= 0.15 ns, the 72 lent pins left out | 0.235 ns, open | 0.235 ns, open | 0.235 ns, open | 0.235 ns, open | 0.508 ns |
+| core_clk mean insertion, slow corner | <= 1.879 ns | 1.777 ns | 1.777 ns | 1.778 ns | 1.778 ns | 1.879 ns |
+| ring_clk skew, slow corner | <= 0.15 ns | 0.116 ns | 0.116 ns | 0.115 ns | 0.115 ns | 0.058 ns |
+| ring_clk mean insertion, slow corner | <= 1.2 ns | 1.121 ns | 1.121 ns | 1.121 ns | 1.121 ns | 1.502 ns |
+| Clock tree transition, every pin, corner and mode | <= 0.3 ns | pass | pass | pass | pass | not bounded |
+| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 786,606 um2 | 791,542 um2 | 786,606 um2 (the same cells) | 791,542 um2 (the same cells) | 779,020 um2 |
+| Cells after layout |  | 52,752 | 52,962 | the same cells | the same cells | 52,221 |
+| Buffers and inverters after layout |  | 21,606 | 21,815 | the same cells | the same cells | 20,800 |
+| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.570 mW | 12.580 mW | 12.576 mW | 12.586 mW | 12.810 mW |
+| Clock network power on the workload | not above release 1.3's | 4.822 mW | 4.822 mW | 4.828 mW | 4.828 mW | 4.992 mW |
+| Static IR drop | <= 3% per rail | 0.03% (VDD), 0.04% (VSS) | the same | the same | the same | 0.04%, 0.05% |
+| Throughput, window, match latency | >= 550 Msymbol/s, <= 1,024 cycles, <= 8 cycles | 550.1 Msymbol/s, 1,024, 7 | same RTL | patched RTL, the same | same RTL | the same |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
-| Frozen against its start | ECO: at most 1,500 cells; metal fix: Metal1 to Metal3 alone |  | 210 added (209 repeaters, 1 antenna diode), none resized, moved or removed | 0 changes to base layers, placement, clock tree, pins and Metal4 to TopMetal2; proved equal to the patched RTL | 0 changes, as the base metal fix; proved equal to the patched RTL |  |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% lines and 99.5% branches, 28/30 and 19/20 | the same | pass on the patched RTL, 100% lines and 99.1% branches, 28/30 and 19/20 | the same RTL and bench | the same as 1.3 base |
-| Sign-off verdict | SIGNOFF PASS | PASS, release run PASS | PASS, release run PASS | PASS, release run PASS | PASS, release run PASS | OPEN (electrical) |
+| Frozen against its start | ECO: at most 1,500 cells; metal fix: Metal1 to Metal3 alone |  | 210 added (209 repeaters, 1 antenna diode) | pass, proved equal to the patched RTL | pass, proved equal to the patched RTL |  |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 28/30 and 19/20 | the same | pass on the patched RTL | the same | pass |
+| Sign-off verdict | SIGNOFF PASS | PASS, release run PASS | PASS, release run PASS | FAIL (slack, goals) | FAIL (slack, goals) | PASS, release run PASS |
 
 Buffers and inverters count every `sg13g2_buf` and `sg13g2_inv` cell: data,
-clock tree, reset trees, write data trees and hold. The area and power goals
-are release 1.2's, spare cells included: 780,000 um2 plus 8,513 um2 of
-spares (ECO 785,000 plus the same), and 13.114 mW of release 1.0 plus
-0.133 mW for release 1.2's spare flops (ECO 13.124 plus the same).
+clock tree, reset trees, write data trees and hold. The area goals are
+release 1.2's, spare cells included: 780,000 um2 plus 8,513 um2 of spares
+(ECO 785,000 plus the same). The power goals are release 1.3's figures of
+each level, so that the designed clock structure costs no power.
 
 ## Status
 
-The head of this repository is **not signed off**. It builds both clock
-trees as a designed structure (`doc/plan.rst`, Clock tree; the picture is
-`doc/clock.png`, from `make picture-clock`), and its first routed base,
-run c4 in `runs/16-release-1-4.rst`, misses: sign-off reads setup -0.177 ns
-and hold -0.049 ns, the clock check reads core skew 0.548 ns against
-0.15 ns (mean insertion 1.790 ns, ring skew 0.121 ns and mean 1.031 ns,
-both within their bounds), and the standard-cell area is 818,186 um2
-against 788,513 um2. The ECO revision and the metal fixes were not built
-on it, so `make signoff` at the head fails. Release 1.3, below, is built
-and signed off by its own commit, c57e00a.
-
-Release 1.3 is **signed off**. One `make signoff` in a clean checkout
-built the base, the ECO revision and both metal fixes, and all four printed
-SIGNOFF PASS with their goals, and every own check passed on every level
-(`runs/signoff-*.txt`). The four `--release` runs in the same checkout
-printed SIGNOFF PASS too, with the lock and the record checked (the kit's
-extra DRC rules, which the first runs passed, are left out at a release of
-over 10,000 cells).
-
-One bound stays open, and sign-off does not judge it: the core clock's skew
-is 0.508 ns at the slow corner, against the tree's own bound of 0.15 ns
-(row `core_clk_skew` in `signoff/pending`, which names no check, so
-sign-off's release runs do not read it). The spread comes from the gated
-branches: the reporter's hit registers arrive earliest and the configuration
-block's position registers at the east edge latest. The 71 registers whose
-clocks the timing ECO delays on purpose by about 0.1 ns are not at either
-end. Three attempts on release 1.1's placement missed the bound, and the
-setup and power goals stand over it (`runs/`, Release 1.2, Clock skew).
+Release 1.4 is **not signed off**. One `make signoff` in a clean checkout
+of commit 041a87e built all four levels from the designed clock structure.
+The base and the ECO revision printed SIGNOFF PASS with their goals, release
+1.3's workload power among them. Both metal fixes printed SIGNOFF FAIL on
+setup: the fix's path into bit 1 of the read data misses by 0.389 ns (bit 0
+by 0.216 ns), since on the new base the gate that the fix taps is a size-1
+NOR3 driving a spare 150 um away (`runs/16-release-1-4.rst`, The metal fix).
+The own clock check fails on `core_clk` skew, 0.235 ns against the
+structure's own bound of 0.15 ns after three attempts (row `core_clk_skew`
+in `signoff/pending`); the ring's skew, both trees' mean insertion and every
+clock pin's transition meet their bounds. Release 1.3, below, stays the
+signed-off release, built by its own commit c57e00a.
 
 Not run: density rules on the block alone (the top's fill covers the
-block) and Magic's full rules. The first three sign-off runs of `make
-signoff` show the lock check as not applicable, since their checkout had no
-locked limits beside it; the fourth run, the release runs and CI ran it and
-passed. Three
-mutants survive, none seen at the ports (`doc/verification.rst`).
+block) and Magic's full rules. Three mutants survive, none seen at the ports
+(`doc/verification.rst`).
 
 RTL freeze is at commit e569c93. The fixed outline is a die of 2,137.59 x
 1,425.06 um (3.046 mm2, 3:2), which gave a starting utilization of 46.00% at
 the frozen RTL. The metal fixes' RTL is the frozen RTL with the patches in
 `eco/metal_fix/`.
 
+## Release 1.4
+
+Release 1.4 replaces the tree builder's stock clock trees with a designed
+structure (`doc/plan.rst`, Clock tree; `runs/16-release-1-4.rst`). The RTL,
+the testbench, the floorplan, the outline and the functions of the ECO
+revision and the metal fix are release 1.3's. It is not signed off: the
+metal fixes miss setup on the new base, and the core clock's skew misses the
+structure's own bound.
+
+- Each clock enters through a root buffer and runs up the spine. `core_clk`
+  has a centre in the spine at the middle of the central channel, from which
+  a fishbone of four ribs and their taps feeds the branch roots; the
+  channels below are fed from the spine on the way up. The state update's
+  gate hangs from the centre and is never cloned. Gates of more than 64
+  registers that span over 900 um are cloned by region, registers on no
+  gate get branches behind taps of their own, and each SRAM clock pin a
+  tap. The trunk has a double-spacing rule and is routed first.
+- Leaves are built by halving, within 300 um clusters of at most 8
+  registers, under one driver beside each branch root. The tree builder's
+  leaves took 49,000 to 60,000 um2 in the trials.
+- Delay cells below each branch root bring its mean insertion to the
+  latest branch's on the estimates; the timing ECO finishes the balance in
+  two rounds on sign-off's extraction. The clock network is dont_touch
+  between those steps.
+- The clock network takes 4.822 mW on the workload against release 1.3's
+  4.992 mW, and the base 12.570 mW against 12.810 mW.
+- The views' latencies change: `core_clk` 1.718 ns and `ring_clk` 1.072 ns
+  at the slow corner (release 1.3: 1.775 and 1.466). The integration notes
+  state it as an interface change.
+- Each level's configuration holds release 1.3's power as its goal.
+- The clock check (`make check-clock`) measures skew, mean insertion and
+  every clock pin's transition on all four revisions in `make signoff`, and
+  both modes' constraints bound the clock path transition at 0.3 ns.
+- The metal fix taps the read data's last gate on the input that forces it
+  and has the most slack, found from the gate's Liberty function.
+- The L-shaped repeater procedure and the timing ECO's keep-or-refuse step
+  have one definition each.
+
+The clean checkout sat beside the locked limits, so every sign-off run of
+it compared them (lock PASS). `make signoff` took 104.5 minutes; its own
+checks passed but for the clock check (core skew) on every revision and
+`check-spares-bad`, whose damaged case stopped on the dont_touch clock net
+and passed once that was mended (commit 6571444). The `--release` runs of
+the base and the ECO revision printed SIGNOFF PASS with the record checked;
+the metal fixes' were not run. `make handoff` ran as one command and
+stopped at `views-check` on the base metal fix, whose views' constraints
+read output setup 16.7 ps apart from its full constraints; with `make -k`
+the rest ran, and `make views-compare` held all 184 port groups within
+33.9 ps of sign-off, once it passed over the new clock slew line (commit
+5235846). `make ci` passed in a fresh clone with an empty HOME at
+commit 041a87e.
+
 ## Release 1.3
 
-Release 1.3 is commit c57e00a, which adds this section. The commits after
+Release 1.3 is commit c57e00a, which adds this section. Base: setup
++0.141 ns, hold +0.119 ns, 779,020 um2, 12.810 mW, core_clk skew 0.508 ns;
+ECO revision 783,955 um2, 12.821 mW; both metal fixes setup +0.070 ns; all
+four SIGNOFF PASS in their release runs. The commits after
 it add records and change no input of the layouts. Its four levels were
 built and signed off by one `make signoff` in a clean checkout of commit
 2f08ac2 (97 minutes; all 23 own checks passed), and the layouts matched
@@ -186,14 +229,16 @@ floorplan and spare cell checks with their failing cases. `make signoff`
 rebuilds the base and the ECO revision from a clean checkout to GDS, makes
 the metal fix of each, runs the four sign-off configurations and the
 project's own checks on each level (floorplan targets, scan shift through
-every chain, four-state reset, spare cells, each with its failing case on
-the base), prints one line for each and fails at the end if any failed.
+every chain, four-state reset, spare cells, and the clock trees' skew, mean
+insertion and transition, each with its failing case on the base), prints
+one line for each and fails at the end if any failed.
 `make handoff` builds each revision's views (GDS, LEF, Liberty for each
 corner, netlist, SPEF and constraints), reads them back, compares the
 Liberty with sign-off at the ports, and writes the pin tables in `doc/` and
-the timing, IR and clock reports of the last sign-off runs. `make
-timing-check` times the final layout on sign-off's extraction in about a
-minute.
+the timing, IR and clock reports of the last sign-off runs, with the clock
+network's power on the workload. `make timing-check` times the final layout
+on sign-off's extraction in about a minute, and `make picture-clock` draws
+the clock structure.
 
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in
