@@ -14,3 +14,14 @@ proc late_paths {args} {
 proc write_late_paths {file args} {
   report_failing_paths -format tsv {*}$args -file $file
 }
+
+# Arguments of the tree stage's own call of the tree builder, which keeps the structure built ahead
+# of it and only propagates the clocks
+proc kept_tree_arguments {} {
+  return "-keep_tree -apply_ndr none"
+}
+
+# Arguments of the detailed route that route the given nets ahead of the others
+proc first_route_arguments {nets} {
+  return [list -first_nets $nets]
+}
