@@ -6,5 +6,6 @@ set trunk {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { lappend trunk [$net getName] }
 }
-set ::env(DETAILED_ROUTE_ARGS) [list -or_seed $::env(OR_SEED) -verbose 1 -drc_report_iter_step 5 -first_nets $trunk]
+source $::env(ROUTER_COMMANDS)
+set ::env(DETAILED_ROUTE_ARGS) [concat [list -or_seed $::env(OR_SEED) -verbose 1 -drc_report_iter_step 5] [first_route_arguments $trunk]]
 puts "clock_routes.tcl: [llength $trunk] trunk nets routed first"

@@ -571,4 +571,5 @@ foreach net $branch_nets {
 puts "clock_tree.tcl: [llength $trunk_nets] trunk nets, leaves below [llength $branch_nets] branches"
 }
 
-set ::env(CTS_ARGS) "-keep_tree -apply_ndr none"
+source $::env(ROUTER_COMMANDS)
+set ::env(CTS_ARGS) [kept_tree_arguments]
