@@ -146,7 +146,7 @@ read output setup 16.7 ps apart from its full constraints; with `make -k`
 the rest ran, and `make views-compare` held all 184 port groups within
 33.9 ps of sign-off, once it passed over the new clock slew line (commit
 5235846). `make ci` passed in a fresh clone with an empty HOME at
-commit 041a87e. The commits after 041a87e mend the spare check's failing
+commit 041a87e and again at d484f92. The commits after 041a87e mend the spare check's failing
 case and the views comparison's reading, move two options of the layout
 tools into `tools/` with the same arguments, and add these records; the
 layouts were not built again from them.
