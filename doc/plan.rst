@@ -243,20 +243,60 @@ either mode gets worse. The first repairs loads and slews in the shift mode,
 15% under each pin's own library limit, since the functional mode holds the
 scan inputs constant and its repairs pass over them. The second lends clock
 time. The state update's recurrence ends are sized to their limit, so a late
-end there can only wait: a ``sg13g2_buf_1`` ahead of a register's clock pin
-delays its capture by about 0.1 ns at the slow corner and 0.04 ns at the
-fast one. A register is lent time when its end is within 0.12 ns over the
-ECO's setup margin of 0.08 ns, or within 0.47 ns where it is one of the spare
-plan's registers, since a one-gate fix with a spare 100 um away costs 0.54 ns
-(section Metal fix). The paths that it starts must keep 0.15 ns beyond the
-margin, or beyond 0.47 ns at a register of the plan when only the fix's
-margin asks for the time, and its hold 0.06 ns. The third round sizes and
+end there can only wait: a cell ahead of a register's clock pin delays its
+capture. The cells and their delays at the slow and the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lending cell
+     - Slow ns
+     - Fast ns
+   * - ``sg13g2_buf_1``
+     - 0.10
+     - 0.04
+   * - ``sg13g2_dlygate4sd1_1``
+     - 0.25
+     - 0.11
+   * - ``sg13g2_dlygate4sd2_1``
+     - 0.33
+     - 0.15
+   * - ``sg13g2_dlygate4sd3_1``
+     - 0.62
+     - 0.29
+
+A register takes the smallest cell that covers its miss, or else the largest
+that its room allows. The paths that it starts must keep the cell's slow
+delay plus 0.05 ns beyond the margin, and its hold the cell's fast delay plus
+0.02 ns. An input whose paths keep 1 ns of setup in both modes sets no bound
+on the hold room, since the round pads its hold after the lending; that is
+the scan input, whose hold at the fast corner (about 0.13 ns) bounded the
+lending of release 1.4's first base.
+
+A register is lent time when its end is within 0.12 ns over the ECO's setup
+margin of 0.08 ns, or within 0.47 ns where it is one of the spare plan's
+registers, since a one-gate fix with a spare 100 um away costs 0.54 ns
+(section Metal fix). The four registers that the register clusters leave out
+of reach (``matches_sent``, ``read_data``, ``stall_cycles`` and ``hits``,
+section Spare cells) find their gates only in the lattice, up to about 150 um
+away, which adds 0.718 ns, so they are lent time within 0.72 ns. On release
+1.4's first base the fix of ``ID`` cost ``read_data[0]`` 0.64 ns with its gate
+on the nearest MUX2 spare, 89 um from the flop, where the base kept 0.43 ns.
+When only the fix's margin asks for the time, each path that the register
+starts must keep its own end's target.
+
+Before the third round the configuration's address registers take the size-2
+flop (``sg13g2_sdfrbpq_2``). They start the read multiplexer's paths and the
+enables of the counters' clock gates, and any metal fix of the read data
+decodes them: on release 1.4's first base the decode of ``ID`` hung about
+40 fF on ``address[12]``, a size-1 flop, which cost its path to a counter's
+clock gate 0.23 ns of the 0.19 ns that it kept. The third round sizes and
 buffers the remaining late paths and pads hold.
 
-The target of 0.47 ns for the spare plan's registers was chosen on the one
-metal fix at hand: the runs that set it were judged on that fix's misses
-alone. A fix on other registers, or one that puts more than one gate on a
-path, has not been tried against it.
+The targets of 0.47 ns and 0.72 ns were chosen on the one metal fix at hand:
+the runs that set them were judged on that fix's misses alone. A fix on other
+registers, or one that puts more than one gate on a path, has not been tried
+against them.
 
 The lent registers are the clock tree's only deliberate offsets. The timing
 ECO writes each lent clock pin with its delay at the slow corner to
@@ -1111,33 +1151,50 @@ Bit 15 (0.709 ns of budget) must find its spare within 145 um, bit 14 within
 gates of ``high`` must stay within the clusters nearest the flops as well,
 because a chain of them through clusters 300 um apart takes the 5 ns by
 which ``high`` leads. The mapping onto the spares (``eco/metal_fix.tcl``)
-therefore ranks each gate by the slack that its path leaves for wire. The
-gates of the shared term go first, then the read data's, then each bit's gate
-on the free spare nearest its flop from bit 15 down, with the wrap of bits 4
-to 0 (two gates and a buffer behind ``dropped_sum[5]``) ranked between bits 9
-and 8. A gate between a register's input and the net that fed it stands at
-the register, and a gate that reads a register's output stands at that
-register, so that the output, which also starts the base's own paths, gains
-as little wire as it can.
+therefore places first the gates whose wires lie on late paths, timed on the
+routed base with sign-off's extraction at the slow corner: each gate spliced
+into a late net (a DROPPED bit's gate between the sum and its flop, the read
+data's gates) and each gate that reads a register output that starts a late
+path (the decode of ``ID`` on the address registers), where that slack is
+under 1.5 ns. The tightest goes first and takes the free spare that leaves it
+the most slack, by a gate delay of 0.33 ns and 2.2 ps for each micron of wire
+beyond the net's own way, or 1.5 ps for each micron that a register's output
+gains; then any two of them swap spares where that raises the lesser slack
+of the two. These figures come from release 1.4's first base, where the fix
+of ``ID`` lost 0.64 ns on ``read_data[0]`` with 136 um more wire, 1.02 ns on
+``read_data[1]`` with 256 um more, and 0.23 ns on ``address[12]`` with about
+40 fF. A spliced gate takes a MUX2's data pin for its late input, since the
+select is slower. The other gates follow their rank: the shared term first,
+then each bit's gate on the free spare nearest its flop from bit 8 down, with
+the wrap of bits 4 to 0 (two gates and a buffer behind ``dropped_sum[5]``)
+ranked between bits 9 and 8. A spliced gate stands midway between the net's
+driver and the pin that the net fed, and a gate that reads a register's
+output stands at that register, so that the output, which also starts the
+base's own paths, gains as little wire as it can.
 
 ``ID`` changes bits 0 and 1 of the read data, whose paths from the address
 registers through the read multiplexer keep about 0.1 to 0.3 ns. Bit 1 rises
 at ``ID``. The delta sets it by clearing an input of its last gate that
 forces the gate's output high when low (``read_last_b``), which leaves the
 other input alone. The script reads the gate's Liberty function, takes of
-such inputs the one with the most setup slack on the placement estimates,
-and taps it; the proof of the fixed layout against the patched RTL covers
-the choice. In release 1.3's base the last gate was a NAND2B whose late path
-ran on ``A_N``, and the fix took ``B``. On release 1.4's base the repairs had
-made it a NAND2 of another name, and the fix took ``A``, with 1.196 ns of
-slack there. Bit 0 falls at ``ID`` behind a NAND2, which no single input
-can force low, so it takes an AND gate after the last gate. The decode of
+such inputs the one with the most setup slack at the slow corner on sign-off's
+extraction of the routed base, and taps it; the proof of the fixed layout
+against the patched RTL covers the choice. In release 1.3's base the last
+gate was a NAND2B whose late path ran on ``A_N``, and the fix took ``B``. On
+release 1.4's base the repairs had made it a NAND2 of another name, and the
+fix took ``A``, with 0.816 ns of slack there against 0.815 ns at ``B``. Bit 0
+falls at ``ID`` behind the last gate (a NAND2 on release 1.3's base, an OR4 on
+release 1.4's), which no single input can force low, so it takes an AND gate
+after the last gate. The decode of
 ``ID`` loads the 16 address registers, whose outputs start the read
-multiplexer's paths.
+multiplexer's paths and the counters' clock gate enables; the nearest
+spares that give a NOR2 lie 130 to 280 um from them.
 
 The base's timing ECO keeps room for such a fix: it lends clock time to the
-registers that the spare plan serves up to 0.47 ns over its setup margin,
-where their hold and the paths they start allow (section Timing ECO).
+registers that the spare plan serves up to 0.47 ns over its setup margin, and
+to the read data and the other registers that no register cluster serves up
+to 0.72 ns, where their hold and the paths they start allow, and it gives
+the address registers the size-2 flop (section Timing ECO).
 
 On r4a the 16 flops lie within 62 um of their centre at (1,779, 658) um.
 Within 200 um of the nearest of them lie three clusters (``spare_c34`` at

@@ -267,29 +267,55 @@ if {[llength $worse]} {
 }
 
 # Lend clock time to the register ends that still miss the setup margin where the register has room
-# on its own hold and on the paths it starts: a buffer ahead of its clock pin delays its capture. The
+# on its own hold and on the paths it starts: a cell ahead of its clock pin delays its capture. The
 # recurrence ends of the state update are already sized to their limit, and the repairs leave the
-# clock tree alone, so a late end there can only wait. One buffer stands beside each such register.
-# It delays the clock by about 0.1 ns at the slow corner and 0.04 ns at the fast one, so the paths
-# that the register starts must hold 0.15 ns beyond the margin and its hold 0.06 ns.
+# clock tree alone, so a late end there can only wait. One cell stands beside each such register: the
+# smallest of the lending cells below whose delay covers the miss, or else the largest that the room
+# allows. Each cell needs 0.05 ns beyond its delay at the slow corner on the paths that the register
+# starts, and 0.02 ns beyond its delay at the fast corner on its hold; the buffer alone so needs 0.15
+# ns and 0.06 ns beyond the margins.
+# An input whose paths keep a nanosecond of setup in both modes, the scan input among them, gives
+# no bound on the hold room: the repair round after the lending pads its hold, as it does the scan
+# chain's other links.
 # Ends up to 0.12 ns over the margin are lent time too, and the registers that the spare cells are
 # planned for up to 0.47 ns. A metal fix of one gate a bit puts a gate and two legs of wire on the
 # paths into those registers, about 0.54 ns with a spare 100 um away (doc/plan.rst, Metal fix), or the
 # load of a decode: on the first new base a fix lost 0.14 ns on the configuration read data through
-# its address decode, and 0.5 ns on the top bit of DROPPED.
+# its address decode, and 0.5 ns on the top bit of DROPPED. The registers that no register cluster
+# serves (doc/plan.rst, Spare cells) find their gates only in the lattice, up to about 150 um away,
+# which adds 0.718 ns, so they are lent up to 0.72 ns: on release 1.4's first base the fix of ID put
+# 0.64 ns on read_data[0] with its gate on the nearest MUX2 spare, 89 um away. The four such
+# registers of the plan are matched by name below.
 source [file join [file dirname [info script]] spare_mix.tcl]
+proc spare_far_register_class {name} {
+  regexp {^u_(config_regs\.(matches_sent|read_data)|pass_sequencer\.stall_cycles|reporter\.hits)\M} $name
+}
 set lend_target [expr {$setup_margin + 0.12}]
 set fix_lend_target [expr {$setup_margin + 0.47}]
+set far_lend_target [expr {$setup_margin + 0.72}]
+set lend_cells {
+  sg13g2_buf_1 0.10 0.04
+  sg13g2_dlygate4sd1_1 0.25 0.11
+  sg13g2_dlygate4sd2_1 0.33 0.15
+  sg13g2_dlygate4sd3_1 0.62 0.29
+}
+set padded_setup 1.0
+proc register_lend_target {name} {
+  if {[spare_far_register_class $name]} {
+    return $::far_lend_target
+  }
+  expr {[spare_register_class $name] ? $::fix_lend_target : $::lend_target}
+}
 proc lend_clock_time {} {
   set lent {}
   set_mode func
-  set paths [find_timing_paths -path_delay max -slack_max $::fix_lend_target -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  set paths [find_timing_paths -path_delay max -slack_max $::far_lend_target -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
   foreach path $paths {
     set end [get_property $path endpoint]
     if {[catch {get_cells -of_objects $end} register] || ![llength $register]} continue
     if {![get_property $register is_sequential]} continue
     if {[[[sta::sta_to_db_inst $register] getMaster] findMTerm GCLK] ne "NULL"} continue
-    set target [expr {[spare_register_class [get_full_name $register]] ? $::fix_lend_target : $::lend_target}]
+    set target [register_lend_target [get_full_name $register]]
     if {[get_property $path slack] >= $target} continue
     set miss [expr {$target - [get_property $path slack]}]
     set clock_pin ""
@@ -301,17 +327,23 @@ proc lend_clock_time {} {
         continue
       }
       set input [expr {[get_property $pin direction] eq "input"}]
+      set pin_hold 1.0e6
+      set pin_setup 1.0e6
       foreach mode {func shift} {
         set_mode $mode
-        set slack [get_property $pin [expr {$input ? "slack_min" : "slack_max"}]]
-        if {![string is double -strict $slack] || $slack >= 1.0e6} continue
-        if {$input} {
-          set hold_room [expr {min($hold_room, $slack - $::hold_margin)}]
-        } else {
-          set setup_room [expr {min($setup_room, $slack - $::setup_margin)}]
+        foreach {kind value} [list hold [get_property $pin slack_min] setup [get_property $pin slack_max]] {
+          if {![string is double -strict $value] || $value >= 1.0e6} continue
+          set pin_$kind [expr {min([set pin_$kind], $value)}]
         }
       }
       set_mode func
+      if {$input} {
+        if {$pin_setup < $::padded_setup} {
+          set hold_room [expr {min($hold_room, $pin_hold - $::hold_margin)}]
+        }
+      } else {
+        set setup_room [expr {min($setup_room, $pin_setup - $::setup_margin)}]
+      }
     }
 
     # A register lent time for a fix's margin alone counts each path that it starts against its own
@@ -320,18 +352,33 @@ proc lend_clock_time {} {
       foreach out [find_timing_paths -path_delay max -from $clock_pin -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
         set out_target $::setup_margin
         if {![catch {get_cells -of_objects [get_property $out endpoint]} out_register] && [llength $out_register] \
-            && [get_property $out_register is_sequential] && [spare_register_class [get_full_name $out_register]]} {
-          set out_target $::fix_lend_target
+            && [get_property $out_register is_sequential]} {
+          set out_name [get_full_name $out_register]
+          if {[spare_register_class $out_name] || [spare_far_register_class $out_name]} {
+            set out_target [register_lend_target $out_name]
+          }
         }
         set setup_room [expr {min($setup_room, [get_property $out slack] - $out_target)}]
       }
     }
-    set verdict [expr {$clock_pin ne "" && $setup_room >= 0.15 && $hold_room >= 0.06}]
+
+    # The smallest cell that covers the miss within the room, or else the largest that fits
+    set cell ""
+    set delay 0.0
+    if {$clock_pin ne ""} {
+      foreach {candidate slow fast} $::lend_cells {
+        if {$setup_room < $slow + 0.05 || $hold_room < $fast + 0.02} break
+        set cell $candidate
+        set delay $slow
+        if {$slow >= $miss} break
+      }
+    }
     puts [format "closure.tcl: %s is %.3f ns short, with %.3f ns of room on its paths and %.3f ns on its hold, %s" \
-      [get_full_name $end] $miss $setup_room $hold_room [expr {$verdict ? "so its clock waits behind a buffer" : "so its clock stays"}]]
-    if {!$verdict} continue
+      [get_full_name $end] $miss $setup_room $hold_room \
+      [expr {$cell ne "" ? "so its clock waits behind $cell (about $delay ns)" : "so its clock stays"}]]
+    if {$cell eq ""} continue
     lassign [[sta::sta_to_db_inst $register] getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins [list $clock_pin] \
+    insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] \
       -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] -buffer_name clock_lend -net_name clock_lend
     lappend lent [get_full_name $register]
   }
@@ -387,6 +434,11 @@ if {[llength $worse]} {
   set lent [lend_clock_time]
   clock_branches::keep_network 1
   if {[llength $lent]} {
+    # Pad the holds that the lending left short, on the inputs whose setup room it did not count
+    foreach mode {func shift} {
+      set_mode $mode
+      repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+    }
     set skewed [route_changes "skew"]
     set_mode func
     set worse [keep_round limits $skewed "lending clock time" " with [llength $lent] registers' clocks delayed"]
@@ -417,6 +469,21 @@ if {[llength $worse]} {
   note_design
   remove_fillers
   global_route -start_incremental
+
+  # The configuration's address registers start the read multiplexer's paths and the enables of the
+  # counters' clock gates, and any metal fix of the read data decodes them: the fix of ID hangs up to
+  # 200 um of wire (about 40 fF) on each, which cost a size-1 flop 0.16 ns and its next gate 0.07 ns
+  # of edge on release 1.4's first base, where the path to a counter's clock gate kept 0.19 ns. A
+  # size-2 flop takes about half of that, so each of them gets one.
+  set stronger 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_config_regs\.address\[\d+\]} [string map {\\ {}} [$inst getName]]] && [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      replace_cell [string map {\\ {}} [$inst getName]] sg13g2_sdfrbpq_2
+      incr stronger
+    }
+  }
+  puts "closure.tcl: $stronger address registers take the size-2 flop"
+
   foreach mode {func shift} {
     set_mode $mode
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves

@@ -174,15 +174,19 @@ function of the metal fix unchanged (`runs/`, Release 1.3):
 - The configuration write data reaches the eight SRAMs through trees
   planned along the macro rows, with their hold padding, built once behind
   the clock tree (`doc/plan.rst`, Write data distribution).
-- The timing ECO lends clock time: a buffer ahead of the clock pin of a late
-  register whose hold and own paths allow it, for ends up to 0.12 ns over
-  its margin and for the spare plan's registers up to 0.47 ns (`doc/plan.rst`,
-  Timing ECO). The 0.47 ns was chosen on the one metal fix at hand, so a fix
-  on other registers is untested against it.
+- The timing ECO lends clock time: a buffer or a delay cell ahead of the
+  clock pin of a late register whose hold and own paths allow it, for ends up
+  to 0.12 ns over its margin, for the spare plan's registers up to 0.47 ns,
+  and for the four that no register cluster serves (the read data among them)
+  up to 0.72 ns. It gives the configuration's address registers, which a fix
+  of the read data decodes, the size-2 flop (`doc/plan.rst`, Timing ECO). The
+  0.47 ns and 0.72 ns were chosen on the one metal fix at hand, so a fix on
+  other registers is untested against them.
 - The metal fix is built for its timing: bits 15 to 5 of `DROPPED` take the
   register's own `&dropped[15:5]`, `ID`'s bit 1 is changed ahead of its last
-  gate, and the gates are mapped by the slack their paths leave
-  (`doc/plan.rst`, Metal fix). Spare clusters of AND-OR gates lie within
+  gate, and the gates on late paths take their spares first, by the slack
+  that each spare leaves them on sign-off's extraction (`doc/plan.rst`, Metal
+  fix). Spare clusters of AND-OR gates lie within
   200 um of every register of the configuration block, the pass sequencer
   and the reporter's control, and a flop stands in every sixth lattice
   cluster (`doc/plan.rst`, Spare cells).
