@@ -56,10 +56,12 @@ set forms {
   sg13g2_or2_1 {
     {sg13g2_a21o_1 {A A1 B B1 X X} {A2}}
     {sg13g2_mux2_1 {A A0 B S X X} {A1}}
+    {sg13g2_mux2_1 {A S B A0 X X} {A1}}
   }
   sg13g2_and2_1 {
     {sg13g2_a21o_1 {A A1 B A2 X X} {}}
     {sg13g2_mux2_1 {A A1 B S X X} {}}
+    {sg13g2_mux2_1 {A S B A1 X X} {}}
   }
   sg13g2_a22oi_1 {{sg13g2_a22oi_1 {A1 A1 A2 A2 B1 B1 B2 B2 Y Y} {}}}
   sg13g2_mux2_1 {{sg13g2_mux2_1 {A0 A0 A1 A1 S S X X} {}}}
@@ -165,13 +167,7 @@ proc tap_iterm {port} {
 # Inputs of a cell whose low value forces its output high, by its Liberty function, and of those the
 # one with the most setup slack
 proc slack_rich_input {cell} {
-  global timing_ready
-  if {!$timing_ready} {
-    read_sdc $::env(FIX_SDC)
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
-    set timing_ready 1
-  }
+  ready_timing
   set master [$cell getMaster]
   set output ""
   set inputs {}
@@ -204,11 +200,24 @@ proc slack_rich_input {cell} {
   }
   return [$cell findITerm $best]
 }
+# Time the routed base as sign-off does, on the kit's extraction at the slow corner's scale, once
+# and only when a choice needs it. The placement estimates read the configuration's paths 0.3 to
+# 0.75 ns more optimistic than sign-off on release 1.4's base.
 set timing_ready 0
+source [file join [file dirname [info script]] .. flow signoff_parasitics.tcl]
+proc ready_timing {} {
+  global timing_ready
+  if {$timing_ready} return
+  read_sdc $::env(FIX_SDC)
+  set_propagated_clock [all_clocks]
+  read_signoff_parasitics $::env(FIX_EXTRACTION) $::env(KIT_DIR)/rcx_patterns.rules $::env(FIX_EXTRACTION_GAP) {slow 1.12} single
+  set timing_ready 1
+}
 
 # Resolve every port to its pin, and the inputs to the nets they tap now
 set anchors {}
 set tapped {}
+set driver_anchors {}
 dict for {port direction} $ports {
   if {![dict exists $taps $port]} {
     error "metal_fix.tcl: the delta logic's port $port has no tap"
@@ -222,6 +231,9 @@ dict for {port direction} $ports {
       error "metal_fix.tcl: $register/$pin has no net to tap"
     }
     dict set tapped $port $net
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { dict set driver_anchors $port [centre [$other getInst]] }
+    }
   }
 }
 
@@ -332,19 +344,34 @@ dict for {port anchor} $anchors {
 dict for {gate entry} $gates {
   dict set position $gate [list $mean_x $mean_y]
 }
-proc pull {gate} {
-  global gates net_pins position anchors register_outputs taps ports
-  # A gate that sits between a register's input and the net that fed it stands at the register, since
-  # that net is late
+# The input port of a gate that is spliced into a net, between the net's driver and the pin that the
+# net fed, or nothing
+proc spliced_input {gate} {
+  global gates ports taps
   set pins [lindex [dict get $gates $gate] 1]
   set output [expr {[dict exists $pins Y] ? [dict get $pins Y] : [dict get $pins X]}]
-  if {[dict exists $ports $output] && [dict get $ports $output] eq "output"} {
-    dict for {pin net} $pins {
-      if {$pin ni {Y X} && [dict exists $ports $net] && [dict get $ports $net] eq "input" \
-          && [dict get $taps $net] eq [dict get $taps $output]} {
-        return [dict get $anchors $output]
-      }
+  if {![dict exists $ports $output] || [dict get $ports $output] ne "output"} {
+    return ""
+  }
+  dict for {pin net} $pins {
+    if {$pin ni {Y X} && [dict exists $ports $net] && [dict get $ports $net] eq "input" \
+        && [dict get $taps $net] eq [dict get $taps $output]} {
+      return $net
     }
+  }
+  return ""
+}
+proc pull {gate} {
+  global gates net_pins position anchors register_outputs taps ports driver_anchors
+  # A gate spliced into a net stands between the net's driver and the pin that the net fed, since that
+  # net is late: the gate's side input is early and may take the long wire
+  set input [spliced_input $gate]
+  if {$input ne ""} {
+    set pins [lindex [dict get $gates $gate] 1]
+    set output [expr {[dict exists $pins Y] ? [dict get $pins Y] : [dict get $pins X]}]
+    lassign [dict get $anchors $output] x1 y1
+    lassign [dict get $driver_anchors $input] x2 y2
+    return [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
   }
 
   # A gate that reads a register's output stands at that register, so that the output, which also
@@ -518,7 +545,137 @@ set order [lmap {gate value} $order { set gate }]
 
 set spares $free
 set choice {}
+
+# Gates whose wires lie on late paths take their spares first: those spliced into a late net, and
+# those that read a register's output that starts a late path, with less than 1.5 ns of setup slack
+# at the slow corner. The tightest goes first and takes the free spare that leaves it the
+# most slack; then any two of them swap spares where that raises the lesser slack of the two.
+# A spliced gate adds about 0.33 ns, and each micron of wire beyond the net's own way about 2.2 ps:
+# on release 1.4's first base the fix of ID lost 0.64 ns on read_data[0] with 136 um more wire, and
+# 1.02 ns on read_data[1] with 256 um more. The late input takes a data pin of a MUX2, whose select
+# is slower. A gate that reads a register's output adds its wire to that output, about 1.5 ps a
+# micron: the decode of ID put 40 fF on address[12] and cost 0.26 ns of the 0.19 ns that its path to
+# a counter's clock gate kept. The other gates follow the ranking below.
+set timed_limit 1.5
+set spliced_delay 0.33
+set spliced_wire 0.0022
+set reader_wire 0.0015
+proc pin_slack {iterm} {
+  ready_timing
+  get_property [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"] slack_max
+}
+set timed {}
 foreach gate $order {
+  lassign [dict get $gates $gate] master pins
+  set input [spliced_input $gate]
+  if {$input ne ""} {
+    set output [expr {[dict exists $pins Y] ? [dict get $pins Y] : [dict get $pins X]}]
+    set slack [pin_slack [tap_iterm $output]]
+    set timed_slack($gate) $slack
+    puts [format "metal_fix.tcl: %s is spliced into %s, %.3f ns of setup slack at its pin" $gate $input $slack]
+  } else {
+    set read {}
+    dict for {pin net} $pins {
+      if {$pin ni {Y X} && [dict exists $register_outputs $net]} {
+        dict set read $net [pin_slack [tap_iterm $net]]
+      }
+    }
+    if {![dict size $read]} continue
+    set reads($gate) $read
+    set slack [tcl::mathfunc::min {*}[dict values $read]]
+    set timed_slack($gate) $slack
+    puts [format "metal_fix.tcl: %s reads %s, %.3f ns of setup slack at the least of them" $gate [join [dict keys $read] {, }] $slack]
+  }
+  if {$slack < $timed_limit} {
+    lappend timed [list $gate $slack]
+  }
+}
+set timed [lmap entry [lsort -real -index 1 $timed] { lindex $entry 0 }]
+
+# Slack that a timed gate would leave on a spare, the form that it would take there and the wire
+proc timed_score {gate spare} {
+  global gates forms spares anchors driver_anchors spliced_delay spliced_wire reader_wire reads
+  lassign [dict get $gates $gate] master pins
+  lassign [dict get $spares $spare] kind cluster location
+  lassign $location x y
+  set input [spliced_input $gate]
+  set late_pin ""
+  if {$input ne ""} {
+    set late_pin [lindex [lmap {pin net} $pins { if {$net eq $input} { set pin } else continue }] 0]
+  }
+  set chosen ""
+  foreach form [dict get $forms $master] {
+    if {[lindex $form 0] ne $kind} continue
+    if {$chosen eq "" || ($late_pin ne "" && [dict get [lindex $chosen 1] $late_pin] eq "S")} { set chosen $form }
+  }
+  if {$chosen eq ""} { return "" }
+  if {$input ne ""} {
+    set output [expr {[dict exists $pins Y] ? [dict get $pins Y] : [dict get $pins X]}]
+    lassign [dict get $anchors $output] load_x load_y
+    lassign [dict get $driver_anchors $input] driver_x driver_y
+    set extra [expr {abs($x - $driver_x) + abs($y - $driver_y) + abs($x - $load_x) + abs($y - $load_y) \
+      - abs($load_x - $driver_x) - abs($load_y - $driver_y)}]
+    return [list [expr {$::timed_slack($gate) - $spliced_delay - $spliced_wire * $extra}] $chosen $extra]
+  }
+  set left Inf
+  set extra 0.0
+  dict for {net slack} $reads($gate) {
+    lassign [dict get $anchors $net] register_x register_y
+    set wire [expr {abs($x - $register_x) + abs($y - $register_y)}]
+    set extra [expr {max($extra, $wire)}]
+    set left [expr {min($left, $slack - $reader_wire * $wire)}]
+  }
+  list $left $chosen $extra
+}
+set timed_left {}
+foreach gate $timed {
+  set best ""
+  dict for {spare entry} $free {
+    set score [timed_score $gate $spare]
+    if {$score eq ""} continue
+    if {$best eq "" || [lindex $score 0] > [lindex $best 1]} { set best [list $spare {*}$score] }
+  }
+  if {$best eq ""} {
+    error "metal_fix.tcl: no free spare for $gate"
+  }
+  lassign $best spare left form
+  dict set choice $gate [list $spare $form]
+  dict set timed_left $gate $left
+  set free [dict remove $free $spare]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set swaps 0
+  foreach one $timed {
+    foreach two $timed {
+      if {$one eq $two} continue
+      set spare_one [lindex [dict get $choice $one] 0]
+      set spare_two [lindex [dict get $choice $two] 0]
+      set score_one [timed_score $one $spare_two]
+      set score_two [timed_score $two $spare_one]
+      if {$score_one eq "" || $score_two eq ""} continue
+      set before [expr {min([dict get $timed_left $one], [dict get $timed_left $two])}]
+      set after [expr {min([lindex $score_one 0], [lindex $score_two 0])}]
+      if {$after > $before + 0.001} {
+        dict set choice $one [list $spare_two [lindex $score_one 1]]
+        dict set choice $two [list $spare_one [lindex $score_two 1]]
+        dict set timed_left $one [lindex $score_one 0]
+        dict set timed_left $two [lindex $score_two 0]
+        incr swaps
+      }
+    }
+  }
+  if {!$swaps} break
+}
+foreach gate $timed {
+  set spare [lindex [dict get $choice $gate] 0]
+  dict set position $gate [lindex [dict get $spares $spare] 2]
+  lassign [timed_score $gate $spare] left form extra
+  puts [format "metal_fix.tcl: %s takes %s (%s) with %.0f um of wire on its late net, about %.3f ns of slack left" \
+    $gate $spare [string map {" " ""} [lindex $form 1]] $extra $left]
+}
+
+foreach gate $order {
+  if {[dict exists $choice $gate]} continue
   set best [best_spare $gate]
   dict set choice $gate $best
   dict set position $gate [lindex [dict get $spares [lindex $best 0]] 2]
@@ -527,6 +684,7 @@ foreach gate $order {
 for {set round 0} {$round < 4} {incr round} {
   set moved 0
   foreach gate $order {
+    if {$gate in $timed} continue
     set spare [lindex [dict get $choice $gate] 0]
     dict set free $spare [dict get $spares $spare]
     dict set position $gate [pull $gate]

@@ -14,13 +14,13 @@ METAL_FIX_BASE ?= $(FLOW_RESULTS)/6_final.odb
 ECO_METAL_FIX_BASE ?= $(ECO_RESULTS)/6_final.odb
 # Two and a half cluster pitches (242 um): the Manhattan radius that holds the 13 clusters whose NAND2 and AOI21 spares the fix needs
 FIX_MAX_DISTANCE ?= 600
-METAL_FIX_SCRIPTS := flow/libraries.tcl tools/signoff_timing.tcl eco/metal_fix.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.tcl eco/metal_fix_trim.tcl eco/metal_fix_wires.tcl
+METAL_FIX_SCRIPTS := flow/libraries.tcl flow/signoff_parasitics.tcl tools/signoff_timing.tcl eco/metal_fix.tcl eco/metal_fix_route.tcl eco/metal_fix_splice.tcl eco/metal_fix_trim.tcl eco/metal_fix_wires.tcl
 
 # Key the patched RTL's synthesis by its sources, and each round by its database, the delta logic and the scripts
 metal_fix_rtl_files := $(patsubst rtl/%,$(METAL_FIX_RTL)/%,$(RTL_FILES))
 metal_fix_synth_key := $(call content_key,$(metal_fix_sources_key),tools/synth.tcl tools/tools.mk constraints/pse_func.sdc)
 metal_fix_delta_key := $(call content_key,$(SPARE_KINDS),eco/metal_fix_delta.sv tools/synth_onto.tcl tools/metal_fix.mk flow/spare_mix.tcl)
-metal_fix_key = $(call content_key,$(1) $(metal_fix_delta_key) $(FIX_MAX_DISTANCE),$(METAL_FIX_SCRIPTS) $(2) flow/parasitics.tcl tools/write_def.tcl)
+metal_fix_key = $(call content_key,$(1) $(metal_fix_delta_key) $(FIX_MAX_DISTANCE) $(EXTRACTION_GAP),$(METAL_FIX_SCRIPTS) $(2) flow/parasitics.tcl tools/write_def.tcl)
 metal_fix_stale = $(if $(filter $(2),$(file <$(1))),,flow-force)
 
 .PHONY: metal-fix-synth metal-fix-delta metal-fix eco-metal-fix metal-fix-timing eco-metal-fix-timing metal-fix-equiv
@@ -58,7 +58,7 @@ define metal_fix_round
 	@: > $(1)/fix/barred.txt
 	@for attempt in 1 2 3; do \
 	  $(call logged,$(1)/logs/fix_map_$$attempt.log,KIT_DIR=$(KIT_DIR) FIX_SRAM_VIEWS=$(1)/views FIX_SDC=$(4) \
-	    FIX_INPUT=$(3) FIX_DELTA=$(METAL_FIX_DELTA)/metal_fix_delta.v \
+	    FIX_EXTRACTION=$(1)/fix/extraction FIX_EXTRACTION_GAP=$(EXTRACTION_GAP) FIX_INPUT=$(3) FIX_DELTA=$(METAL_FIX_DELTA)/metal_fix_delta.v \
 	    FIX_BARRED=$(1)/fix/barred.txt FIX_MAX_DISTANCE=$(FIX_MAX_DISTANCE) FIX_OUTPUT=$(1)/fix/edited.odb FIX_DEF=$(1)/fix/edited.def FIX_PLAN=$(1)/fix/plan.tcl \
 	    FIX_SPARES=$(1)/fix/spares.tsv $(call layout_script,eco/metal_fix.tcl)); \
 	  grep -h "metal_fix.tcl: .*\(gates\|route anew\| left\)" $(1)/logs/fix_map_$$attempt.log; \
