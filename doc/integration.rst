@@ -307,10 +307,15 @@ over the router's (``runs/``, Closure of functional setup). Resistance and
 vias are at the technology LEF's values. Each Liberty view was written from
 that SPEF in a session with its own corner's cell and SRAM libraries only, in
 the functional mode, without the clock's source latency. Its constraints were
-the functional file of its corner without the driving cells, which name the
-slow library (``pse_views_slow.sdc`` and ``pse_views_fast.sdc``, in the ECO
-revision ``pse_eco_views_slow.sdc`` and ``pse_eco_views_fast.sdc``). The
-figures of the block itself are those of the sign-off reports, which come from
+the functional constraints of its corner read without the driving cells,
+which name the slow library, with their reference pins chosen on that read
+(``pse_views_slow.sdc`` and ``pse_views_fast.sdc``, in the ECO revision
+``pse_eco_views_slow.sdc`` and ``pse_eco_views_fast.sdc``). Without the
+drivers the register nearest the mean clock arrival can differ from the one
+that the functional file names: on the base metal fix of run c14
+(``runs/``, Release 1.4) it was an SRAM clock pin, and a copy of the
+functional file without its driving cells read output hold 21.6 ps apart
+from the constraints read without them. The figures of the block itself are those of the sign-off reports, which come from
 sign-off's own extraction at the same scales.
 
 Timing views at the top

@@ -161,7 +161,8 @@ picture-placed: place
 
 # Hand-off views, each timing view in a session of its own. The constraints of each mode are written
 # for each corner with the reference pins that sign-off's procedures choose there on the final layout,
-# since the register nearest the mean clock arrival is not the same at both corners.
+# since the register nearest the mean clock arrival is not the same at both corners. The views' own
+# constraints are the functional ones resolved without their driving cells, as the top reads them.
 $(FLOW_STAMPS)/views: $(call stale,views,$(views_key)) | $(FLOW_STAMPS)/final
 	@echo "hand-off views into $(FLOW_DIR)/views/handoff"
 	@mkdir -p $(FLOW_DIR)/views/handoff
@@ -174,7 +175,11 @@ $(FLOW_STAMPS)/views: $(call stale,views,$(views_key)) | $(FLOW_STAMPS)/final
 	      VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) $(call layout_script,scripts/views_constraints.tcl)); \
 	    grep -h "views_constraints.tcl: .* is -clock\|views_constraints.tcl: wrote" $(FLOW_LOGS)/views_$${mode}_$$corner.log; \
 	  done; \
-	  sed -e '/set_driving_cell/d' $(FLOW_DIR)/views/handoff/pse_func_$$corner.sdc > $(FLOW_DIR)/views/handoff/pse_views_$$corner.sdc; \
+	  $(call logged,$(FLOW_LOGS)/views_views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
+	    VIEWS_CONSTRAINTS=constraints/pse_func.sdc VIEWS_NO_DRIVERS=1 VIEWS_RESOLVED=$(FLOW_WORK)/views/handoff/pse_views_$$corner.sdc \
+	    KIT_DIR=$(KIT_DIR) VIEWS_SRAM=$(FLOW_WORK)/views VIEWS_WORK=$(FLOW_WORK)/views/extraction_$$corner \
+	    VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) $(call layout_script,scripts/views_constraints.tcl)); \
+	  grep -h "views_constraints.tcl: .* is -clock\|views_constraints.tcl: wrote" $(FLOW_LOGS)/views_views_$$corner.log; \
 	  $(call logged,$(FLOW_LOGS)/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(FLOW_RESULTS)/6_final.odb \
 	    VIEWS_SDC=$(FLOW_WORK)/views/handoff/pse_views_$$corner.sdc VIEWS_OUT=$(FLOW_WORK)/views/handoff KIT_DIR=$(KIT_DIR) \
 	    VIEWS_SRAM=$(FLOW_WORK)/views VIEWS_WORK=$(FLOW_WORK)/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) VIEWS_LIBRARY=pse \

@@ -188,7 +188,11 @@ $(ECO_VIEWS_STAMP): $(if $(filter $(eco_views_key),$(file <$(ECO_VIEWS_STAMP))),
 	      VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) $(call layout_script,scripts/views_constraints.tcl)); \
 	    grep -h "views_constraints.tcl: .* is -clock\|views_constraints.tcl: wrote" $(ECO_VIEWS_LOGS)/constraints_$${mode}_$$corner.log; \
 	  done; \
-	  sed -e '/set_driving_cell/d' $(ECO_VIEWS)/pse_eco_func_$$corner.sdc > $(ECO_VIEWS)/pse_eco_views_$$corner.sdc; \
+	  $(call logged,$(ECO_VIEWS_LOGS)/constraints_views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(ECO_RESULTS)/6_final.odb \
+	    VIEWS_CONSTRAINTS=eco/pse_eco_func.sdc VIEWS_NO_DRIVERS=1 VIEWS_RESOLVED=$(abspath $(ECO_VIEWS))/pse_eco_views_$$corner.sdc \
+	    KIT_DIR=$(KIT_DIR) VIEWS_SRAM=$(ECO_WORK)/views VIEWS_WORK=$(ECO_WORK)/views/extraction_$$corner \
+	    VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) $(call layout_script,scripts/views_constraints.tcl)); \
+	  grep -h "views_constraints.tcl: .* is -clock\|views_constraints.tcl: wrote" $(ECO_VIEWS_LOGS)/constraints_views_$$corner.log; \
 	  $(call logged,$(ECO_VIEWS_LOGS)/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(ECO_RESULTS)/6_final.odb \
 	    VIEWS_SDC=$(abspath $(ECO_VIEWS))/pse_eco_views_$$corner.sdc VIEWS_OUT=$(abspath $(ECO_VIEWS_STAGE)) KIT_DIR=$(KIT_DIR) \
 	    VIEWS_SRAM=$(ECO_WORK)/views VIEWS_WORK=$(ECO_WORK)/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) VIEWS_LIBRARY=pse_eco \
@@ -217,7 +221,10 @@ define metal_fix_views
 	      KIT_DIR=$(KIT_DIR) VIEWS_SRAM=$(abspath $(6))/views VIEWS_WORK=$(abspath $(6))/views/extraction_$$corner \
 	      VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) $(call layout_script,scripts/views_constraints.tcl)); \
 	  done; \
-	  sed -e '/set_driving_cell/d' $(5)/$(4)_func_$$corner.sdc > $(5)/$(4)_views_$$corner.sdc; \
+	  $(call logged,$(6)/views/logs/constraints_views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(1) \
+	    VIEWS_CONSTRAINTS=$(3)func.sdc VIEWS_NO_DRIVERS=1 VIEWS_RESOLVED=$(abspath $(5))/$(4)_views_$$corner.sdc \
+	    KIT_DIR=$(KIT_DIR) VIEWS_SRAM=$(abspath $(6))/views VIEWS_WORK=$(abspath $(6))/views/extraction_$$corner \
+	    VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) $(call layout_script,scripts/views_constraints.tcl)); \
 	  $(call logged,$(6)/views/logs/views_$$corner.log,VIEWS_CORNER=$$corner VIEWS_DB=$(1) \
 	    VIEWS_SDC=$(abspath $(5))/$(4)_views_$$corner.sdc VIEWS_OUT=$(abspath $(6))/views/stage KIT_DIR=$(KIT_DIR) \
 	    VIEWS_SRAM=$(abspath $(6))/views VIEWS_WORK=$(abspath $(6))/views/extraction_$$corner VIEWS_EXTRACTION_GAP=$(EXTRACTION_GAP) VIEWS_LIBRARY=$(4) \

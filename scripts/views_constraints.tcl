@@ -35,7 +35,17 @@ proc note_source {command code result operation} {
 }
 trace add execution source leave note_source
 
-# Read the constraints behind the built tree, as the views do
+# Read the constraints behind the built tree, as the views do. The views' own constraints are the
+# functional ones without their driving cells, as the top reads them: VIEWS_NO_DRIVERS=1 reads them so
+# and leaves the driving cells out of the copy, so that sign-off's procedures choose their reference
+# pins without the drivers too. On release 1.4's base metal fix they chose an SRAM clock pin then,
+# where with the drivers they chose a register, and a copy that kept the register read output hold
+# 21.6 ps apart from the constraints read without the drivers.
+set no_drivers [expr {[info exists ::env(VIEWS_NO_DRIVERS)] && $::env(VIEWS_NO_DRIVERS)}]
+if {$no_drivers} {
+  rename set_driving_cell ignored_set_driving_cell
+  proc set_driving_cell {args} {}
+}
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
@@ -93,6 +103,7 @@ proc resolve {file} {
       puts "views_constraints.tcl: [file tail $file] $variable is [dict get $bound $variable]"
       continue
     }
+    if {$::no_drivers && [regexp {^\s*set_driving_cell\M} $line]} continue
     dict for {variable words} $bound {
       regsub -all "\\{\\*\\}\\\$$variable\\M" $line [string map {\\ \\\\ & \\&} $words] line
     }
