@@ -157,9 +157,9 @@ both metal fixes have the same trees.
 
 Both trees are the designed structure of the plan (Clock tree). The port
 registers arrive within the bounds that sign-off's clocks check holds them
-to. The timing ECO delays 72 registers of ``core_clk`` on purpose, by 0.1 to
-0.3 ns, to lend them setup time; the figures above include them. Without
-them the core skew at the slow corner is 0.235 ns (``make check-clock``),
+to. The timing ECO delays 86 registers of ``core_clk`` on purpose, by 0.1 to
+0.6 ns, to lend them setup time; the figures above include them. Without
+them the core skew at the slow corner is 0.233 ns (``make check-clock``),
 which is over the structure's own bound of 0.15 ns and listed open. The SRAM
 clock pins lie at 1.761 to 1.795 ns at the slow corner, near the mean.
 
@@ -380,9 +380,10 @@ release 1.4 the largest of the 184 differences is 33.9 ps (``report_ready``
 setup of the ECO revision at the slow corner). The check also prints each
 clock's latency against release 1.3's. The check fails on a missing
 view or latency file, a line that it cannot parse, or a larger difference.
-In the ECO revisions a worse path inside the block hides every hold path from
-``report_ready``, so sign-off lists no figure for that group, and
-``scripts/views_compare.causes`` names it.
+In the ECO revisions at the slow corner a worse path inside the block hides
+every hold path from ``report_ready``, so sign-off lists no figure for that
+group there, and ``scripts/views_compare.causes`` names it; at the fast
+corner sign-off lists one such path on release 1.4's layouts.
 
 The views cover the functional mode only. In the shift mode the check reads
 the same views with the shift constraints and latencies, and agrees as
@@ -393,10 +394,8 @@ checked. Sign-off checked its own export of the same layouts.
 Metal fix revisions
 -------------------
 
-In release 1.4 both metal fixes miss setup: the fix's path into bit 1 of the
-configuration read data misses by 0.389 ns in the base metal fix and by
-0.364 ns in the ECO metal fix, at the slow corner. Release 1.3's metal fixes
-meet it; use them with release 1.3's layouts.
+In release 1.4 both metal fixes are signed off, with +0.060 ns (base) and
++0.062 ns (ECO revision) of functional setup at the slow corner.
 
 The metal fix of each revision makes ``DROPPED`` hold at 65,535 and ``ID``
 read version 2 (``doc/interface.rst``). It is drawn on the revision's spare
