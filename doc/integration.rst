@@ -127,18 +127,18 @@ both metal fixes have the same trees.
    * - ``core_clk``
      - slow
      - 4,873 registers (12 of them spare flops), 8 SRAMs
-     - 1.674 / 1.779 / 2.056
-     - 0.382
+     - 1.674 / 1.781 / 2.384
+     - 0.710
    * - ``core_clk``
      - typical
      - 4,873 registers (12 of them spare flops), 8 SRAMs
-     - 1.076 / 1.149 / 1.293
-     - 0.217
+     - 1.075 / 1.150 / 1.545
+     - 0.470
    * - ``core_clk``
      - fast
      - 4,873 registers (12 of them spare flops), 8 SRAMs
-     - 0.721 / 0.785 / 0.894
-     - 0.173
+     - 0.720 / 0.786 / 1.069
+     - 0.349
    * - ``ring_clk``
      - slow
      - 268 registers
@@ -157,15 +157,15 @@ both metal fixes have the same trees.
 
 Both trees are the designed structure of the plan (Clock tree). The port
 registers arrive within the bounds that sign-off's clocks check holds them
-to. The timing ECO delays 86 registers of ``core_clk`` on purpose, by 0.1 to
-0.6 ns, to lend them setup time; the figures above include them. Without
+to. The timing ECO delays 86 registers of ``core_clk`` on purpose, by 0.11 to
+0.59 ns, to lend them setup time; the figures above include them. Without
 them the core skew at the slow corner is 0.233 ns (``make check-clock``),
 which is over the structure's own bound of 0.15 ns and listed open. The SRAM
 clock pins lie at 1.761 to 1.795 ns at the slow corner, near the mean.
 
 Against release 1.3 the trees are an interface change. The mean insertion
-of ``core_clk`` fell from 1.879 to 1.779 ns and that of ``ring_clk`` from
-1.502 to 1.121 ns at the slow corner (fast corner 0.797 to 0.785 ns and
+of ``core_clk`` fell from 1.879 to 1.781 ns and that of ``ring_clk`` from
+1.502 to 1.121 ns at the slow corner (fast corner 0.797 to 0.786 ns and
 0.635 to 0.503 ns). A top balanced to release 1.3's ring latency clocks its
 ring registers 0.39 ns too late at the slow corner, which takes that much
 from the budget of ``ring_in`` and gives ``ring_out`` that much less hold.
@@ -339,9 +339,9 @@ register's early and late arrival. In the base revision they are:
      - Fast corner ns
      - Change against release 1.3, slow / fast ns
    * - ``core_clk``
-     - 1.718
-     - 0.762
-     - -0.058 / -0.000
+     - 1.720
+     - 0.763
+     - -0.056 / +0.001
    * - ``ring_clk``
      - 1.072
      - 0.484
@@ -376,7 +376,7 @@ loads as sign-off read them, and port delays written from the latencies as
 above. The block's clock pins stand at the clock's edge. The worst setup and
 hold slack of each port group is compared with the worst path that sign-off
 lists for the group's ports, and every one must agree within 50 ps. On
-release 1.4 the largest of the 184 differences is 33.9 ps (``report_ready``
+release 1.4 the largest of the 204 differences is 33.9 ps (``report_ready``
 setup of the ECO revision at the slow corner). The check also prints each
 clock's latency against release 1.3's. The check fails on a missing
 view or latency file, a line that it cannot parse, or a larger difference.

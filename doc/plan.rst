@@ -686,8 +686,8 @@ estimates and 20 ps on the routed wires, and a cell changes a branch by 20 to
 80 ps) and 0.06 ns for what the routed wires leave after the trim. The
 routed trunk reads faster than its estimates by about 0.1 ns a millimetre,
 with 0.06 ns of spread around that, which is why the trim runs on sign-off's
-extraction. On the final layout of release 1.4's base the core reads 0.235
-ns: the branch means lie within 0.16 ns of each other after the trim, and the
+extraction. On the final layout of release 1.4's base the core reads 0.233
+ns (0.235 ns on the first release run): the branch means lie within 0.16 ns of each other after the trim, and the
 state update's branch of 1,077 registers spreads by 0.15 ns over its
 984 x 560 um fence. That is over the bound and listed open in
 ``signoff/pending``. The ring reads 0.116 ns.

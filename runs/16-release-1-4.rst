@@ -197,10 +197,67 @@ of ``ID`` adds load on the address registers that start it. Bit 0 missed by
 0.002 ns. Release 1.3's fix passed with 0.070 ns on a base whose read data
 kept more slack. Taking input ``B`` instead, the one with less slack, missed by
 1.245 ns. The spares, the delta and the lending target are those of
-release 1.3, and they were not reworked for the new base in this release.
+release 1.3, and they were not reworked for the new base in the first
+release run below.
 
-Release run
------------
+The metal fix reworked
+----------------------
+
+After the first release run the causes were read on its databases with
+sign-off's extraction, and each was given its own change:
+
+- ``read_data[1]``: the mapping put the bit's gate at the mean of its
+  connections, which the early decode of ``ID`` pulled west; the one near
+  MUX2 (cluster c28, 33 um from the NOR3) went to bit 0, which mapped first.
+- ``read_data[0]``: the base kept 0.426 ns there, and the nearest MUX2 lies
+  89 um from the flop, so the fix cost 0.64 ns. The timing ECO had lent the
+  register one ``sg13g2_buf_1`` (0.105 ns), 0.24 ns short of the plan's
+  target of 0.47 ns, and run c12's delay cell found no hold room. The room
+  was set by the scan input's hold, 0.13 ns at the fast corner, with 6.7 ns
+  of setup behind it; the data input kept 0.35 ns.
+- ``address[12]`` to a counter's clock gate: the decode of ``ID`` hung 40 fF
+  on the size-1 flop's output (19 fF before) and cost the path 0.23 ns of the
+  0.19 ns it kept. No spare that gives a NOR2 lies within 130 um of the
+  address registers.
+- The placement estimates that the mapping read put these paths 0.3 to
+  0.75 ns more optimistic than sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - c13
+     - lending by delay cells up to each register's need, the scan input
+       left to the hold padding, the read data lent up to 0.72 ns; the fix's
+       spliced gates mapped first, midway between driver and load, late
+       input on a MUX2 data pin
+     - base setup +0.108 ns, hold +0.099 ns, 12.652 mW, 86 lent registers;
+       base metal fix: ``read_data`` passes, setup -0.002 ns at
+       ``address[12]`` to the counter gate (slack, electrical, clocks and
+       power run alone)
+   * - c14
+     - c13, the address registers at size 2, the fix timed on sign-off's
+       extraction with the decode's gates mapped by the slack of the
+       address outputs
+     - base setup +0.094 ns, hold +0.100 ns, 12.653 mW; base metal fix
+       setup +0.060 ns, 12.659 mW; ECO metal fix setup +0.062 ns (same
+       checks alone); kept
+
+On c14 the read data's lent cells are ``sg13g2_dlygate4sd3_1`` on
+``read_data[0]`` (0.575 ns) and ``sg13g2_dlygate4sd2_1`` on ``read_data[1]``
+(0.297 ns). The hold padding that follows put two buffers (0.22 ns at the
+slow corner) on ``read_data[0]``'s data input, where the fast corner then
+reads 0.213 ns of hold, so the bit gains 0.24 ns, not 0.5 ns: a weakness of
+the padding, which pads a data input that had room. The fix put bit 1's gate
+on the MUX2 of cluster c18 (181 um more wire), bit 0's on c28's, and the
+decode's first gates 128 to 284 um from their address registers. The core
+skew read 0.233 ns on c14's base (check-clock on its slack run), against the
+bound of 0.15 ns.
+
+First release run
+-----------------
 
 One ``make signoff`` in a clean checkout of commit 041a87e, cloned beside
 the locked limits, rebuilt all four levels in 104.5 minutes (run c10's
@@ -238,3 +295,84 @@ passes over; it then held all 184 port groups of the four revisions within
 -0.000 and -0.139 ns at the fast one. The records in ``runs/`` are cut
 from these runs (``runs/signoff-*.txt``, ``runs/reports-*.txt``,
 ``runs/signoff.csv``).
+
+Second release run
+------------------
+
+One ``make signoff`` in a clean checkout of commit 6d5aa1a (run c14's
+scripts), cloned beside the locked limits, rebuilt all four levels in 109.5
+minutes. The synthesis, placement, tree and first routing matched the first
+release run's to the figure (routing before the timing ECO: setup -0.048 ns,
+total -0.232 ns, hold 0.127 ns in both). Its summary, from
+``build/signoff/logs/summary.txt``:
+
+.. code-block:: text
+
+   pse                  SIGNOFF PASS pse: 30 passed
+   pse-eco              SIGNOFF PASS pse-eco: 30 passed
+   pse-metal-fix        SIGNOFF PASS pse-metal-fix: 31 passed
+   pse-eco-metal-fix    SIGNOFF PASS pse-eco-metal-fix: 30 passed
+   check-clock          FAIL on all four revisions (core_clk skew 0.233 ns)
+   every other own check PASS (24 of 28), both metal-fix layouts PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup ns
+     - Hold ns
+     - Area um2
+     - Power mW
+   * - pse
+     - +0.094
+     - +0.100
+     - 787,346
+     - 12.653
+   * - pse-eco
+     - +0.094
+     - +0.100
+     - 792,281
+     - 12.664
+   * - pse-metal-fix
+     - +0.060
+     - +0.100
+     - 787,346
+     - 12.659
+   * - pse-eco-metal-fix
+     - +0.062
+     - +0.100
+     - 792,281
+     - 12.670
+
+The lock check passed in every run, and the frozen checks of the ECO
+revision and both metal fixes passed. The clock check read ``core_clk``
+skew 0.233 ns with 86 lent pins left out, mean insertion 1.777 ns (at most
+1.879), and ``ring_clk`` skew 0.116 ns and mean 1.121 ns (at most 1.2), with
+every clock pin's transition within 0.3 ns, on all four revisions.
+
+The four ``--release`` runs followed in the same checkout, one at a time,
+and printed SIGNOFF PASS with the record checked (31, 31, 32 and 31 items).
+``make handoff`` then ran there as one command, after a fast-forward to
+commit aafd659 (the views' constraints resolved without the driving cells).
+It stopped at ``views-compare`` on the ECO revision: sign-off now lists one
+hold path from ``report_ready`` at the fast corner, where
+``scripts/views_compare.causes`` called the group hidden at every corner.
+With that list narrowed to the slow corner (commit f252009), ``make
+handoff`` ran again as one command and passed in 2.8 minutes, the views
+being built already. ``views-check`` read every revision's views and
+constraints back within 0.00 ps. ``views-compare`` held all 204 port group
+comparisons of the four revisions within 33.9 ps of sign-off
+(``report_ready`` setup of the ECO revision at the slow corner), with 4 more
+hidden as listed, and printed the latency change against release 1.3:
+``core_clk`` -0.056 ns and ``ring_clk`` -0.394 ns at the slow corner,
++0.001 and -0.139 ns at the fast one. The clock network draws 4.905 mW on
+the workload (4.910 and 4.911 mW on the metal fixes), against 4.822 mW on
+the first release run and 4.992 mW on release 1.3: of the 86 lending cells
+(72 buffers before), 47 are ``sg13g2_buf_1`` and 39 delay cells (26
+``dlygate4sd1``, 7 ``dlygate4sd2``, 6 ``dlygate4sd3``), and they cost
+0.083 mW more.
+
+The records in ``runs/`` are cut from these runs (``runs/signoff-*.txt``,
+``runs/reports-*.txt``, ``runs/signoff.csv``), and ``doc/layout.png`` and
+``doc/clock.png`` were drawn from this checkout's base (``make picture
+picture-clock``).

@@ -534,3 +534,39 @@ table give the failing paths, the cause and the fix.
      - 0
      - 786,417
      - Release 1.4
+   * - c13, lending by delay cells, the fix's spliced gates mapped first
+     - sign-off (slack, electrical, clocks, power)
+     - +0.108
+     -
+     - +0.099
+     -
+     -
+     - 787,337
+     - Release 1.4
+   * - c13, base metal fix
+     - sign-off (same checks)
+     - -0.002
+     -
+     -
+     -
+     -
+     - 787,337
+     - Release 1.4
+   * - c14, address registers at size 2, the fix timed on sign-off's extraction, release 1.4
+     - sign-off
+     - +0.094
+     - 0
+     - +0.100
+     -
+     - 0
+     - 787,346
+     - Release 1.4
+   * - c14, base and ECO metal fixes
+     - sign-off
+     - +0.060, +0.062
+     - 0
+     - +0.100
+     -
+     - 0
+     - 787,346, 792,281
+     - Release 1.4

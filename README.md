@@ -30,8 +30,10 @@ in magenta, balance cells in cyan and leaf buffers in red.
 ## Targets and results
 
 Every figure of release 1.4 comes from the sign-off runs of one `make
-signoff` in a clean checkout of commit 041a87e (run c10's scripts in
-`runs/16-release-1-4.rst`), from `make reports` on those runs, and from the
+signoff` in a clean checkout of commit 6d5aa1a (run c14's scripts in
+`runs/16-release-1-4.rst`), from `make reports` on those runs (in the same
+checkout at commit f252009, which changes only the hand-off views'
+constraints and the views comparison's list of hidden groups), and from the
 testbench's workload run. Release 1.3's base is beside them (commit c57e00a,
 run b7). The verdict lines are in `runs/signoff-*.txt`. Port group slacks
 are the worst of each group over both modes at the slow corner (setup) and
@@ -40,31 +42,31 @@ parasitics. Cells count the components of the final DEF without fill.
 
 | Target | Limit | 1.4 base | 1.4 ECO | 1.4 base metal fix | 1.4 ECO metal fix | 1.3 base |
 |---|---|---|---|---|---|---|
-| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.063 ns | +0.063 ns | -0.389 ns (read data bit 1) | -0.364 ns (read data bit 1) | +0.141 ns |
-| Hold, every mode and corner | slack >= 0 | +0.114 ns | +0.114 ns | +0.114 ns | +0.114 ns | +0.119 ns |
-| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.781 ns functional, +4.377 ns shift | the same | +3.783 ns, +4.375 ns | +3.780 ns, +4.373 ns | +4.046 ns, +4.314 ns |
-| Scan shift timing at 25 MHz | slack >= 0 | +4.975 ns setup, +0.114 ns hold | the same | the same | the same | +4.648 ns, +0.119 ns |
-| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.221 ns, hold +0.166 ns | the same | setup +1.222 ns, hold +0.166 ns | the same | setup +1.209 ns, hold +0.267 ns |
-| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.412 ns, hold +0.169 ns | setup +0.745 ns, hold +0.421 ns | setup +1.417 ns, hold +0.167 ns | setup +0.752 ns, hold +0.418 ns | setup +1.434 ns, hold +0.145 ns |
-| Ring port group | 16 ns | setup +20.309 ns, hold +0.160 ns | the same | the same | the same | setup +17.016 ns, hold +0.133 ns |
+| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.094 ns | +0.094 ns | +0.060 ns | +0.062 ns | +0.141 ns |
+| Hold, every mode and corner | slack >= 0 | +0.100 ns | +0.100 ns | +0.100 ns | +0.100 ns | +0.119 ns |
+| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.781 ns functional, +4.377 ns shift | the same | +3.783 ns, +4.373 ns | +3.781 ns, +4.374 ns | +4.046 ns, +4.314 ns |
+| Scan shift timing at 25 MHz | slack >= 0 | +4.986 ns setup, +0.100 ns hold | the same | +4.985 ns, +0.100 ns | +4.985 ns, +0.100 ns | +4.648 ns, +0.119 ns |
+| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.223 ns, hold +0.166 ns | the same | the same | the same | setup +1.209 ns, hold +0.267 ns |
+| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.410 ns, hold +0.170 ns | setup +0.744 ns, hold +0.421 ns | setup +1.410 ns, hold +0.168 ns | setup +0.745 ns, hold +0.419 ns | setup +1.434 ns, hold +0.145 ns |
+| Ring port group | 16 ns | setup +20.309 ns, hold +0.160 ns | the same | setup +20.324 ns, hold +0.159 ns | setup +20.325 ns, hold +0.159 ns | setup +17.016 ns, hold +0.133 ns |
 | Electrical (slew, load, fanout) | library and constraint limits, both modes | pass | pass | pass | pass | pass |
 | Clock pin slew, typical corner | <= 150 ps (sign-off's clocks check) | pass | pass | pass | pass | pass |
-| core_clk skew, slow corner | <= 0.15 ns, the 72 lent pins left out | 0.235 ns, open | 0.235 ns, open | 0.235 ns, open | 0.235 ns, open | 0.508 ns |
+| core_clk skew, slow corner | <= 0.15 ns, the 86 lent pins left out | 0.233 ns, open | 0.233 ns, open | 0.233 ns, open | 0.233 ns, open | 0.508 ns |
 | core_clk mean insertion, slow corner | <= 1.879 ns | 1.777 ns | 1.777 ns | 1.778 ns | 1.778 ns | 1.879 ns |
-| ring_clk skew, slow corner | <= 0.15 ns | 0.116 ns | 0.116 ns | 0.115 ns | 0.115 ns | 0.058 ns |
+| ring_clk skew, slow corner | <= 0.15 ns | 0.116 ns | 0.116 ns | 0.116 ns | 0.116 ns | 0.058 ns |
 | ring_clk mean insertion, slow corner | <= 1.2 ns | 1.121 ns | 1.121 ns | 1.121 ns | 1.121 ns | 1.502 ns |
 | Clock tree transition, every pin, corner and mode | <= 0.3 ns | pass | pass | pass | pass | not bounded |
-| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 786,606 um2 | 791,542 um2 | 786,606 um2 (the same cells) | 791,542 um2 (the same cells) | 779,020 um2 |
-| Cells after layout |  | 52,752 | 52,962 | the same cells | the same cells | 52,221 |
-| Buffers and inverters after layout |  | 21,606 | 21,815 | the same cells | the same cells | 20,800 |
-| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.570 mW | 12.580 mW | 12.576 mW | 12.586 mW | 12.810 mW |
-| Clock network power on the workload | not above release 1.3's | 4.822 mW | 4.822 mW | 4.828 mW | 4.828 mW | 4.992 mW |
+| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 787,346 um2 | 792,281 um2 | 787,346 um2 (the same cells) | 792,281 um2 (the same cells) | 779,020 um2 |
+| Cells after layout |  | 52,809 | 53,019 | the same cells | the same cells | 52,221 |
+| Buffers and inverters after layout |  | 21,612 | 21,821 | the same cells | the same cells | 20,800 |
+| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.653 mW | 12.664 mW | 12.659 mW | 12.670 mW | 12.810 mW |
+| Clock network power on the workload | not above release 1.3's | 4.905 mW | 4.905 mW | 4.910 mW | 4.911 mW | 4.992 mW |
 | Static IR drop | <= 3% per rail | 0.03% (VDD), 0.04% (VSS) | the same | the same | the same | 0.04%, 0.05% |
 | Throughput, window, match latency | >= 550 Msymbol/s, <= 1,024 cycles, <= 8 cycles | 550.1 Msymbol/s, 1,024, 7 | same RTL | patched RTL, the same | same RTL | the same |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
 | Frozen against its start | ECO: at most 1,500 cells; metal fix: Metal1 to Metal3 alone |  | 210 added (209 repeaters, 1 antenna diode) | pass, proved equal to the patched RTL | pass, proved equal to the patched RTL |  |
 | Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 28/30 and 19/20 | the same | pass on the patched RTL | the same | pass |
-| Sign-off verdict | SIGNOFF PASS | PASS, release run PASS | PASS, release run PASS | FAIL (slack, goals) | FAIL (slack, goals) | PASS, release run PASS |
+| Sign-off verdict | SIGNOFF PASS | PASS, release run PASS | PASS, release run PASS | PASS, release run PASS | PASS, release run PASS | PASS, release run PASS |
 
 Buffers and inverters count every `sg13g2_buf` and `sg13g2_inv` cell: data,
 clock tree, reset trees, write data trees and hold. The area goals are
@@ -74,22 +76,27 @@ each level, so that the designed clock structure costs no power.
 
 ## Status
 
-Release 1.4 is **not signed off**. One `make signoff` in a clean checkout
-of commit 041a87e built all four levels from the designed clock structure.
-The base and the ECO revision printed SIGNOFF PASS with their goals, release
-1.3's workload power among them. Both metal fixes printed SIGNOFF FAIL on
-setup: the fix's path into bit 1 of the read data misses by 0.389 ns (bit 0
-by 0.216 ns), since on the new base the gate that the fix taps is a size-1
-NOR3 driving a spare 150 um away (`runs/16-release-1-4.rst`, The metal fix).
-The own clock check fails on `core_clk` skew, 0.235 ns against the
-structure's own bound of 0.15 ns after three attempts (row `core_clk_skew`
-in `signoff/pending`); the ring's skew, both trees' mean insertion and every
-clock pin's transition meet their bounds. Release 1.3, below, stays the
-signed-off release, built by its own commit c57e00a.
+All four levels of release 1.4 print SIGNOFF PASS with their goals, from
+one `make signoff` in a clean checkout of commit 6d5aa1a beside the locked
+limits (109.5 minutes), and their `--release` runs pass. Setup keeps +0.094
+ns on the base and the ECO revision and +0.060 and +0.062 ns on the metal
+fixes, and every level's workload power is below release 1.3's. Release 1.4
+is still not complete against its own clock structure: the own clock check
+fails on `core_clk` skew, 0.233 ns against the structure's own bound of
+0.15 ns after three attempts (row `core_clk_skew` in `signoff/pending`), so
+`make signoff` ends in FAIL on that check alone. The ring's skew, both
+trees' mean insertion and every clock pin's transition meet their bounds.
+Release 1.3, below, stays the last release whose own checks all passed,
+built by its own commit c57e00a.
 
 Not run: density rules on the block alone (the top's fill covers the
 block) and Magic's full rules. Three mutants survive, none seen at the ports
-(`doc/verification.rst`).
+(`doc/verification.rst`). Weaknesses seen and left: the hold padding after
+the lending put two buffers (0.22 ns) on `read_data[0]`'s data input, where
+the hold had room, so that bit gained 0.24 ns of the 0.5 ns lent; the metal
+fixes keep only 0.010 and 0.012 ns over the setup target; and the lending
+targets were judged on one metal fix (`runs/16-release-1-4.rst`, The metal
+fix reworked).
 
 RTL freeze is at commit e569c93. The fixed outline is a die of 2,137.59 x
 1,425.06 um (3.046 mm2, 3:2), which gave a starting utilization of 46.00% at
@@ -101,9 +108,8 @@ the frozen RTL. The metal fixes' RTL is the frozen RTL with the patches in
 Release 1.4 replaces the tree builder's stock clock trees with a designed
 structure (`doc/plan.rst`, Clock tree; `runs/16-release-1-4.rst`). The RTL,
 the testbench, the floorplan, the outline and the functions of the ECO
-revision and the metal fix are release 1.3's. It is not signed off: the
-metal fixes miss setup on the new base, and the core clock's skew misses the
-structure's own bound.
+revision and the metal fix are release 1.3's. All four levels are signed
+off; the core clock's skew misses the structure's own bound.
 
 - Each clock enters through a root buffer and runs up the spine. `core_clk`
   has a centre in the spine at the middle of the central channel, from which
@@ -120,9 +126,9 @@ structure's own bound.
   latest branch's on the estimates; the timing ECO finishes the balance in
   two rounds on sign-off's extraction. The clock network is dont_touch
   between those steps.
-- The clock network takes 4.822 mW on the workload against release 1.3's
-  4.992 mW, and the base 12.570 mW against 12.810 mW.
-- The views' latencies change: `core_clk` 1.718 ns and `ring_clk` 1.072 ns
+- The clock network takes 4.905 mW on the workload against release 1.3's
+  4.992 mW, and the base 12.653 mW against 12.810 mW.
+- The views' latencies change: `core_clk` 1.720 ns and `ring_clk` 1.072 ns
   at the slow corner (release 1.3: 1.775 and 1.466). The integration notes
   state it as an interface change.
 - Each level's configuration holds release 1.3's power as its goal.
@@ -130,26 +136,33 @@ structure's own bound.
   every clock pin's transition on all four revisions in `make signoff`, and
   both modes' constraints bound the clock path transition at 0.3 ns.
 - The metal fix taps the read data's last gate on the input that forces it
-  and has the most slack, found from the gate's Liberty function.
+  and has the most slack, found from the gate's Liberty function. Its gates
+  on late paths take their spares first, timed on sign-off's extraction of
+  the base, and the timing ECO lends the read data up to 0.72 ns and gives
+  the address registers the size-2 flop for it. On the first release run,
+  without these, both metal fixes missed setup by 0.389 and 0.364 ns
+  (`runs/16-release-1-4.rst`, The metal fix reworked).
+- The views' constraints are resolved on a read without the driving cells,
+  as the top reads them, so that `views-check` compares like with like.
 - The L-shaped repeater procedure and the timing ECO's keep-or-refuse step
   have one definition each.
 
 The clean checkout sat beside the locked limits, so every sign-off run of
-it compared them (lock PASS). `make signoff` took 104.5 minutes; its own
-checks passed but for the clock check (core skew) on every revision and
-`check-spares-bad`, whose damaged case stopped on the dont_touch clock net
-and passed once that was mended (commit 6571444). The `--release` runs of
-the base and the ECO revision printed SIGNOFF PASS with the record checked;
-the metal fixes' were not run. `make handoff` ran as one command and
-stopped at `views-check` on the base metal fix, whose views' constraints
-read output setup 16.7 ps apart from its full constraints; with `make -k`
-the rest ran, and `make views-compare` held all 184 port groups within
-33.9 ps of sign-off, once it passed over the new clock slew line (commit
-5235846). `make ci` passed in a fresh clone with an empty HOME at
-commit 041a87e and again at d484f92. The commits after 041a87e mend the spare check's failing
-case and the views comparison's reading, move two options of the layout
-tools into `tools/` with the same arguments, and add these records; the
-layouts were not built again from them.
+it compared them (lock PASS). `make signoff` took 109.5 minutes, and every
+own check passed but the clock check, which fails on the core skew on every
+revision. The four `--release` runs printed SIGNOFF PASS with the record
+checked. `make handoff` then ran in the same checkout as one command, first
+at commit aafd659, where `views-compare` stopped on the ECO revision: sign-off
+now lists a hold path from `report_ready` at the fast corner, which the
+list of hidden groups called hidden at every corner. With that list narrowed
+to the slow corner (commit f252009), `make handoff` ran again as one command
+and passed: `views-check` read every revision's views and constraints back
+within 0.00 ps, and `views-compare` held all 204 port group comparisons
+within 33.9 ps of sign-off (4 more hidden, as listed) and printed the
+latency change against release 1.3: `core_clk` -0.056 ns and `ring_clk`
+-0.394 ns at the slow corner, +0.001 and -0.139 ns at the fast one. The
+first release run, at commit 041a87e, and what changed after it are in
+`runs/16-release-1-4.rst` (First release run, The metal fix reworked).
 
 ## Release 1.3
 
