@@ -163,6 +163,8 @@ latency change against release 1.3: `core_clk` -0.056 ns and `ring_clk`
 -0.394 ns at the slow corner, +0.001 and -0.139 ns at the fast one. The
 first release run, at commit 041a87e, and what changed after it are in
 `runs/16-release-1-4.rst` (First release run, The metal fix reworked).
+`make ci` passed in a fresh clone with an empty HOME at commit b0a65ed, in
+298 s.
 
 ## Release 1.3
 
