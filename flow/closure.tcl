@@ -388,9 +388,12 @@ proc lend_clock_time {} {
 # Trim the clock branches on the routed wires before any other change: measure each branch on
 # sign-off's extraction, even out its leaves and change one cell of its chain toward its clock's mean,
 # in two rounds. A third round, with the level above the leaves evened too, took the skew from
-# 0.235 to 0.224 ns and cost 0.11 ns of setup (runs, Release 1.4). The balance on the placement estimates cannot foresee the routed trunk, whose long
-# arms read up to 0.3 ns faster, so each round is kept whatever it does to the data paths, which the
-# later rounds repair.
+# 0.235 to 0.224 ns and cost 0.11 ns of setup (runs, Release 1.4). The balance on the placement
+# estimates cannot foresee the routed trunk, whose long arms read up to 0.3 ns faster, so each round
+# is kept whatever it does to the data paths, which the later rounds repair. CLOCK_WINDOW_ROUNDS adds
+# rounds of the clock window (flow/clock_trim.tcl), which fit every sink into one window and cost
+# the state update's recurrence its setup (runs, Release 1.4, The clock window). Each round writes
+# its clock cells' spans to clock_nodes_ROUND.tsv, and the trimmed design's to clock_nodes_trimmed.tsv.
 source [file join [file dirname [info script]] clock_trim.tcl]
 set offsets [open [file join $reports clock_offsets.txt] w]
 puts $offsets "# Register clock pins that the timing ECO delays on purpose, with the delay at the slow corner in ns"
@@ -398,12 +401,16 @@ close $offsets
 if {[llength $worse]} {
   puts "closure.tcl: clock trim skipped, since the session holds the refused limit repair"
 } else {
-  foreach round {1 2} {
+  set window_rounds $::env(CLOCK_WINDOW_ROUNDS)
+  for {set round 1} {$round <= 2 + $window_rounds} {incr round} {
     note_design
     remove_fillers
     global_route -start_incremental
     set_mode func
-    if {[catch {clock_balance::trim slow 0.02} changes]} {
+    clock_balance::write_nodes slow [file join $reports clock_nodes_$round.tsv]
+    set guard $::env(CLOCK_WINDOW_GUARD)
+    if {[catch {expr {$round <= 2 ? [clock_balance::trim slow 0.02] : \
+        [clock_balance::fit_window slow $::env(CLOCK_WINDOW_WIDTH) $guard $guard $::env(CLOCK_WINDOW_PAIR_LOSS)]}} changes]} {
       puts $::errorInfo
       error "closure.tcl: the clock trim stopped: $changes"
     }
@@ -421,6 +428,7 @@ if {[llength $worse]} {
   }
   write_db $::env(CLOSURE_OUTPUT)
   set_mode func
+  clock_balance::write_nodes slow [file join $reports clock_nodes_trimmed.tsv]
   clock_branches::report "trimmed" slow
 }
 
@@ -459,6 +467,19 @@ if {[llength $worse]} {
   }
 }
 
+# Setup in both modes, then hold in both, by sizing and buffering without moving cells
+proc repair_paths {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    repair_timing -setup -setup_margin $::setup_margin -skip_cell_moves
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves
+  }
+  set_mode func
+}
+
 # Size and buffer the late paths and pad the early ones, on the sign-off parasitics, and leave the
 # clock tree as it is. Cells don't move, so that only the nets of changed cells need new wires. The
 # round starts from the limit repair. If that was refused, the session still holds it and can't take
@@ -484,18 +505,22 @@ if {[llength $worse]} {
   }
   puts "closure.tcl: $stronger address registers take the size-2 flop"
 
-  foreach mode {func shift} {
-    set_mode $mode
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-  }
-  set_mode func
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-  set_mode shift
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
-  set_mode func
+  repair_paths
   set after [route_changes "after"]
 
   # Keep the design from the limit repair if any figure got worse. Rerouting the changed nets can move
   # the wires of late paths beside them, which once cost 0.2 ns.
   set worse [keep_round limits $after "the timing repair" ""]
+}
+
+# With the clock window, a second round on the wires of the first. Rerouting the changed nets moves
+# the wires of late paths beside them, and the window leaves the state update's recurrence the spread
+# of one window, where the tree's own spread gave its paths up to 0.2 ns more.
+if {![llength $worse] && $::env(CLOCK_WINDOW_ROUNDS) > 0} {
+  note_design
+  remove_fillers
+  global_route -start_incremental
+  repair_paths
+  set again [route_changes "again"]
+  set worse [keep_round limits $again "the second timing repair" ""]
 }

@@ -26,8 +26,17 @@ DATA_SLEW_LIMIT := $(shell sed -n 's/^export DATA_SLEW_LIMIT = //p' flow/config_
 # Sign-off's timing reports (its timing folder), whose nets over a load or slew limit the timing ECO
 # then mends alone. Left empty, the ECO mends every net over the library's limits less its margins.
 CLOSURE_SIGNOFF_LIMITS ?=
+# Rounds of the clock window after the two trim rounds, its width in ns, the setup guard of the
+# registers that it moves and the loss that it may take from a critical pair (flow/clock_trim.tcl). The
+# window met the skew bound only at a cost in setup that sign-off's goal can't take (runs, Release
+# 1.4, The clock window), so the release runs none.
+CLOCK_WINDOW_ROUNDS ?= 0
+CLOCK_WINDOW_WIDTH ?= 0.13
+CLOCK_WINDOW_GUARD ?= -0.03
+CLOCK_WINDOW_PAIR_LOSS ?= 10
 CLOSURE_SETTINGS := DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGIN=0.08 CLOSURE_HOLD_MARGIN=0.05 \
-  CLOSURE_SIGNOFF_LIMITS=$(CLOSURE_SIGNOFF_LIMITS)
+  CLOSURE_SIGNOFF_LIMITS=$(CLOSURE_SIGNOFF_LIMITS) CLOCK_WINDOW_ROUNDS=$(CLOCK_WINDOW_ROUNDS) CLOCK_WINDOW_WIDTH=$(CLOCK_WINDOW_WIDTH) \
+  CLOCK_WINDOW_GUARD=$(CLOCK_WINDOW_GUARD) CLOCK_WINDOW_PAIR_LOSS=$(CLOCK_WINDOW_PAIR_LOSS)
 
 # Extraction rules for the routed repair, scaled to the capacitance that sign-off reads at the slow
 # corner: its own factor of 1.12, times 0.9875 for its extractor over the router's on the same nets
