@@ -268,3 +268,14 @@ These cases were shown:
      - The integration notes give the new clock table and state the change
        against release 1.3 as an interface change.
      - ``make views-compare`` on all four revisions
+   * - T11. The state update's branch spreads by about 0.2 ns on the routed
+       design, and the recurrence keeps its setup through that spread: its
+       state registers launch early and the counters' ``entered_last``
+       registers end its paths late. Fitting every sink into the bound takes
+       that setup away.
+     - High
+     - Seen after the release runs: the clock window after the trim met the
+       bound only with +0.014 ns of setup at best, so the release flow runs
+       none of it and the core skew stays open in ``signoff/pending``.
+     - Runs d1 to d13 in ``runs/`` (Release 1.4, The clock window), and the
+       clock check in ``make signoff``, which fails on the core skew

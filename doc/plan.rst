@@ -692,6 +692,21 @@ state update's branch of 1,077 registers spreads by 0.15 ns over its
 984 x 560 um fence. That is over the bound and listed open in
 ``signoff/pending``. The ring reads 0.116 ns.
 
+That spread is where the recurrence's setup lies. The state registers that
+launch its worst paths arrive early and the counters' ``entered_last``
+registers that end them late, and the paths back from ``entered_last`` keep
+about the same slack, so the loop has no room for the skew to close. The
+clock window (``flow/clock_trim.tcl``), a fourth attempt after the trim,
+brought every sink into one window of 0.13 or 0.14 ns: each branch planned
+from its root down, a branch wider than the window moved whole and its near
+leaves moved back, which cured the position gates' far leaves. Every run
+within the bound kept +0.014 ns of setup at best, against sign-off's
++0.05 ns, and every run over +0.08 ns read 0.198 ns or more (runs, Release
+1.4, The clock window). So the release flow runs no round of it
+(``CLOCK_WINDOW_ROUNDS`` is 0), and a split of the bound that leaves the state
+update its own spread, or a recurrence with room for it, is what meeting
+0.15 ns would take.
+
 The core's mean is set by its latest branch at the tree stage, a position
 gate of the configuration block at the east end of the central channel, at
 1.93 ns on the estimates. The routed trunk is faster, and the trim holds the

@@ -376,3 +376,120 @@ The records in ``runs/`` are cut from these runs (``runs/signoff-*.txt``,
 ``runs/reports-*.txt``, ``runs/signoff.csv``), and ``doc/layout.png`` and
 ``doc/clock.png`` were drawn from this checkout's base (``make picture
 picture-clock``).
+
+The clock window
+----------------
+
+A fourth attempt at the core skew, after the second release run, on that
+run's routed base (run c14's placement, tree and routes; only the timing
+ECO ran again). The clock window (``flow/clock_trim.tcl``) follows the two
+trim rounds: it places one window over every sink where they need the least
+moving, and plans each branch from its root down, so that a clock cell whose
+sinks leave the window on one side alone takes a new size, loses a balance
+cell or gains a cell ahead of it. Each run took about 2.5 minutes: the timing
+ECO, ``make timing-check`` (sign-off's extraction, which read +0.093 ns on the
+released base against sign-off's +0.094 ns), and the clock check's session
+in the functional mode at the slow corner on that extraction, with the lent
+pins left out as in ``make check-clock`` (0.233 ns on the released base, as
+in the release run). "Trimmed" is the trim's own reading before the lending,
+"final" the clock check on the final layout. The 31 runs in all are cut to
+those that decided something:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Core skew ns
+     - Setup ns
+   * - d1
+     - the highest cells whose sinks all lie outside a 0.13 ns window, one
+       change each, guard 0.15 ns on the setup of the moved registers
+     - 0.233 trimmed
+     - not read
+   * - d2
+     - every cell with its sinks off one side, from the root down, guards of
+       0.10 ns (paths started) and 0.05 ns (paths ended)
+     - 0.230 trimmed
+     - +0.055
+   * - d3
+     - no guards
+     - 0.199 trimmed
+     - +0.009
+   * - d4
+     - guards of 0, an end that starts with room left to the lending
+     - 0.234 final
+     - +0.132
+   * - d5
+     - guards of -0.03 ns
+     - 0.219 final
+     - +0.060
+   * - d6
+     - d5 with the branch move: each change of a cell that carries the whole
+       branch tried with the plan of its parts
+     - 0.153 final
+     - +0.046
+   * - d7
+     - d6 with a window of 0.14 ns
+     - 0.144 final
+     - +0.010
+   * - d8
+     - d6 with guards of 0
+     - 0.229 final
+     - +0.112
+   * - d9
+     - d6 with every register pair under 0.3 ns (64 paths to an end) kept
+       from losing slack below 0
+     - 0.209 final
+     - +0.084
+   * - d10
+     - d6 with a second timing repair round after the first
+     - 0.153 final
+     - +0.058
+   * - d11
+     - no register guards, pairs under 0.1 ns may lose 0.06 ns, the
+       critical pairs' registers weighing ten times in the window's place
+     - 0.150 final
+     - +0.014
+   * - d12
+     - no guards, the lending's 0.05 ns safety taken off
+     - 0.141 final
+     - -0.023
+   * - d13
+     - d10 with the weights of d11; the committed settings
+       (``CLOCK_WINDOW_ROUNDS=4``)
+     - 0.151 final
+     - +0.038
+
+The branch move cured the position gates' far leaves. On run c14 the
+registers of ``g_position[3]`` sit at both ends of the central channel,
+1,270 um west and 480 um east of their gate, and span 1.729 to 1.909 ns, wider
+than the window: d6 took its balance cell from ``dlygate4sd2`` to ``buf_4``
+(about -0.19 ns) and put a ``buf_1`` ahead of each east leaf (about +0.15
+ns). Resizing the far leaves did not: on d1 a larger far leaf loaded the long
+leaf net and arrived later, by up to 0.04 ns, and any change of a load reroutes
+the whole leaf net, which moved its other far leaves by 0.03 ns.
+
+The state update's branch decides the trade. On run c14 its registers
+spread from 1.691 to 1.907 ns with the lent pins left out, and that spread
+carries the recurrence's setup: the state registers that launch its worst
+paths arrive early (``live_state[41]`` and ``[42]`` at 1.721 ns), the
+counters' ``entered_last`` registers that end them late (up to 1.907 ns), and
+sign-off keeps 0.152 ns on those paths and 0.145 ns on the paths back from
+``entered_last``. Every run that brought the core under 0.155 ns moved these
+registers toward each other and lost setup on the recurrence (d7:
+``live_state[3]`` to ``live_state[30]``, 0.087 ns of skew against it; d13:
+``live_state[3]`` to ``g_counter[0]``'s ``entered_last``, 0.020 ns against it). The lending cannot give it back: before the
+repairs ``entered_last`` is 0.09 to 0.24 ns short with 0.04 to 0.09 ns of room
+on the paths that it starts, under the 0.15 ns that the smallest lending cell
+needs (its 0.10 ns and the lending's 0.05 ns of safety); without the safety,
+d10's settings kept +0.038 ns, not +0.058 ns. Over all 31 runs, every run that met the bound of 0.15 ns
+kept +0.014 ns of setup at best, the best at 0.153 ns kept +0.058 ns, and
+every run with setup over +0.08 ns kept a core skew of 0.198 ns or more. The metal fixes keep 0.010 and 0.012 ns over their target on the
+released base, so a base at +0.058 ns would leave them none.
+
+The release flow therefore runs no round of the window
+(``CLOCK_WINDOW_ROUNDS`` defaults to 0), and a closure stage at these
+settings rebuilt run c14's base to the byte (the same DEF and netlist,
+setup +0.093 ns at ``make timing-check``, 86 lent pins). The core skew stays
+open at 0.233 ns.

@@ -570,3 +570,21 @@ table give the failing paths, the cause and the fix.
      - 0
      - 787,346, 792,281
      - Release 1.4
+   * - d10, clock window, second repair round (core skew 0.153 ns)
+     - sign-off timing
+     - +0.058
+     - 0
+     - +0.119
+     -
+     -
+     - 787,303
+     - Release 1.4
+   * - d13, clock window, committed settings (core skew 0.151 ns)
+     - sign-off timing
+     - +0.038
+     - 0
+     - +0.105
+     -
+     -
+     - 787,390
+     - Release 1.4

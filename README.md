@@ -83,8 +83,12 @@ ns on the base and the ECO revision and +0.060 and +0.062 ns on the metal
 fixes, and every level's workload power is below release 1.3's. Release 1.4
 is still not complete against its own clock structure: the own clock check
 fails on `core_clk` skew, 0.233 ns against the structure's own bound of
-0.15 ns after three attempts (row `core_clk_skew` in `signoff/pending`), so
-`make signoff` ends in FAIL on that check alone. The ring's skew, both
+0.15 ns after four attempts (row `core_clk_skew` in `signoff/pending`), so
+`make signoff` ends in FAIL on that check alone. The fourth, the clock window
+after the trim, met the bound only with setup of +0.014 ns at best, since the
+state update's recurrence keeps its setup through its branch's spread
+(`runs/16-release-1-4.rst`, The clock window); the release flow runs none of
+it. The ring's skew, both
 trees' mean insertion and every clock pin's transition meet their bounds.
 Release 1.3, below, stays the last release whose own checks all passed,
 built by its own commit c57e00a.
