@@ -291,10 +291,48 @@ Fill and density
 ----------------
 
 The block carries filler cells in every free site but no metal or active
-fill, so the kit's density rules are not met on the block alone (for
-example Metal2 at 14.4% against a minimum of 35% on release 1.0's layout). Your fill step must cover
-the block's area with the rest of the die, on every layer from Activ to
-TopMetal1, outside the southeast keep-out.
+fill, so the kit's density rules are not met on the block alone. ``make
+density-report`` runs the kit's density rules on the final GDS and writes
+each layer's global density; on release 1.4's base (the layout of the
+release run, rebuilt to the byte) it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density on the block alone
+     - The kit's bounds
+   * - Activ
+     - 28.97%
+     - 35% to 55%
+   * - GatPoly
+     - 19.57%
+     - at least 15%
+   * - Metal1
+     - 24.01%
+     - 35% to 60%
+   * - Metal2
+     - 14.87%
+     - 35% to 60%
+   * - Metal3
+     - 22.01%
+     - 35% to 60%
+   * - Metal4
+     - 18.95%
+     - 35% to 60%
+   * - Metal5
+     - 16.05%
+     - 35% to 60%
+   * - TopMetal1
+     - 10.37%
+     - 25% to 70%
+   * - TopMetal2
+     - 0.00% (the block draws none)
+     - 25% to 70%
+
+The rules also find 800 x 800 um windows under 25% on Activ and Metal1 to
+Metal5. Your fill step must cover the block's area with the rest of the die,
+on every layer from Activ to TopMetal2, outside the southeast keep-out.
 
 Parasitics and timing views
 ---------------------------

@@ -381,3 +381,27 @@ views-compare-bad:
 	  echo "views-compare-bad: $$name: $$(grep -h -m1 'views_compare.tcl: FAIL' $$log)"; \
 	done
 	@echo "views-compare-bad: PASS, the missing view and latencies, the damaged table and the moved slack were refused, as they must be"
+
+# Density of each layer on the block alone by the kit's density rules, for the top's fill step
+# (doc/integration.rst, Fill and density). The block carries no fill, so it can't meet them alone, and
+# the table is a report, not a check. The target fails where the rules don't run or leave a layer out.
+DENSITY_DIR := $(REPORTS_DIR)/density
+DENSITY_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DENSITY_LAYERS := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+DENSITY_THREADS ?= 4
+.PHONY: density-report
+density_table = for layer in $(DENSITY_LAYERS); do \
+	  line=$$(grep -h -m1 " $$layer *Density % = " $(1)) || { echo "density-report: FAIL, no density of $$layer in $(1)"; exit 1; }; \
+	  printf '%s\t%s\n' $$layer "$$(echo "$$line" | sed -e 's/.*Density % = *//')"; \
+	done
+density-report: final
+	@test -n "$(PYTHON_EXE)" || { echo "density-report: FAIL, PYTHON_EXE names no Python with the klayout module"; exit 1; }
+	@test -f $(DENSITY_RULES) || { echo "density-report: FAIL, no $(DENSITY_RULES)"; exit 1; }
+	@rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
+	@echo "density-report: the kit's density rules on $(FINAL_GDS), log in $(DENSITY_DIR)/density.log"
+	@$(PYTHON_EXE) $(DENSITY_RULES) --path=$(abspath $(FINAL_GDS)) --topcell=pse --density_only \
+	  --density_thr=$(DENSITY_THREADS) --run_dir=$(abspath $(DENSITY_DIR))/run > $(DENSITY_DIR)/density.log 2>&1 || true
+	@{ echo "# Layer density on the block alone, by the kit's density rules (make density-report)"; \
+	  $(call density_table,$(DENSITY_DIR)/run/*_density.log); } > $(DENSITY_DIR)/density.txt
+	@cat $(DENSITY_DIR)/density.txt
+	@grep -h "Violated rules are" $(DENSITY_DIR)/density.log | sed -e 's/.*| ERROR *| /density-report: /'
