@@ -488,8 +488,33 @@ kept +0.014 ns of setup at best, the best at 0.153 ns kept +0.058 ns, and
 every run with setup over +0.08 ns kept a core skew of 0.198 ns or more. The metal fixes keep 0.010 and 0.012 ns over their target on the
 released base, so a base at +0.058 ns would leave them none.
 
+A probe of the lending found one more cause, left as it is. The timing ECO
+reads its own extraction of the routed design, and on the released layout it
+reads ``g_counter[4]``'s ``entered_last`` at +0.020 ns where ``make
+timing-check`` reads +0.093 ns (its worst path arrives 0.065 ns later), so the
+ECO's lending and its keep-or-refuse steps judge the recurrence about 0.07 ns
+more harshly than sign-off. A second lending round after the timing repair
+(not committed) lent 16 more registers on the released base and left setup at
++0.093 ns, and ``entered_last`` still showed no room in it.
+
 The release flow therefore runs no round of the window
 (``CLOCK_WINDOW_ROUNDS`` defaults to 0), and a closure stage at these
 settings rebuilt run c14's base to the byte (the same DEF and netlist,
 setup +0.093 ns at ``make timing-check``, 86 lent pins). The core skew stays
 open at 0.233 ns.
+
+Density and Magic's rules
+-------------------------
+
+Both ran after the clock window on release 1.4's base GDS, the layout of the
+second release run.
+
+- ``make density-report`` ran the kit's density rules in 7 minutes. The
+  block carries no fill, so they fail on it alone, as they must: Metal2 reads
+  14.87% of a minimum of 35%, and the 800 x 800 um windows of Activ and
+  Metal1 to Metal5 read under 25%. The table of every layer is in the
+  integration notes (Fill and density).
+- Magic's full rules (the kit's Magic technology, style ``drc(full)``) did not
+  finish: the whole layout stopped at its 2-hour limit, and twelve tiles of
+  about 540 x 480 um, run side by side, each stopped at its 100-minute
+  limit, none with a count. Magic's rules are not judged.

@@ -93,14 +93,21 @@ trees' mean insertion and every clock pin's transition meet their bounds.
 Release 1.3, below, stays the last release whose own checks all passed,
 built by its own commit c57e00a.
 
-Not run: density rules on the block alone (the top's fill covers the
-block) and Magic's full rules. Three mutants survive, none seen at the ports
+The kit's density rules fail on the block alone, which carries no fill
+(Metal2 14.87% against 35%; `make density-report`, table in
+`doc/integration.rst`), so the top's fill must cover it. Not judged: Magic's
+full rules, which did not finish in 2 hours on the whole layout nor in 100
+minutes on each of twelve tiles (`runs/16-release-1-4.rst`, Density and
+Magic's rules). Three mutants survive, none seen at the ports
 (`doc/verification.rst`). Weaknesses seen and left: the hold padding after
 the lending put two buffers (0.22 ns) on `read_data[0]`'s data input, where
 the hold had room, so that bit gained 0.24 ns of the 0.5 ns lent; the metal
-fixes keep only 0.010 and 0.012 ns over the setup target; and the lending
+fixes keep only 0.010 and 0.012 ns over the setup target; the lending
 targets were judged on one metal fix (`runs/16-release-1-4.rst`, The metal
-fix reworked).
+fix reworked); and the timing ECO's own extraction reads the state update's
+recurrence about 0.07 ns worse than sign-off (+0.020 against +0.093 ns on the
+same layout), so its lending and keep-or-refuse steps are that much harsher
+(The clock window).
 
 RTL freeze is at commit e569c93. The fixed outline is a die of 2,137.59 x
 1,425.06 um (3.046 mm2, 3:2), which gave a starting utilization of 46.00% at
@@ -168,7 +175,11 @@ latency change against release 1.3: `core_clk` -0.056 ns and `ring_clk`
 first release run, at commit 041a87e, and what changed after it are in
 `runs/16-release-1-4.rst` (First release run, The metal fix reworked).
 `make ci` passed in a fresh clone with an empty HOME at commit b0a65ed, in
-298 s.
+298 s, and at commit 545e90b, in 297 s. The commits after the release run
+add the clock window behind `CLOCK_WINDOW_ROUNDS`, which is 0, the clock
+cells' span reports of each trim round and `make density-report`; a closure
+stage at commit 7cc0a90 rebuilt the release run's base to the byte (the same
+DEF and netlist).
 
 ## Release 1.3
 
