@@ -198,10 +198,8 @@ proc guard_refusal {pins shift start_guard end_guard} {
   return ""
 }
 
-# Plan the cells below a branch's root from the top down, each cell seeing the shifts chosen above
-# it, with the whole branch first moved by a given shift. Returns {changes residual}, the residual
-# being the sum of the distances by which the sinks still leave the window by the fitted lines.
-proc plan_branch {root nodes times low high start_guard end_guard base skip} {
+# The cells below a root in top-down order, each after its parent
+proc top_down {root nodes} {
   set order [list [$root getName]]
   set children {}
   dict for {name entry} $nodes { if {[lindex $entry 1] ne ""} { dict lappend children [lindex $entry 1] $name } }
@@ -209,6 +207,31 @@ proc plan_branch {root nodes times low high start_guard end_guard base skip} {
     set name [lindex $order $i]
     if {[dict exists $children $name]} { lappend order {*}[dict get $children $name] }
   }
+  return $order
+}
+
+# Make planned changes, each {cell kind master ...}: a new size, the removal of a balance cell, or
+# a cell ahead of it, with each new or resized cell put in the nearest gap
+proc make_changes {changes} {
+  foreach change $changes {
+    lassign $change cell kind master
+    switch $kind {
+      swap {
+        $cell setDoNotTouch 0
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        place_free $cell
+      }
+      remove { remove_cell $cell }
+      insert { foreach new [insert_above $cell $master] { place_free $new } }
+    }
+  }
+}
+
+# Plan the cells below a branch's root from the top down, each cell seeing the shifts chosen above
+# it, with the whole branch first moved by a given shift. Returns {changes residual}, the residual
+# being the sum of the distances by which the sinks still leave the window by the fitted lines.
+proc plan_branch {root nodes times low high start_guard end_guard base skip} {
+  set order [top_down $root $nodes]
   set shifted [dict create [$root getName] $base]
   set changes {}
   foreach name [lrange $order 1 end] {
@@ -397,18 +420,7 @@ proc fit_window {scene width start_guard end_guard pair_loss} {
   set changes {}
   foreach plan [keep_pairs $plans $pairs $pair_loss 0.1] { lappend changes {*}[lindex $plan 1] }
   # Make the changes once every cell is chosen, so that the tree read above stays whole
-  foreach change $changes {
-    lassign $change cell kind master
-    switch $kind {
-      swap {
-        $cell setDoNotTouch 0
-        $cell swapMaster [[ord::get_db] findMaster $master]
-        place_free $cell
-      }
-      remove { remove_cell $cell }
-      insert { foreach new [insert_above $cell $master] { place_free $new } }
-    }
-  }
+  make_changes $changes
   return [llength $changes]
 }
 

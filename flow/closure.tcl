@@ -524,3 +524,57 @@ if {![llength $worse] && $::env(CLOCK_WINDOW_ROUNDS) > 0} {
   set again [route_changes "again"]
   set worse [keep_round limits $again "the second timing repair" ""]
 }
+
+# The clock schedule (flow/clock_schedule.tcl), after the timing repair: each round solves the
+# register pairs' constraints for the changes of clock arrival that bring every core_clk sink outside
+# the offsets into one window at the best setup floor that the window allows, advancing the late
+# sinks or delaying the early ones, and builds them with the clock cells below the branch roots.
+# CLOCK_SCHEDULE_ROUNDS lists the rounds as direction:width. A round is kept only where no figure got
+# worse; the session then holds a refused round and can't take it back, so the rounds stop there and
+# the repair is skipped. A timing repair on the new wires follows, kept on the same terms.
+if {![llength $worse] && [llength $::env(CLOCK_SCHEDULE_ROUNDS)]} {
+  source [file join [file dirname [info script]] clock_schedule.tcl]
+  set offsets {}
+  set channel [open [file join $reports clock_offsets.txt]]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+) ([-0-9.]+)$} $line -> pin offset]} { dict set offsets $pin $offset }
+  }
+  close $channel
+  set round 0
+  set scheduled 0
+  foreach step $::env(CLOCK_SCHEDULE_ROUNDS) {
+    lassign [split $step :] direction width
+    incr round
+    note_design
+    remove_fillers
+    global_route -start_incremental
+    set_mode func
+    if {[catch {clock_schedule::round slow $direction $width $::env(CLOCK_SCHEDULE_MARGIN) \
+        $::env(CLOCK_SCHEDULE_TOLERANCE) $offsets} changes]} {
+      puts $::errorInfo
+      error "closure.tcl: the clock schedule stopped: $changes"
+    }
+    if {!$changes} {
+      global_route -end_incremental
+      clock_branches::keep_network 1
+      puts "closure.tcl: the clock schedule wants no change in round $round"
+      continue
+    }
+    set figures [route_changes "schedule_$round"]
+    clock_branches::keep_network 1
+    set_mode func
+    clock_balance::write_nodes slow [file join $reports clock_nodes_schedule_$round.tsv]
+    clock_schedule::span slow $offsets
+    set worse [keep_round limits $figures "clock schedule round $round" ""]
+    if {[llength $worse]} break
+    incr scheduled
+  }
+  if {![llength $worse] && $scheduled} {
+    note_design
+    remove_fillers
+    global_route -start_incremental
+    repair_paths
+    set repaired [route_changes "scheduled"]
+    set worse [keep_round limits $repaired "the timing repair after the clock schedule" ""]
+  }
+}

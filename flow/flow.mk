@@ -34,9 +34,19 @@ CLOCK_WINDOW_ROUNDS ?= 0
 CLOCK_WINDOW_WIDTH ?= 0.13
 CLOCK_WINDOW_GUARD ?= -0.03
 CLOCK_WINDOW_PAIR_LOSS ?= 10
+# Rounds of the clock schedule after the timing repair, each direction:width with the direction
+# delay, advance or both, the margin below the best setup floor that the plan aims at, and the
+# tolerance within which a group counts as built (flow/clock_schedule.tcl). The schedule moved the
+# metal fixes' margin on every run that moved the core's clocks (runs, Release 1.4, The clock
+# schedule), so the release runs none.
+CLOCK_SCHEDULE_ROUNDS ?=
+CLOCK_SCHEDULE_MARGIN ?= 0.02
+CLOCK_SCHEDULE_TOLERANCE ?= 0.015
 CLOSURE_SETTINGS := DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGIN=0.08 CLOSURE_HOLD_MARGIN=0.05 \
   CLOSURE_SIGNOFF_LIMITS=$(CLOSURE_SIGNOFF_LIMITS) CLOCK_WINDOW_ROUNDS=$(CLOCK_WINDOW_ROUNDS) CLOCK_WINDOW_WIDTH=$(CLOCK_WINDOW_WIDTH) \
-  CLOCK_WINDOW_GUARD=$(CLOCK_WINDOW_GUARD) CLOCK_WINDOW_PAIR_LOSS=$(CLOCK_WINDOW_PAIR_LOSS)
+  CLOCK_WINDOW_GUARD=$(CLOCK_WINDOW_GUARD) CLOCK_WINDOW_PAIR_LOSS=$(CLOCK_WINDOW_PAIR_LOSS) \
+  CLOCK_SCHEDULE_ROUNDS="$(CLOCK_SCHEDULE_ROUNDS)" \
+  CLOCK_SCHEDULE_MARGIN=$(CLOCK_SCHEDULE_MARGIN) CLOCK_SCHEDULE_TOLERANCE=$(CLOCK_SCHEDULE_TOLERANCE)
 
 # Extraction rules for the routed repair, scaled to the capacitance that sign-off reads at the slow
 # corner: its own factor of 1.12, times 0.9875 for its extractor over the router's on the same nets
@@ -50,7 +60,7 @@ floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk fl
 place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/spares.tcl flow/spare_mix.tcl flow/reset_tree.tcl flow/repeaters.tcl flow/release_cluster.tcl tools/write_def.tcl)
 cts_key := $(call content_key,$(place_key),flow/clock_tree.tcl flow/clock_branches.tcl flow/clock_balance.tcl flow/cts.tcl flow/write_data_tree.tcl flow/repeaters.tcl flow/recovery.tcl tools/router_commands.tcl flow/late_estimates.tcl eco/pse_eco_func.sdc constraints/pse_shift.sdc)
 route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/clock_routes.tcl tools/router_commands.tcl flow/antennas.tcl tools/route_repair.tcl scripts/scale_rules.tcl)
-closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/libraries.tcl flow/spare_mix.tcl flow/signoff_parasitics.tcl tools/router_commands.tcl)
+closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/clock_schedule.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/libraries.tcl flow/spare_mix.tcl flow/signoff_parasitics.tcl tools/router_commands.tcl)
 final_key := $(call content_key,$(closure_key),tools/write_def.tcl)
 picture_key := $(call content_key,$(final_key),scripts/layout_picture.tcl)
 clock_picture_key := $(call content_key,$(final_key),scripts/clock_picture.tcl)
