@@ -279,3 +279,17 @@ These cases were shown:
        none of it and the core skew stays open in ``signoff/pending``.
      - Runs d1 to d13 in ``runs/`` (Release 1.4, The clock window), and the
        clock check in ``make signoff``, which fails on the core skew
+   * - T12. A schedule of the clock arrivals that meets the bound exists
+       for the register pairs (a window of 0.12 ns allows +0.048 ns of setup
+       on the timing ECO's extraction), but the clock cells below the branch
+       roots can't set a leaf's arrival finely enough to build it, and any
+       move of the core's clocks moves the metal fixes' margin, which their
+       spare mapping reads from the base.
+     - High
+     - Seen after the release runs: the clock schedule's best run read
+       0.206 ns with the base metal fix at +0.033 ns, and with the fix's
+       registers held the fix mapped another spare and missed by 0.548 ns,
+       so the release flow runs none of it and the core skew stays open.
+     - Runs s1 to s21 in ``runs/`` (Release 1.4, The clock schedule), with
+       sign-off's slack and power checks alone on s14 and s20, and the clock
+       check in ``make signoff``, which fails on the core skew

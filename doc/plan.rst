@@ -692,20 +692,34 @@ state update's branch of 1,077 registers spreads by 0.15 ns over its
 984 x 560 um fence. That is over the bound and listed open in
 ``signoff/pending``. The ring reads 0.116 ns.
 
-That spread is where the recurrence's setup lies. The state registers that
-launch its worst paths arrive early and the counters' ``entered_last``
+That spread is where the recurrence's setup lies today. The state registers
+that launch its worst paths arrive early and the counters' ``entered_last``
 registers that end them late, and the paths back from ``entered_last`` keep
-about the same slack, so the loop has no room for the skew to close. The
-clock window (``flow/clock_trim.tcl``), a fourth attempt after the trim,
+about the same slack. The clock window (``flow/clock_trim.tcl``), a fourth attempt after the trim,
 brought every sink into one window of 0.13 or 0.14 ns: each branch planned
 from its root down, a branch wider than the window moved whole and its near
 leaves moved back, which cured the position gates' far leaves. Every run
 within the bound kept +0.014 ns of setup at best, against sign-off's
 +0.05 ns, and every run over +0.08 ns read 0.198 ns or more (runs, Release
 1.4, The clock window). So the release flow runs no round of it
-(``CLOCK_WINDOW_ROUNDS`` is 0), and a split of the bound that leaves the state
-update its own spread, or a recurrence with room for it, is what meeting
-0.15 ns would take.
+(``CLOCK_WINDOW_ROUNDS`` is 0).
+
+The clock schedule (``flow/clock_schedule.tcl``), a fifth attempt, showed
+that the register pairs themselves leave room. It solves every pair's setup
+and hold, as difference constraints on the clock arrival of each group of
+sinks that one clock cell drives, for the best setup floor within one
+window: on release 1.4's base a window of 0.12 ns allows +0.048 ns on the
+timing ECO's extraction, where the design keeps +0.020 ns. The loop can
+close if the other sinks move instead. The tree's cells could not build that
+plan: a leaf buffer's sizes step by about 0.01 and 0.05 ns, a cell ahead adds
+at least 0.13 ns, and a change lands up to tens of picoseconds off the fitted
+lines. The best run read 0.206 ns with +0.134 ns of setup. Every run that
+moved the core's clocks also moved the metal fixes' margin, from +0.060 to
++0.033 ns or, where the fix's mapping took another spare, to -0.548 ns (runs,
+Release 1.4, The clock schedule). The release flow runs none of it
+(``CLOCK_SCHEDULE_ROUNDS`` is empty). Meeting 0.15 ns needs leaves whose
+arrival a cell can set within about 10 ps, and a metal fix whose margin does
+not hang on the base's clock arrivals.
 
 The core's mean is set by its latest branch at the tree stage, a position
 gate of the configuration block at the east end of the central channel, at

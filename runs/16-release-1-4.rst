@@ -503,6 +503,130 @@ settings rebuilt run c14's base to the byte (the same DEF and netlist,
 setup +0.093 ns at ``make timing-check``, 86 lent pins). The core skew stays
 open at 0.233 ns.
 
+The clock schedule
+------------------
+
+A fifth attempt at the core skew, on the same routed base as the clock
+window (only the timing ECO ran again, with ``make timing-check`` and the
+clock check's session after it, as above). The window had shown what a single
+cut of the tree costs; the schedule asks first whether any set of clock
+arrivals meets the bound. After the timing repair, ``flow/clock_schedule.tcl``
+reads every register pair of both modes with less than 0.5 ns of setup
+(8,900 pairs on the released base) and less than 0.4 ns of hold (6,700),
+takes each group of sinks that one clock cell drives as one unknown (927
+groups), and solves the pairs' difference constraints for the highest setup
+floor that a window of a given width allows, by halving and a longest-path
+relaxation. The paths into the spare plan's registers keep the lending's
+target for them. The plan's changes are then built top-down with the clock
+cells below the branch roots (new sizes, a cell ahead, a balance cell
+removed), by the fitted lines of the window. The rounds are set by
+``CLOCK_SCHEDULE_ROUNDS`` as direction:width, each kept only where no figure
+got worse, and a timing repair follows them. Core skew here is the clock
+check's on the final layout (86 lent pins left out); the schedule's own
+reading on the ECO's extraction is given as "planned". Runs s1 to s19 used
+earlier states of the script as it grew, each row naming its change; s20 and
+s21 used the committed one, and s22, at commit b2599a2, repeated s21 to the
+figure.
+
+On the released base a window of 0.12 ns allows a floor of +0.048 ns on the
+ECO's extraction, where the design keeps +0.020 ns, so the register pairs do
+leave room for the bound: the recurrence's spread is not what stops it. With
+the metal fix's registers held to their side (s20, s21), windows of 0.12,
+0.13 and 0.14 ns allow +0.025, +0.035 and +0.045 ns. What
+stops it is building the plan. A leaf buffer's sizes step by about 0.01 and
+0.05 ns, a cell ahead adds at least 0.13 ns, and each change lands up to
+tens of picoseconds off the fitted lines once the wires are rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Core skew ns
+     - Setup ns
+   * - s1 to s4
+     - delays alone, the SRAM clock pins held
+     - no floor
+     -
+   * - s5, s6
+     - advances within 0.12 ns; s6 with the repair kept apart
+     - 0.225
+     - +0.083
+   * - s7 (s14 the same)
+     - advances within 0.12 ns, then delays within 0.14 ns, then the
+       repair; planned 0.228, 0.217, 0.208
+     - 0.206
+     - +0.134
+   * - s8
+     - s7 with two more rounds
+     - 0.206
+     - +0.108
+   * - s9
+     - s7 with a tolerance of 8 ps
+     - 0.208
+     - +0.071
+   * - s10, s11
+     - one search over all of a branch's choices at once
+     - 0.235
+     - +0.080
+   * - s12
+     - s7 with a branch wider than the window moved whole
+     - 0.240
+     - +0.131
+   * - s15
+     - s7 with the metal fix's registers and their groups held
+     - no floor
+     -
+   * - s16, s17
+     - s15's holds, both directions in one round, windows of 0.12 to 0.14
+       ns
+     - 0.232, 0.231
+     - +0.113, +0.127
+   * - s18, s19
+     - the address registers never delayed, the far registers never
+       advanced, one direction a round
+     - no floor
+     -
+   * - s20
+     - s18's holds, both directions in one round, window 0.13 ns, twice
+     - 0.232
+     - +0.127
+   * - s21
+     - s20 with windows of 0.12 and 0.14 ns
+     - 0.216
+     - +0.123
+
+Run s7 (made with the script before the holds on the metal fix's
+registers) reached 0.206 ns and +0.134 ns of setup, hold +0.111 ns. Sign-off's
+slack and power checks alone on run s14, the same run again, read the base at
++0.135 ns and 12.705 mW, but the base metal fix at +0.033 ns, under the goal
+of +0.050 ns: the plan delayed ``address[2]`` by 0.028 ns, and the fix's
+path from it to ``read_data[0]`` lost as much. That path runs through the
+fix's decode, which the base doesn't have, and ``read_data[0]`` has too many
+starts for the pairs' query to see ``address[2]`` among them. Holding the
+groups of those registers (s15) left no floor at all, since their groups span
+1.745 to 1.853 ns with the registers beside them. Holding only the side
+that the fix needs (s20, s21) kept ``address[2]`` in place, but the fix's
+mapping chooses its spares by the base's slack: on s20 bit 1's gate went to
+the MUX2 of cluster c29, and both metal fixes missed by 0.548 and 0.549 ns
+(sign-off's slack check alone), with the base at +0.127 ns and 12.652 mW.
+
+The extremes that no round moved are the ones that the window met only with
+its branch move: the far leaves of the position gates (``g_position[3]`` and
+``[4]``, 1.897 to 1.900 ns, driven by ``sg13g2_buf_16`` and ``buf_8`` leaves
+at the west end of the channel) and the early leaves of the class lookup's
+stage gate clone and of ``g_position[40]`` (1.692 ns). The branch move (s12)
+and the search over whole branches (s10, s11) planned changes of up to 0.47
+ns in opposite directions that cancel on the lines; on the wires they
+missed by up to 0.38 ns.
+
+The release flow therefore runs no round of the schedule
+(``CLOCK_SCHEDULE_ROUNDS`` is empty), and a closure stage at that setting
+rebuilt the released base to the byte at commit b2599a2 (the same DEF and
+netlist as the second release run). The core skew stays open at 0.233 ns. Meeting it needs
+a tree whose cells can place a leaf's arrival within about 10 ps, and a metal
+fix whose margin does not hang on the base's clock arrivals.
+
 Density and Magic's rules
 -------------------------
 

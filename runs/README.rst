@@ -588,3 +588,21 @@ table give the failing paths, the cause and the fix.
      -
      - 787,390
      - Release 1.4
+   * - s14, clock schedule before the metal fix's holds (core skew 0.206 ns; base metal fix +0.033 ns)
+     - sign-off timing
+     - +0.134
+     - 0
+     - +0.111
+     -
+     -
+     - 787,814
+     - Release 1.4
+   * - s21, clock schedule, both directions (core skew 0.216 ns)
+     - sign-off timing
+     - +0.123
+     - 0
+     - +0.102
+     -
+     -
+     - 787,326
+     - Release 1.4

@@ -83,12 +83,19 @@ ns on the base and the ECO revision and +0.060 and +0.062 ns on the metal
 fixes, and every level's workload power is below release 1.3's. Release 1.4
 is still not complete against its own clock structure: the own clock check
 fails on `core_clk` skew, 0.233 ns against the structure's own bound of
-0.15 ns after four attempts (row `core_clk_skew` in `signoff/pending`), so
+0.15 ns after five attempts (row `core_clk_skew` in `signoff/pending`), so
 `make signoff` ends in FAIL on that check alone. The fourth, the clock window
 after the trim, met the bound only with setup of +0.014 ns at best, since the
 state update's recurrence keeps its setup through its branch's spread
-(`runs/16-release-1-4.rst`, The clock window); the release flow runs none of
-it. The ring's skew, both
+(`runs/16-release-1-4.rst`, The clock window). The fifth, the clock schedule
+after the timing repair, solved every register pair's constraints for the
+clock arrivals and found that a window of 0.12 ns leaves more setup than the
+design has (+0.048 against +0.020 ns on the timing ECO's extraction), but the
+clock cells below the branch roots could not build it: the best run read
+0.206 ns with +0.134 ns of setup, and every run that moved the core's clocks
+moved the metal fixes' margin, to +0.033 ns or, where the fix mapped another
+spare, to -0.548 ns (The clock schedule). The release flow runs neither. The
+ring's skew, both
 trees' mean insertion and every clock pin's transition meet their bounds.
 Release 1.3, below, stays the last release whose own checks all passed,
 built by its own commit c57e00a.
@@ -107,7 +114,10 @@ targets were judged on one metal fix (`runs/16-release-1-4.rst`, The metal
 fix reworked); and the timing ECO's own extraction reads the state update's
 recurrence about 0.07 ns worse than sign-off (+0.020 against +0.093 ns on the
 same layout), so its lending and keep-or-refuse steps are that much harsher
-(The clock window).
+(The clock window); and the metal fixes' spare mapping follows the base's
+slack, so a change of the base's clocks that keeps the fix's registers in
+place still moved bit 1's gate to another spare and cost 0.6 ns (The clock
+schedule).
 
 RTL freeze is at commit e569c93. The fixed outline is a die of 2,137.59 x
 1,425.06 um (3.046 mm2, 3:2), which gave a starting utilization of 46.00% at
@@ -177,9 +187,10 @@ first release run, at commit 041a87e, and what changed after it are in
 `make ci` passed in a fresh clone with an empty HOME at commit b0a65ed, in
 298 s, and at commit 545e90b, in 297 s. The commits after the release run
 add the clock window behind `CLOCK_WINDOW_ROUNDS`, which is 0, the clock
-cells' span reports of each trim round and `make density-report`; a closure
-stage at commit 7cc0a90 rebuilt the release run's base to the byte (the same
-DEF and netlist).
+cells' span reports of each trim round, `make density-report` and the clock
+schedule behind `CLOCK_SCHEDULE_ROUNDS`, which is empty; closure stages at
+commits 7cc0a90 and b2599a2 rebuilt the release run's base to the byte (the
+same DEF and netlist).
 
 ## Release 1.3
 
