@@ -282,9 +282,10 @@ These cases were shown:
    * - T12. A schedule of the clock arrivals that meets the bound exists
        for the register pairs (a window of 0.12 ns allows +0.048 ns of setup
        on the timing ECO's extraction), but the clock cells below the branch
-       roots can't set a leaf's arrival finely enough to build it, and any
-       move of the core's clocks moves the metal fixes' margin, which their
-       spare mapping reads from the base.
+       roots can't set a leaf's arrival finely enough to build it, and on
+       both runs where it was measured a move of the core's clocks moved
+       the metal fixes' margin, which their spare mapping reads from the
+       base.
      - High
      - Seen after the release runs: the clock schedule's best run read
        0.206 ns with the base metal fix at +0.033 ns, and with the fix's

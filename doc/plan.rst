@@ -713,9 +713,9 @@ timing ECO's extraction, where the design keeps +0.020 ns. The loop can
 close if the other sinks move instead. The tree's cells could not build that
 plan: a leaf buffer's sizes step by about 0.01 and 0.05 ns, a cell ahead adds
 at least 0.13 ns, and a change lands up to tens of picoseconds off the fitted
-lines. The best run read 0.206 ns with +0.134 ns of setup. Every run that
-moved the core's clocks also moved the metal fixes' margin, from +0.060 to
-+0.033 ns or, where the fix's mapping took another spare, to -0.548 ns (runs,
+lines. The best run read 0.206 ns with +0.134 ns of setup. Both runs whose
+metal fixes were measured moved the fixes' margin, from +0.060 to +0.033 ns
+or, where the fix's mapping took another spare, to -0.548 ns (runs,
 Release 1.4, The clock schedule). The release flow runs none of it
 (``CLOCK_SCHEDULE_ROUNDS`` is empty). Meeting 0.15 ns needs leaves whose
 arrival a cell can set within about 10 ps, and a metal fix whose margin does

@@ -23,8 +23,8 @@ namespace eval clock_schedule {
 # The constraints leave room: on release 1.4's base a window of 0.12 ns allowed a floor of +0.048 ns
 # on the timing ECO's extraction, where the design kept +0.020 ns. The cells below the branch roots
 # could not build it: the best run read 0.206 ns, and each change lands up to tens of picoseconds off
-# the fitted lines. Every run that moved the core's clocks also moved the metal fix's margin, so the
-# release flow runs no round of it.
+# the fitted lines. Both runs whose metal fixes were measured moved the fixes' margin, so the release
+# flow runs no round of it.
 
 # Registers of a metal fix of the read data keep the side of their clock that the fix needs: the
 # configuration's address registers, which start its decode, are never delayed, and the far registers

@@ -37,8 +37,8 @@ CLOCK_WINDOW_PAIR_LOSS ?= 10
 # Rounds of the clock schedule after the timing repair, each direction:width with the direction
 # delay, advance or both, the margin below the best setup floor that the plan aims at, and the
 # tolerance within which a group counts as built (flow/clock_schedule.tcl). The schedule moved the
-# metal fixes' margin on every run that moved the core's clocks (runs, Release 1.4, The clock
-# schedule), so the release runs none.
+# metal fixes' margin on both runs where it was measured (runs, Release 1.4, The clock schedule),
+# so the release runs none.
 CLOCK_SCHEDULE_ROUNDS ?=
 CLOCK_SCHEDULE_MARGIN ?= 0.02
 CLOCK_SCHEDULE_TOLERANCE ?= 0.015

@@ -92,9 +92,9 @@ after the timing repair, solved every register pair's constraints for the
 clock arrivals and found that a window of 0.12 ns leaves more setup than the
 design has (+0.048 against +0.020 ns on the timing ECO's extraction), but the
 clock cells below the branch roots could not build it: the best run read
-0.206 ns with +0.134 ns of setup, and every run that moved the core's clocks
-moved the metal fixes' margin, to +0.033 ns or, where the fix mapped another
-spare, to -0.548 ns (The clock schedule). The release flow runs neither. The
+0.206 ns with +0.134 ns of setup, and both runs whose metal fixes were
+measured moved the fixes' margin, to +0.033 ns or, where the fix mapped
+another spare, to -0.548 ns (The clock schedule). The release flow runs neither. The
 ring's skew, both
 trees' mean insertion and every clock pin's transition meet their bounds.
 Release 1.3, below, stays the last release whose own checks all passed,
@@ -185,7 +185,7 @@ latency change against release 1.3: `core_clk` -0.056 ns and `ring_clk`
 first release run, at commit 041a87e, and what changed after it are in
 `runs/16-release-1-4.rst` (First release run, The metal fix reworked).
 `make ci` passed in a fresh clone with an empty HOME at commit b0a65ed, in
-298 s, and at commit 545e90b, in 297 s. The commits after the release run
+298 s, at commit 545e90b, in 297 s, and at commit 764c97a, in 299 s. The commits after the release run
 add the clock window behind `CLOCK_WINDOW_ROUNDS`, which is 0, the clock
 cells' span reports of each trim round, `make density-report` and the clock
 schedule behind `CLOCK_SCHEDULE_ROUNDS`, which is empty; closure stages at
