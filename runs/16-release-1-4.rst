@@ -641,4 +641,8 @@ second release run.
 - Magic's full rules (the kit's Magic technology, style ``drc(full)``) did not
   finish: the whole layout stopped at its 2-hour limit, and twelve tiles of
   about 540 x 480 um, run side by side, each stopped at its 100-minute
-  limit, none with a count. Magic's rules are not judged.
+  limit, none with a count. After the clock schedule, one tile of 60 x 60 um
+  in the state update's fence (x 700 to 760 um, y 600 to 660 um) also
+  stopped at its 20-minute limit without a count; at that rate the die's
+  some 850 such tiles would take over 280 core-hours. Magic's rules are not
+  judged.

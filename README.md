@@ -103,9 +103,9 @@ built by its own commit c57e00a.
 The kit's density rules fail on the block alone, which carries no fill
 (Metal2 14.87% against 35%; `make density-report`, table in
 `doc/integration.rst`), so the top's fill must cover it. Not judged: Magic's
-full rules, which did not finish in 2 hours on the whole layout nor in 100
-minutes on each of twelve tiles (`runs/16-release-1-4.rst`, Density and
-Magic's rules). Three mutants survive, none seen at the ports
+full rules, which did not finish in 2 hours on the whole layout, nor in 100
+minutes on each of twelve tiles, nor in 20 minutes on one tile of 60 x 60 um
+(`runs/16-release-1-4.rst`, Density and Magic's rules). Three mutants survive, none seen at the ports
 (`doc/verification.rst`). Weaknesses seen and left: the hold padding after
 the lending put two buffers (0.22 ns) on `read_data[0]`'s data input, where
 the hold had room, so that bit gained 0.24 ns of the 0.5 ns lent; the metal
