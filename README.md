@@ -85,17 +85,17 @@ is still not complete against its own clock structure: the own clock check
 fails on `core_clk` skew, 0.233 ns against the structure's own bound of
 0.15 ns after five attempts (row `core_clk_skew` in `signoff/pending`), so
 `make signoff` ends in FAIL on that check alone. The fourth, the clock window
-after the trim, met the bound only with setup of +0.014 ns at best, since the
-state update's recurrence keeps its setup through its branch's spread
+after the trim, met the bound only with setup of +0.014 ns at best, since it
+cut into the spread that the state update's recurrence draws its setup from
 (`runs/16-release-1-4.rst`, The clock window). The fifth, the clock schedule
 after the timing repair, solved every register pair's constraints for the
 clock arrivals and found that a window of 0.12 ns leaves more setup than the
-design has (+0.048 against +0.020 ns on the timing ECO's extraction), but the
-clock cells below the branch roots could not build it: the best run read
-0.206 ns with +0.134 ns of setup, and both runs whose metal fixes were
-measured moved the fixes' margin, to +0.033 ns or, where the fix mapped
-another spare, to -0.548 ns (The clock schedule). The release flow runs neither. The
-ring's skew, both
+design has (+0.048 against +0.020 ns on the timing ECO's extraction), so the
+recurrence is not what stops the bound. The clock cells below the branch
+roots could not build that plan: the best run read 0.206 ns with +0.134 ns
+of setup, and both runs whose metal fixes were measured moved the fixes'
+margin, to +0.033 ns or, where the fix mapped another spare, to -0.548 ns
+(The clock schedule). The release flow runs neither. The ring's skew, both
 trees' mean insertion and every clock pin's transition meet their bounds.
 Release 1.3, below, stays the last release whose own checks all passed,
 built by its own commit c57e00a.
@@ -105,19 +105,23 @@ The kit's density rules fail on the block alone, which carries no fill
 `doc/integration.rst`), so the top's fill must cover it. Not judged: Magic's
 full rules, which did not finish in 2 hours on the whole layout, nor in 100
 minutes on each of twelve tiles, nor in 20 minutes on one tile of 60 x 60 um
-(`runs/16-release-1-4.rst`, Density and Magic's rules). Three mutants survive, none seen at the ports
-(`doc/verification.rst`). Weaknesses seen and left: the hold padding after
-the lending put two buffers (0.22 ns) on `read_data[0]`'s data input, where
-the hold had room, so that bit gained 0.24 ns of the 0.5 ns lent; the metal
-fixes keep only 0.010 and 0.012 ns over the setup target; the lending
-targets were judged on one metal fix (`runs/16-release-1-4.rst`, The metal
-fix reworked); and the timing ECO's own extraction reads the state update's
-recurrence about 0.07 ns worse than sign-off (+0.020 against +0.093 ns on the
-same layout), so its lending and keep-or-refuse steps are that much harsher
-(The clock window); and the metal fixes' spare mapping follows the base's
-slack, so a change of the base's clocks that keeps the fix's registers in
-place still moved bit 1's gate to another spare and cost 0.6 ns (The clock
-schedule).
+(`runs/16-release-1-4.rst`, Density and Magic's rules). Three mutants
+survive, none seen at the ports (`doc/verification.rst`). Weaknesses seen
+and left:
+
+- the hold padding after the lending put two buffers (0.22 ns) on
+  `read_data[0]`'s data input, where the hold had room, so that bit gained
+  0.24 ns of the 0.5 ns lent;
+- the metal fixes keep only 0.010 and 0.012 ns over the setup target, and
+  the lending targets were judged on one metal fix (`runs/16-release-1-4.rst`,
+  The metal fix reworked);
+- the timing ECO's own extraction reads the state update's recurrence about
+  0.07 ns worse than sign-off (+0.020 against +0.093 ns on the same layout),
+  so its lending and keep-or-refuse steps are that much harsher (The clock
+  window);
+- the metal fixes' spare mapping follows the base's slack, so a change of
+  the base's clocks that kept the fix's registers in place still moved bit
+  1's gate to another spare and cost 0.6 ns (The clock schedule).
 
 RTL freeze is at commit e569c93. The fixed outline is a die of 2,137.59 x
 1,425.06 um (3.046 mm2, 3:2), which gave a starting utilization of 46.00% at
