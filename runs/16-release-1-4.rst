@@ -532,8 +532,8 @@ On the released base a window of 0.12 ns allows a floor of +0.048 ns on the
 ECO's extraction, where the design keeps +0.020 ns, so the register pairs do
 leave room for the bound: the recurrence's spread is not what stops it. With
 the metal fix's registers held to their side (s20, s21), windows of 0.12,
-0.13 and 0.14 ns allow +0.025, +0.035 and +0.045 ns. What
-stops it is building the plan. A leaf buffer's sizes step by about 0.01 and
+0.13 and 0.14 ns allow +0.025, +0.035 and +0.045 ns. What stops it is
+building the plan. A leaf buffer's sizes step by about 0.01 and
 0.05 ns, a cell ahead adds at least 0.13 ns, and each change lands up to
 tens of picoseconds off the fitted lines once the wires are rerouted.
 
@@ -545,11 +545,18 @@ tens of picoseconds off the fitted lines once the wires are rerouted.
      - Core skew ns
      - Setup ns
    * - s1 to s4
-     - delays alone, the SRAM clock pins held
+     - delays alone: the SRAM clock pins held, then free, where the address
+       registers' paths to the counters' clock gates held the window's low
+       edge
      - no floor
      -
-   * - s5, s6
-     - advances within 0.12 ns; s6 with the repair kept apart
+   * - s5
+     - advances within 0.12 ns, the round and its repair kept or refused
+       together: refused on setup and the limit count
+     - 0.233
+     - +0.093
+   * - s6
+     - s5 with the repair kept apart from the round
      - 0.225
      - +0.083
    * - s7 (s14 the same)
@@ -623,9 +630,15 @@ missed by up to 0.38 ns.
 The release flow therefore runs no round of the schedule
 (``CLOCK_SCHEDULE_ROUNDS`` is empty), and a closure stage at that setting
 rebuilt the released base to the byte at commit b2599a2 (the same DEF and
-netlist as the second release run). The core skew stays open at 0.233 ns. Meeting it needs
-a tree whose cells can place a leaf's arrival within about 10 ps, and a metal
-fix whose margin does not hang on the base's clock arrivals.
+netlist as the second release run). The core skew stays open at 0.233 ns.
+Meeting it needs a tree whose cells can place a leaf's arrival within about
+10 ps, and a metal fix whose margin does not hang on the base's clock
+arrivals. Lifting the early sinks one by one with a cell ahead of each clock
+pin, as the lending does, would take 1,137 cells for a window of 0.15 ns
+under the latest sink (counted on the clock arrivals of release 1.4's base,
+as the clock check reads them), where the area goal leaves room
+for about 160 size-1 buffers (1,167 um2), and the state registers among them
+start paths with 0.14 to 0.25 ns.
 
 Density and Magic's rules
 -------------------------
