@@ -189,8 +189,9 @@ latency change against release 1.3: `core_clk` -0.056 ns and `ring_clk`
 first release run, at commit 041a87e, and what changed after it are in
 `runs/16-release-1-4.rst` (First release run, The metal fix reworked).
 `make ci` passed in a fresh clone with an empty HOME at commit b0a65ed, in
-298 s, at commit 545e90b, in 297 s, and at commit 764c97a, in 299 s. The commits after the release run
-add the clock window behind `CLOCK_WINDOW_ROUNDS`, which is 0, the clock
+298 s, at commit 545e90b, in 297 s, at commit 764c97a, in 299 s, and at
+commit c869fcf, in 307 s (the commits after it change only records). The
+commits after the release run add the clock window behind `CLOCK_WINDOW_ROUNDS`, which is 0, the clock
 cells' span reports of each trim round, `make density-report` and the clock
 schedule behind `CLOCK_SCHEDULE_ROUNDS`, which is empty; closure stages at
 commits 7cc0a90 and b2599a2 rebuilt the release run's base to the byte (the
