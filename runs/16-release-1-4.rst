@@ -640,6 +640,28 @@ as the clock check reads them), where the area goal leaves room
 for about 160 size-1 buffers (1,167 um2), and the state registers among them
 start paths with 0.14 to 0.25 ns.
 
+A clean rebuild after the schedule
+----------------------------------
+
+One ``make signoff`` in a clean checkout of commit 8a8ca37, cloned beside
+the locked limits, rebuilt all four levels in 98.7 minutes with the schedule
+off. The DEFs of the base, the ECO revision and both metal fixes matched the
+second release run's to the byte. Its summary, from
+``build/signoff/logs/summary.txt``:
+
+.. code-block:: text
+
+   pse                  SIGNOFF PASS pse: 30 passed
+   pse-eco              SIGNOFF PASS pse-eco: 30 passed
+   pse-metal-fix        SIGNOFF PASS pse-metal-fix: 31 passed
+   pse-eco-metal-fix    SIGNOFF PASS pse-eco-metal-fix: 30 passed
+   check-clock          FAIL on all four revisions (core_clk skew 0.233 ns)
+   every other own check PASS, both metal-fix layouts PASS
+
+The figures were release 1.4's: setup +0.094, +0.094, +0.060 and +0.062 ns,
+hold +0.100 ns, and 12.653, 12.664, 12.659 and 12.670 mW. The lock check
+passed in every run.
+
 Density and Magic's rules
 -------------------------
 

@@ -195,7 +195,11 @@ commits after the release run add the clock window behind `CLOCK_WINDOW_ROUNDS`,
 cells' span reports of each trim round, `make density-report` and the clock
 schedule behind `CLOCK_SCHEDULE_ROUNDS`, which is empty; closure stages at
 commits 7cc0a90 and b2599a2 rebuilt the release run's base to the byte (the
-same DEF and netlist).
+same DEF and netlist). One `make signoff` in a clean checkout of commit
+8a8ca37, beside the locked limits, then rebuilt all four levels in 98.7
+minutes: each level's DEF matched the second release run's to the byte, all
+four printed SIGNOFF PASS with the same figures (lock PASS), and every own
+check passed but the clock check, on the core skew of 0.233 ns.
 
 ## Release 1.3
 
