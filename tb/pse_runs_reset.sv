@@ -106,7 +106,7 @@ module pse_runs_reset;
     pse_tb.host.link.read(REG_WINDOW_BASE, data, status);
     if (core) begin
       if (data !== 32'h0) pse_tb.fail($sformatf("core reset %0.1f ns after the take: WINDOW_BASE %08h", offset, data));
-    end else if (write && (when > take_time + RING_PERIOD + 3 * pse_tb.period_ns || answered)) begin
+    end else if (write && (when > take_time || answered)) begin
       if (data !== SWEEP) pse_tb.fail($sformatf("ring reset %0.1f ns after the take: write lost, %08h", offset, data));
     end else if (!write || when < take_time) begin
       if (data !== BEFORE) pse_tb.fail($sformatf("ring reset %0.1f ns after the take: WINDOW_BASE %08h", offset, data));
