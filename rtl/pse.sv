@@ -32,6 +32,7 @@ module pse #(
   // Resets
   logic core_reset_n;
   logic ring_reset_n;
+  logic bridge_reset_n;
 
   // Pipeline control
   logic advance;
@@ -137,6 +138,16 @@ module pse #(
     .rst_n(ring_rst_n),
     .scan_mode(scan_mode),
     .sync_rst_n(ring_reset_n)
+  );
+
+  // Reset the bridge's ring half only while both pins are low
+  // A ring reset alone must let an access that the node has taken reach the core and finish,
+  // so the ring half of the handshake is cleared only by both resets together, as at power-up.
+  reset_sync u_bridge_reset_sync (
+    .clk(ring_clk),
+    .rst_n(ring_rst_n || core_rst_n),
+    .scan_mode(scan_mode),
+    .sync_rst_n(bridge_reset_n)
   );
 
   // Fill the capture
@@ -338,7 +349,7 @@ module pse #(
   // Cross between the ring and the core
   ring_bridge u_ring_bridge (
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_reset_n),
+    .ring_half_rst_n(bridge_reset_n),
     .core_clk(core_clk),
     .core_rst_n(core_reset_n),
     .scan_en(scan_en),

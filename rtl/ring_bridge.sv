@@ -2,7 +2,7 @@
 
 module ring_bridge (
   input  logic        ring_clk,
-  input  logic        ring_rst_n,
+  input  logic        ring_half_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
@@ -70,7 +70,7 @@ module ring_bridge (
     .RESET_VALUE(1'b1)
   ) u_acknowledge_sync (
     .clk(ring_clk),
-    .rst_n(ring_rst_n),
+    .rst_n(ring_half_rst_n),
     .d(acknowledge),
     .q(acknowledge_seen)
   );
@@ -79,7 +79,7 @@ module ring_bridge (
     .RESET_VALUE(1'b0)
   ) u_core_ready_sync (
     .clk(ring_clk),
-    .rst_n(ring_rst_n),
+    .rst_n(ring_half_rst_n),
     .d(core_rst_n),
     .q(core_ready)
   );
@@ -116,8 +116,8 @@ module ring_bridge (
   end
 
   // Step the ring half
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  always_ff @(posedge ring_clk or negedge ring_half_rst_n) begin
+    if (!ring_half_rst_n) begin
       ring_state <= RING_RETURN;
       request <= 1'b0;
     end else if (access_complete) begin

@@ -46,6 +46,7 @@ module ring_node (
   logic [DELAY-1:2]       tail_valid;
   logic [DELAY-1:2]       tail_first;
 
+  logic        frame_arriving;
   logic        frame_here;
   logic [1:0]  operation;
   logic        is_access;
@@ -108,9 +109,17 @@ module ring_node (
   assign ring_out_first = stage_first[DELAY-1];
 
   // Decode a whole frame for this node
-  // The frame is decoded as its word 4 enters, with word 0 in stage 4.
-  assign frame_here = stage_valid[4] && stage_first[4] && (stage_data[4][15:8] == NODE_ADDRESS)
-                      && (stage_valid[3:0] == 4'b1111) && (stage_first[3:0] == 4'b0000);
+  // The frame is decoded from the stages and the pins ahead of the edge that samples its word 4,
+  // and that edge takes it, with word 0 moving to stage 4. The flag has no reset, so a ring reset
+  // after that edge can't withdraw an access that the node has taken.
+  assign frame_arriving = stage_valid[3] && stage_first[3] && (stage_data[3][15:8] == NODE_ADDRESS)
+                          && (stage_valid[2:0] == 3'b111) && (stage_first[2:0] == 3'b000)
+                          && ring_in_valid && !ring_in_first;
+
+  always_ff @(posedge clk) begin
+    frame_here <= frame_arriving;
+  end
+
   assign operation = stage_data[4][7:6];
   assign is_access = (operation == OPERATION_READ) || (operation == OPERATION_WRITE);
 
