@@ -244,10 +244,13 @@ and never wraps.
 - ``fill_ready`` is registered. It is high only while the window has room
   for every word that can be accepted before it falls, so at most 1,024 words
   are accepted, and a source that keeps ``fill_valid`` high fills all 1,024
-  without a gap.
+  without a gap. With 1,023 words accepted and none offered it is low every
+  other cycle, and a word offered is taken within two cycles.
 - When ``FILL_COUNT`` reaches 1,024 the fill closes.
 - A ``CONTROL.start`` command closes the fill. Words accepted up to the edge
-  at which ``fill_ready`` falls belong to the window and are searched.
+  after which ``fill_ready`` stays low belong to the window and are searched.
+  A rearm and a start in one write on a closed fill leave a window of 0
+  words.
 - A closed fill stays closed until the next rearm. Passes do not reopen it.
 
 Passes
@@ -283,10 +286,12 @@ Timing of a pass
 ~~~~~~~~~~~~~~~~
 
 - When a start closes an open fill, call ``E`` the rising edge after which
-  ``fill_ready`` is low because of the start. A word offered before ``E``
-  can still be accepted at ``E``. The pass presents row 0 to the capture
-  store at edge ``E + 3``, and row ``r`` at edge ``E + 3 + r`` as long as it
-  is not stalled.
+  ``fill_ready`` stays low. A word offered before ``E`` can still be
+  accepted at ``E``. The pass presents row 0 to the capture store at edge
+  ``E + 3``, and row ``r`` at edge ``E + 3 + r`` as long as it is not
+  stalled. A start that finds the fill closed presents row 0 at the second
+  edge after it takes effect, one cycle sooner than a start that closes the
+  fill.
 - The record of a match in row ``r`` is on ``report_record``, with
   ``report_valid`` high, from the seventh edge after the edge that presented
   row ``r``, if the FIFO is empty and the output register is empty or being
@@ -371,7 +376,7 @@ Status codes
    * - 1
      - done
      - The access is complete. A read frame carries the data in words 2
-       and 3.
+       and 3, and a write frame leaves them unchanged.
    * - 2
      - pending
      - The access was taken and is not complete yet. Its outcome goes to
@@ -388,7 +393,8 @@ Status codes
      - The core refused the access. Nothing was changed.
 
 Word 4 of a frame for this node leaves as ``16'h0000 | status``. A no-op
-frame gets done. A read, write or result read with a status other than done
+frame gets done in every state, also while an access is in progress or the
+core is in reset. A read, write or result read with a status other than done
 leaves words 2 and 3 unchanged.
 
 Accesses
@@ -396,23 +402,27 @@ Accesses
 
 The node takes a read or write when the frame's fifth word arrives, if no
 access is in progress and the core is not in reset. Only one access is in
-progress at a time. The access crosses to the core and back through the
-register bridge. When the frame's word 2 leaves the node, six ring cycles
-after the access was taken, the node decides between done and pending: if
-the core has answered by then, the frame leaves with done or refused (and,
-for a read, the data). Otherwise it leaves with pending. Both outcomes are
-normal, and the host must accept either.
+progress at a time. An access stays in progress until the bridge is idle
+again, 3 ring cycles after its outcome reaches the result register. A read
+or write whose fifth word arrives before then gets busy. The access crosses
+to the core and back through the register bridge. When the frame's word 2
+leaves the node, six ring cycles after the access was taken, the node
+decides between done and pending: if the core has answered by then, the
+frame leaves with done or refused (and, for a read, the data). Otherwise it
+leaves with pending. Both outcomes are normal, and the host must accept
+either.
 
 Every taken access writes its outcome to the node's result register when it
-completes: status done, refused, or core in reset, and for a read its data.
-While the access is in progress the result register reads pending. A result
-read (operation 3) never crosses to the core. It returns the result register
-(data in words 2 and 3, status in word 4) and is never busy and never core in
-reset. A new access replaces the result register's content when it is taken.
+completes: status done, refused, or core in reset, and the data of a read or
+of a write that ends done. Until then the result register reads pending. A
+result read (operation 3) never crosses to the core. It returns the result
+register (data in words 2 and 3, status in word 4) as it stands when its
+word 2 leaves the node, and is never busy and never core in reset. A new
+access replaces the result register's content when it is taken.
 
-After a ring reset the result register reads done with data 0. When a
-frame finds the core in reset and an access in progress at once, it gets core
-in reset.
+After a ring reset the result register reads done with data 0. When a read
+or write finds the core in reset and an access in progress at once, it gets
+core in reset.
 
 Commands are idempotent, so a host that sees busy or core in reset simply
 sends the frame again. A host that sees pending sends result reads until the
@@ -422,12 +432,13 @@ Register map
 ------------
 
 Registers are 32 bits wide at 16-bit word addresses. Unused bits read 0.
-Addresses not listed read 0 and ignore writes, with status done.
+Addresses not listed read 0. While no pass is active, a write to an address
+not listed or to a read-only register is ignored, with status done.
 
-While a pass is pending, running or draining, every write except to
-``CONTROL`` is refused, and so is every read of a class table or of the
-capture. Capture reads and writes are also refused while the fill is open
-or an accepted word is still being written.
+While a pass is pending, running or draining, every write to any address
+other than ``CONTROL`` is refused, and so is every read of a class table or
+of the capture. Capture reads and writes are also refused while the fill is
+open or an accepted word is still being written.
 A refused access changes nothing and returns status refused.
 
 The metal fix of the base or ECO revision differs from it only in ``ID`` and
@@ -469,7 +480,9 @@ The metal fix of the base or ECO revision differs from it only in ``ID`` and
      - ``STALL_CYCLES``
      - R
      - 31:0 cycles of the current or last pass in which the pipeline was
-       held, from its first row read to its last
+       held, from its first row read to its last. The cycles for a row's
+       second and later records count only if the pass has at least seven
+       rows after that row.
    * - 0x0007
      - ``DROPPED``
      - R
@@ -522,7 +535,7 @@ the table says refused.
      - Stops the pass (see Stop)
    * - rearm
      - Opens the fill and clears ``FILL_COUNT``
-     - Refused
+     - Refused, unless the same write sets stop
 
 Bits set together in one write act in the order stop, rearm, start.
 
@@ -530,7 +543,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released synchronously inside the
-block. Both clocks must run while a reset is low.
+block. Both clocks run at their rated frequencies, within 1%, at any phase
+to each other. Both clocks must run while a reset is low, and ``ring_clk``
+may stop at other times while no access is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +608,7 @@ Requests that meet
        ``DROPPED``.
    * - A stop and a start in one write
      - The stop acts first, then the start begins a new pass.
-   * - A frame while an access is in progress
+   * - A read or write frame while an access is in progress
      - Busy. The host retries.
    * - A configuration write while a pass is active
      - Refused. The old value stays.
