@@ -563,9 +563,13 @@ may stop at other times while no access is in progress.
        after a core reset
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles (320 ns)
-     - The ring node's frame state, forwarding pipeline, result register
-       and the ring half of the bridge handshake
-     - The bridge's held address, write data and read data
+     - The ring node's frame state, forwarding pipeline and result register
+     - The bridge's held address, write data and read data, and the ring
+       half of the bridge handshake, which completes an access already
+       taken and returns to idle
+
+The ring half of the bridge handshake is cleared only while both resets are
+low together, so both must be asserted together at power-up.
 
 While ``core_rst_n`` is low, and until the first rising edge of
 ``core_clk`` after its release, ``fill_ready`` and ``report_valid`` are low.
@@ -582,10 +586,12 @@ A reset of one domain alone leaves the other domain working:
 - A core reset during a ring access ends it with core in reset, unless the
   core had already answered, in which case it ends with the core's answer.
   A write so cut short may or may not have reached a class table or the
-  capture. Frames for this node that arrive while the core is in reset get
-  core in reset.
-- A ring reset during an access lets the core complete it with the address
-  and data that were sent. The outcome is lost with the result register.
+  capture. Reads and writes for this node that arrive while the core is in
+  reset get core in reset.
+- A ring reset that falls after an access was taken, from the edge that
+  samples the frame's fifth word on, lets the core complete it once with the
+  address and data that were sent. The outcome is lost with the result
+  register.
 - After either reset the bridge is idle in both domains before any new
   access is taken. Nothing is repeated and no access is invented.
 

@@ -369,9 +369,13 @@ effects are in the interface specification.
 Crossings between the clocks are the bridge's request and acknowledge (two-
 stage synchronizers), its held address and data (qualified by the request and
 acknowledge), and the synchronized core reset, which tells the ring half that
-the core is in reset. The ring half learns of nothing else: a ring reset
-drops the request, and the core half returns to idle when it sees the request
-low. Each crossing is bounded to one core period by a maximum delay. The core
+the core is in reset. The ring half learns of nothing else. The node takes
+an access at the edge that samples the frame's fifth word, into a flag
+without reset, and the ring half of the handshake has a reset synchronizer
+of its own that asserts only while both reset pins are low. A ring reset
+alone therefore lets the ring half hold the request until the core answers
+and then return to idle, and a core reset ends the access through the
+synchronized core reset. Each crossing is bounded to one core period by a maximum delay. The core
 half copies the held address and data into core flops one cycle before it
 decodes them, and the configuration registers answer from flops, so the read
 mux and the wire back each get a whole cycle.

@@ -32,7 +32,8 @@ sign-off's Verilator build.
    * - ``reset_core``, ``reset_ring``, ``reset_both``
      - Each reset alone and both together at the minimum length, in
        mid-traffic and in each cycle of a transfer between the clocks, with
-       an access in the first cycle after the reset ends
+       an access in the first cycle after the reset ends. A write whose
+       fifth word was sampled before a ring reset must reach the engine.
    * - ``random`` (seeds 1 to 3)
      - Random programs, data, ready and fill patterns
 
