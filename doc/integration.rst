@@ -107,8 +107,10 @@ Clocks and resets
 ``core_clk`` runs at 137.5 MHz and ``ring_clk`` at 25 MHz, asynchronous to
 each other. Both enter on the south edge. Both clocks must run while either
 reset is asserted, and each reset must stay low for at least 8 ``ring_clk``
-cycles (320 ns). The block releases each reset through its own synchronizer,
-so the top may release the pins at any time.
+cycles (320 ns). At power-up both resets must be low together, since only
+both together clear the ring half of the register bridge. The block releases
+each reset through its own synchronizer, so the top may release the pins at
+any time.
 
 The insertion delay of each tree, from the clock pin to the clock pins of the
 registers and SRAMs, was measured on the final layout of release 1.4's base
