@@ -741,10 +741,11 @@ on the final layout.
 Reset distribution
 ------------------
 
-Each synchronized reset leaves its scan-mode mux through a buffer tree that
-``flow/reset_tree.tcl`` builds once, after global placement, and that the
+The core and ring resets each leave their scan-mode mux through a buffer
+tree that ``flow/reset_tree.tcl`` builds once, after global placement, and that the
 later repairs leave alone. The core reset reaches 1,980 pins (register
-resets and a few data pins), the ring reset 61. With the library's fanout
+resets and a few data pins), the ring reset 54, and the reset of the
+bridge's ring half 7, which the repairs buffer. With the library's fanout
 limit of 8, the core tree needs ceil(log8 1,980) = 4 levels: 248 leaf
 buffers, 31, 4 and one at the top. The sinks are halved along the longer side
 of their box until each group holds 8 at most, so every level is filled
