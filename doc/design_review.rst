@@ -37,10 +37,12 @@ R1 to R4.
    * - A reset of one domain during a bridge transfer returns 0 as a done
        read, or writes 0 to address 0.
      - High
-     - The held address, write data and read data have no reset. A reset
-       clears only handshake and frame state, and an access that the other
-       side has seen completes. The minimum reset length covers the
-       handshake's return to idle.
+     - The held address, write data and read data have no reset. A core
+       reset clears the core half of the handshake, and an access that the
+       core has answered completes with that answer. A ring reset clears
+       the frame state and leaves the ring half to finish an access already
+       taken. The minimum reset length covers the handshake's return to
+       idle.
      - ``reset_core``, ``reset_ring``, ``reset_both`` (assertion swept across
        every cycle of a transfer, minimum length, random start state, access
        in the first cycle after reset)
@@ -294,3 +296,29 @@ These cases were shown:
      - Runs s1 to s21 in ``runs/`` (Release 1.4, The clock schedule), with
        sign-off's slack and power checks alone on s14 and s20, and the clock
        check in ``make signoff``, which fails on the core skew
+
+Release 1.5
+-----------
+
+This case was found after release 1.4, when the reset sweep's allowance for a
+lost write was removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1. A ring reset that falls after the edge sampling a frame's fifth
+       word, and before the core's request synchronizer has seen the
+       request, loses the access: the node's decode falls with its stage
+       flags before the bridge loads the request, and the ring reset drops
+       the request at once.
+     - High
+     - The node registers the take at that edge in a flag without reset,
+       and the bridge's ring half has a reset synchronizer of its own that
+       asserts only while both reset pins are low.
+     - ``reset_ring`` (the write across a transfer must reach the engine
+       whenever the reset falls after the take), at 13 ring phases
