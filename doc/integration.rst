@@ -113,7 +113,7 @@ each reset through its own synchronizer, so the top may release the pins at
 any time.
 
 The insertion delay of each tree, from the clock pin to the clock pins of the
-registers and SRAMs, was measured on the final layout of release 1.4's base
+registers and SRAMs, was measured on the final layout of release 1.5's base
 by ``scripts/clock_report.tcl`` (``make reports``), at the midpoint of each
 sink's early and late arrival, in the functional mode. The ECO revision and
 both metal fixes have the same trees.
@@ -128,50 +128,50 @@ both metal fixes have the same trees.
      - Skew ns
    * - ``core_clk``
      - slow
-     - 4,873 registers (12 of them spare flops), 8 SRAMs
-     - 1.674 / 1.781 / 2.384
-     - 0.710
+     - 4,872 registers (11 of them spare flops), 8 SRAMs
+     - 1.601 / 1.707 / 2.098
+     - 0.497
    * - ``core_clk``
      - typical
-     - 4,873 registers (12 of them spare flops), 8 SRAMs
-     - 1.075 / 1.150 / 1.545
-     - 0.470
+     - 4,872 registers (11 of them spare flops), 8 SRAMs
+     - 1.021 / 1.104 / 1.325
+     - 0.304
    * - ``core_clk``
      - fast
-     - 4,873 registers (12 of them spare flops), 8 SRAMs
-     - 0.720 / 0.786 / 1.069
-     - 0.349
+     - 4,872 registers (11 of them spare flops), 8 SRAMs
+     - 0.692 / 0.756 / 0.879
+     - 0.187
    * - ``ring_clk``
      - slow
-     - 268 registers
-     - 1.066 / 1.121 / 1.182
-     - 0.116
+     - 271 registers
+     - 1.112 / 1.136 / 1.193
+     - 0.081
    * - ``ring_clk``
      - typical
-     - 268 registers
-     - 0.700 / 0.728 / 0.779
-     - 0.079
+     - 271 registers
+     - 0.732 / 0.742 / 0.774
+     - 0.042
    * - ``ring_clk``
      - fast
-     - 268 registers
-     - 0.468 / 0.503 / 0.547
-     - 0.079
+     - 271 registers
+     - 0.502 / 0.517 / 0.540
+     - 0.038
 
 Both trees are the designed structure of the plan (Clock tree). The port
 registers arrive within the bounds that sign-off's clocks check holds them
-to. The timing ECO delays 86 registers of ``core_clk`` on purpose, by 0.11 to
-0.59 ns, to lend them setup time; the figures above include them. Without
-them the core skew at the slow corner is 0.233 ns (``make check-clock``),
-which is over the structure's own bound of 0.15 ns and listed open. The SRAM
-clock pins lie at 1.761 to 1.795 ns at the slow corner, near the mean.
+to. The timing ECO delays 106 registers of ``core_clk`` on purpose, by 0.09
+to 0.40 ns, to lend them setup time, and the figures above include them.
+Without them the core skew at the slow corner is 0.222 ns (``make
+check-clock``), which is over the structure's own bound of 0.15 ns and listed
+open. The SRAM clock pins lie at 1.686 to 1.728 ns at the slow corner, near
+the mean.
 
-Against release 1.3 the trees are an interface change. The mean insertion
-of ``core_clk`` fell from 1.879 to 1.781 ns and that of ``ring_clk`` from
-1.502 to 1.121 ns at the slow corner (fast corner 0.797 to 0.786 ns and
-0.635 to 0.503 ns). A top balanced to release 1.3's ring latency clocks its
-ring registers 0.39 ns too late at the slow corner, which takes that much
-from the budget of ``ring_in`` and gives ``ring_out`` that much less hold.
-Balance to the latencies below.
+Against release 1.4 the mean insertion of ``core_clk`` fell from 1.781 to
+1.707 ns and that of ``ring_clk`` rose from 1.121 to 1.136 ns at the slow
+corner (fast corner 0.786 to 0.756 ns and 0.503 to 0.517 ns). Against
+release 1.3, whose stock trees read 1.879 and 1.502 ns, the trees are an
+interface change. A top balanced to an older release's latency takes the
+difference from the port budgets, so balance to the latencies below.
 
 These figures are taken with a ``sg13g2_buf_4`` driving each clock pin, as
 sign-off drives it. The Liberty views include the insertion delay from an

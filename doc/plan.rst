@@ -524,8 +524,8 @@ are the other loads of the clock port and of the gates.
      - 4,668
      - 109
    * - Registers on no gate
-     - 205 (among them 12 spare flops)
-     - 159
+     - 204 (among them 11 spare flops)
+     - 162
    * - SRAM clock pins
      - 8
      - 0
@@ -690,11 +690,13 @@ estimates and 20 ps on the routed wires, and a cell changes a branch by 20 to
 80 ps) and 0.06 ns for what the routed wires leave after the trim. The
 routed trunk reads faster than its estimates by about 0.1 ns a millimetre,
 with 0.06 ns of spread around that, which is why the trim runs on sign-off's
-extraction. On the final layout of release 1.4's base the core reads 0.233
-ns (0.235 ns on the first release run): the branch means lie within 0.16 ns of each other after the trim, and the
-state update's branch of 1,077 registers spreads by 0.15 ns over its
-984 x 560 um fence. That is over the bound and listed open in
-``signoff/pending``. The ring reads 0.116 ns.
+extraction. On the final layout of release 1.5's base the core reads
+0.222 ns, from a stored bound of counter 5 to a stored position of counter 4
+in the configuration block. On release 1.4's base it read 0.233 ns: the
+branch means lay within 0.16 ns of each other after the trim, and the state
+update's branch of 1,077 registers spread by 0.15 ns over its 984 x 560 um
+fence. That is over the bound and listed open in ``signoff/pending``. The
+ring reads 0.081 ns.
 
 That spread is where the recurrence's setup lies today. The state registers
 that launch its worst paths arrive early and the counters' ``entered_last``
@@ -728,9 +730,9 @@ not hang on the base's clock arrivals.
 The core's mean is set by its latest branch at the tree stage, a position
 gate of the configuration block at the east end of the central channel, at
 1.93 ns on the estimates. The routed trunk is faster, and the trim holds the
-clock's mean, so sign-off reads 1.777 ns, under release 1.3's 1.879 ns. The
-ring's latest branch reads 1.33 ns at the tree stage and the ring's mean
-1.121 ns at sign-off, under 1.2 ns: root, one spine repeater, a gate or tap,
+clock's mean, so sign-off reads 1.707 ns on release 1.5's base, under
+release 1.3's 1.879 ns. The ring's latest branch reads 1.33 ns at the tree
+stage and the ring's mean 1.136 ns at sign-off, under 1.2 ns: root, one spine repeater, a gate or tap,
 the leaf driver and the leaves over 2,080 um of trunk. The transition bound
 is in both modes' constraints (``set_max_transition -clock_path``), so
 sign-off's electrical check reads it too.
