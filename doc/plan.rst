@@ -296,7 +296,13 @@ buffers the remaining late paths and pads hold.
 The targets of 0.47 ns and 0.72 ns were chosen on the one metal fix at hand:
 the runs that set them were judged on that fix's misses alone. A fix on other
 registers, or one that puts more than one gate on a path, has not been tried
-against them.
+against them. On release 1.5's base the 0.72 ns proved too little for the
+read data: the fix of ``ID`` found its gates for ``read_data[0]`` and
+``read_data[1]`` 170 and 275 um off their nets, and both metal fixes missed
+setup by up to 0.08 ns. ``READ_DATA_LEND_TARGET`` gives the read data a
+target of their own, 0.72 ns by default, at which release 1.5's base was laid
+out. At 0.95 ns, on the same route, the two bits were lent 0.33 and 0.25 ns
+and both metal fixes kept +0.137 ns.
 
 The lent registers are the clock tree's only deliberate offsets. The timing
 ECO writes each lent clock pin with its delay at the slow corner to

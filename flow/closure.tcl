@@ -285,7 +285,10 @@ if {[llength $worse]} {
 # serves (doc/plan.rst, Spare cells) find their gates only in the lattice, up to about 150 um away,
 # which adds 0.718 ns, so they are lent up to 0.72 ns: on release 1.4's first base the fix of ID put
 # 0.64 ns on read_data[0] with its gate on the nearest MUX2 spare, 89 um away. The four such
-# registers of the plan are matched by name below.
+# registers of the plan are matched by name below. The read data, which the fix of ID reads, take a
+# target of their own (CLOSURE_READ_DATA_LEND over the margin): on release 1.5's base the fix found
+# its gates for read_data[0] and [1] 170 and 275 um away and missed by up to 0.08 ns at 0.72 ns,
+# and 0.95 ns lent them 0.33 and 0.25 ns and met setup on both metal fixes.
 source [file join [file dirname [info script]] spare_mix.tcl]
 proc spare_far_register_class {name} {
   regexp {^u_(config_regs\.(matches_sent|read_data)|pass_sequencer\.stall_cycles|reporter\.hits)\M} $name
@@ -293,6 +296,7 @@ proc spare_far_register_class {name} {
 set lend_target [expr {$setup_margin + 0.12}]
 set fix_lend_target [expr {$setup_margin + 0.47}]
 set far_lend_target [expr {$setup_margin + 0.72}]
+set read_lend_target [expr {$setup_margin + $::env(CLOSURE_READ_DATA_LEND)}]
 set lend_cells {
   sg13g2_buf_1 0.10 0.04
   sg13g2_dlygate4sd1_1 0.25 0.11
@@ -301,6 +305,9 @@ set lend_cells {
 }
 set padded_setup 1.0
 proc register_lend_target {name} {
+  if {[regexp {^u_config_regs\.read_data\M} $name]} {
+    return $::read_lend_target
+  }
   if {[spare_far_register_class $name]} {
     return $::far_lend_target
   }
@@ -310,8 +317,16 @@ proc lend_clock_time {} {
   set lent {}
   set_mode func
   set paths [find_timing_paths -path_delay max -slack_max $::far_lend_target -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  set read_ends [get_pins -quiet -of_objects [get_cells -quiet u_config_regs.read_data*] -filter "lib_pin_name == D"]
+  if {[llength $read_ends] && $::read_lend_target > $::far_lend_target} {
+    lappend paths {*}[find_timing_paths -path_delay max -to $read_ends -slack_max $::read_lend_target -group_path_count 100 \
+      -endpoint_path_count 1 -sort_by_slack]
+  }
+  set seen {}
   foreach path $paths {
     set end [get_property $path endpoint]
+    if {[dict exists $seen [get_full_name $end]]} continue
+    dict set seen [get_full_name $end] 1
     if {[catch {get_cells -of_objects $end} register] || ![llength $register]} continue
     if {![get_property $register is_sequential]} continue
     if {[[[sta::sta_to_db_inst $register] getMaster] findMTerm GCLK] ne "NULL"} continue
