@@ -379,13 +379,13 @@ register's early and late arrival. In the base revision they are:
      - Fast corner ns
      - Change against release 1.3, slow / fast ns
    * - ``core_clk``
-     - 1.720
-     - 0.763
-     - -0.056 / +0.001
+     - 1.647
+     - 0.734
+     - -0.128 / -0.029
    * - ``ring_clk``
-     - 1.072
-     - 0.484
-     - -0.394 / -0.139
+     - 1.083
+     - 0.498
+     - -0.383 / -0.125
 
 The other revisions are within 1 ps of these, and each mode has the same
 figures. They are lower than the insertion delays in Clocks and resets
@@ -416,14 +416,13 @@ loads as sign-off read them, and port delays written from the latencies as
 above. The block's clock pins stand at the clock's edge. The worst setup and
 hold slack of each port group is compared with the worst path that sign-off
 lists for the group's ports, and every one must agree within 50 ps. On
-release 1.4 the largest of the 204 differences is 33.9 ps (``report_ready``
+release 1.5 the largest of the 184 differences is 30.9 ps (``report_ready``
 setup of the ECO revision at the slow corner). The check also prints each
 clock's latency against release 1.3's. The check fails on a missing
 view or latency file, a line that it cannot parse, or a larger difference.
-In the ECO revisions at the slow corner a worse path inside the block hides
-every hold path from ``report_ready``, so sign-off lists no figure for that
-group there, and ``scripts/views_compare.causes`` names it; at the fast
-corner sign-off lists one such path on release 1.4's layouts.
+In the ECO revisions a worse path inside the block hides every hold path
+from ``report_ready`` at both corners, so sign-off lists no figure for that
+group, and ``scripts/views_compare.causes`` names it.
 
 The views cover the functional mode only. In the shift mode the check reads
 the same views with the shift constraints and latencies, and agrees as
@@ -434,8 +433,9 @@ checked. Sign-off checked its own export of the same layouts.
 Metal fix revisions
 -------------------
 
-In release 1.4 both metal fixes are signed off, with +0.060 ns (base) and
-+0.062 ns (ECO revision) of functional setup at the slow corner.
+In release 1.5 both metal fixes miss setup at the slow corner by 0.080 ns at
+``read_data[1]`` and are not signed off. Their function, masks and views are
+as below.
 
 The metal fix of each revision makes ``DROPPED`` hold at 65,535 and ``ID``
 read version 2 (``doc/interface.rst``). It is drawn on the revision's spare
