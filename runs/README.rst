@@ -606,3 +606,30 @@ table give the failing paths, the cause and the fix.
      -
      - 787,326
      - Release 1.4
+   * - m1, the ring reset mended, release 1.5
+     - sign-off
+     - +0.137
+     - 0
+     - +0.104
+     -
+     - 0
+     - 770,772
+     - Release 1.5
+   * - m1, base and ECO metal fixes (read data lent to 0.72 ns)
+     - sign-off
+     - -0.080, -0.080
+     - -0.087, -0.087
+     - +0.104
+     -
+     - 0
+     - 770,772, 775,683
+     - Release 1.5
+   * - x3, read data lent to 0.95 ns, base and both metal fixes
+     - sign-off's slack check
+     - +0.137
+     - 0
+     - +0.104
+     -
+     -
+     - 770,939
+     - Release 1.5

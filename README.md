@@ -9,7 +9,7 @@ eight repeat counters, and sends a 40-bit match record for every match. It is
 one flat block in IHP SG13G2: about 33,000 standard cells and eight 256x64
 SRAMs on a 2.14 x 1.43 mm die, delivered in two revisions. The ECO revision
 moves the report stream to the north edge for the top's revised floorplan.
-The base layout holds 88 clusters of spare cells, and each revision also
+The base layout holds 89 clusters of spare cells, and each revision also
 comes as a metal fix, in which `DROPPED` holds at 65,535 and `ID` reads
 version 2, drawn on the spares in Metal1 to Metal3 alone. Both clocks run on
 a clock structure designed from the data flow: a trunk up the spine to a
@@ -18,7 +18,7 @@ gates, and a trim on the routed design (`doc/plan.rst`, Clock tree).
 
 ![Placed cells of the routed base revision](doc/layout.png)
 
-The picture shows the base revision of release 1.4 with its routing
+The picture shows the base revision of release 1.5 with its routing
 hidden: SRAMs in teal, standard cells in grey, the registers of the state
 update in magenta, the class lookup in purple, the capture store in light
 green, the configuration registers in dark green, the reporter in blue, the
@@ -29,44 +29,42 @@ in magenta, balance cells in cyan and leaf buffers in red.
 
 ## Targets and results
 
-Every figure of release 1.4 comes from the sign-off runs of one `make
-signoff` in a clean checkout of commit 6d5aa1a (run c14's scripts in
-`runs/16-release-1-4.rst`), from `make reports` on those runs (in the same
-checkout at commit f252009, which changes only the hand-off views'
-constraints and the views comparison's list of hidden groups), and from the
-testbench's workload run. Release 1.3's base is beside them (commit c57e00a,
-run b7). The verdict lines are in `runs/signoff-*.txt`. Port group slacks
+Every figure of release 1.5 comes from the sign-off runs of one `make
+signoff` in a clean checkout of commit b94d5f0 (`runs/17-release-1-5.rst`),
+from `make reports` on those runs in the same checkout, and from the
+testbench's workload run. Release 1.4's base is beside them (commit 6d5aa1a,
+run c14). The verdict lines are in `runs/signoff-*.txt`. Port group slacks
 are the worst of each group over both modes at the slow corner (setup) and
 the fast corner (hold), timed by `make reports` on each run's layout and
 parasitics. Cells count the components of the final DEF without fill.
 
-| Target | Limit | 1.4 base | 1.4 ECO | 1.4 base metal fix | 1.4 ECO metal fix | 1.3 base |
+| Target | Limit | 1.5 base | 1.5 ECO | 1.5 base metal fix | 1.5 ECO metal fix | 1.4 base |
 |---|---|---|---|---|---|---|
-| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.094 ns | +0.094 ns | +0.060 ns | +0.062 ns | +0.141 ns |
-| Hold, every mode and corner | slack >= 0 | +0.100 ns | +0.100 ns | +0.100 ns | +0.100 ns | +0.119 ns |
-| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.781 ns functional, +4.377 ns shift | the same | +3.783 ns, +4.373 ns | +3.781 ns, +4.374 ns | +4.046 ns, +4.314 ns |
-| Scan shift timing at 25 MHz | slack >= 0 | +4.986 ns setup, +0.100 ns hold | the same | +4.985 ns, +0.100 ns | +4.985 ns, +0.100 ns | +4.648 ns, +0.119 ns |
-| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.223 ns, hold +0.166 ns | the same | the same | the same | setup +1.209 ns, hold +0.267 ns |
-| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.410 ns, hold +0.170 ns | setup +0.744 ns, hold +0.421 ns | setup +1.410 ns, hold +0.168 ns | setup +0.745 ns, hold +0.419 ns | setup +1.434 ns, hold +0.145 ns |
-| Ring port group | 16 ns | setup +20.309 ns, hold +0.160 ns | the same | setup +20.324 ns, hold +0.159 ns | setup +20.325 ns, hold +0.159 ns | setup +17.016 ns, hold +0.133 ns |
+| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.137 ns | +0.137 ns | -0.080 ns | -0.080 ns | +0.094 ns |
+| Hold, every mode and corner | slack >= 0 | +0.104 ns | +0.105 ns | +0.104 ns | +0.105 ns | +0.100 ns |
+| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.781 ns, +4.377 ns |
+| Scan shift timing at 25 MHz | slack >= 0 | +4.838 ns setup, +0.104 ns hold | +4.838 ns setup, +0.105 ns hold | +4.836 ns setup, +0.104 ns hold | +4.836 ns setup, +0.105 ns hold | +4.986 ns, +0.100 ns |
+| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.149 ns, hold +0.130 ns | setup +1.167 ns, hold +0.130 ns | setup +1.149 ns, hold +0.130 ns | setup +1.149 ns, hold +0.130 ns | setup +1.223 ns, hold +0.166 ns |
+| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.347 ns, hold +0.178 ns | setup +0.652 ns, hold +0.431 ns | setup +1.342 ns, hold +0.178 ns | setup +0.647 ns, hold +0.439 ns | setup +1.410 ns, hold +0.170 ns |
+| Ring port group | 16 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +20.309 ns, hold +0.160 ns |
 | Electrical (slew, load, fanout) | library and constraint limits, both modes | pass | pass | pass | pass | pass |
 | Clock pin slew, typical corner | <= 150 ps (sign-off's clocks check) | pass | pass | pass | pass | pass |
-| core_clk skew, slow corner | <= 0.15 ns, the 86 lent pins left out | 0.233 ns, open | 0.233 ns, open | 0.233 ns, open | 0.233 ns, open | 0.508 ns |
-| core_clk mean insertion, slow corner | <= 1.879 ns | 1.777 ns | 1.777 ns | 1.778 ns | 1.778 ns | 1.879 ns |
-| ring_clk skew, slow corner | <= 0.15 ns | 0.116 ns | 0.116 ns | 0.116 ns | 0.116 ns | 0.058 ns |
-| ring_clk mean insertion, slow corner | <= 1.2 ns | 1.121 ns | 1.121 ns | 1.121 ns | 1.121 ns | 1.502 ns |
-| Clock tree transition, every pin, corner and mode | <= 0.3 ns | pass | pass | pass | pass | not bounded |
-| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 787,346 um2 | 792,281 um2 | 787,346 um2 (the same cells) | 792,281 um2 (the same cells) | 779,020 um2 |
-| Cells after layout |  | 52,809 | 53,019 | the same cells | the same cells | 52,221 |
-| Buffers and inverters after layout |  | 21,612 | 21,821 | the same cells | the same cells | 20,800 |
-| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.653 mW | 12.664 mW | 12.659 mW | 12.670 mW | 12.810 mW |
-| Clock network power on the workload | not above release 1.3's | 4.905 mW | 4.905 mW | 4.910 mW | 4.911 mW | 4.992 mW |
-| Static IR drop | <= 3% per rail | 0.03% (VDD), 0.04% (VSS) | the same | the same | the same | 0.04%, 0.05% |
+| core_clk skew, slow corner | <= 0.15 ns, the pins that the timing ECO delays left out | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open | 0.233 ns (86 left out), open |
+| core_clk mean insertion, slow corner | <= 1.879 ns | 1.703 ns | 1.703 ns | 1.704 ns | 1.704 ns | 1.777 ns |
+| ring_clk skew, slow corner | <= 0.15 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.116 ns |
+| ring_clk mean insertion, slow corner | <= 1.2 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.121 ns |
+| Clock tree transition, every pin, corner and mode | <= 0.3 ns | pass, 0.189 ns at most | pass, 0.189 ns at most | pass, 0.189 ns at most | pass, 0.189 ns at most | pass |
+| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 770,772 um2 | 775,683 um2 | 770,772 um2 | 775,683 um2 | 787,346 um2 |
+| Cells after layout |  | 50,791 | 51,000 | the same cells | the same cells | 52,809 |
+| Buffers and inverters after layout |  | 19,908 | 20,116 | the same cells | the same cells | 21,612 |
+| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.741 mW | 12.752 mW | 12.744 mW | 12.754 mW | 12.653 mW |
+| Clock network power on the workload | not above release 1.3's (4.992 mW) | 4.956 mW | 4.956 mW | 4.959 mW | 4.959 mW | 4.905 mW |
+| Static IR drop | <= 3% per rail | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.03% (VDD), 0.04% (VSS) |
 | Throughput, window, match latency | >= 550 Msymbol/s, <= 1,024 cycles, <= 8 cycles | 550.1 Msymbol/s, 1,024, 7 | same RTL | patched RTL, the same | same RTL | the same |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
-| Frozen against its start | ECO: at most 1,500 cells; metal fix: Metal1 to Metal3 alone |  | 210 added (209 repeaters, 1 antenna diode) | pass, proved equal to the patched RTL | pass, proved equal to the patched RTL |  |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 28/30 and 19/20 | the same | pass on the patched RTL | the same | pass |
-| Sign-off verdict | SIGNOFF PASS | PASS, release run PASS | PASS, release run PASS | PASS, release run PASS | PASS, release run PASS | PASS, release run PASS |
+| Frozen against its start | ECO: at most 1,500 cells; metal fix: Metal1 to Metal3 alone |  | pass, 208 cells added (repeaters), and 1 antenna diode | pass, proved equal to the patched RTL | pass, proved equal to the patched RTL |  |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% of lines and 99.5% of branches, 28/30 and 19/20 | the same | pass on the patched RTL | the same | pass, 28/30 and 19/20 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | FAIL on slack and goals, open | FAIL on slack and goals, open | PASS, release run PASS |
 
 Buffers and inverters count every `sg13g2_buf` and `sg13g2_inv` cell: data,
 clock tree, reset trees, write data trees and hold. The area goals are
@@ -76,130 +74,128 @@ each level, so that the designed clock structure costs no power.
 
 ## Status
 
-All four levels of release 1.4 print SIGNOFF PASS with their goals, from
-one `make signoff` in a clean checkout of commit 6d5aa1a beside the locked
-limits (109.5 minutes), and their `--release` runs pass. Setup keeps +0.094
-ns on the base and the ECO revision and +0.060 and +0.062 ns on the metal
-fixes, and every level's workload power is below release 1.3's. Release 1.4
-is still not complete against its own clock structure: the own clock check
-fails on `core_clk` skew, 0.233 ns against the structure's own bound of
-0.15 ns after five attempts (row `core_clk_skew` in `signoff/pending`), so
-`make signoff` ends in FAIL on that check alone. The fourth, the clock window
-after the trim, met the bound only with setup of +0.014 ns at best, since it
-cut into the spread that the state update's recurrence draws its setup from
-(`runs/16-release-1-4.rst`, The clock window). The fifth, the clock schedule
-after the timing repair, solved every register pair's constraints for the
-clock arrivals and found that a window of 0.12 ns leaves more setup than the
-design has (+0.048 against +0.020 ns on the timing ECO's extraction), so the
-recurrence is not what stops the bound. The clock cells below the branch
-roots could not build that plan: the best run read 0.206 ns with +0.134 ns
-of setup, and both runs whose metal fixes were measured moved the fixes'
-margin, to +0.033 ns or, where the fix mapped another spare, to -0.548 ns
-(The clock schedule). The release flow runs neither. The ring's skew, both
-trees' mean insertion and every clock pin's transition meet their bounds.
-Release 1.3, below, stays the last release whose own checks all passed,
-built by its own commit c57e00a.
+Release 1.5's base and ECO revision print SIGNOFF PASS with their goals,
+from one `make signoff` in a clean checkout of commit b94d5f0 beside the
+locked limits. Both metal fixes fail sign-off on setup alone, with -0.080 ns
+at `read_data[1]` on each against the +0.050 ns goal. The fix of `ID` found its gate for
+that bit 275 um off the net, and the timing ECO lends the read data time
+only up to 0.72 ns over its margin (`runs/17-release-1-5.rst`, The metal
+fixes). Both misses stand in `signoff/pending`. On the same route, a target
+of 0.95 ns for the read data (`READ_DATA_LEND_TARGET`) met setup on both
+metal fixes with +0.137 ns and kept the base and both fixes within their
+power goals, on sign-off's slack and power checks alone (run x3). A whole
+sign-off of that layout takes about four hours on this machine and did not
+fit this release, so release 1.5 keeps the 0.72 ns at which it was laid
+out, and the next base should take 0.95 ns.
+
+The own clock check still fails on `core_clk` skew, 0.222 ns against the
+structure's own bound of 0.15 ns, on every level (row `core_clk_skew`), and
+`make signoff` ends in FAIL on that check and on the two metal fixes. The
+ring's skew, both trees' mean insertion and every clock pin's transition
+meet their bounds. The `--release` runs were not made. Release 1.4 (commit
+6d5aa1a) is the last release whose four levels all passed sign-off, with the
+testbench of its day, which accepted the write that a ring reset lost.
+Release 1.3 (commit c57e00a) is the last whose own checks all passed.
 
 The kit's density rules fail on the block alone, which carries no fill
-(Metal2 14.87% against 35%; `make density-report`, table in
-`doc/integration.rst`), so the top's fill must cover it. Not judged: Magic's
-full rules, which did not finish in 2 hours on the whole layout, nor in 100
-minutes on each of twelve tiles, nor in 20 minutes on one tile of 60 x 60 um
-(`runs/16-release-1-4.rst`, Density and Magic's rules). Three mutants
-survive, none seen at the ports (`doc/verification.rst`). Weaknesses seen
-and left:
+(Metal2 14.87% against 35% on release 1.4's base; `make density-report`,
+table in `doc/integration.rst`), so the top's fill must cover it. Not
+judged: Magic's full rules, which did not finish in 2 hours on release 1.4's
+whole layout, nor in 100 minutes on each of twelve tiles, nor in 20 minutes
+on one tile of 60 x 60 um (`runs/16-release-1-4.rst`, Density and Magic's
+rules). Three mutants survive, none seen at the ports
+(`doc/verification.rst`). Weaknesses seen and left:
 
-- the hold padding after the lending put two buffers (0.22 ns) on
-  `read_data[0]`'s data input, where the hold had room, so that bit gained
-  0.24 ns of the 0.5 ns lent;
-- the metal fixes keep only 0.010 and 0.012 ns over the setup target, and
-  the lending targets were judged on one metal fix (`runs/16-release-1-4.rst`,
-  The metal fix reworked);
-- the timing ECO's own extraction reads the state update's recurrence about
-  0.07 ns worse than sign-off (+0.020 against +0.093 ns on the same layout),
-  so its lending and keep-or-refuse steps are that much harsher (The clock
-  window);
+- both metal fixes miss setup at `read_data[1]` (above);
+- the testbench does not read the result register after a ring reset, so
+  that a taken access completes inside the reset rests on a probe of the
+  bridge, not a kept test (`runs/17-release-1-5.rst`, The mend);
+- only both resets together clear the bridge's ring half, so the top must
+  assert both at power-up (`doc/integration.rst`, Clocks and resets);
 - the metal fixes' spare mapping follows the base's slack, so a change of
-  the base's clocks that kept the fix's registers in place still moved bit
-  1's gate to another spare and cost 0.6 ns (The clock schedule).
+  the base's clocks can move a gate to another spare (`runs/16-release-1-4.rst`,
+  The clock schedule);
+- the timing ECO's own extraction reads the state update's recurrence about
+  0.07 ns worse than sign-off (release 1.4, The clock window), so its lending
+  and keep-or-refuse steps are that much harsher.
 
-RTL freeze is at commit e569c93. The fixed outline is a die of 2,137.59 x
-1,425.06 um (3.046 mm2, 3:2), which gave a starting utilization of 46.00% at
-the frozen RTL. The metal fixes' RTL is the frozen RTL with the patches in
-`eco/metal_fix/`.
+The RTL was frozen at commit e569c93. Release 1.5 changes it in the ring
+node and the register bridge alone (commit b94d5f0). The fixed outline is a
+die of 2,137.59 x 1,425.06 um (3.046 mm2, 3:2), which gave a starting
+utilization of 46.00% at the frozen RTL. The metal fixes' RTL is the RTL
+with the patches in `eco/metal_fix/`.
+
+## Release 1.5
+
+Release 1.5 keeps an access that the node has taken through a ring reset
+(`runs/17-release-1-5.rst`). A ring reset that fell after the edge sampling
+a frame's fifth word, and before the core had seen the request, lost the
+access, so a write that the specification counts as taken never reached the
+engine. The flow, the constraints, the floorplan and the functions of the
+ECO revision and the metal fix are release 1.4's.
+
+- The ring node takes the access at the edge that samples the frame's fifth
+  word, into a flag without reset, so a later reset can't withdraw it.
+- The register bridge's ring half is cleared by a reset synchronizer of its
+  own, which asserts only while both reset pins are low. A ring reset alone
+  lets it hold the request until the core answers and then return to idle.
+  Both resets must be low together at power-up (`doc/integration.rst`,
+  Clocks and resets).
+- The locked testbench requires the write whenever the ring reset falls
+  after the take. `reset_ring` failed with six writes lost at 5.4 to
+  41.8 ns after the take before the change and passes after it, at 13 ring
+  phases.
+- The interface specification now settles the cases that a testbench
+  written from it alone had to guess: the clocks' tolerance and a stopped
+  ring clock, `fill_ready` with one word of room, the reference edge of a
+  pass, when an access stops being in progress, no-op frames, a write's
+  result, writes during a pass and to read-only registers, and
+  `STALL_CYCLES` at a pass's end.
+
+The clean checkout sat beside the locked limits, so every sign-off run of it
+compared them (lock PASS). `make signoff` took 266 minutes, about an hour a
+level, most of it in the DRC check, and every own check passed but the clock
+check, which fails on the core skew on every level. `make handoff` then ran
+in the same checkout as one command and passed, once the list of hidden
+groups named the ECO revisions' `report_ready` hold at both corners:
+`views-check` read every revision's views and constraints back within 0.00
+ps, and `views-compare` held all 184 port group comparisons within 30.9 ps
+of sign-off (8 more hidden, as listed). The `--release` runs were not made.
+`make ci` passed in a fresh clone with an empty HOME at commit d9dfb0a, in
+773 s, and at commit 120c163, in 755 s. The commits after it change only
+records, the open list and the views comparison's list of hidden groups.
+Runs x3 and y1 (`runs/17-release-1-5.rst`) ran the closure stage again on
+the release's route: y1 at the default `READ_DATA_LEND_TARGET` of 0.72 ns
+rebuilt the base to the byte (DEF and netlist), and x3 at 0.95 ns is the
+measured remedy for the metal fixes.
 
 ## Release 1.4
 
-Release 1.4 replaces the tree builder's stock clock trees with a designed
-structure (`doc/plan.rst`, Clock tree; `runs/16-release-1-4.rst`). The RTL,
-the testbench, the floorplan, the outline and the functions of the ECO
-revision and the metal fix are release 1.3's. All four levels are signed
-off; the core clock's skew misses the structure's own bound.
+Release 1.4 is commit 6d5aa1a, whose checkout builds it again. Base: setup
++0.094 ns, hold +0.100 ns, 787,346 um2, 12.653 mW; ECO revision 792,281 um2,
+12.664 mW; metal fixes setup +0.060 and +0.062 ns; all four SIGNOFF PASS in
+their release runs (run c14; one `make signoff` at commit 8a8ca37 rebuilt
+every DEF to the byte). It replaced the tree builder's stock clock trees
+with the designed structure (`doc/plan.rst`, Clock tree;
+`runs/16-release-1-4.rst`), whose core skew of 0.233 ns missed its own bound
+of 0.15 ns after five attempts:
 
-- Each clock enters through a root buffer and runs up the spine. `core_clk`
-  has a centre in the spine at the middle of the central channel, from which
-  a fishbone of four ribs and their taps feeds the branch roots; the
-  channels below are fed from the spine on the way up. The state update's
-  gate hangs from the centre and is never cloned. Gates of more than 64
-  registers that span over 900 um are cloned by region, registers on no
-  gate get branches behind taps of their own, and each SRAM clock pin a
-  tap. The trunk has a double-spacing rule and is routed first.
+- Each clock enters through a root buffer and runs up the spine to a centre
+  in the middle of the central channel, from which a fishbone of four ribs
+  feeds the branch roots. The state update's gate hangs from the centre and
+  is never cloned, gates of more than 64 registers over 900 um are cloned by
+  region, and the trunk has a double-spacing rule and is routed first.
 - Leaves are built by halving, within 300 um clusters of at most 8
-  registers, under one driver beside each branch root. The tree builder's
-  leaves took 49,000 to 60,000 um2 in the trials.
-- Delay cells below each branch root bring its mean insertion to the
-  latest branch's on the estimates; the timing ECO finishes the balance in
-  two rounds on sign-off's extraction. The clock network is dont_touch
-  between those steps.
-- The clock network takes 4.905 mW on the workload against release 1.3's
-  4.992 mW, and the base 12.653 mW against 12.810 mW.
-- The views' latencies change: `core_clk` 1.720 ns and `ring_clk` 1.072 ns
-  at the slow corner (release 1.3: 1.775 and 1.466). The integration notes
-  state it as an interface change.
-- Each level's configuration holds release 1.3's power as its goal.
-- The clock check (`make check-clock`) measures skew, mean insertion and
-  every clock pin's transition on all four revisions in `make signoff`, and
-  both modes' constraints bound the clock path transition at 0.3 ns.
-- The metal fix taps the read data's last gate on the input that forces it
-  and has the most slack, found from the gate's Liberty function. Its gates
-  on late paths take their spares first, timed on sign-off's extraction of
-  the base, and the timing ECO lends the read data up to 0.72 ns and gives
-  the address registers the size-2 flop for it. On the first release run,
-  without these, both metal fixes missed setup by 0.389 and 0.364 ns
-  (`runs/16-release-1-4.rst`, The metal fix reworked).
-- The views' constraints are resolved on a read without the driving cells,
-  as the top reads them, so that `views-check` compares like with like.
-- The L-shaped repeater procedure and the timing ECO's keep-or-refuse step
-  have one definition each.
-
-The clean checkout sat beside the locked limits, so every sign-off run of
-it compared them (lock PASS). `make signoff` took 109.5 minutes, and every
-own check passed but the clock check, which fails on the core skew on every
-revision. The four `--release` runs printed SIGNOFF PASS with the record
-checked. `make handoff` then ran in the same checkout as one command, first
-at commit aafd659, where `views-compare` stopped on the ECO revision: sign-off
-now lists a hold path from `report_ready` at the fast corner, which the
-list of hidden groups called hidden at every corner. With that list narrowed
-to the slow corner (commit f252009), `make handoff` ran again as one command
-and passed: `views-check` read every revision's views and constraints back
-within 0.00 ps, and `views-compare` held all 204 port group comparisons
-within 33.9 ps of sign-off (4 more hidden, as listed) and printed the
-latency change against release 1.3: `core_clk` -0.056 ns and `ring_clk`
--0.394 ns at the slow corner, +0.001 and -0.139 ns at the fast one. The
-first release run, at commit 041a87e, and what changed after it are in
-`runs/16-release-1-4.rst` (First release run, The metal fix reworked).
-`make ci` passed in a fresh clone with an empty HOME at commit b0a65ed, in
-298 s, at commit 545e90b, in 297 s, at commit 764c97a, in 299 s, and at
-commit c869fcf, in 307 s (the commits after it change only records). The
-commits after the release run add the clock window behind `CLOCK_WINDOW_ROUNDS`, which is 0, the clock
-cells' span reports of each trim round, `make density-report` and the clock
-schedule behind `CLOCK_SCHEDULE_ROUNDS`, which is empty; closure stages at
-commits 7cc0a90 and b2599a2 rebuilt the release run's base to the byte (the
-same DEF and netlist). One `make signoff` in a clean checkout of commit
-8a8ca37, beside the locked limits, then rebuilt all four levels in 98.7
-minutes: each level's DEF matched the second release run's to the byte, all
-four printed SIGNOFF PASS with the same figures (lock PASS), and every own
-check passed but the clock check, on the core skew of 0.233 ns.
+  registers. Delay cells below each branch root balance the branches, and
+  the timing ECO trims them in two rounds on sign-off's extraction and lends
+  clock time to late registers.
+- The metal fix taps the read data's last gate on its forcing input with the
+  most slack, and its gates on late paths take their spares first, timed on
+  sign-off's extraction of the base.
+- The clock window (`CLOCK_WINDOW_ROUNDS`) and the clock schedule
+  (`CLOCK_SCHEDULE_ROUNDS`) are attempts at the skew bound that the release
+  flow does not run (`runs/16-release-1-4.rst`, The clock window and The
+  clock schedule).
 
 ## Release 1.3
 
