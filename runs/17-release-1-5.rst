@@ -240,8 +240,8 @@ x3, were not run. The setting ``READ_DATA_LEND_TARGET`` (``flow/flow.mk``)
 holds the target, at 0.72 ns by default, and at that value the closure
 stage rebuilt release 1.5's base to the byte (run y1, DEF and netlist
 compared). Release 1.5 keeps 0.72 ns, since a whole sign-off of the four
-levels of run x3 takes about four hours on this machine (each level's DRC
-took 57 minutes) and did not fit; the next base should take 0.95 ns.
+levels of run x3 takes about four hours on this machine (each level's DRC check
+took 56 to 66 minutes) and did not fit; the next base should take 0.95 ns.
 
 
 
