@@ -181,8 +181,8 @@ The lock check passed in every run. Each level's equivalence check proved
 its final netlist equal to its synthesized one, and its RTL check compared
 it with the mended RTL (the metal fixes with the patched copy) by proof, but
 for a few compare points of the ``DROPPED`` counter that rest on 20,000
-random cycles (15 of 17,712 on the base). The mutant draw caught 28 of 30 and 19 of 20, with the
-three survivors of release 1.4.
+random cycles (15 of 17,712 on the base). The mutant draw caught 28 of 30
+and 19 of 20, with the three survivors of release 1.4.
 
 The metal fixes
 ---------------
@@ -208,8 +208,10 @@ over its margin, a target set on release 1.4's first base, where the nearest
 spare for that fix lay within 150 um. On this base ``read_data[1]`` kept more
 than that and was lent nothing, and ``read_data[0]`` was lent 0.10 ns.
 
-Three closure stages on the same route, each followed by both metal fixes,
-tried a larger target for the read data alone:
+Two more closure stages on the same route, each followed by both metal
+fixes, tried a larger target for the read data alone. A first version of x2
+(x1) that counted every spare gate kind lent the same and was stopped before
+its metal fixes.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +223,7 @@ tried a larger target for the read data alone:
    * - m1 (release 1.5)
      - 0.72 ns
      - ``read_data[0]`` 0.10 ns, ``[1]`` none; 106 registers
-     - base -0.080 ns at ``read_data[1]``
+     - base and ECO -0.080 ns at ``read_data[1]``
    * - x2
      - from the distance to the nearest MUX2 or AND-OR spare
      - ``read_data[0]`` and ``[1]`` 0.10 ns, and 9 ``hits`` bits; 108
@@ -232,18 +234,18 @@ tried a larger target for the read data alone:
      - base +0.137 ns and ECO +0.137 ns (the design's own worst path);
        ``read_data[1]`` +0.137 ns and ``[0]`` +0.277 ns on the base's fix
 
-Run x2's distance was too short a guide, because the fix's nearer spares
-were taken by its own address decode. Run x3 also kept sign-off's power
+Run x2's distance was too short a guide, most likely because the nearer
+spares went to gates that the map places first, such as the address decode
+of ``ID``; this was not checked spare by spare. Run x3 also kept sign-off's power
 checks within the goals: 12.763 mW on the base and 12.766 and 12.776 mW on
 the two metal fixes. Its ECO revision's power, and every other check of run
 x3, were not run. The setting ``READ_DATA_LEND_TARGET`` (``flow/flow.mk``)
 holds the target, at 0.72 ns by default, and at that value the closure
 stage rebuilt release 1.5's base to the byte (run y1, DEF and netlist
 compared). Release 1.5 keeps 0.72 ns, since a whole sign-off of the four
-levels of run x3 takes about four hours on this machine (each level's DRC check
-took 56 to 66 minutes) and did not fit; the next base should take 0.95 ns.
-
-
+levels of run x3 takes about four hours on this machine (each level's DRC
+check took 56 to 66 minutes) and did not fit. The next base should take
+0.95 ns.
 
 Hand-off
 --------
