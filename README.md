@@ -162,12 +162,13 @@ groups named the ECO revisions' `report_ready` hold at both corners:
 ps, and `views-compare` held all 184 port group comparisons within 30.9 ps
 of sign-off (8 more hidden, as listed). The `--release` runs were not made.
 `make ci` passed in a fresh clone with an empty HOME at commit d9dfb0a, in
-773 s, and at commit 120c163, in 755 s. The commits after it change only
-records, the open list and the views comparison's list of hidden groups.
-Runs x3 and y1 (`runs/17-release-1-5.rst`) ran the closure stage again on
-the release's route: y1 at the default `READ_DATA_LEND_TARGET` of 0.72 ns
-rebuilt the base to the byte (DEF and netlist), and x3 at 0.95 ns is the
-measured remedy for the metal fixes.
+773 s, at commit 120c163, in 755 s, and at commit 02b8a8b, after the open
+list and the views comparison's list of hidden groups changed, in 679 s. The
+commits after it change only records. Runs x3 and y1
+(`runs/17-release-1-5.rst`) ran the closure stage again on the release's
+route: y1 at the default `READ_DATA_LEND_TARGET` of 0.72 ns rebuilt the base
+to the byte (DEF and netlist), and x3 at 0.95 ns is the measured remedy for
+the metal fixes.
 
 ## Release 1.4
 
