@@ -286,7 +286,7 @@ if {[llength $worse]} {
 # which adds 0.718 ns, so they are lent up to 0.72 ns: on release 1.4's first base the fix of ID put
 # 0.64 ns on read_data[0] with its gate on the nearest MUX2 spare, 89 um away. The four such
 # registers of the plan are matched by name below. The read data, which the fix of ID reads, take a
-# target of their own (CLOSURE_READ_DATA_LEND over the margin): on release 1.5's base the fix found
+# target of their own (CLOSURE_READ_DATA_LEND over the margin): on release 1.5's first base the fix found
 # its gates for read_data[0] and [1] 170 and 275 um away and missed by up to 0.08 ns at 0.72 ns,
 # and 0.95 ns lent them 0.33 and 0.25 ns and met setup on both metal fixes.
 source [file join [file dirname [info script]] spare_mix.tcl]

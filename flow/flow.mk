@@ -42,10 +42,10 @@ CLOCK_WINDOW_PAIR_LOSS ?= 10
 CLOCK_SCHEDULE_ROUNDS ?=
 CLOCK_SCHEDULE_MARGIN ?= 0.02
 CLOCK_SCHEDULE_TOLERANCE ?= 0.015
-# Lending target of the configuration read data over the setup margin, in ns. Release 1.5's base
-# was laid out at 0.72, where both metal fixes miss setup on read_data[1], and 0.95 met it on the
-# same route (runs, Release 1.5, The metal fixes).
-READ_DATA_LEND_TARGET ?= 0.72
+# Lending target of the configuration read data over the setup margin, in ns. At 0.72 both metal
+# fixes of release 1.5's first base missed setup on read_data[1], and 0.95 met it on the same route
+# (runs, Release 1.5, The metal fixes).
+READ_DATA_LEND_TARGET ?= 0.95
 CLOSURE_SETTINGS := DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGIN=0.08 CLOSURE_HOLD_MARGIN=0.05 \
   CLOSURE_SIGNOFF_LIMITS=$(CLOSURE_SIGNOFF_LIMITS) CLOCK_WINDOW_ROUNDS=$(CLOCK_WINDOW_ROUNDS) CLOCK_WINDOW_WIDTH=$(CLOCK_WINDOW_WIDTH) \
   CLOCK_WINDOW_GUARD=$(CLOCK_WINDOW_GUARD) CLOCK_WINDOW_PAIR_LOSS=$(CLOCK_WINDOW_PAIR_LOSS) \
