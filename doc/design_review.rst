@@ -321,4 +321,5 @@ lost write was removed.
        and the bridge's ring half has a reset synchronizer of its own that
        asserts only while both reset pins are low.
      - ``reset_ring`` (the write across a transfer must reach the engine
-       whenever the reset falls after the take), at 13 ring phases
+       whenever the reset falls after the take), at 13 ring phases, and
+       ``make test-ring-reset`` (the result register after the release)

@@ -150,6 +150,47 @@ each of them.
        that is held in reset and a table read whose data the next read
        replaces.
 
+Ring reset after a taken access
+-------------------------------
+
+The testbench checks that a write taken before a ring reset reaches the
+engine, but it never reads the result register after the reset. A unit test
+of the whole block (``tests/ring_reset_tb.sv``) does, with a ring driver of
+its own and a monitor in the place of the next node. At 36 offsets, from
+1.0 to 102.5 ns after the edge that samples the fifth word in steps of
+2.9 ns (0.4 of a core period), it sends a write, asserts ``ring_rst_n`` for
+320 ns with the core reset high, and sends three result reads from the first
+cycle after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access before the reset
+     - What must be read after the release
+   * - A capture write while the fill is open, which the core refuses
+     - Three result reads done with data 0, so the refusal did not reach
+       the result register after the release
+   * - A write of a new value to ``WINDOW_BASE``
+     - Three result reads done with data 0, then a read of ``WINDOW_BASE``
+       taken at once, done or pending, with the new value
+   * - The end of the sweep
+     - ``WINDOW_BASE`` holds the last value and ``STATUS_MASK`` its own
+
+Every frame must come back 8 ring cycles after it entered, with words 0 and
+1 unchanged, and ``ring_out_valid`` and ``ring_out_first`` must stay low in
+the reset. The refused write is there because a write that completes late
+leaves done with data 0 in the result register, the reset's own value, so
+only a refusal shows an outcome that arrives after the release.
+
+``make test-ring-reset`` runs the test and passes when it prints ``ring
+reset: PASS``. ``make test-ring-reset-bad`` runs it on a copy of the RTL
+whose acknowledge synchronizer is held in the ring reset
+(``tests/cases/ring_reset_late_ack.patch``), where the access completes
+after the release, and passes only if the test fails on the result
+register. Both run in CI and take about a second. On the RTL before the
+mend of the ring reset, the test fails with the write lost at the 15
+offsets from 1.0 to 41.6 ns.
+
 Metal fix
 ---------
 

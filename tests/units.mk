@@ -5,7 +5,7 @@ include tools/sim.mk
 UNITS_DIR ?= build/units
 SATURATION_MUTANTS := saturation_stuck held_value
 
-.PHONY: test-config-regs test-config-regs-bad
+.PHONY: test-config-regs test-config-regs-bad test-ring-reset test-ring-reset-bad
 
 # Simulate the register unit of an RTL folder and look for its verdict: $(call config_regs_test,RTL FOLDER,LOG)
 config_regs_test = ( \
@@ -45,3 +45,34 @@ test-config-regs-bad: metal-fix-sources
 	    { echo "test-config-regs-bad: FAIL, the test did not see DROPPED miss its limit with $$mutant"; exit 1; }; \
 	done; \
 	echo "test-config-regs-bad: PASS, the test failed on the base RTL and on every mutant, as it must, in $$(($$(date +%s) - start)) s"
+
+# Simulate the whole block of an RTL folder with the SRAM models and look for its verdict: $(call ring_reset_test,RTL FOLDER,LOG)
+ring_reset_test = ( \
+  mkdir -p $(dir $(2)); \
+  echo "ring reset: simulation of the block in $(1), log in $(2)"; \
+  $(call rtl_simulation,ring_reset_tb,$(wordlist 3,4,$(kit_models)) \
+    $(addprefix $(1)/,$(notdir $(file <rtl/files.f))) tests/ring_reset_tb.sv) > $(2) 2>&1; \
+  status=$$?; \
+  grep "ring reset:" $(2); \
+  test $$status -eq 0 && grep -q "^ring reset: PASS" $(2) )
+
+# Result register and the taken write after a ring reset, on the base RTL
+test-ring-reset:
+	@start=$$(date +%s); \
+	if $(call ring_reset_test,rtl,$(UNITS_DIR)/ring_reset/ring_reset.log); then \
+	  echo "test-ring-reset: PASS in $$(($$(date +%s) - start)) s"; \
+	else echo "test-ring-reset: FAIL in $$(($$(date +%s) - start)) s"; exit 1; fi
+
+# The same test on a copy of the RTL whose acknowledge synchronizer is held in the ring reset. It must
+# fail on the result register.
+test-ring-reset-bad:
+	@start=$$(date +%s); \
+	rm -rf $(UNITS_DIR)/late_ack && mkdir -p $(UNITS_DIR)/late_ack && cp -r rtl $(UNITS_DIR)/late_ack/; \
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(UNITS_DIR)/late_ack \
+	  < tests/cases/ring_reset_late_ack.patch > /dev/null || { echo "test-ring-reset-bad: FAIL, the patch does not apply"; exit 1; }; \
+	if $(call ring_reset_test,$(UNITS_DIR)/late_ack/rtl,$(UNITS_DIR)/late_ack/ring_reset.log); then \
+	  echo "test-ring-reset-bad: FAIL, the test passed the late acknowledge"; exit 1; \
+	fi; \
+	grep -q "ring reset: offset .* expected done with data 0 in the result register" $(UNITS_DIR)/late_ack/ring_reset.log || \
+	  { echo "test-ring-reset-bad: FAIL, the test did not see the result register written after the release"; exit 1; }; \
+	echo "test-ring-reset-bad: PASS, the test failed on the late acknowledge, as it must, in $$(($$(date +%s) - start)) s"
