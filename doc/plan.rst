@@ -296,13 +296,12 @@ buffers the remaining late paths and pads hold.
 The targets of 0.47 ns and 0.72 ns were chosen on the one metal fix at hand:
 the runs that set them were judged on that fix's misses alone. A fix on other
 registers, or one that puts more than one gate on a path, has not been tried
-against them. On release 1.5's base the 0.72 ns proved too little for the
-read data: the fix of ``ID`` found its gates for ``read_data[0]`` and
-``read_data[1]`` 170 and 275 um off their nets, and both metal fixes missed
-setup by up to 0.08 ns. ``READ_DATA_LEND_TARGET`` gives the read data a
-target of their own, 0.72 ns by default, at which release 1.5's base was laid
-out. At 0.95 ns, on the same route, the two bits were lent 0.33 and 0.25 ns
-and both metal fixes kept +0.137 ns.
+against them. The read data take a target of their own
+(``READ_DATA_LEND_TARGET``), 0.95 ns, since the fix of ``ID`` can find its
+gates for ``read_data[0]`` and ``read_data[1]`` on spares 170 and 275 um off
+their nets. At 0.72 ns both metal fixes missed setup there by up to
+0.08 ns. At 0.95 ns the two bits are lent 0.295 and 0.222 ns at the slow corner,
+and both metal fixes keep +0.137 ns.
 
 The lent registers are the clock tree's only deliberate offsets. The timing
 ECO writes each lent clock pin with its delay at the slow corner to
@@ -696,7 +695,7 @@ estimates and 20 ps on the routed wires, and a cell changes a branch by 20 to
 80 ps) and 0.06 ns for what the routed wires leave after the trim. The
 routed trunk reads faster than its estimates by about 0.1 ns a millimetre,
 with 0.06 ns of spread around that, which is why the trim runs on sign-off's
-extraction. On the final layout of release 1.5's base the core reads
+extraction. On the final layout of release 1.6's base the core reads
 0.222 ns, from a stored bound of counter 5 to a stored position of counter 4
 in the configuration block. On release 1.4's base it read 0.233 ns: the
 branch means lay within 0.16 ns of each other after the trim, and the state
@@ -736,7 +735,7 @@ not hang on the base's clock arrivals.
 The core's mean is set by its latest branch at the tree stage, a position
 gate of the configuration block at the east end of the central channel, at
 1.93 ns on the estimates. The routed trunk is faster, and the trim holds the
-clock's mean, so sign-off reads 1.707 ns on release 1.5's base, under
+clock's mean, so sign-off reads 1.708 ns on release 1.6's base, under
 release 1.3's 1.879 ns. The ring's latest branch reads 1.33 ns at the tree
 stage and the ring's mean 1.136 ns at sign-off, under 1.2 ns: root, one spine repeater, a gate or tap,
 the leaf driver and the leaves over 2,080 um of trunk. The transition bound

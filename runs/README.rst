@@ -633,3 +633,21 @@ table give the failing paths, the cause and the fix.
      -
      - 770,939
      - Release 1.5
+   * - v1, read data lent to 0.95 ns, release 1.6
+     - sign-off
+     - +0.137
+     - 0
+     - +0.104
+     -
+     - 0
+     - 770,939
+     - Release 1.6
+   * - v1, base and ECO metal fixes
+     - sign-off
+     - +0.137, +0.137
+     - 0, 0
+     - +0.104, +0.105
+     -
+     - 0
+     - 770,939, 775,850
+     - Release 1.6

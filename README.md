@@ -18,7 +18,7 @@ gates, and a trim on the routed design (`doc/plan.rst`, Clock tree).
 
 ![Placed cells of the routed base revision](doc/layout.png)
 
-The picture shows the base revision of release 1.5 with its routing
+The picture shows the base revision of release 1.6 with its routing
 hidden: SRAMs in teal, standard cells in grey, the registers of the state
 update in magenta, the class lookup in purple, the capture store in light
 green, the configuration registers in dark green, the reporter in blue, the
@@ -29,42 +29,43 @@ in magenta, balance cells in cyan and leaf buffers in red.
 
 ## Targets and results
 
-Every figure of release 1.5 comes from the sign-off runs of one `make
-signoff` in a clean checkout of commit b94d5f0 (`runs/17-release-1-5.rst`),
+Every figure of release 1.6 comes from the sign-off runs of one `make
+signoff` in a clean checkout of commit 6209e90 (`runs/18-release-1-6.rst`),
 from `make reports` on those runs in the same checkout, and from the
-testbench's workload run. Release 1.4's base is beside them (commit 6d5aa1a,
-run c14). The verdict lines are in `runs/signoff-*.txt`. Port group slacks
-are the worst of each group over both modes at the slow corner (setup) and
-the fast corner (hold), timed by `make reports` on each run's layout and
-parasitics. Cells count the components of the final DEF without fill.
+testbench's workload run. Release 1.5's base is beside them (commit b94d5f0,
+`runs/17-release-1-5.rst`). The verdict lines are in `runs/signoff-*.txt`.
+Port group slacks are the worst of each group over both modes at the slow
+corner (setup) and the fast corner (hold), timed by `make reports` on each
+run's layout and parasitics. Cells count the components of the final DEF
+without fill.
 
-| Target | Limit | 1.5 base | 1.5 ECO | 1.5 base metal fix | 1.5 ECO metal fix | 1.4 base |
+| Target | Limit | 1.6 base | 1.6 ECO | 1.6 base metal fix | 1.6 ECO metal fix | 1.5 base |
 |---|---|---|---|---|---|---|
-| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.137 ns | +0.137 ns | -0.080 ns | -0.080 ns | +0.094 ns |
-| Hold, every mode and corner | slack >= 0 | +0.104 ns | +0.105 ns | +0.104 ns | +0.105 ns | +0.100 ns |
-| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.781 ns, +4.377 ns |
-| Scan shift timing at 25 MHz | slack >= 0 | +4.838 ns setup, +0.104 ns hold | +4.838 ns setup, +0.105 ns hold | +4.836 ns setup, +0.104 ns hold | +4.836 ns setup, +0.105 ns hold | +4.986 ns, +0.100 ns |
-| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.149 ns, hold +0.130 ns | setup +1.167 ns, hold +0.130 ns | setup +1.149 ns, hold +0.130 ns | setup +1.149 ns, hold +0.130 ns | setup +1.223 ns, hold +0.166 ns |
-| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.347 ns, hold +0.178 ns | setup +0.652 ns, hold +0.431 ns | setup +1.342 ns, hold +0.178 ns | setup +0.647 ns, hold +0.439 ns | setup +1.410 ns, hold +0.170 ns |
-| Ring port group | 16 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +20.309 ns, hold +0.160 ns |
+| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.137 ns | +0.137 ns | +0.137 ns | +0.137 ns | +0.137 ns |
+| Hold, every mode and corner | slack >= 0 | +0.104 ns | +0.105 ns | +0.104 ns | +0.105 ns | +0.104 ns |
+| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns |
+| Scan shift timing at 25 MHz | slack >= 0 | +4.838 ns setup, +0.104 ns hold | +4.838 ns setup, +0.105 ns hold | +4.835 ns setup, +0.104 ns hold | +4.835 ns setup, +0.105 ns hold | +4.838 ns setup, +0.104 ns hold |
+| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.149 ns, hold +0.130 ns | setup +1.149 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.149 ns, hold +0.130 ns |
+| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.347 ns, hold +0.178 ns | setup +0.652 ns, hold +0.438 ns | setup +1.342 ns, hold +0.178 ns | setup +0.647 ns, hold +0.432 ns | setup +1.347 ns, hold +0.178 ns |
+| Ring port group | 16 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns |
 | Electrical (slew, load, fanout) | library and constraint limits, both modes | pass | pass | pass | pass | pass |
 | Clock pin slew, typical corner | <= 150 ps (sign-off's clocks check) | pass | pass | pass | pass | pass |
-| core_clk skew, slow corner | <= 0.15 ns, the pins that the timing ECO delays left out | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open | 0.233 ns (86 left out), open |
-| core_clk mean insertion, slow corner | <= 1.879 ns | 1.703 ns | 1.703 ns | 1.704 ns | 1.704 ns | 1.777 ns |
-| ring_clk skew, slow corner | <= 0.15 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.116 ns |
-| ring_clk mean insertion, slow corner | <= 1.2 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.121 ns |
-| Clock tree transition, every pin, corner and mode | <= 0.3 ns | pass, 0.189 ns at most | pass, 0.189 ns at most | pass, 0.189 ns at most | pass, 0.189 ns at most | pass |
-| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 770,772 um2 | 775,683 um2 | 770,772 um2 | 775,683 um2 | 787,346 um2 |
-| Cells after layout |  | 50,791 | 51,000 | the same cells | the same cells | 52,809 |
-| Buffers and inverters after layout |  | 19,908 | 20,116 | the same cells | the same cells | 21,612 |
-| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.741 mW | 12.752 mW | 12.744 mW | 12.754 mW | 12.653 mW |
-| Clock network power on the workload | not above release 1.3's (4.992 mW) | 4.956 mW | 4.956 mW | 4.959 mW | 4.959 mW | 4.905 mW |
-| Static IR drop | <= 3% per rail | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.03% (VDD), 0.04% (VSS) |
-| Throughput, window, match latency | >= 550 Msymbol/s, <= 1,024 cycles, <= 8 cycles | 550.1 Msymbol/s, 1,024, 7 | same RTL | patched RTL, the same | same RTL | the same |
+| core_clk skew, slow corner | <= 0.15 ns, the pins that the timing ECO delays left out | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open |
+| core_clk mean insertion, slow corner | <= 1.879 ns | 1.703 ns | 1.703 ns | 1.704 ns | 1.704 ns | 1.703 ns |
+| ring_clk skew, slow corner | <= 0.15 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.081 ns |
+| ring_clk mean insertion, slow corner | <= 1.2 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.136 ns |
+| Clock tree transition, every pin, corner and mode | <= 0.3 ns | pass, 0.189 ns at most | pass, 0.189 ns at most | pass, 0.189 ns at most | pass, 0.189 ns at most | pass, 0.189 ns at most |
+| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 770,939 um2 | 775,850 um2 | 770,939 um2 | 775,850 um2 | 770,772 um2 |
+| Cells after layout |  | 50,808 | 51,017 | the same cells | the same cells | 50,791 |
+| Buffers and inverters after layout |  | 19,919 | 20,127 | the same cells | the same cells | 19,908 |
+| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.763 mW | 12.773 mW | 12.766 mW | 12.776 mW | 12.741 mW |
+| Clock network power on the workload | not above release 1.3's (4.992 mW) | 4.978 mW | 4.978 mW | 4.980 mW | 4.980 mW | 4.956 mW |
+| Static IR drop | <= 3% per rail | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) |
+| Throughput, window, match latency | >= 550 Msymbol/s, <= 1,024 cycles, <= 8 cycles | 550.1 Msymbol/s, 1,024, 7 | same RTL | patched RTL, the same | same RTL | 550.1 Msymbol/s, 1,024, 7 |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
 | Frozen against its start | ECO: at most 1,500 cells; metal fix: Metal1 to Metal3 alone |  | pass, 208 cells added (repeaters), and 1 antenna diode | pass, proved equal to the patched RTL | pass, proved equal to the patched RTL |  |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% of lines and 99.5% of branches, 28/30 and 19/20 | the same | pass on the patched RTL | the same | pass, 28/30 and 19/20 |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | FAIL on slack and goals, open | FAIL on slack and goals, open | PASS, release run PASS |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% of lines and 99.5% of branches, 28/30 and 19/20 | the same | pass on the patched RTL | the same | pass, 100% of lines and 99.5% of branches, 28/30 and 19/20 |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
 
 Buffers and inverters count every `sg13g2_buf` and `sg13g2_inv` cell: data,
 clock tree, reset trees, write data trees and hold. The area goals are
@@ -74,27 +75,23 @@ each level, so that the designed clock structure costs no power.
 
 ## Status
 
-Release 1.5's base and ECO revision print SIGNOFF PASS with their goals,
-from one `make signoff` in a clean checkout of commit b94d5f0 beside the
-locked limits. Both metal fixes fail sign-off on setup alone, with -0.080 ns
-at `read_data[1]` on each against the +0.050 ns goal. The fix of `ID` found its gate for
-that bit 275 um off the net, and the timing ECO lends the read data time
-only up to 0.72 ns over its margin (`runs/17-release-1-5.rst`, The metal
-fixes). Both misses stand in `signoff/pending`. On the same route, a target
-of 0.95 ns for the read data (`READ_DATA_LEND_TARGET`) met setup on both
-metal fixes with +0.137 ns and kept the base and both fixes within their
-power goals, on sign-off's slack and power checks alone (run x3). A whole
-sign-off of that layout takes about four hours on this machine and did not
-fit this release, so release 1.5 keeps the 0.72 ns at which it was laid
-out, and the next base should take 0.95 ns.
+Release 1.6's four levels print SIGNOFF PASS with their goals, from one
+`make signoff` in a clean checkout of commit 6209e90 beside the locked
+limits. Both metal fixes, which missed setup by 0.080 ns at `read_data[1]`
+on release 1.5, keep +0.137 ns, since the timing ECO now lends the read data
+clock time up to 0.95 ns over its margin (`READ_DATA_LEND_TARGET`,
+`runs/18-release-1-6.rst`).
 
 The own clock check still fails on `core_clk` skew, 0.222 ns against the
-structure's own bound of 0.15 ns, on every level (row `core_clk_skew`), and
-`make signoff` ends in FAIL on that check and on the two metal fixes. The
-ring's skew, both trees' mean insertion and every clock pin's transition
-meet their bounds. The `--release` runs were not made. Release 1.4 (commit
-6d5aa1a) is the last release whose four levels all passed sign-off, with the
-testbench of its day, which accepted the write that a ring reset lost.
+structure's own bound of 0.15 ns, on every level (row `core_clk_skew`), so
+`make signoff` ends in FAIL on that check alone. The ring's skew, both
+trees' mean insertion and every clock pin's transition meet their bounds.
+The base's `--release` run printed SIGNOFF PASS on the same layout.
+The release bars leave the kit's extra DRC rules out above 10,000
+cells, which the record runs of `make signoff` ran and passed. The
+other levels' release runs were not made, for time. Release 1.4 (commit 6d5aa1a)
+is the last release whose four levels all passed their release runs, with
+the testbench of its day, which accepted the write that a ring reset lost.
 Release 1.3 (commit c57e00a) is the last whose own checks all passed.
 
 The kit's density rules fail on the block alone, which carries no fill
@@ -106,33 +103,68 @@ on one tile of 60 x 60 um (`runs/16-release-1-4.rst`, Density and Magic's
 rules). Three mutants survive, none seen at the ports
 (`doc/verification.rst`). Weaknesses seen and left:
 
-- both metal fixes miss setup at `read_data[1]` (above);
-- the testbench does not read the result register after a ring reset, so
-  that a taken access completes inside the reset rests on a probe of the
-  bridge, not a kept test (`runs/17-release-1-5.rst`, The mend);
 - only both resets together clear the bridge's ring half, so the top must
   assert both at power-up (`doc/integration.rst`, Clocks and resets);
-- the metal fixes' spare mapping follows the base's slack, so a change of
-  the base's clocks can move a gate to another spare (`runs/16-release-1-4.rst`,
-  The clock schedule);
+- a plain write that completed after a ring reset's release would leave the
+  reset's own value in the result register, so the ring reset's unit test
+  sees a late outcome only through its refused write
+  (`doc/verification.rst`, Ring reset after a taken access);
+- the metal fixes' spare mapping follows the base's slack, so any change of
+  the base can move a gate to another spare (`runs/16-release-1-4.rst`,
+  The clock schedule, and `runs/17-release-1-5.rst`, The metal fixes), and
+  the lending targets were set on the fixes at hand;
 - the timing ECO's own extraction reads the state update's recurrence about
   0.07 ns worse than sign-off (release 1.4, The clock window), so its lending
   and keep-or-refuse steps are that much harsher.
 
-The RTL was frozen at commit e569c93. Release 1.5 changes it in the ring
-node and the register bridge alone (commit b94d5f0). The fixed outline is a
-die of 2,137.59 x 1,425.06 um (3.046 mm2, 3:2), which gave a starting
-utilization of 46.00% at the frozen RTL. The metal fixes' RTL is the RTL
-with the patches in `eco/metal_fix/`.
+The RTL was frozen at commit e569c93. Release 1.5 changed it in the ring
+node and the register bridge alone (commit b94d5f0), and release 1.6 keeps
+that RTL. The fixed outline is a die of 2,137.59 x 1,425.06 um (3.046 mm2,
+3:2), which gave a starting utilization of 46.00% at the frozen RTL. The
+metal fixes' RTL is the RTL with the patches in `eco/metal_fix/`.
+
+## Release 1.6
+
+Release 1.6 is commit 6209e90, whose checkout builds it again. It signs
+off both metal fixes (`runs/18-release-1-6.rst`). The
+timing ECO lends the configuration read data clock time up to 0.95 ns over
+its setup margin, where release 1.5 lent them up to 0.72 ns, so the read
+data keep their slack when the fix of `ID` finds its gates on spares 170
+and 275 um off their nets. Every stage before the timing ECO rebuilt
+release 1.5's databases to the byte. The ECO lent 111 registers' clocks, 8
+of them bits of the read data, for 167 um2 and 0.022 mW more on the base.
+
+A unit test of the whole block now reads the result register after a ring
+reset that follows a taken access, at 36 offsets, which release 1.5 left to
+a probe that was not kept (`doc/verification.rst`, Ring reset after a taken
+access). It passes on the RTL, and fails on a copy whose acknowledge
+synchronizer is held in the ring reset and on the RTL before release 1.5's
+mend. It runs in CI and in `make signoff`'s unit checks from commit 8b83e7f
+on, after the layout runs, and changes no input of the layouts.
+
+The clean checkout sat beside the locked limits, so every sign-off run of it
+compared them (lock PASS). `make signoff` (run v1) took 290 minutes, about
+an hour a level, most of it in the DRC check, and every own check passed but
+the clock check, which fails on the core skew on every level. `make handoff` then ran in the same
+checkout as one command and passed: `views-check` read every revision's
+views and constraints back within 0.00 ps, and `views-compare` held all 184
+port group comparisons within 30.6 ps of sign-off, with the same 8 hidden as
+listed. The views' latencies at the slow corner are release 1.5's, 1.647 ns
+for `core_clk` and 1.083 ns for `ring_clk`, and the pin tables did not
+change. The base's `--release` run then passed in 24 minutes. `make ci` passed in a fresh clone with an
+empty HOME at commit 8b83e7f, in 735 s.
 
 ## Release 1.5
 
-Release 1.5 keeps an access that the node has taken through a ring reset
-(`runs/17-release-1-5.rst`). A ring reset that fell after the edge sampling
-a frame's fifth word, and before the core had seen the request, lost the
+Release 1.5 is commit b94d5f0, whose checkout builds it again (its records
+end at commit b5e2c0b). Base: setup +0.137 ns, hold +0.104 ns, 770,772 um2,
+12.741 mW; ECO revision 775,683 um2, 12.752 mW; both SIGNOFF PASS. Both
+metal fixes missed setup by 0.080 ns at `read_data[1]` and failed sign-off
+(`runs/17-release-1-5.rst`). It kept an access that the node had taken
+through a ring reset. A ring reset that fell after the edge sampling a
+frame's fifth word, and before the core had seen the request, lost the
 access, so a write that the specification counts as taken never reached the
-engine. The flow, the constraints, the floorplan and the functions of the
-ECO revision and the metal fix are release 1.4's.
+engine.
 
 - The ring node takes the access at the edge that samples the frame's fifth
   word, into a flag without reset, so a later reset can't withdraw it.
@@ -145,30 +177,12 @@ ECO revision and the metal fix are release 1.4's.
   after the take. `reset_ring` failed with six writes lost at 5.4 to
   41.8 ns after the take before the change and passes after it, at 13 ring
   phases.
-- The interface specification now settles the cases that a testbench
-  written from it alone had to guess: the clocks' tolerance and a stopped
-  ring clock, `fill_ready` with one word of room, the reference edge of a
-  pass, when an access stops being in progress, no-op frames, a write's
-  result, writes during a pass and to read-only registers, and
-  `STALL_CYCLES` at a pass's end.
-
-The clean checkout sat beside the locked limits, so every sign-off run of it
-compared them (lock PASS). `make signoff` took 266 minutes, about an hour a
-level, most of it in the DRC check, and every own check passed but the clock
-check, which fails on the core skew on every level. `make handoff` then ran
-in the same checkout as one command and passed, once the list of hidden
-groups named the ECO revisions' `report_ready` hold at both corners:
-`views-check` read every revision's views and constraints back within 0.00
-ps, and `views-compare` held all 184 port group comparisons within 30.9 ps
-of sign-off (8 more hidden, as listed). The `--release` runs were not made.
-`make ci` passed in a fresh clone with an empty HOME at commit d9dfb0a, in
-773 s, at commit 120c163, in 755 s, and at commit 02b8a8b, after the open
-list and the views comparison's list of hidden groups changed, in 679 s. The
-commits after it change only records. Runs x3 and y1
-(`runs/17-release-1-5.rst`) ran the closure stage again on the release's
-route: y1 at the default `READ_DATA_LEND_TARGET` of 0.72 ns rebuilt the base
-to the byte (DEF and netlist), and x3 at 0.95 ns is the measured remedy for
-the metal fixes.
+- The interface specification settles the cases that a testbench written
+  from it alone had to guess: the clocks' tolerance and a stopped ring
+  clock, `fill_ready` with one word of room, the reference edge of a pass,
+  when an access stops being in progress, no-op frames, a write's result,
+  writes during a pass and to read-only registers, and `STALL_CYCLES` at a
+  pass's end.
 
 ## Release 1.4
 
@@ -277,7 +291,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the metal fix's testbench on its patched RTL, the unit test of the
 configuration registers on the metal fix with its failing case on the base
-RTL, the flow through placement, the early sign-off of the placed design,
+RTL, the unit test of the result register after a ring reset with its
+failing case, the flow through placement, the early sign-off of the placed design,
 an equivalence proof of the placed netlist against the RTL, and the
 floorplan and spare cell checks with their failing cases. `make signoff`
 rebuilds the base and the ECO revision from a clean checkout to GDS, makes
