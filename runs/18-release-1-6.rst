@@ -129,6 +129,9 @@ of 17,712 compare points on the base, bits of the ``DROPPED`` counter, which
 rest on 20,000 random cycles. The mutant draw
 caught 28 of 30 and 19 of 20, with the three survivors of release 1.4.
 
+``make ci`` passed in a fresh clone with an empty HOME at commit 82b5590,
+which holds these records, in 635 s.
+
 Hand-off
 --------
 
@@ -144,10 +147,11 @@ change.
 Release runs
 ------------
 
-After the record runs, ``signoff run --release`` in the same checkout, with
-an output folder of its own, judged the base. It printed ``SIGNOFF PASS
-pse: 31 passed`` in 24 minutes. The release run's DRC check leaves the
-kit's extra rules out at this size:
+After the record runs, ``signoff run --release`` in the same checkout, each
+with an output folder of its own, judged the base and the base's metal fix.
+They printed ``SIGNOFF PASS pse: 31 passed`` in 24 minutes and ``SIGNOFF
+PASS pse-metal-fix: 32 passed`` in 23 minutes. The release runs' DRC check
+leaves the kit's extra rules out at this size:
 
 .. code-block:: text
 
@@ -188,7 +192,7 @@ commit 8b83e7f in a fresh clone with an empty HOME, in 735 s.
 Not run
 -------
 
-- The ``--release`` runs of the ECO revision and both metal fixes, for time.
+- The ``--release`` runs of the ECO revision and its metal fix, for time.
 - Magic's full rules, which did not finish on release 1.4's layout
   (``runs/16-release-1-4.rst``, Density and Magic's rules), and the density
   rules on the block alone, which fail without fill.

@@ -86,12 +86,13 @@ The own clock check still fails on `core_clk` skew, 0.222 ns against the
 structure's own bound of 0.15 ns, on every level (row `core_clk_skew`), so
 `make signoff` ends in FAIL on that check alone. The ring's skew, both
 trees' mean insertion and every clock pin's transition meet their bounds.
-The base's `--release` run printed SIGNOFF PASS on the same layout.
-The release bars leave the kit's extra DRC rules out above 10,000
-cells, which the record runs of `make signoff` ran and passed. The
-other levels' release runs were not made, for time. Release 1.4 (commit 6d5aa1a)
-is the last release whose four levels all passed their release runs, with
-the testbench of its day, which accepted the write that a ring reset lost.
+The `--release` runs of the base and of its metal fix printed SIGNOFF PASS
+on the same layouts. The release bars leave the kit's extra DRC rules out
+above 10,000 cells, which the record runs of `make signoff` ran and passed.
+The ECO revision's and its metal fix's release runs were not made, for
+time. Release 1.4 (commit 6d5aa1a) is the last release whose four levels
+all passed their release runs, with the testbench of its day, which
+accepted the write that a ring reset lost.
 Release 1.3 (commit c57e00a) is the last whose own checks all passed.
 
 The kit's density rules fail on the block alone, which carries no fill
@@ -151,8 +152,10 @@ views and constraints back within 0.00 ps, and `views-compare` held all 184
 port group comparisons within 30.6 ps of sign-off, with the same 8 hidden as
 listed. The views' latencies at the slow corner are release 1.5's, 1.647 ns
 for `core_clk` and 1.083 ns for `ring_clk`, and the pin tables did not
-change. The base's `--release` run then passed in 24 minutes. `make ci` passed in a fresh clone with an
-empty HOME at commit 8b83e7f, in 735 s.
+change. The `--release` runs of the base and the base's metal fix then passed, in 24
+and 23 minutes. `make ci` passed in a fresh clone with an
+empty HOME at commit 8b83e7f, in 735 s, and at commit 82b5590, after the
+records of this release, in 635 s.
 
 ## Release 1.5
 
