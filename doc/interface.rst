@@ -405,20 +405,25 @@ access is in progress and the core is not in reset. Only one access is in
 progress at a time. An access stays in progress until the bridge is idle
 again, 3 ring cycles after its outcome reaches the result register. A read
 or write whose fifth word arrives before then gets busy. The access crosses
-to the core and back through the register bridge. When the frame's word 2
-leaves the node, six ring cycles after the access was taken, the node
-decides between done and pending: if the core has answered by then, the
-frame leaves with done or refused (and, for a read, the data). Otherwise it
-leaves with pending. Both outcomes are normal, and the host must accept
-either.
+to the core and back through the register bridge. The node sends a frame's
+word 2 onto ``ring_out_*`` at the ring edge five ring cycles after the
+frame's fifth word arrives, one ring cycle before that word leaves the node.
+At that edge the node decides between done and pending for a read or write
+that it took: if the outcome reaches the result register at that edge or
+earlier, the frame leaves with done or refused (and, for a read, the data).
+Otherwise it leaves with pending. Both outcomes are normal, and the host
+must accept either.
 
 Every taken access writes its outcome to the node's result register when it
 completes: status done, refused, or core in reset, and the data of a read or
 of a write that ends done. Until then the result register reads pending. A
 result read (operation 3) never crosses to the core. It returns the result
-register (data in words 2 and 3, status in word 4) as it stands when its
-word 2 leaves the node, and is never busy and never core in reset. A new
-access replaces the result register's content when it is taken.
+register (data in words 2 and 3, status in word 4) as it stands after the
+edge that sends its word 2, and is never busy and never core in reset. A new
+access replaces the result register's content one ring cycle after it is
+taken. A read or write right behind a result read is taken at the earliest
+at the edge that sends the result read's word 2, so it does not change that
+answer, and the host gets the outcome that it asked for.
 
 After a ring reset the result register reads done with data 0. When a read
 or write finds the core in reset and an access in progress at once, it gets
