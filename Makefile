@@ -21,7 +21,7 @@ function:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Continuous integration: the function checks of both RTL versions, the flow through placement and its own checks
-ci: function metal-fix-bench test-config-regs test-config-regs-bad test-ring-reset test-ring-reset-bad place early equiv check-floorplan check-floorplan-bad
+ci: function metal-fix-bench test-config-regs test-config-regs-bad test-ring-reset test-ring-reset-bad test-result-read test-result-read-bad place early equiv check-floorplan check-floorplan-bad
 	@$(MAKE) --no-print-directory check-spares check-spares-bad SPARE_DB=$(FLOW_RESULTS)/3_place.odb
 	@echo "ci: passed"
 
@@ -48,7 +48,7 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-scan check-scan-bad chec
 ECO_CHECKS := check-scan check-reset-x check-floorplan-eco check-floorplan-eco-bad check-spares-eco check-clock
 METAL_FIX_CHECKS := check-scan check-reset-x check-floorplan-metal-fix check-spares-metal-fix check-clock
 ECO_METAL_FIX_CHECKS := check-scan check-reset-x check-floorplan-eco-metal-fix check-spares-eco-metal-fix check-clock
-UNIT_CHECKS := test-config-regs test-config-regs-bad test-ring-reset test-ring-reset-bad
+UNIT_CHECKS := test-config-regs test-config-regs-bad test-ring-reset test-ring-reset-bad test-result-read test-result-read-bad
 signoff: final eco
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/summary.txt
 	@failed=0; \

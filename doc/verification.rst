@@ -155,8 +155,8 @@ Ring reset after a taken access
 
 The testbench checks that a write taken before a ring reset reaches the
 engine, but it never reads the result register after the reset. A unit test
-of the whole block (``tests/ring_reset_tb.sv``) does, with a ring driver of
-its own and a monitor in the place of the next node. At 36 offsets, from
+of the whole block (``tests/ring_reset_tb.sv``) does, with a ring driver and
+a monitor in the place of the next node (``tests/ring_host.svh``). At 36 offsets, from
 1.0 to 102.5 ns after the edge that samples the fifth word in steps of
 2.9 ns (0.4 of a core period), it sends a write, asserts ``ring_rst_n`` for
 320 ns with the core reset high, and sends three result reads from the first
@@ -190,6 +190,63 @@ after the release, and passes only if the test fails on the result
 register. Both run in CI and take about a second. On the RTL before the
 mend of the ring reset, the test fails with the write lost at the 15
 offsets from 1.0 to 41.6 ns.
+
+A result read with an access right behind it
+--------------------------------------------
+
+The Accesses section of the interface specification fixes a result read's
+answer at the edge that sends its word 2, and a read or write right behind
+the result read is taken at that edge at the earliest. A unit test of the
+whole block (``tests/result_read_tb.sv``), with the ring driver and monitor
+that it shares with the ring reset test, checks that such an access never
+changes the answer. After both resets are released together at power-up,
+each trial writes a fresh value A to ``WINDOW_BASE`` and follows it to done. It then sends a
+result read and a second access with 0 to 3 idle ring cycles between the
+frames. With no idle cycle, the second frame's fifth word is sampled at the
+edge that sends the result read's word 2, so the access is taken at that
+edge.
+
+Each gap runs with each second access in 8 trials. Before a trial the test
+waits four or five idle ring cycles, alternately, and stretches one low
+phase of the ring clock by less than a core period, so that the result
+read's first word is sampled 0.5 to 7.5 eighths of a core period after a
+rising core edge. A probe of the RTL, not kept, saw the first words land at
+those eight phases, and the second access's outcome reach the result
+register 4 or 5 ring cycles after it was taken, depending on the phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second access
+     - What must be read
+   * - A write of a fresh value B to ``WINDOW_BASE``
+     - The result read done with A in words 2 and 3. The write ends done
+       with B, and a read of ``WINDOW_BASE`` then gives B.
+   * - A read of ``ID``
+     - The result read done with A. The read ends done with the ``ID`` read
+       after power-up, whose bits 31:16 are ``0x5053``.
+   * - A read of ``WINDOW_BASE``
+     - The result read done with A. The read ends done with A.
+
+A second access that leaves pending is followed with result reads to its
+outcome, and must leave words 2 and 3 unchanged. Busy or core in reset is
+counted as an error, because the previous access is long done, and the frame
+is sent again. Every frame must come back 8 ring cycles after it entered,
+with words 0 and 1 unchanged. The test prints one line for each gap and
+second access, with the number of result reads done with A and how each
+second access ended. On the RTL every second access leaves done at once,
+since its outcome arrives by the edge that sends its own word 2, so the
+test never follows a second access from pending.
+
+``make test-result-read`` runs the test and passes when it prints ``result
+read: PASS``. ``make test-result-read-bad`` runs it on a copy of the RTL
+whose ring node answers a result read with pending when the edge that sends
+its word 2 takes a read or write (``tests/cases/result_read_early_replace.patch``),
+and passes only if the test fails on the answer of a result read. On that
+copy the 24 trials with no idle cycle fail and the 72 with one to three
+pass. The run simulates 161 us. Both targets run in CI and in the unit
+checks of ``make signoff``, and take about a second. The test was not run
+in Verilator.
 
 Metal fix
 ---------

@@ -5,7 +5,7 @@ include tools/sim.mk
 UNITS_DIR ?= build/units
 SATURATION_MUTANTS := saturation_stuck held_value
 
-.PHONY: test-config-regs test-config-regs-bad test-ring-reset test-ring-reset-bad
+.PHONY: test-config-regs test-config-regs-bad test-ring-reset test-ring-reset-bad test-result-read test-result-read-bad
 
 # Simulate the register unit of an RTL folder and look for its verdict: $(call config_regs_test,RTL FOLDER,LOG)
 config_regs_test = ( \
@@ -46,15 +46,18 @@ test-config-regs-bad: metal-fix-sources
 	done; \
 	echo "test-config-regs-bad: PASS, the test failed on the base RTL and on every mutant, as it must, in $$(($$(date +%s) - start)) s"
 
-# Simulate the whole block of an RTL folder with the SRAM models and look for its verdict: $(call ring_reset_test,RTL FOLDER,LOG)
-ring_reset_test = ( \
-  mkdir -p $(dir $(2)); \
-  echo "ring reset: simulation of the block in $(1), log in $(2)"; \
-  $(call rtl_simulation,ring_reset_tb,$(wordlist 3,4,$(kit_models)) \
-    $(addprefix $(1)/,$(notdir $(file <rtl/files.f))) tests/ring_reset_tb.sv) > $(2) 2>&1; \
+# Simulate the whole block of an RTL folder with the SRAM models under the unit test tests/TEST_tb.sv, and look
+# for the verdict that it prints after its label: $(call block_test,TEST,LABEL,RTL FOLDER,LOG)
+block_test = ( \
+  mkdir -p $(dir $(4)); \
+  echo "$(2): simulation of the block in $(3), log in $(4)"; \
+  $(call rtl_simulation,$(1)_tb,$(wordlist 3,4,$(kit_models)) \
+    $(addprefix $(3)/,$(notdir $(file <rtl/files.f))) tests/$(1)_tb.sv) > $(4) 2>&1; \
   status=$$?; \
-  grep "ring reset:" $(2); \
-  test $$status -eq 0 && grep -q "^ring reset: PASS" $(2) )
+  grep "$(2):" $(4); \
+  test $$status -eq 0 && grep -q "^$(2): PASS" $(4) )
+ring_reset_test = $(call block_test,ring_reset,ring reset,$(1),$(2))
+result_read_test = $(call block_test,result_read,result read,$(1),$(2))
 
 # Result register and the taken write after a ring reset, on the base RTL
 test-ring-reset:
@@ -76,3 +79,24 @@ test-ring-reset-bad:
 	grep -q "ring reset: offset .* expected done with data 0 in the result register" $(UNITS_DIR)/late_ack/ring_reset.log || \
 	  { echo "test-ring-reset-bad: FAIL, the test did not see the result register written after the release"; exit 1; }; \
 	echo "test-ring-reset-bad: PASS, the test failed on the late acknowledge, as it must, in $$(($$(date +%s) - start)) s"
+
+# Result read with a read or write right behind it, on the base RTL
+test-result-read:
+	@start=$$(date +%s); \
+	if $(call result_read_test,rtl,$(UNITS_DIR)/result_read/result_read.log); then \
+	  echo "test-result-read: PASS in $$(($$(date +%s) - start)) s"; \
+	else echo "test-result-read: FAIL in $$(($$(date +%s) - start)) s"; exit 1; fi
+
+# The same test on a copy of the RTL whose result read sees an access taken at the edge that sends its
+# word 2. It must fail on the answer of the result read.
+test-result-read-bad:
+	@start=$$(date +%s); \
+	rm -rf $(UNITS_DIR)/early_replace && mkdir -p $(UNITS_DIR)/early_replace && cp -r rtl $(UNITS_DIR)/early_replace/; \
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(UNITS_DIR)/early_replace \
+	  < tests/cases/result_read_early_replace.patch > /dev/null || { echo "test-result-read-bad: FAIL, the patch does not apply"; exit 1; }; \
+	if $(call result_read_test,$(UNITS_DIR)/early_replace/rtl,$(UNITS_DIR)/early_replace/result_read.log); then \
+	  echo "test-result-read-bad: FAIL, the test passed the early replacement"; exit 1; \
+	fi; \
+	grep -q "result read: gap .*: result read gave status .*, expected done with" $(UNITS_DIR)/early_replace/result_read.log || \
+	  { echo "test-result-read-bad: FAIL, the test did not see the result read answer from the next access"; exit 1; }; \
+	echo "test-result-read-bad: PASS, the test failed on the early replacement, as it must, in $$(($$(date +%s) - start)) s"

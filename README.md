@@ -294,8 +294,9 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the metal fix's testbench on its patched RTL, the unit test of the
 configuration registers on the metal fix with its failing case on the base
-RTL, the unit test of the result register after a ring reset with its
-failing case, the flow through placement, the early sign-off of the placed design,
+RTL, the unit tests of the result register after a ring reset and of a
+result read with an access right behind it, each with its failing case, the
+flow through placement, the early sign-off of the placed design,
 an equivalence proof of the placed netlist against the RTL, and the
 floorplan and spare cell checks with their failing cases. `make signoff`
 rebuilds the base and the ECO revision from a clean checkout to GDS, makes
@@ -330,7 +331,7 @@ generated file and can be a link to a cache folder.
 | `eco/` | The ECO revision's script, pins and constraints, and the metal fix's RTL and test patches |
 | `tools/` | Everything that names a tool: synthesis script, make include, versions |
 | `scripts/` | Floorplan check, layout picture, feed points, extraction rules, hand-off reports and pin tables |
-| `tests/` | Scan shift and reset checks of the final netlist, the configuration registers' unit test, and their failing cases |
+| `tests/` | Scan shift and reset checks of the final netlist, unit tests of the configuration registers and of the ring node's result register, and their failing cases |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | Plan, interface specification, design review, verification, integration notes and pin tables |
 | `runs/` | Table and records of the runs that decided something, and sign-off excerpts |
