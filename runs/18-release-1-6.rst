@@ -147,15 +147,38 @@ change.
 Release runs
 ------------
 
-After the record runs, ``signoff run --release`` in the same checkout, each
-with an output folder of its own, judged the base and the base's metal fix.
-They printed ``SIGNOFF PASS pse: 31 passed`` in 24 minutes and ``SIGNOFF
-PASS pse-metal-fix: 32 passed`` in 23 minutes. The release runs' DRC check
-leaves the kit's extra rules out at this size:
+After the record runs, ``signoff run --release``, each run with an output
+folder of its own, judged all four levels on run v1's layouts. The base and
+the base's metal fix ran in the record runs' checkout with this release's
+records (``runs/signoff.csv``) in it, and printed ``SIGNOFF PASS pse: 31
+passed`` in 24 minutes and ``SIGNOFF PASS pse-metal-fix: 32 passed`` in 23
+minutes. The ECO revision and its metal fix ran later, in a clean checkout
+beside the locked limits with run v1's build linked in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and checkout
+     - Verdict
+   * - ECO revision, commit 6209e90
+     - ``SIGNOFF PASS pse-eco: 31 passed`` in 19 minutes: setup +0.137 ns,
+       hold +0.105 ns, 775,850 um2, 12.773 mW
+   * - ECO metal fix, commit 6209e90
+     - ``SIGNOFF FAIL``, on the record check alone (30 passed):
+       ``fail setup_slack_ns: 0.13721, recorded as -0.079946``, since that
+       commit still holds release 1.5's record of the level
+   * - ECO metal fix, commit 108f85c
+     - ``SIGNOFF PASS pse-eco-metal-fix: 31 passed`` in 18 minutes: setup
+       +0.137 ns, hold +0.105 ns, 775,850 um2, 12.776 mW
+
+Commit 108f85c differs from 6209e90 in the records, the documents and the
+unit tests alone, none of which is an input of the layouts, so its run read
+the same layout with the records of this release. The release runs' DRC
+check leaves the kit's extra rules out at this size:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 1120 s
+   PASS  drc          3 of 3 items passed, 1080 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
 The record runs of ``make signoff`` ran those rules on every level and
@@ -189,10 +212,45 @@ the result register, which is also the reset's value, so only the refused
 write shows a late outcome. The test was not run in Verilator. CI passed at
 commit 8b83e7f in a fresh clone with an empty HOME, in 735 s.
 
+The result read's order
+-----------------------
+
+The interface specification placed a result read's answer at the edge
+where its word 2 leaves the node, and said that a new access replaces the
+result register when it is taken. Read together, a result read followed
+with no idle cycle by a write should have returned pending. The ring node
+answers one ring cycle earlier, at the edge that sends word 2, and a read or
+write taken at that edge replaces the result register at the next edge, so
+the host keeps the outcome that it asked for. Commit eeca098 gives the
+design's order in the specification (Accesses), and changes no RTL.
+
+A simulation probe of the RTL, not kept, first sent a write of A, then a
+result read and a write of B with 0 to 3 idle ring cycles between them, six
+times each: every result read returned done with A, and ``WINDOW_BASE``
+then read B. Commit 108f85c keeps the check as a unit test
+(``doc/verification.rst``, A result read with an access right behind it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``make test-result-read``
+   * - The RTL of release 1.6
+     - PASS, 96 trials at gaps of 0 to 3 idle cycles and eight phases of
+       the core clock, every result read done with A, every second access
+       done at once
+   * - A copy that answers pending when the edge that sends word 2 takes
+       the next access (``tests/cases/result_read_early_replace.patch``)
+     - FAIL, 24 errors: every trial with no idle cycle
+
+The ring reset's test moved its ring driver and monitor to
+``tests/ring_host.svh`` in the same commit, and prints the same lines as
+before. CI passed at commit 108f85c in a fresh clone with an empty HOME, in
+694 s.
+
 Not run
 -------
 
-- The ``--release`` runs of the ECO revision and its metal fix, for time.
 - Magic's full rules, which did not finish on release 1.4's layout
   (``runs/16-release-1-4.rst``, Density and Magic's rules), and the density
   rules on the block alone, which fail without fill.

@@ -86,14 +86,12 @@ The own clock check still fails on `core_clk` skew, 0.222 ns against the
 structure's own bound of 0.15 ns, on every level (row `core_clk_skew`), so
 `make signoff` ends in FAIL on that check alone. The ring's skew, both
 trees' mean insertion and every clock pin's transition meet their bounds.
-The `--release` runs of the base and of its metal fix printed SIGNOFF PASS
-on the same layouts. The release bars leave the kit's extra DRC rules out
-above 10,000 cells, which the record runs of `make signoff` ran and passed.
-The ECO revision's and its metal fix's release runs were not made, for
-time. Release 1.4 (commit 6d5aa1a) is the last release whose four levels
-all passed their release runs, with the testbench of its day, which
-accepted the write that a ring reset lost.
-Release 1.3 (commit c57e00a) is the last whose own checks all passed.
+The `--release` runs of all four levels printed SIGNOFF PASS on the same
+layouts, the ECO metal fix's in a checkout that holds this release's
+records (`runs/18-release-1-6.rst`, Release runs). The release bars leave
+the kit's extra DRC rules out above 10,000 cells, which the record runs of
+`make signoff` ran and passed. Release 1.3 (commit c57e00a) is the last
+release whose own checks all passed.
 
 The kit's density rules fail on the block alone, which carries no fill
 (Metal2 14.87% against 35% on release 1.4's base; `make density-report`,
@@ -153,9 +151,23 @@ port group comparisons within 30.6 ps of sign-off, with the same 8 hidden as
 listed. The views' latencies at the slow corner are release 1.5's, 1.647 ns
 for `core_clk` and 1.083 ns for `ring_clk`, and the pin tables did not
 change. The `--release` runs of the base and the base's metal fix then passed, in 24
-and 23 minutes. `make ci` passed in a fresh clone with an
-empty HOME at commit 8b83e7f, in 735 s, and at commit 82b5590, after the
-records of this release, in 635 s.
+and 23 minutes, and those of the ECO revision and its metal fix in 19 and
+18 minutes. The ECO metal fix's first release run, in a checkout of
+6209e90, failed on the record check alone, since that commit holds release
+1.5's record of the level (setup -0.080 ns); its run in a checkout of
+108f85c, which holds this release's records and the same layout inputs,
+passed. `make ci` passed in a fresh clone with an
+empty HOME at commit 8b83e7f, in 735 s, at commit 82b5590, after the
+records of this release, in 635 s, and at commit 108f85c in 694 s.
+
+After the release, commit eeca098 gives the moment at which a result read
+samples the result register as the ring node has it (`doc/interface.rst`,
+Accesses): at the edge that sends its word 2, one ring cycle before that
+word leaves, so a read or write right behind the result read doesn't change
+its answer. Commit 108f85c adds a unit test of it, which passes on the RTL
+and fails on a copy that answers pending when that edge takes the next
+access (`doc/verification.rst`, A result read with an access right behind
+it). Neither commit changes an input of the layouts.
 
 ## Release 1.5
 
