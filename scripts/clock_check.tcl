@@ -147,8 +147,8 @@ proc clock_network {port clock clock_pins} {
       set outputs {}
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        set pin [sta::db_to_sta_pin $output]
-        if {$clock in [lmap each [get_property $pin clocks] { get_full_name $each }]} {
+        set output_pin [sta::db_to_sta_pin $output]
+        if {$clock in [lmap each [get_property $output_pin clocks] { get_full_name $each }]} {
           lappend outputs $output
         }
       }

@@ -59,7 +59,8 @@ check-clock: $(report_srams)
 	echo "check-clock: PASS in $$(($$(date +%s) - start)) s"
 
 # The same session on damaged inputs, each of which must fail for its own reason and not for that
-# reason on the layout as it is: a delay cell ahead of one ring register's clock pin, a listed pin
+# reason on the layout as it is: a delay cell ahead of one ring register's clock pin, a weak driver on
+# a long clock net whose far end, a buffer's input, must then be the worst transition, a listed pin
 # that the layout lacks, and constraints without the clock slew limit
 CLOCK_BAD := $(CHECKS_DIR)/clock_bad
 check-clock-bad: $(report_srams)
@@ -75,6 +76,7 @@ check-clock-bad: $(report_srams)
 	$(call clock_session,$(CLOCK_BAD)/clean.log,func,$(clock_bound_corner),$$sdc,$(CLOCK_OFFSETS)) || \
 	  { tail -n 5 $(CLOCK_BAD)/clean.log; echo "check-clock-bad: FAIL, the session stopped on the layout as it is"; exit 1; }; \
 	for case in "delay:$$sdc:$(CLOCK_OFFSETS):ring_clk skew .* over the bound" \
+	    "weak:$$sdc:$(CLOCK_OFFSETS):core_clk transition [0-9.]* ns at [^ ]*/A over the bound" \
 	    "missing_pin:$$sdc:$(CLOCK_BAD)/missing_pin.txt:listed pin u_missing_register/CLK is not a" \
 	    "no_limit:$(CLOCK_BAD)/no_limit.sdc:$(CLOCK_OFFSETS):has no set_max_transition -clock_path"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; case_sdc=$${rest%%:*}; rest=$${rest#*:}; offsets=$${rest%%:*}; reason=$${rest#*:}; \
