@@ -241,8 +241,10 @@ The timing ECO on the routed design (``flow/closure.tcl``) reads sign-off's
 extraction and scales and runs three rounds, each kept only if no figure of
 either mode gets worse. The first repairs loads and slews in the shift mode,
 15% under each pin's own library limit, since the functional mode holds the
-scan inputs constant and its repairs pass over them. The second lends clock
-time. The state update's recurrence ends are sized to their limit, so a late
+scan inputs constant and its repairs pass over them. Between the first and
+the second, the clock repeaters and the trim change the clock network on
+the routed wires (section Clock tree, Balance and Slew on the routed
+wires). The second lends clock time. The state update's recurrence ends are sized to their limit, so a late
 end there can only wait: a cell ahead of a register's clock pin delays its
 capture. The cells and their delays at the slow and the fast corner:
 
@@ -662,6 +664,34 @@ its clock's mean insertion by the same changes, legalized beside their old
 places and routed again, in two rounds. Both rounds are kept whatever they
 do to the data paths, which the ECO's later rounds repair.
 
+Slew on the routed wires
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leaf driver stands beside its branch root, so a branch whose leaves lie
+across the central channel, such as a position gate's, runs up to 1.3 mm of
+wire from one ``sg13g2_buf_16`` to its far leaves. Its resistance slows the edge at the far end whatever the
+driver's size: on release 1.6's base the driver of ``clock_leaf_48`` gave
+0.131 ns at its output and sign-off's extraction 0.313 ns at its leaf
+1.23 mm away, over the constraints' clock-path limit of 0.3 ns. The sizes of
+the tree builder and of the balance judge an edge by the load alone, so
+only the routed wires tell.
+
+The timing ECO therefore reads every input pin of both clock networks at the
+slow corner on sign-off's extraction, right after the limit repair and
+before the trim (``flow/clock_slews.tcl``). Where a pin reads over the
+constraints' limit less 0.03 ns (``CLOCK_SLEW_MARGIN``), its net gets a
+repeater that drives the pins over that target and every other load nearer
+to their centroid than to the driver. The repeater stands at the free point
+nearest halfway along either L-shaped run from the driver to that centroid,
+off the macros and their 20 um halo, so that each run is about half as long,
+and is a ``sg13g2_buf_8``, or a ``sg13g2_buf_16`` above 0.13 pF of load by
+the trunk's sizing. The round is kept whatever it does to the data paths, as
+the trim's are, and the trim then evens out the leaves that the repeaters
+delay. The margin covers the ECO's extraction, which read the far input
+0.007 ns under sign-off's at 0.31 ns, and the changes of the later rounds.
+After the timing repair a last round takes any pin that those rounds left
+over the target, and is kept only where no figure got worse.
+
 Bounds
 ~~~~~~
 
@@ -682,7 +712,8 @@ typical and fast corners:
    * - Mean insertion at the slow corner
      - 1.879 ns
      - 1.2 ns
-   * - Transition at every pin of the tree, every corner and mode
+   * - Transition at every pin of the tree (the clock pins, and the input
+       and output of every cell on the way), every corner and mode
      - 0.3 ns
      - 0.3 ns
    * - Deliberate offsets
@@ -739,8 +770,10 @@ clock's mean, so sign-off reads 1.708 ns on release 1.6's base, under
 release 1.3's 1.879 ns. The ring's latest branch reads 1.33 ns at the tree
 stage and the ring's mean 1.136 ns at sign-off, under 1.2 ns: root, one spine repeater, a gate or tap,
 the leaf driver and the leaves over 2,080 um of trunk. The transition bound
-is in both modes' constraints (``set_max_transition -clock_path``), so
-sign-off's electrical check reads it too.
+is in both modes' constraints (``set_max_transition -clock_path``). Sign-off's
+electrical check does not hold the inputs inside the tree to it: it passed
+release 1.6's base with two far leaf inputs at 0.313 and 0.308 ns. The clock
+check therefore reads every pin of the tree itself.
 
 The integration notes give each tree's insertion delay and skew as measured
 on the final layout.

@@ -413,6 +413,45 @@ source [file join [file dirname [info script]] clock_trim.tcl]
 set offsets [open [file join $reports clock_offsets.txt] w]
 puts $offsets "# Register clock pins that the timing ECO delays on purpose, with the delay at the slow corner in ns"
 close $offsets
+
+# Repeaters on the clock nets whose far inputs are over the constraints' clock-path slew limit less
+# a margin, read at the slow corner on sign-off's extraction (flow/clock_slews.tcl). The margin
+# covers this extraction's reading of the far inputs, 0.007 ns under sign-off's at 0.31 ns on release
+# 1.6's base, and the trim's changes. The repeaters come before the trim, which then evens out the
+# leaves that they delay, and each round is kept whatever it does to the data paths, as the trim's
+# are, since the later rounds repair them. A last round after every other change takes what the
+# trim and the repairs left over the target, and is kept only where no figure got worse.
+source [file join [file dirname [info script]] clock_slews.tcl]
+set clock_slew_target [expr {$::env(CLOSURE_CLOCK_SLEW_LIMIT) - $::env(CLOSURE_CLOCK_SLEW_MARGIN)}]
+proc report_clock_slews {stage} {
+  set_mode func
+  set nets [clock_slews::networks]
+  set over [clock_slews::over $nets $::clock_slew_target]
+  lassign [clock_slews::worst $nets] slew pin
+  puts [format "closure.tcl: %s, clock slew at most %.3f ns at %s, %d input pins over the target of %.3f ns on %d clock nets" \
+    $stage $slew $pin [llength $over] $::clock_slew_target [llength $nets]]
+  return [llength $over]
+}
+proc repeat_clock_nets {stage} {
+  note_design
+  remove_fillers
+  global_route -start_incremental
+  set_mode func
+  clock_branches::keep_network 0
+  set count [clock_slews::repair [clock_slews::networks] $::clock_slew_target $stage]
+  clock_branches::keep_network 1
+  set figures [route_changes $stage]
+  puts "closure.tcl: $stage, $count repeaters on the clock nets"
+  report_clock_slews $stage
+  return $figures
+}
+if {[llength $worse]} {
+  puts "closure.tcl: clock repeaters skipped, since the session holds the refused limit repair"
+} elseif {[report_clock_slews "before the clock repeaters"]} {
+  set limits [repeat_clock_nets clock_repeater]
+  write_db $::env(CLOSURE_OUTPUT)
+  puts "closure.tcl: wrote $::env(CLOSURE_OUTPUT) with the clock repeaters"
+}
 if {[llength $worse]} {
   puts "closure.tcl: clock trim skipped, since the session holds the refused limit repair"
 } else {
@@ -591,5 +630,17 @@ if {![llength $worse] && [llength $::env(CLOCK_SCHEDULE_ROUNDS)]} {
     repair_paths
     set repaired [route_changes "scheduled"]
     set worse [keep_round limits $repaired "the timing repair after the clock schedule" ""]
+  }
+}
+
+# The last round of clock repeaters, on what the trim and the repairs left over the target. A session
+# that holds a refused round reports what it holds, and the written design was reported where it was kept.
+if {[llength $worse]} {
+  puts "closure.tcl: last clock repeaters skipped, since the session holds a refused round"
+} elseif {[report_clock_slews "after the repairs"]} {
+  set repeated [repeat_clock_nets clock_repeater_last]
+  set worse [keep_round limits $repeated "the last clock repeaters" " with the last clock repeaters"]
+  if {[llength $worse]} {
+    puts "closure.tcl: the written design keeps the clock slews reported after the repairs"
   }
 }

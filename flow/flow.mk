@@ -46,7 +46,14 @@ CLOCK_SCHEDULE_TOLERANCE ?= 0.015
 # fixes of release 1.5's first base missed setup on read_data[1], and 0.95 met it on the same route
 # (runs, Release 1.5, The metal fixes).
 READ_DATA_LEND_TARGET ?= 0.95
-CLOSURE_SETTINGS := DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGIN=0.08 CLOSURE_HOLD_MARGIN=0.05 \
+# The constraints' slew limit on clock paths, and the margin under it at which the timing ECO puts a
+# repeater on a clock net (flow/clock_slews.tcl)
+CLOCK_SLEW_LIMIT := $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path .*/\1/p' constraints/pse_func.sdc)
+ifneq ($(words $(CLOCK_SLEW_LIMIT)),1)
+$(error constraints/pse_func.sdc must hold one set_max_transition -clock_path line, found '$(CLOCK_SLEW_LIMIT)')
+endif
+CLOCK_SLEW_MARGIN ?= 0.03
+CLOSURE_SETTINGS := DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) CLOSURE_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOSURE_CLOCK_SLEW_MARGIN=$(CLOCK_SLEW_MARGIN) CLOSURE_EXTRACTION_GAP=$(EXTRACTION_GAP) CLOSURE_SETUP_MARGIN=0.08 CLOSURE_HOLD_MARGIN=0.05 \
   CLOSURE_SIGNOFF_LIMITS=$(CLOSURE_SIGNOFF_LIMITS) CLOCK_WINDOW_ROUNDS=$(CLOCK_WINDOW_ROUNDS) CLOCK_WINDOW_WIDTH=$(CLOCK_WINDOW_WIDTH) \
   CLOCK_WINDOW_GUARD=$(CLOCK_WINDOW_GUARD) CLOCK_WINDOW_PAIR_LOSS=$(CLOCK_WINDOW_PAIR_LOSS) \
   CLOCK_SCHEDULE_ROUNDS="$(CLOCK_SCHEDULE_ROUNDS)" \
@@ -65,7 +72,7 @@ floorplan_key := $(call content_key,$(synth_key) $(sram_limit),flow/config.mk fl
 place_key := $(call content_key,$(floorplan_key),flow/cluster.tcl flow/macro_registers.tcl flow/scan_stitch.tcl flow/clock_port.tcl flow/spares.tcl flow/spare_mix.tcl flow/reset_tree.tcl flow/repeaters.tcl flow/release_cluster.tcl tools/write_def.tcl)
 cts_key := $(call content_key,$(place_key),flow/clock_tree.tcl flow/clock_branches.tcl flow/clock_balance.tcl flow/cts.tcl flow/write_data_tree.tcl flow/repeaters.tcl flow/recovery.tcl tools/router_commands.tcl flow/late_estimates.tcl eco/pse_eco_func.sdc constraints/pse_shift.sdc)
 route_key := $(call content_key,$(cts_key) $(SIGNOFF_CAPACITANCE_SCALE),flow/clock_routes.tcl tools/router_commands.tcl flow/antennas.tcl tools/route_repair.tcl scripts/scale_rules.tcl)
-closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/clock_schedule.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/libraries.tcl flow/spare_mix.tcl flow/signoff_parasitics.tcl tools/router_commands.tcl)
+closure_key := $(call content_key,$(route_key) $(CLOSURE_SETTINGS),flow/closure.tcl flow/clock_slews.tcl flow/clock_schedule.tcl flow/clock_trim.tcl flow/clock_balance.tcl flow/clock_branches.tcl flow/libraries.tcl flow/spare_mix.tcl flow/signoff_parasitics.tcl tools/router_commands.tcl)
 final_key := $(call content_key,$(closure_key),tools/write_def.tcl)
 picture_key := $(call content_key,$(final_key),scripts/layout_picture.tcl)
 clock_picture_key := $(call content_key,$(final_key),scripts/clock_picture.tcl)
