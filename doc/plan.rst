@@ -690,7 +690,11 @@ the trim's are, and the trim then evens out the leaves that the repeaters
 delay. The margin covers the ECO's extraction, which read the far input
 0.007 ns under sign-off's at 0.31 ns, and the changes of the later rounds.
 After the timing repair a last round takes any pin that those rounds left
-over the target, and is kept only where no figure got worse.
+over the target, and is kept only where no figure got worse. On release
+1.7's base seven inputs on three nets read over the target; one repeater on
+each brought the worst clock input to 0.252 ns on the ECO's extraction and
+0.259 ns on sign-off's, the last round found nothing to do, and the core
+skew rose (Bounds, below).
 
 Bounds
 ~~~~~~
@@ -726,9 +730,15 @@ estimates and 20 ps on the routed wires, and a cell changes a branch by 20 to
 80 ps) and 0.06 ns for what the routed wires leave after the trim. The
 routed trunk reads faster than its estimates by about 0.1 ns a millimetre,
 with 0.06 ns of spread around that, which is why the trim runs on sign-off's
-extraction. On the final layout of release 1.6's base the core reads
-0.222 ns, from a stored bound of counter 5 to a stored position of counter 4
-in the configuration block. On release 1.4's base it read 0.233 ns: the
+extraction. On the final layout of release 1.7's base the core reads
+0.298 ns, from bit 16 of the pass sequencer's stall counter to a position
+bit of position 4 in the configuration block. Release 1.6's base read
+0.222 ns, from a stored bound of counter 5 to a stored position of counter 4.
+The clock repeaters (Slew on the routed wires) moved both ends: position 4's
+far leaves now wait behind the repeater on ``clock_leaf_48``, about 0.05 ns
+after counter 4's positions, and the near leaves of ``clock_leaf_21``,
+whose net handed three far leaves to a repeater, arrive about 0.03 ns before
+counter 5's bounds; the trim did not even them out. On release 1.4's base it read 0.233 ns: the
 branch means lay within 0.16 ns of each other after the trim, and the state
 update's branch of 1,077 registers spread by 0.15 ns over its 984 x 560 um
 fence. That is over the bound and listed open in ``signoff/pending``. The
