@@ -651,3 +651,21 @@ table give the failing paths, the cause and the fix.
      - 0
      - 770,939, 775,850
      - Release 1.6
+   * - w1, clock repeaters on the long leaf-top nets, release 1.7
+     - sign-off
+     - +0.141
+     - 0
+     - +0.104
+     -
+     - 0
+     - 770,978
+     - Release 1.7
+   * - w1, base and ECO metal fixes
+     - sign-off
+     - +0.138, +0.138
+     - 0, 0
+     - +0.104, +0.105
+     -
+     - 0
+     - 770,978, 775,890
+     - Release 1.7

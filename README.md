@@ -18,48 +18,49 @@ gates, and a trim on the routed design (`doc/plan.rst`, Clock tree).
 
 ![Placed cells of the routed base revision](doc/layout.png)
 
-The picture shows the base revision of release 1.6 with its routing
+The picture shows the base revision of release 1.7 with its routing
 hidden: SRAMs in teal, standard cells in grey, the registers of the state
 update in magenta, the class lookup in purple, the capture store in light
 green, the configuration registers in dark green, the reporter in blue, the
 spare cells in yellow, the keep-out in red and the ports in white (`make
 picture`). `doc/clock.png` shows its clock structure (`make
-picture-clock`): trunk and taps in yellow, clock gates in green, gate clones
-in magenta, balance cells in cyan and leaf buffers in red.
+picture-clock`): trunk, taps and the three clock repeaters in yellow, clock
+gates in green, gate clones in magenta, balance cells in cyan and leaf
+buffers in red.
 
 ## Targets and results
 
-Every figure of release 1.6 comes from the sign-off runs of one `make
-signoff` in a clean checkout of commit 6209e90 (`runs/18-release-1-6.rst`),
-from `make reports` on those runs in the same checkout, and from the
-testbench's workload run. Release 1.5's base is beside them (commit b94d5f0,
-`runs/17-release-1-5.rst`). The verdict lines are in `runs/signoff-*.txt`.
+Every figure of release 1.7 comes from the sign-off runs of one `make
+signoff` (run w1) in a checkout of commit 0e961da beside the locked limits
+(`runs/19-release-1-7.rst`), from `make reports` on those runs in the same
+checkout, and from the testbench's workload run. Release 1.6's base is
+beside them (commit 6209e90, `runs/18-release-1-6.rst`). The verdict lines are in `runs/signoff-*.txt`.
 Port group slacks are the worst of each group over both modes at the slow
 corner (setup) and the fast corner (hold), timed by `make reports` on each
 run's layout and parasitics. Cells count the components of the final DEF
 without fill.
 
-| Target | Limit | 1.6 base | 1.6 ECO | 1.6 base metal fix | 1.6 ECO metal fix | 1.5 base |
+| Target | Limit | 1.7 base | 1.7 ECO | 1.7 base metal fix | 1.7 ECO metal fix | 1.6 base |
 |---|---|---|---|---|---|---|
-| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.137 ns | +0.137 ns | +0.137 ns | +0.137 ns | +0.137 ns |
+| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.141 ns | +0.141 ns | +0.138 ns | +0.138 ns | +0.137 ns |
 | Hold, every mode and corner | slack >= 0 | +0.104 ns | +0.105 ns | +0.104 ns | +0.105 ns | +0.104 ns |
-| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns | +3.749 ns, +4.117 ns |
-| Scan shift timing at 25 MHz | slack >= 0 | +4.838 ns setup, +0.104 ns hold | +4.838 ns setup, +0.105 ns hold | +4.835 ns setup, +0.104 ns hold | +4.835 ns setup, +0.105 ns hold | +4.838 ns setup, +0.104 ns hold |
-| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.149 ns, hold +0.130 ns | setup +1.149 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.149 ns, hold +0.130 ns |
-| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.347 ns, hold +0.178 ns | setup +0.652 ns, hold +0.438 ns | setup +1.342 ns, hold +0.178 ns | setup +0.647 ns, hold +0.432 ns | setup +1.347 ns, hold +0.178 ns |
+| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.710 ns, +4.115 ns | +3.710 ns, +4.115 ns | +3.711 ns, +4.115 ns | +3.711 ns, +4.115 ns | +3.749 ns, +4.117 ns |
+| Scan shift timing at 25 MHz | slack >= 0 | +4.838 ns setup, +0.104 ns hold | +4.838 ns setup, +0.105 ns hold | +4.833 ns setup, +0.104 ns hold | +4.833 ns setup, +0.105 ns hold | +4.838 ns setup, +0.104 ns hold |
+| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.149 ns, hold +0.130 ns |
+| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.347 ns, hold +0.178 ns | setup +0.652 ns, hold +0.432 ns | setup +1.341 ns, hold +0.178 ns | setup +0.646 ns, hold +0.439 ns | setup +1.347 ns, hold +0.178 ns |
 | Ring port group | 16 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns |
-| Electrical (slew, load, fanout) | library and constraint limits, both modes | pass | pass | pass | pass | pass |
+| Electrical (slew, load, fanout) | library and constraint limits, both modes | pass | pass | pass | pass | pass as printed; it does not hold the cells' inputs inside the clock tree to the clock-path limit (row Clock tree transition) |
 | Clock pin slew, typical corner | <= 150 ps (sign-off's clocks check) | pass | pass | pass | pass | pass |
-| core_clk skew, slow corner | <= 0.15 ns, the pins that the timing ECO delays left out | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open |
-| core_clk mean insertion, slow corner | <= 1.879 ns | 1.703 ns | 1.703 ns | 1.704 ns | 1.704 ns | 1.703 ns |
+| core_clk skew, slow corner | <= 0.15 ns, the pins that the timing ECO delays left out | 0.298 ns, open | 0.298 ns, open | 0.298 ns, open | 0.298 ns, open | 0.222 ns, open |
+| core_clk mean insertion, slow corner | <= 1.879 ns | 1.704 ns | 1.704 ns | 1.704 ns | 1.704 ns | 1.703 ns |
 | ring_clk skew, slow corner | <= 0.15 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.081 ns |
 | ring_clk mean insertion, slow corner | <= 1.2 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.136 ns |
-| Clock tree transition, every pin, corner and mode | <= 0.3 ns | pass, 0.189 ns at most | pass, 0.189 ns at most | pass, 0.189 ns at most | pass, 0.189 ns at most | pass, 0.189 ns at most |
-| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 770,939 um2 | 775,850 um2 | 770,939 um2 | 775,850 um2 | 770,772 um2 |
-| Cells after layout |  | 50,808 | 51,017 | the same cells | the same cells | 50,791 |
-| Buffers and inverters after layout |  | 19,919 | 20,127 | the same cells | the same cells | 19,908 |
-| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.763 mW | 12.773 mW | 12.766 mW | 12.776 mW | 12.741 mW |
-| Clock network power on the workload | not above release 1.3's (4.992 mW) | 4.978 mW | 4.978 mW | 4.980 mW | 4.980 mW | 4.956 mW |
+| Clock tree transition at every pin (clock pins, and each cell's input and output), corner and mode | <= 0.3 ns, the constraints' clock-path limit | pass, 0.259 ns at most | pass, 0.259 ns at most | pass, 0.259 ns at most | pass, 0.259 ns at most | miss, 0.313 ns at `clock_leaf_48_leaf_1/A` and 0.308 ns at `clock_leaf_48_leaf_2/A` on sign-off's extraction; the clock check then left the cells' inputs out and read 0.189 ns |
+| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 770,978 um2 | 775,890 um2 | 770,978 um2 | 775,890 um2 | 770,939 um2 |
+| Cells after layout |  | 50,809 | 51,018 | the same cells | the same cells | 50,808 |
+| Buffers and inverters after layout |  | 19,920 | 20,128 | the same cells | the same cells | 19,919 |
+| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.735 mW | 12.745 mW | 12.737 mW | 12.748 mW | 12.763 mW |
+| Clock network power on the workload | not above release 1.3's (4.992 mW) | 4.950 mW | 4.950 mW | 4.952 mW | 4.952 mW | 4.978 mW |
 | Static IR drop | <= 3% per rail | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) |
 | Throughput, window, match latency | >= 550 Msymbol/s, <= 1,024 cycles, <= 8 cycles | 550.1 Msymbol/s, 1,024, 7 | same RTL | patched RTL, the same | same RTL | 550.1 Msymbol/s, 1,024, 7 |
 | DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
@@ -75,23 +76,26 @@ each level, so that the designed clock structure costs no power.
 
 ## Status
 
-Release 1.6's four levels print SIGNOFF PASS with their goals, from one
-`make signoff` in a clean checkout of commit 6209e90 beside the locked
-limits. Both metal fixes, which missed setup by 0.080 ns at `read_data[1]`
-on release 1.5, keep +0.137 ns, since the timing ECO now lends the read data
-clock time up to 0.95 ns over its margin (`READ_DATA_LEND_TARGET`,
-`runs/18-release-1-6.rst`).
+Release 1.7's four levels print SIGNOFF PASS with their goals, from one
+`make signoff` (run w1) in a checkout of commit 0e961da beside the locked
+limits. Every pin of both clock trees, the inputs of the tree's cells
+included, now stays within the constraints' clock-path limit of 0.3 ns at
+every corner in both modes, 0.259 ns at most (at `clock_leaf_59_leaf_1/A`
+at the slow corner, on every level), where release 1.6 had two leaf
+inputs of `clock_leaf_48` at 0.313 and 0.308 ns. Sign-off's electrical
+check does not read those inputs against that limit, so the project's clock
+check reads them itself (`doc/plan.rst`, Clock tree, Slew on the routed
+wires, and `runs/19-release-1-7.rst`).
 
-The own clock check still fails on `core_clk` skew, 0.222 ns against the
-structure's own bound of 0.15 ns, on every level (row `core_clk_skew`), so
-`make signoff` ends in FAIL on that check alone. The ring's skew, both
-trees' mean insertion and every clock pin's transition meet their bounds.
-The `--release` runs of all four levels printed SIGNOFF PASS on the same
-layouts, the ECO metal fix's in a checkout that holds this release's
-records (`runs/18-release-1-6.rst`, Release runs). The release bars leave
-the kit's extra DRC rules out above 10,000 cells, which the record runs of
-`make signoff` ran and passed. Release 1.3 (commit c57e00a) is the last
-release whose own checks all passed.
+The own clock check still fails on `core_clk` skew, now 0.298 ns against
+the structure's own bound of 0.15 ns, on every level (row `core_clk_skew`),
+so `make signoff` ends in FAIL on that check alone. The clock repeaters that
+mend the transition moved both ends of the skew: release 1.6 read 0.222 ns.
+The ring's skew, both trees' mean insertion and every pin's transition meet
+their bounds. The `--release` runs of release 1.7 were not made; the record
+runs of `make signoff` ran the kit's extra DRC rules on every level and
+passed. Release 1.3 (commit c57e00a) is the last release whose own checks
+all passed.
 
 The kit's density rules fail on the block alone, which carries no fill
 (Metal2 14.87% against 35% on release 1.4's base; `make density-report`,
@@ -114,13 +118,51 @@ rules). Three mutants survive, none seen at the ports
   the lending targets were set on the fixes at hand;
 - the timing ECO's own extraction reads the state update's recurrence about
   0.07 ns worse than sign-off (release 1.4, The clock window), so its lending
-  and keep-or-refuse steps are that much harsher.
+  and keep-or-refuse steps are that much harsher;
+- the clock repeaters are kept whatever they do to the skew, and the trim
+  that follows did not even out what they moved: position 4's far leaves
+  behind the repeater on `clock_leaf_48` are the latest pins and the near
+  leaves of `clock_leaf_21` the earliest (`doc/plan.rst`, Clock tree,
+  Bounds).
 
 The RTL was frozen at commit e569c93. Release 1.5 changed it in the ring
-node and the register bridge alone (commit b94d5f0), and release 1.6 keeps
-that RTL. The fixed outline is a die of 2,137.59 x 1,425.06 um (3.046 mm2,
+node and the register bridge alone (commit b94d5f0), and releases 1.6 and
+1.7 keep that RTL. The fixed outline is a die of 2,137.59 x 1,425.06 um (3.046 mm2,
 3:2), which gave a starting utilization of 46.00% at the frozen RTL. The
 metal fixes' RTL is the RTL with the patches in `eco/metal_fix/`.
+
+## Release 1.7
+
+Release 1.7 is commit 0e961da, whose checkout builds it again; its records
+follow it. It mends the clock tree's transition on the routed wires
+(`runs/19-release-1-7.rst`). Release 1.6's leaf top `clock_leaf_48` drove
+two leaves 1.23 and 0.97 mm away, whose inputs read 0.313 and 0.308 ns at the
+slow corner, over the constraints' 0.3 ns clock-path limit, on all four
+levels. The clock check did not see them, since its trace left out the
+inputs of the tree's cells, and sign-off's electrical check does not read
+those inputs against that limit. Commit 109ffe2 mends the trace and adds a
+failing case with a weak leaf-top driver; commit 0e961da lets the timing ECO
+put a repeater on each clock net whose far inputs read over 0.27 ns on
+sign-off's extraction. On the base three repeaters (one `sg13g2_buf_16` on
+`clock_leaf_48`, one `sg13g2_buf_8` each on `clock_leaf_27` and
+`clock_leaf_21`) brought the worst clock input from 0.306 to 0.252 ns on the
+timing ECO's extraction, and the clock check reads 0.259 ns on sign-off's.
+
+Against release 1.6 the base gained 0.004 ns of setup (+0.141 ns), kept its
+hold (+0.104 ns), and grew by 39 um2 to 770,978 um2; its power fell from
+12.763 to 12.735 mW, the clock network's from 4.978 to 4.950 mW. Both metal
+fixes found the same spares as on release 1.6 and keep their setup
+(+0.138 ns each, on the path from `address[0]` to `read_data[1]`). The
+core skew rose from 0.222 to 0.298 ns.
+
+`make signoff` (run w1) took 204 minutes, each level's sign-off 35
+to 59 minutes, most of it in the DRC check with the kit's extra rules.
+`make handoff` then ran in the same checkout and passed: `views-check` read
+every revision's views and constraints back within 0.00 ps, and
+`views-compare` held all 184 port group comparisons within 30.8 ps of
+sign-off, with the same 8 hidden as listed. The views' latencies at the slow
+corner are 1.648 ns for `core_clk` and 1.083 ns for `ring_clk` (release
+1.6: 1.647 and 1.083 ns), and the pin tables did not change.
 
 ## Release 1.6
 
