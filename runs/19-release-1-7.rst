@@ -189,3 +189,47 @@ held all 184 port group comparisons within 30.8 ps of sign-off
 groups of release 1.6 hidden as listed. The views' latencies at the slow
 corner are 1.648 ns for ``core_clk`` and 1.083 ns for ``ring_clk``
 (release 1.6: 1.647 and 1.083 ns), and the pin tables did not change.
+
+Release runs
+------------
+
+After the record runs, ``signoff run --release``, each run with an output
+folder of its own, judged all four levels on run w1's layouts, one after
+another in the record runs' checkout with this release's records
+(``runs/signoff.csv``, as committed in f6f2254) in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - Base
+     - ``SIGNOFF PASS pse: 31 passed`` in 24 minutes
+   * - ECO revision
+     - ``SIGNOFF PASS pse-eco: 31 passed`` in 23 minutes
+   * - Base metal fix
+     - ``SIGNOFF PASS pse-metal-fix: 32 passed`` in 22 minutes
+   * - ECO metal fix
+     - ``SIGNOFF PASS pse-eco-metal-fix: 31 passed`` in 21 minutes
+
+The release runs' DRC check leaves the kit's extra rules out at this size:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1203 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+
+The record runs of ``make signoff`` ran those rules on every level and
+passed. ``make ci`` passed in a fresh clone with an empty HOME at commit
+f6f2254, in 687 s.
+
+Not run
+-------
+
+- Magic's full rules, which did not finish on release 1.4's layout
+  (``runs/16-release-1-4.rst``, Density and Magic's rules), and the density
+  rules on the block alone, which fail without fill.
+- Any attempt at the core skew on this base, which the repeaters raised from
+  0.222 to 0.298 ns.

@@ -92,9 +92,11 @@ the structure's own bound of 0.15 ns, on every level (row `core_clk_skew`),
 so `make signoff` ends in FAIL on that check alone. The clock repeaters that
 mend the transition moved both ends of the skew: release 1.6 read 0.222 ns.
 The ring's skew, both trees' mean insertion and every pin's transition meet
-their bounds. The `--release` runs of release 1.7 were not made; the record
-runs of `make signoff` ran the kit's extra DRC rules on every level and
-passed. Release 1.3 (commit c57e00a) is the last release whose own checks
+their bounds. The `--release` runs of all four levels printed SIGNOFF PASS
+on the same layouts, in the record runs' checkout with this release's records in
+it (`runs/19-release-1-7.rst`, Release runs). The release bars leave the
+kit's extra DRC rules out above 10,000 cells, which the record runs of `make
+signoff` ran and passed. Release 1.3 (commit c57e00a) is the last release whose own checks
 all passed.
 
 The kit's density rules fail on the block alone, which carries no fill
@@ -162,7 +164,10 @@ every revision's views and constraints back within 0.00 ps, and
 `views-compare` held all 184 port group comparisons within 30.8 ps of
 sign-off, with the same 8 hidden as listed. The views' latencies at the slow
 corner are 1.648 ns for `core_clk` and 1.083 ns for `ring_clk` (release
-1.6: 1.647 and 1.083 ns), and the pin tables did not change.
+1.6: 1.647 and 1.083 ns), and the pin tables did not change. The
+`--release` runs of all four levels then passed, in 24, 23, 22 and 21
+minutes. `make ci` passed in a fresh clone with an empty HOME at commit f6f2254, in
+687 s.
 
 ## Release 1.6
 
