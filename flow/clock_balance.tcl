@@ -210,13 +210,19 @@ proc targets {rows} {
 }
 
 # One round of changes: for each branch off its target, the one change to its chain that leaves the
-# least error by the nominal delays, if it gains. Returns {changes largest_error}.
-proc adjust {scene targets {swap_only 0}} {
+# least error by the nominal delays, if it gains. A dict of root names to targets of their own limits
+# the round to those branches. Returns {changes largest_error}.
+proc adjust {scene targets {swap_only 0} {roots {}}} {
   variable masters; variable tolerance; variable trim_masters
   set changed 0
   set worst 0.0
   foreach {port root mean} [branch_means $scene] {
-    set error [expr {[dict get $targets $port] - $mean}]
+    if {[dict size $roots]} {
+      if {![dict exists $roots [$root getName]]} continue
+      set error [expr {[dict get $roots [$root getName]] - $mean}]
+    } else {
+      set error [expr {[dict get $targets $port] - $mean}]
+    }
     set worst [expr {max($worst, abs($error))}]
     if {abs($error) < $tolerance} continue
     set chain [chain_of $root]

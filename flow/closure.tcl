@@ -417,10 +417,13 @@ close $offsets
 # Repeaters on the clock nets whose far inputs are over the constraints' clock-path slew limit less
 # a margin, read at the slow corner on sign-off's extraction (flow/clock_slews.tcl). The margin
 # covers this extraction's reading of the far inputs, 0.007 ns under sign-off's at 0.31 ns on release
-# 1.6's base, and the trim's changes. The repeaters come before the trim, which then evens out the
-# leaves that they delay, and each round is kept whatever it does to the data paths, as the trim's
-# are, since the later rounds repair them. A last round after every other change takes what the
-# trim and the repairs left over the target, and is kept only where no figure got worse.
+# 1.6's base, and the trim's changes. Each such net gets a repeater for its far loads and a twin for
+# the rest, so that every load waits behind one cell. On the routed wires each twin then takes the
+# size that matches its loads to the far ones, and each branch that the round split takes one change
+# to its chain back to its mean before the round. The first round comes before the trim, which then
+# evens out what is left, and is kept whatever it does to the data paths, as the trim's rounds are,
+# since the later rounds repair them. A last round after every other change takes what the trim and
+# the repairs left over the target, and is kept only where no figure got worse.
 source [file join [file dirname [info script]] clock_slews.tcl]
 set clock_slew_target [expr {$::env(CLOSURE_CLOCK_SLEW_LIMIT) - $::env(CLOSURE_CLOCK_SLEW_MARGIN)}]
 proc report_clock_slews {stage} {
@@ -437,11 +440,36 @@ proc repeat_clock_nets {stage} {
   remove_fillers
   global_route -start_incremental
   set_mode func
+  set before [clock_branches::arrivals slow]
   clock_branches::keep_network 0
-  set count [clock_slews::repair [clock_slews::networks] $::clock_slew_target $stage]
+  set splits [clock_slews::repair [clock_slews::networks] $::clock_slew_target $stage]
   clock_branches::keep_network 1
   set figures [route_changes $stage]
-  puts "closure.tcl: $stage, $count repeaters on the clock nets"
+  puts "closure.tcl: $stage, [llength [concat {*}$splits]] repeaters on [llength $splits] clock nets"
+  if {[llength $splits]} {
+    # Match each twin to its far repeater, then bring each branch that they split back to its mean
+    # before the round, by one change to its chain, on the routed wires
+    note_design
+    remove_fillers
+    global_route -start_incremental
+    set_mode func
+    clock_branches::keep_network 0
+    set clock_balance::routed 1
+    set evened [clock_slews::even_splits $splits slow 0.01]
+    set targets [clock_slews::split_branches $splits $before]
+    lassign [clock_balance::adjust slow {} 0 $targets] changed worst
+    puts [format "closure.tcl: %s, %d twins resized, %d of %d split branches changed, largest error %.3f ns" \
+      $stage $evened $changed [dict size $targets] $worst]
+    if {$evened || $changed} {
+      set figures [route_changes ${stage}_even]
+      clock_branches::keep_network 1
+    } else {
+      global_route -end_incremental
+      clock_branches::keep_network 1
+    }
+    set_mode func
+    clock_branches::report $stage slow
+  }
   report_clock_slews $stage
   return $figures
 }
