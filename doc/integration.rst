@@ -113,7 +113,7 @@ each reset through its own synchronizer, so the top may release the pins at
 any time.
 
 The insertion delay of each tree, from the clock pin to the clock pins of the
-registers and SRAMs, was measured on the final layout of release 1.7's base
+registers and SRAMs, was measured on the final layout of release 1.8's base
 by ``scripts/clock_report.tcl`` (``make reports``), at the midpoint of each
 sink's early and late arrival, in the functional mode. The ECO revision and
 both metal fixes have the same trees.
@@ -129,18 +129,18 @@ both metal fixes have the same trees.
    * - ``core_clk``
      - slow
      - 4,872 registers (11 of them spare flops), 8 SRAMs
-     - 1.576 / 1.708 / 2.095
-     - 0.519
+     - 1.601 / 1.708 / 2.096
+     - 0.494
    * - ``core_clk``
      - typical
      - 4,872 registers (11 of them spare flops), 8 SRAMs
-     - 1.006 / 1.104 / 1.322
-     - 0.316
+     - 1.021 / 1.104 / 1.323
+     - 0.302
    * - ``core_clk``
      - fast
      - 4,872 registers (11 of them spare flops), 8 SRAMs
-     - 0.687 / 0.756 / 0.877
-     - 0.190
+     - 0.692 / 0.756 / 0.877
+     - 0.186
    * - ``ring_clk``
      - slow
      - 271 registers
@@ -159,9 +159,9 @@ both metal fixes have the same trees.
 
 Both trees are the designed structure of the plan (Clock tree). The port
 registers arrive within the bounds that sign-off's clocks check holds them
-to. The timing ECO delays 109 registers of ``core_clk`` on purpose, by 0.10
+to. The timing ECO delays 112 registers of ``core_clk`` on purpose, by 0.10
 to 0.32 ns, to lend them setup time, and the figures above include them.
-Without them the core skew at the slow corner is 0.298 ns (``make
+Without them the core skew at the slow corner is 0.222 ns (``make
 check-clock``), which is over the structure's own bound of 0.15 ns and listed
 open. The SRAM clock pins lie at 1.686 to 1.728 ns at the slow corner, near
 the mean.
@@ -416,7 +416,7 @@ loads as sign-off read them, and port delays written from the latencies as
 above. The block's clock pins stand at the clock's edge. The worst setup and
 hold slack of each port group is compared with the worst path that sign-off
 lists for the group's ports, and every one must agree within 50 ps. On
-release 1.7 the largest of the 184 differences is 30.8 ps (``report_ready``
+release 1.8 the largest of the 184 differences is 30.9 ps (``report_ready``
 setup of the ECO revision at the slow corner). The check also prints each
 clock's latency against release 1.3's. The check fails on a missing
 view or latency file, a line that it cannot parse, or a larger difference.

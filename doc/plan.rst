@@ -685,16 +685,32 @@ to their centroid than to the driver. The repeater stands at the free point
 nearest halfway along either L-shaped run from the driver to that centroid,
 off the macros and their 20 um halo, so that each run is about half as long,
 and is a ``sg13g2_buf_8``, or a ``sg13g2_buf_16`` above 0.13 pF of load by
-the trunk's sizing. The round is kept whatever it does to the data paths, as
-the trim's are, and the trim then evens out the leaves that the repeaters
-delay. The margin covers the ECO's extraction, which read the far input
-0.007 ns under sign-off's at 0.31 ns, and the changes of the later rounds.
-After the timing repair a last round takes any pin that those rounds left
-over the target, and is kept only where no figure got worse. On release
-1.7's base seven inputs on three nets read over the target; one repeater on
-each brought the worst clock input to 0.252 ns on the ECO's extraction and
-0.259 ns on sign-off's, the last round found nothing to do, and the core
-skew rose (Bounds, below).
+the trunk's sizing. The loads left on the driver get a twin of it, sized
+and placed the same way halfway to their own centroid, so that every load of
+the net waits behind one cell. A repeater on the far loads alone would hold
+them about 0.2 ns behind the loads left on the driver, which also arrive
+sooner for the load they lose, and a leaf buffer's sizes step by 0.01 to
+0.05 ns.
+
+The round is then read again on the routed wires. Each twin takes the
+buffer size, ``sg13g2_buf_2`` to ``_16`` within the tree's slew, that brings
+the mean arrival of its registers nearest to that of the far repeater's; the
+far repeater keeps the size that its long wires need. Each branch that the
+round split then takes one change to its chain (Balance, above) back to its
+mean before the round, and the changes are routed. The round is kept
+whatever it does to the data paths, as the trim's are, and the trim then
+evens out what is left. The margin covers the ECO's extraction, which read
+the far input 0.007 ns under sign-off's at 0.31 ns, and the changes of the
+later rounds. After the timing repair a last round of the same kind takes
+any pin that those rounds left over the target, and is kept only where no
+figure got worse.
+
+On release 1.8's base (run t4) seven inputs on three nets read over the target, each
+net took a repeater and a twin, and the twins came to ``sg13g2_buf_4``,
+``_16`` and ``_16``. The worst clock input reads 0.253 ns on the ECO's
+extraction and 0.261 ns on sign-off's, the last round finds nothing to do,
+and each of the three branches spans 0.04 to 0.07 ns after the trim, inside
+the clock's spread (Bounds, below).
 
 Bounds
 ~~~~~~
@@ -730,15 +746,10 @@ estimates and 20 ps on the routed wires, and a cell changes a branch by 20 to
 80 ps) and 0.06 ns for what the routed wires leave after the trim. The
 routed trunk reads faster than its estimates by about 0.1 ns a millimetre,
 with 0.06 ns of spread around that, which is why the trim runs on sign-off's
-extraction. On the final layout of release 1.7's base the core reads
-0.298 ns, from bit 16 of the pass sequencer's stall counter to a position
-bit of position 4 in the configuration block. Release 1.6's base read
-0.222 ns, from a stored bound of counter 5 to a stored position of counter 4.
-The clock repeaters (Slew on the routed wires) moved both ends: position 4's
-far leaves now wait behind the repeater on ``clock_leaf_48``, about 0.05 ns
-after counter 4's positions, and the near leaves of ``clock_leaf_21``,
-whose net handed three far leaves to a repeater, arrive about 0.03 ns before
-counter 5's bounds; the trim did not even them out. On release 1.4's base it read 0.233 ns: the
+extraction. On the final layout of release 1.8's base (run t4) the core reads
+0.222 ns, from a stored bound of counter 5 to a stored position of counter 4
+in the configuration block; the branches that the clock repeaters split lie
+inside that spread. On release 1.4's base it read 0.233 ns: the
 branch means lay within 0.16 ns of each other after the trim, and the state
 update's branch of 1,077 registers spread by 0.15 ns over its 984 x 560 um
 fence. That is over the bound and listed open in ``signoff/pending``. The
@@ -776,7 +787,7 @@ not hang on the base's clock arrivals.
 The core's mean is set by its latest branch at the tree stage, a position
 gate of the configuration block at the east end of the central channel, at
 1.93 ns on the estimates. The routed trunk is faster, and the trim holds the
-clock's mean, so sign-off reads 1.708 ns on release 1.6's base, under
+clock's mean, so sign-off reads 1.704 ns on release 1.8's base (run t4), under
 release 1.3's 1.879 ns. The ring's latest branch reads 1.33 ns at the tree
 stage and the ring's mean 1.136 ns at sign-off, under 1.2 ns: root, one spine repeater, a gate or tap,
 the leaf driver and the leaves over 2,080 um of trunk. The transition bound

@@ -669,3 +669,48 @@ table give the failing paths, the cause and the fix.
      - 0
      - 770,978, 775,890
      - Release 1.7
+   * - t1, twin clock repeaters evened on the routed wires, trial
+     - final
+     - +0.077
+     - 0
+     - +0.104
+     -
+     -
+     - 771,149
+     - Release 1.8
+   * - t3, the same with a clock slew target of 0.25 ns, not kept
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.8
+   * - t4, twin clock repeaters, release 1.8
+     - sign-off
+     - +0.132
+     - 0
+     - +0.104
+     -
+     - 0
+     - 771,149
+     - Release 1.8
+   * - t4, base and ECO metal fixes
+     - sign-off
+     - +0.132, +0.132
+     - 0, 0
+     - +0.104, +0.105
+     -
+     - 0
+     - 771,149, 776,061
+     - Release 1.8
+   * - t5, release 1.7 rebuilt beside t4
+     - final
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.8

@@ -18,55 +18,55 @@ gates, and a trim on the routed design (`doc/plan.rst`, Clock tree).
 
 ![Placed cells of the routed base revision](doc/layout.png)
 
-The picture shows the base revision of release 1.7 with its routing
+The picture shows the base revision of release 1.8 with its routing
 hidden: SRAMs in teal, standard cells in grey, the registers of the state
 update in magenta, the class lookup in purple, the capture store in light
 green, the configuration registers in dark green, the reporter in blue, the
 spare cells in yellow, the keep-out in red and the ports in white (`make
 picture`). `doc/clock.png` shows its clock structure (`make
-picture-clock`): trunk, taps and the three clock repeaters in yellow, clock
-gates in green, gate clones in magenta, balance cells in cyan and leaf
-buffers in red.
+picture-clock`): trunk, taps and the six clock repeaters (three on the far
+loads of long leaf-top nets and a twin of each on the near loads) in yellow,
+clock gates in green, gate clones in magenta, balance cells in cyan and leaf
+buffers in red. Both pictures are of run t4's layout.
 
 ## Targets and results
 
-Every figure of release 1.7 comes from the sign-off runs of one `make
-signoff` (run w1) in a checkout of commit 0e961da beside the locked limits
-(`runs/19-release-1-7.rst`), from `make reports` on those runs in the same
-checkout, and from the testbench's workload run. Release 1.6's base is
-beside them (commit 6209e90, `runs/18-release-1-6.rst`). The verdict lines are in `runs/signoff-*.txt`.
-Port group slacks are the worst of each group over both modes at the slow
-corner (setup) and the fast corner (hold), timed by `make reports` on each
-run's layout and parasitics. Cells count the components of the final DEF
-without fill.
+Every figure of release 1.8 comes from the sign-off runs of one `make
+signoff` (run t4) in a checkout of commit 0793ce4 beside the locked limits
+(`runs/20-release-1-8.rst`), from `make reports` and `make check-clock` on
+those runs in the same checkout, and from the testbench's workload run. The
+verdict lines are in `runs/signoff-*.txt`. Port group slacks are the worst
+of each group over both modes at the slow corner (setup) and the fast corner
+(hold), timed by `make reports` on each run's layout and parasitics. Cells
+count the components of the final DEF without fill.
 
-| Target | Limit | 1.7 base | 1.7 ECO | 1.7 base metal fix | 1.7 ECO metal fix | 1.6 base |
-|---|---|---|---|---|---|---|
-| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.141 ns | +0.141 ns | +0.138 ns | +0.138 ns | +0.137 ns |
-| Hold, every mode and corner | slack >= 0 | +0.104 ns | +0.105 ns | +0.104 ns | +0.105 ns | +0.104 ns |
-| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.710 ns, +4.115 ns | +3.710 ns, +4.115 ns | +3.711 ns, +4.115 ns | +3.711 ns, +4.115 ns | +3.749 ns, +4.117 ns |
-| Scan shift timing at 25 MHz | slack >= 0 | +4.838 ns setup, +0.104 ns hold | +4.838 ns setup, +0.105 ns hold | +4.833 ns setup, +0.104 ns hold | +4.833 ns setup, +0.105 ns hold | +4.838 ns setup, +0.104 ns hold |
-| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.149 ns, hold +0.130 ns |
-| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.347 ns, hold +0.178 ns | setup +0.652 ns, hold +0.432 ns | setup +1.341 ns, hold +0.178 ns | setup +0.646 ns, hold +0.439 ns | setup +1.347 ns, hold +0.178 ns |
-| Ring port group | 16 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns | setup +19.352 ns, hold +0.133 ns |
-| Electrical (slew, load, fanout) | library and constraint limits, both modes | pass | pass | pass | pass | pass as printed; it does not hold the cells' inputs inside the clock tree to the clock-path limit (row Clock tree transition) |
-| Clock pin slew, typical corner | <= 150 ps (sign-off's clocks check) | pass | pass | pass | pass | pass |
-| core_clk skew, slow corner | <= 0.15 ns, the pins that the timing ECO delays left out | 0.298 ns, open | 0.298 ns, open | 0.298 ns, open | 0.298 ns, open | 0.222 ns, open |
-| core_clk mean insertion, slow corner | <= 1.879 ns | 1.704 ns | 1.704 ns | 1.704 ns | 1.704 ns | 1.703 ns |
-| ring_clk skew, slow corner | <= 0.15 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.081 ns |
-| ring_clk mean insertion, slow corner | <= 1.2 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.136 ns |
-| Clock tree transition at every pin (clock pins, and each cell's input and output), corner and mode | <= 0.3 ns, the constraints' clock-path limit | pass, 0.259 ns at most | pass, 0.259 ns at most | pass, 0.259 ns at most | pass, 0.259 ns at most | miss, 0.313 ns at `clock_leaf_48_leaf_1/A` and 0.308 ns at `clock_leaf_48_leaf_2/A` on sign-off's extraction; the clock check then left the cells' inputs out and read 0.189 ns |
-| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 770,978 um2 | 775,890 um2 | 770,978 um2 | 775,890 um2 | 770,939 um2 |
-| Cells after layout |  | 50,809 | 51,018 | the same cells | the same cells | 50,808 |
-| Buffers and inverters after layout |  | 19,920 | 20,128 | the same cells | the same cells | 19,919 |
-| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.735 mW | 12.745 mW | 12.737 mW | 12.748 mW | 12.763 mW |
-| Clock network power on the workload | not above release 1.3's (4.992 mW) | 4.950 mW | 4.950 mW | 4.952 mW | 4.952 mW | 4.978 mW |
-| Static IR drop | <= 3% per rail | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) |
-| Throughput, window, match latency | >= 550 Msymbol/s, <= 1,024 cycles, <= 8 cycles | 550.1 Msymbol/s, 1,024, 7 | same RTL | patched RTL, the same | same RTL | 550.1 Msymbol/s, 1,024, 7 |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean |
-| Frozen against its start | ECO: at most 1,500 cells; metal fix: Metal1 to Metal3 alone |  | pass, 208 cells added (repeaters), and 1 antenna diode | pass, proved equal to the patched RTL | pass, proved equal to the patched RTL |  |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% of lines and 99.5% of branches, 28/30 and 19/20 | the same | pass on the patched RTL | the same | pass, 100% of lines and 99.5% of branches, 28/30 and 19/20 |
-| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| Target | Limit | Base | ECO revision | Base metal fix | ECO metal fix |
+|---|---|---|---|---|---|
+| Setup, functional, slow corner with 5% OCV | slack >= +0.050 ns at 7.272 ns | +0.132 ns | +0.132 ns | +0.132 ns | +0.132 ns |
+| Hold, every mode and corner | slack >= 0 | +0.104 ns | +0.105 ns | +0.104 ns | +0.105 ns |
+| Recovery of the core reset, slow corner | functional >= +3.0 ns | +3.748 ns, +4.115 ns | +3.748 ns, +4.115 ns | +3.748 ns, +4.115 ns | +3.748 ns, +4.115 ns |
+| Scan shift timing at 25 MHz | slack >= 0 | +4.838 ns setup, +0.104 ns hold | +4.838 ns setup, +0.105 ns hold | +4.837 ns setup, +0.104 ns hold | +4.837 ns setup, +0.105 ns hold |
+| Fill port group | input 2.9 ns (ECO 4.0), output 3.3 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns | setup +1.150 ns, hold +0.130 ns |
+| Report port group | output 2.9 ns (ECO 3.6), input 3.3 ns | setup +1.347 ns, hold +0.178 ns | setup +0.652 ns, hold +0.432 ns | setup +1.341 ns, hold +0.178 ns | setup +0.646 ns, hold +0.439 ns |
+| Ring port group | 16 ns | setup +19.351 ns, hold +0.133 ns | setup +19.351 ns, hold +0.133 ns | setup +19.350 ns, hold +0.133 ns | setup +19.350 ns, hold +0.133 ns |
+| Electrical (slew, load, fanout) | library and constraint limits, both modes | pass | pass | pass | pass |
+| Clock pin slew, typical corner | <= 150 ps (sign-off's clocks check) | pass | pass | pass | pass |
+| core_clk skew, slow corner | <= 0.15 ns, the pins that the timing ECO delays left out | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open | 0.222 ns, open |
+| core_clk mean insertion, slow corner | <= 1.879 ns | 1.704 ns | 1.704 ns | 1.704 ns | 1.704 ns |
+| ring_clk skew, slow corner | <= 0.15 ns | 0.081 ns | 0.081 ns | 0.081 ns | 0.081 ns |
+| ring_clk mean insertion, slow corner | <= 1.2 ns | 1.136 ns | 1.136 ns | 1.136 ns | 1.136 ns |
+| Clock tree transition at every pin (clock pins, and each cell's input and output), corner and mode | <= 0.3 ns, the constraints' clock-path limit | pass, 0.261 ns at most | pass, 0.261 ns at most | pass, 0.261 ns at most | pass, 0.261 ns at most |
+| Standard-cell area | <= 788,513 um2 (ECO 793,513) with the spares | 771,149 um2 | 776,061 um2 | 771,149 um2 | 776,061 um2 |
+| Cells after layout |  | 50,815 | 51,024 | the same cells | the same cells |
+| Buffers and inverters after layout |  | 19,927 | 20,135 | the same cells | the same cells |
+| Power on the workload | <= release 1.3's: 12.810 mW (ECO 12.821, metal fixes 12.816 and 12.826) | 12.753 mW | 12.764 mW | 12.756 mW | 12.766 mW |
+| Clock network power on the workload | not above release 1.3's (4.992 mW) | 4.968 mW | 4.968 mW | 4.970 mW | 4.970 mW |
+| Static IR drop | <= 3% per rail | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) | 0.04% (VDD), 0.03% (VSS) |
+| Throughput, window, match latency | >= 550 Msymbol/s, <= 1,024 cycles, <= 8 cycles | 550.1 Msymbol/s, 1,024, 7 | same RTL | patched RTL, the same | same RTL |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean |
+| Frozen against its start | ECO: at most 1,500 cells; metal fix: Metal1 to Metal3 alone |  | pass, 208 cells added (repeaters), and 1 antenna diode | pass, proved equal to the patched RTL | pass, proved equal to the patched RTL |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | pass, 100% of lines and 99.5% of branches, 28/30 and 19/20 | the same | pass on the patched RTL | the same |
+| Sign-off verdict | SIGNOFF PASS | PASS | PASS | PASS | PASS |
 
 Buffers and inverters count every `sg13g2_buf` and `sg13g2_inv` cell: data,
 clock tree, reset trees, write data trees and hold. The area goals are
@@ -76,28 +76,25 @@ each level, so that the designed clock structure costs no power.
 
 ## Status
 
-Release 1.7's four levels print SIGNOFF PASS with their goals, from one
-`make signoff` (run w1) in a checkout of commit 0e961da beside the locked
+Release 1.8's four levels print SIGNOFF PASS with their goals, from one
+`make signoff` (run t4) in a checkout of commit 0793ce4 beside the locked
 limits. Every pin of both clock trees, the inputs of the tree's cells
-included, now stays within the constraints' clock-path limit of 0.3 ns at
-every corner in both modes, 0.259 ns at most (at `clock_leaf_59_leaf_1/A`
-at the slow corner, on every level), where release 1.6 had two leaf
-inputs of `clock_leaf_48` at 0.313 and 0.308 ns. Sign-off's electrical
-check does not read those inputs against that limit, so the project's clock
-check reads them itself (`doc/plan.rst`, Clock tree, Slew on the routed
-wires, and `runs/19-release-1-7.rst`).
+included, stays within the constraints' clock-path limit of 0.3 ns at every
+corner in both modes, 0.261 ns at most (at `clock_leaf_59_leaf_1/A` at the slow corner, on
+every level). Sign-off's electrical check does not
+read those inputs against that limit, so the project's clock check reads
+them itself (`doc/plan.rst`, Clock tree, Slew on the routed wires).
 
-The own clock check still fails on `core_clk` skew, now 0.298 ns against
-the structure's own bound of 0.15 ns, on every level (row `core_clk_skew`),
-so `make signoff` ends in FAIL on that check alone. The clock repeaters that
-mend the transition moved both ends of the skew: release 1.6 read 0.222 ns.
+The own clock check fails on `core_clk` skew alone: 0.222 ns, from a stored bound of counter 5 to a stored position
+of counter 4 in the configuration block, with the 112 registers that the
+timing ECO delays left out, against
+the structure's own bound of 0.15 ns, on every level (row `core_clk_skew`
+of `signoff/pending`), so `make signoff` ends in FAIL on that check alone.
 The ring's skew, both trees' mean insertion and every pin's transition meet
-their bounds. The `--release` runs of all four levels printed SIGNOFF PASS
-on the same layouts, in the record runs' checkout with this release's records in
-it (`runs/19-release-1-7.rst`, Release runs). The release bars leave the
-kit's extra DRC rules out above 10,000 cells, which the record runs of `make
-signoff` ran and passed. Release 1.3 (commit c57e00a) is the last release whose own checks
-all passed.
+their bounds. The `--release` runs of the four levels had not run at this commit. The release bars leave the kit's extra DRC
+rules out above 10,000 cells, which the record runs of `make signoff` ran
+and passed. Release 1.3 (commit c57e00a) is the last release whose own
+checks all passed.
 
 The kit's density rules fail on the block alone, which carries no fill
 (Metal2 14.87% against 35% on release 1.4's base; `make density-report`,
@@ -121,53 +118,55 @@ rules). Three mutants survive, none seen at the ports
 - the timing ECO's own extraction reads the state update's recurrence about
   0.07 ns worse than sign-off (release 1.4, The clock window), so its lending
   and keep-or-refuse steps are that much harsher;
-- the clock repeaters are kept whatever they do to the skew, and the trim
-  that follows did not even out what they moved: position 4's far leaves
-  behind the repeater on `clock_leaf_48` are the latest pins and the near
-  leaves of `clock_leaf_21` the earliest (`doc/plan.rst`, Clock tree,
-  Bounds).
+- the last round of clock repeaters, after the timing repair, has found no
+  pin over its target on any layout so far, so its twin and evening steps
+  have run on no layout; the round before the trim runs the same steps
+  (`runs/20-release-1-8.rst`, Trials).
 
 The RTL was frozen at commit e569c93. Release 1.5 changed it in the ring
-node and the register bridge alone (commit b94d5f0), and releases 1.6 and
-1.7 keep that RTL. The fixed outline is a die of 2,137.59 x 1,425.06 um (3.046 mm2,
+node and the register bridge alone (commit b94d5f0), and releases 1.6 to
+1.8 keep that RTL. The fixed outline is a die of 2,137.59 x 1,425.06 um (3.046 mm2,
 3:2), which gave a starting utilization of 46.00% at the frozen RTL. The
 metal fixes' RTL is the RTL with the patches in `eco/metal_fix/`.
+
+## Release 1.8
+
+Release 1.8 is commit 0793ce4, whose checkout builds it again; its records
+follow it (`runs/20-release-1-8.rst`). Every clock net that takes a clock
+repeater for its far loads also takes a twin for the loads left on its
+driver, so that each load waits behind one cell, and both sides are evened
+on the routed wires: the twin takes the buffer size that brings its
+registers' mean arrival nearest to the far repeater's, and each branch that
+the round split is brought back to its mean by its chain (`doc/plan.rst`,
+Clock tree, Slew on the routed wires). No net is named; the flow changed,
+and the RTL, constraints, outline and every stage before the timing ECO did
+not. On the base the three leaf-top nets `clock_leaf_48`, `clock_leaf_27`
+and `clock_leaf_21` took a repeater and a twin each, the twins came to
+`sg13g2_buf_4`, `_16` and `_16`, and after the trim the three branches span
+0.04 to 0.07 ns. The core skew at the slow corner reads 0.222 ns on every level, with
+the 112 registers that the timing ECO delays left out, still over the
+structure's own bound of 0.15 ns, and every pin of both trees reads
+0.261 ns at most.
+
+`make signoff` (run t4) took 102 minutes, each level's
+sign-off 22 to 28 minutes, after `make final eco metal-fix
+eco-metal-fix` had built the four layouts in 9 minutes from an empty build
+folder. The hand-off targets then passed in the same checkout: `views-check` read
+every revision's views and constraints back within 0.00 ps, and
+`views-compare` held all 184 port group comparisons within 30.9 ps of
+sign-off, with the same 8 hidden as listed. The views' latencies at the
+slow corner are 1.648 ns for `core_clk` and 1.083 ns for `ring_clk`, and
+the pin tables did not change. The ECO revision's script and the metal fix's
+patches all run on this layout as before, and none became unneeded.
 
 ## Release 1.7
 
 Release 1.7 is commit 0e961da, whose checkout builds it again; its records
-follow it. It mends the clock tree's transition on the routed wires
-(`runs/19-release-1-7.rst`). Release 1.6's leaf top `clock_leaf_48` drove
-two leaves 1.23 and 0.97 mm away, whose inputs read 0.313 and 0.308 ns at the
-slow corner, over the constraints' 0.3 ns clock-path limit, on all four
-levels. The clock check did not see them, since its trace left out the
-inputs of the tree's cells, and sign-off's electrical check does not read
-those inputs against that limit. Commit 109ffe2 mends the trace and adds a
-failing case with a weak leaf-top driver; commit 0e961da lets the timing ECO
-put a repeater on each clock net whose far inputs read over 0.27 ns on
-sign-off's extraction. On the base three repeaters (one `sg13g2_buf_16` on
-`clock_leaf_48`, one `sg13g2_buf_8` each on `clock_leaf_27` and
-`clock_leaf_21`) brought the worst clock input from 0.306 to 0.252 ns on the
-timing ECO's extraction, and the clock check reads 0.259 ns on sign-off's.
-
-Against release 1.6 the base gained 0.004 ns of setup (+0.141 ns), kept its
-hold (+0.104 ns), and grew by 39 um2 to 770,978 um2; its power fell from
-12.763 to 12.735 mW, the clock network's from 4.978 to 4.950 mW. Both metal
-fixes found the same spares as on release 1.6 and keep their setup
-(+0.138 ns each, on the path from `address[0]` to `read_data[1]`). The
-core skew rose from 0.222 to 0.298 ns.
-
-`make signoff` (run w1) took 204 minutes, each level's sign-off 35
-to 59 minutes, most of it in the DRC check with the kit's extra rules.
-`make handoff` then ran in the same checkout and passed: `views-check` read
-every revision's views and constraints back within 0.00 ps, and
-`views-compare` held all 184 port group comparisons within 30.8 ps of
-sign-off, with the same 8 hidden as listed. The views' latencies at the slow
-corner are 1.648 ns for `core_clk` and 1.083 ns for `ring_clk` (release
-1.6: 1.647 and 1.083 ns), and the pin tables did not change. The
-`--release` runs of all four levels then passed, in 24, 23, 22 and 21
-minutes. `make ci` passed in a fresh clone with an empty HOME at commit f6f2254, in
-687 s.
+end at commit c5a8a75. It put a repeater on each clock net whose far inputs
+read over the constraints' clock-path slew limit, which brought every pin of
+both trees within 0.3 ns, and all four levels printed SIGNOFF PASS in their
+release runs. Its figures, and the core skew that its repeaters raised, are
+in `runs/19-release-1-7.rst`.
 
 ## Release 1.6
 
