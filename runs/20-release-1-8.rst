@@ -249,3 +249,49 @@ with the 8 groups hidden as listed. The views' latencies at the slow corner
 are 1.648 ns for ``core_clk`` and 1.083 ns for ``ring_clk`` (fast corner
 0.733 and 0.498 ns), as on release 1.7, the pin tables and the supply feed
 points did not change, and the layout pictures in ``doc/`` are of this run.
+
+Release runs
+------------
+
+After the record runs, ``signoff run --release``, each run with an output
+folder of its own, judged all four levels on run t4's layouts, one after
+another in the record runs' checkout with this release's records
+(``runs/signoff.csv``, as committed in b783a0f) in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - Base
+     - ``SIGNOFF PASS pse: 31 passed`` in 12 minutes
+   * - ECO revision
+     - ``SIGNOFF PASS pse-eco: 31 passed`` in 10 minutes
+   * - Base metal fix
+     - ``SIGNOFF PASS pse-metal-fix: 32 passed`` in 11 minutes
+   * - ECO metal fix
+     - ``SIGNOFF PASS pse-eco-metal-fix: 31 passed`` in 10 minutes
+
+Each passed its record check against the new records (19 of 19 items). The
+release runs' DRC check leaves the kit's extra rules out at this size:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 576 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+
+The record runs of ``make signoff`` ran those rules on every level and
+passed. ``make ci`` passed in a fresh clone with an empty HOME at commit
+b783a0f, in 365 s.
+
+Not run or left open
+--------------------
+
+- The core skew bound of 0.15 ns: 0.222 ns, open (``signoff/pending``).
+- The last round of clock repeaters found no pin over its target in any
+  run, so its twin and evening steps have run on no layout.
+- Magic's full rules, which did not finish on release 1.4's layout
+  (``runs/16-release-1-4.rst``, Density and Magic's rules), and the density
+  rules on the block alone, which fail without fill.

@@ -91,7 +91,9 @@ timing ECO delays left out, against
 the structure's own bound of 0.15 ns, on every level (row `core_clk_skew`
 of `signoff/pending`), so `make signoff` ends in FAIL on that check alone.
 The ring's skew, both trees' mean insertion and every pin's transition meet
-their bounds. The `--release` runs of the four levels had not run at this commit. The release bars leave the kit's extra DRC
+their bounds. The `--release` runs of all four levels printed SIGNOFF PASS
+on the same layouts, in the record runs' checkout with this release's
+records in it (`runs/20-release-1-8.rst`, Release runs). The release bars leave the kit's extra DRC
 rules out above 10,000 cells, which the record runs of `make signoff` ran
 and passed. Release 1.3 (commit c57e00a) is the last release whose own
 checks all passed.
@@ -158,6 +160,9 @@ sign-off, with the same 8 hidden as listed. The views' latencies at the
 slow corner are 1.648 ns for `core_clk` and 1.083 ns for `ring_clk`, and
 the pin tables did not change. The ECO revision's script and the metal fix's
 patches all run on this layout as before, and none became unneeded.
+The `--release` runs of all four levels then passed, in 12, 10, 11 and 10
+minutes, each with its record check against this release's records. `make
+ci` passed in a fresh clone with an empty HOME at commit b783a0f, in 365 s.
 
 ## Release 1.7
 
